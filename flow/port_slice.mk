@@ -1,0 +1,1 @@
+# Port slice flow targets
