@@ -1,0 +1,291 @@
+// Port slice ingress. Chunks from the parser pass a registered skid buffer,
+// a record header is captured, and its data chunks wait until the stream
+// has room for the whole frame and a descriptor slot. From then on one data
+// chunk a cycle goes to the stream FIFOs. We also keep the port's enable
+// state here because an enable may only take effect between records.
+module slice_ingress
+  import tre_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [CHUNK_BITS-1:0]   in_data,
+  input  logic                    in_last,
+  input  logic                    in_abort,
+
+  input  logic                    cfg_enable,
+  input  logic                    read_idle,
+  output logic                    running,
+  output logic                    start_run,
+  output logic                    sts_discard,
+
+  input  logic                    rescale_busy,
+  output logic                    admit,
+  output logic [STREAM_BITS-1:0]  admit_stream,
+  output logic [63:0]             admit_timestamp,
+  output logic [10:0]             admit_length,
+  output logic                    record_end,
+  output logic                    record_abort,
+
+  input  logic [STREAMS-1:0][7:0] stream_free,
+  input  logic [STREAMS-1:0]      slot_freed,
+
+  output logic                    write_valid,
+  output logic [STREAM_BITS-1:0]  write_stream,
+  output logic [CHUNK_BITS-1:0]   write_data,
+  output logic                    write_last,
+  output logic                    write_abort
+);
+
+  // Chunks of the previous record that the free counts may not show yet
+  localparam logic [7:0] FREE_MARGIN = 8'd2;
+  localparam int RESERVE_BITS = $clog2(DESC_PER_STREAM) + 1;
+  localparam logic [RESERVE_BITS-1:0] RESERVE_FULL = RESERVE_BITS'(DESC_PER_STREAM);
+
+  // Skid buffer
+  logic                  head_valid;
+  logic [CHUNK_BITS-1:0] head_data;
+  logic                  head_last;
+  logic                  head_abort;
+  logic                  skid_valid;
+  logic [CHUNK_BITS-1:0] skid_data;
+  logic                  skid_last;
+  logic                  skid_abort;
+  logic                  take;
+  logic                  accept;
+  logic                  head_load;
+  logic                  head_fill;
+  logic                  skid_load;
+  logic                  skid_valid_next;
+  logic                  head_clk;
+  logic                  skid_clk;
+
+  assign accept = in_valid && in_ready;
+  assign head_load = !head_valid || take;
+  assign head_fill = head_load && (skid_valid || accept);
+  assign skid_load = accept && !head_load;
+  assign skid_valid_next = skid_valid ? !head_load : skid_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= skid_valid || accept;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready <= !skid_valid_next;
+    end
+  end
+
+  tre_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_fill),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data <= skid_data;
+      head_last <= skid_last;
+      head_abort <= skid_abort;
+    end else begin
+      head_data <= in_data;
+      head_last <= in_last;
+      head_abort <= in_abort;
+    end
+  end
+
+  tre_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+    skid_last <= in_last;
+    skid_abort <= in_abort;
+  end
+
+  // Enable state
+  logic cfg_enable_q;
+  logic running_q;
+  logic in_record_q;
+  logic enable_now;
+
+  assign enable_now = !running_q && cfg_enable_q && read_idle && !in_record_q;
+  assign running = running_q;
+  assign start_run = enable_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_enable_q <= 1'b0;
+      running_q <= 1'b0;
+    end else begin
+      cfg_enable_q <= cfg_enable;
+      if (enable_now) begin
+        running_q <= 1'b1;
+      end else if (!cfg_enable_q) begin
+        running_q <= 1'b0;
+      end
+    end
+  end
+
+  // Header fields
+  logic [10:0]            header_length;
+  logic [STREAM_BITS-1:0] header_stream;
+  logic [7:0]             header_need;
+  logic                   header_kept;
+
+  assign header_length = head_data[74:64];
+  assign header_stream = head_data[88 +: STREAM_BITS];
+  assign header_need = {1'b0, header_length[10:4]} + {7'd0, |header_length[3:0]} + FREE_MARGIN;
+
+  // Record state
+  logic                   store_q;
+  logic                   pending_q;
+  logic                   admitted_q;
+  logic [STREAM_BITS-1:0] stream_q;
+  logic [7:0]             need_q;
+  logic [63:0]            timestamp_q;
+  logic [10:0]            length_q;
+  logic                   storing;
+  logic                   header_take;
+  logic                   data_take;
+  logic                   admit_ready;
+  logic                   space_ok;
+  logic                   slot_ok;
+  logic                   write_take;
+  logic                   abort_take;
+  logic                   header_clk;
+
+  logic [STREAMS-1:0]                   room;
+  logic [STREAMS-1:0][RESERVE_BITS-1:0] reserved_q;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      room[s] = stream_free[s] >= need_q;
+    end
+  end
+
+  assign space_ok = room[stream_q];
+  assign slot_ok = reserved_q[stream_q] != RESERVE_FULL;
+  assign storing = store_q && running_q;
+  assign admit_ready = pending_q && running_q && space_ok && slot_ok && !rescale_busy;
+
+  // A cancelled record must not reach the rescaler in its abort cycle
+  assign admit = admit_ready && !(head_valid && in_record_q && head_abort);
+
+  assign header_take = head_valid && !in_record_q && !enable_now;
+  assign data_take = head_valid && in_record_q && (!storing || head_abort || admitted_q || admit);
+  assign take = header_take || data_take;
+  assign header_kept = running_q && !head_abort && !head_last && (header_length != 11'd0);
+  assign write_take = data_take && storing && !head_abort;
+  assign abort_take = data_take && storing && head_abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_record_q <= 1'b0;
+      store_q <= 1'b0;
+      pending_q <= 1'b0;
+      admitted_q <= 1'b0;
+    end else begin
+      if (header_take && !head_abort && !head_last) begin
+        in_record_q <= 1'b1;
+        store_q <= header_kept;
+        pending_q <= header_kept;
+      end else if (data_take && head_last) begin
+        in_record_q <= 1'b0;
+        store_q <= 1'b0;
+        pending_q <= 1'b0;
+        admitted_q <= 1'b0;
+      end else if (!running_q) begin
+        pending_q <= 1'b0;
+        admitted_q <= 1'b0;
+      end else if (admit) begin
+        pending_q <= 1'b0;
+        admitted_q <= 1'b1;
+      end
+    end
+  end
+
+  tre_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_take && header_kept),
+    .scan_en(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    timestamp_q <= head_data[63:0];
+    length_q <= header_length;
+    stream_q <= header_stream;
+    need_q <= header_need;
+  end
+
+  assign admit_stream = stream_q;
+  assign admit_timestamp = timestamp_q;
+  assign admit_length = length_q;
+  assign record_end = write_take && head_last;
+  assign record_abort = abort_take;
+
+  // Descriptor slots promised to records on their way to the ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!running_q) begin
+          reserved_q[s] <= '0;
+        end else begin
+          reserved_q[s] <= reserved_q[s]
+            + RESERVE_BITS'(admit && (stream_q == STREAM_BITS'(s)))
+            - RESERVE_BITS'(abort_take && admitted_q && (stream_q == STREAM_BITS'(s)))
+            - RESERVE_BITS'(slot_freed[s]);
+        end
+      end
+    end
+  end
+
+  // Chunk write stage
+  logic write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_abort <= 1'b0;
+      sts_discard <= 1'b0;
+    end else begin
+      write_valid <= write_take;
+      write_abort <= abort_take;
+      sts_discard <= take && head_last && !head_abort && !running_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take || abort_take) begin
+      write_stream <= stream_q;
+      write_last <= head_last;
+    end
+  end
+
+  tre_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_take),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= head_data;
+  end
+
+endmodule
