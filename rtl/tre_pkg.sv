@@ -18,7 +18,7 @@ package tre_pkg;
 
   // Release latency from the counter to the first MAC beat
   localparam int RELEASE_LATENCY = 6;
-  localparam int TOP_TB_STAGES = 2;
+  localparam int TOP_TB_STAGES = 1;
   localparam int SLICE_TB_STAGES = 8;
   localparam int TB_LOOKAHEAD = TOP_TB_STAGES + SLICE_TB_STAGES - RELEASE_LATENCY;
 
