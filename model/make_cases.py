@@ -1,0 +1,946 @@
+#!/usr/bin/env python3
+"""Writes the testbench programs in tests/cases/ from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tre_model as model  # noqa: E402
+from tre_model import PORTS, STREAMS, SPEED_ONE  # noqa: E402
+
+NS_PER_CYCLE = model.TB_INC / (1 << model.TB_FRAC_BITS)
+SECOND = 1_000_000_000
+
+OP_PAYLOAD = 0x01
+OP_RAW = 0x02
+OP_BEAT = 0x03
+OP_FRAME = 0x04
+OP_COMMAND = 0x05
+OP_HEADER = 0x7E
+PROGRAM_MAGIC = 0x54524531
+
+CMD_ENABLE = 1
+CMD_DISABLE = 2
+CMD_WRITE = 3
+CMD_READ = 4
+CMD_WRITE_START = 5
+CMD_WAIT_SENT = 6
+CMD_WAIT_IDLE = 7
+CMD_WAIT = 8
+CMD_CHECK_COUNTS = 9
+CMD_MAC_MODE = 10
+CMD_DMA_MODE = 11
+CMD_RESET_MAIN = 12
+CMD_RESET_MGMT = 13
+CMD_RESET_BOTH = 14
+CMD_RESET_CROSSING = 15
+CMD_CHECK_TIMED = 16
+CMD_MEASURE = 17
+CMD_EXPECT_STALL = 18
+CMD_READ_TIME = 19
+CMD_NOTE = 20
+CMD_EPOCH = 21
+
+REG_ID = 0x00
+REG_PARAMS = 0x01
+REG_TIME_LO = 0x02
+REG_DROPPED = 0x04
+REG_FRAMING = 0x05
+REG_ENABLE = 0x0
+REG_SPEED = 0x1
+REG_START_LO = 0x2
+REG_START_HI = 0x3
+REG_LATE = 0x4
+REG_DISCARDED = 0x5
+
+MAC_READY = 0
+MAC_HOLD = 1
+MAC_RANDOM = 2
+
+FULL_FRAME = 1518
+MASK48 = (1 << 48) - 1
+
+
+def port_reg(port, offset):
+    return 0x10 * (port + 1) + offset
+
+
+def wire_ns(length):
+    """100GbE time of a frame with its preamble and gap."""
+    return (length + 20) * 8 / 100
+
+
+def cycles_ns(cycles):
+    return cycles * NS_PER_CYCLE
+
+
+class Case:
+    """One bench program and the model state that predicts its outcome."""
+
+    def __init__(self, name, seed, watchdog_us):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.words = [OP_HEADER | PROGRAM_MAGIC << 8 | watchdog_us << 40]
+        self.next_tag = 1
+        self._reset_model()
+
+    def _reset_model(self):
+        self.captures = [model.Capture(port) for port in range(PORTS)]
+        self.parsers = [model.Parser(port) for port in range(PORTS)]
+        self.slices = [model.Slice() for _ in range(PORTS)]
+        self.alternatives = [model.Slice() for _ in range(PORTS)]
+        self.pending = [None] * PORTS
+
+    # Program words
+
+    def command(self, sub, port=0, flags=0, a=0, b=0, c=0, d=0):
+        self.words.append(OP_COMMAND | sub << 8 | port << 16 | flags << 24 | (a & 0xFFFFFFFF) << 32
+                          | (b & 0xFFFFFFFF) << 64 | (c & MASK48) << 96 | (d & MASK48) << 144)
+
+    def _chunk(self, chunk):
+        payload = model.payload_tag(chunk)
+        if payload is None:
+            self.words.append(OP_RAW | chunk << 8)
+        else:
+            self.words.append(OP_PAYLOAD | payload[0] << 8 | payload[1] << 32)
+
+    def _frame(self, record, offset, alternative, discard):
+        span = record.last_beat - record.first_beat + 1
+        assert record.tag < 1 << 16 and span < 1 << 16
+        self.words.append(OP_FRAME | record.port << 8 | int(discard) << 12 | record.stream << 16
+                          | record.tag << 24 | record.length << 48 | span << 64
+                          | (offset or 0) << 80 | (alternative or 0) << 128)
+
+    # Records and beats
+
+    def record(self, port, stream, length, timestamp, **header):
+        tag = self.next_tag
+        self.next_tag += 1
+        self.captures[port].add(model.Record(port, stream, length, timestamp, tag, **header))
+        return tag
+
+    def send(self, ports=range(PORTS), align=True):
+        for port in ports:
+            capture = self.captures[port]
+            if align:
+                capture.pad_to_beat()
+            for beat in capture.take():
+                for chunk in beat.chunks:
+                    self._chunk(chunk)
+                self.words.append(OP_BEAT | port << 8 | int(beat.last) << 12)
+                for record in self.parsers[port].feed(beat):
+                    offset = self.slices[port].accept(record)
+                    alternative = self.alternatives[port].accept(record)
+                    self._frame(record, offset, alternative, offset is None)
+
+    def dropped(self):
+        return sum(parser.dropped for parser in self.parsers)
+
+    def framing(self):
+        return sum(parser.framing for parser in self.parsers)
+
+    # Commands
+
+    def enable(self, port, speed=SPEED_ONE, lead_ns=0, anchor=0, epoch=False, alternative=None,
+               keep_speed=False, keep_start=False, pending=False):
+        flags = int(keep_speed) | int(keep_start) << 1 | int(epoch) << 2 | int(pending) << 3
+        alternative = speed if alternative is None else alternative
+        self.command(CMD_ENABLE, port, flags, speed, alternative, int(lead_ns), anchor)
+        if pending:
+            self.pending[port] = (speed, alternative)
+        else:
+            self.slices[port].enable(speed)
+            self.alternatives[port].enable(alternative)
+
+    def enable_takes_effect(self, port):
+        speed, alternative = self.pending[port]
+        self.pending[port] = None
+        self.slices[port].enable(speed)
+        self.alternatives[port].enable(alternative)
+
+    def disable(self, port, exact=True):
+        self.command(CMD_DISABLE, port, int(exact))
+        self.slices[port].disable()
+        self.alternatives[port].disable()
+
+    def write(self, address, data):
+        assert address < 0x10 or address >= 0x50 or address & 0xF != REG_ENABLE or not data & 1
+        self.command(CMD_WRITE, a=address, b=data)
+
+    def read(self, address, expected=None, mask=0xFFFFFFFF):
+        if expected is None:
+            self.command(CMD_READ, flags=1, a=address)
+        else:
+            self.command(CMD_READ, a=address, b=expected, c=mask)
+
+    def write_start(self, port, lead_ns, anchor=0):
+        self.command(CMD_WRITE_START, port, c=int(lead_ns), d=anchor)
+
+    def wait_sent(self, limit=0):
+        self.command(CMD_WAIT_SENT, a=limit)
+
+    def wait_idle(self, limit=0):
+        self.command(CMD_WAIT_IDLE, a=limit)
+
+    def wait(self, cycles):
+        self.command(CMD_WAIT, a=cycles)
+
+    def check_counts(self, registers=False):
+        self.command(CMD_CHECK_COUNTS, flags=int(registers), a=self.dropped(), b=self.framing())
+
+    def mac_mode(self, port, mode, percent=100):
+        self.command(CMD_MAC_MODE, port, mode, percent)
+
+    def dma_mode(self, credit=True, idle_percent=0):
+        self.command(CMD_DMA_MODE, flags=int(not credit), a=idle_percent)
+
+    def _main_reset_model(self):
+        self._reset_model()
+
+    def reset_main(self, length=16, trigger=None, write_after=None, identify=False):
+        flags = 0
+        port = beat = 0
+        address = data = 0
+        if trigger is not None:
+            flags |= 1
+            port, beat = trigger
+        if write_after is not None:
+            flags |= 2
+            address, data = write_after
+        if identify:
+            flags |= 4
+        self.command(CMD_RESET_MAIN, port, flags, length, beat, address, data)
+        self._main_reset_model()
+
+    def reset_mgmt(self, length=8, in_flight=None, after=None):
+        flags = int(in_flight is not None) | int(after is not None) << 1
+        address = in_flight if in_flight is not None else (after or 0)
+        assert in_flight is None or after is None or in_flight == after
+        self.command(CMD_RESET_MGMT, flags=flags, a=length, c=address)
+
+    def reset_both(self, clk_length=16, mgmt_length=8):
+        self.command(CMD_RESET_BOTH, a=clk_length, b=mgmt_length)
+        self._main_reset_model()
+
+    def reset_crossing(self, main, read, offset, address, data=0):
+        self.command(CMD_RESET_CROSSING, flags=int(main) | int(read) << 1, a=offset, b=data, c=address)
+        if main:
+            self._main_reset_model()
+
+    def check_timed(self, port, releases=0, winners=0):
+        self.command(CMD_CHECK_TIMED, port, a=releases, b=winners)
+
+    def measure(self, kind):
+        self.command(CMD_MEASURE, flags=1, a=kind)
+
+    def measure_end(self):
+        self.command(CMD_MEASURE)
+
+    def expect_stall(self, cycles):
+        self.command(CMD_EXPECT_STALL, a=cycles)
+
+    def read_time(self):
+        self.command(CMD_READ_TIME)
+
+    def note(self, number):
+        self.command(CMD_NOTE, a=number)
+
+    def epoch(self):
+        self.command(CMD_EPOCH)
+
+    # Corruptions
+
+    def room(self, port, chunks):
+        """Pad so that the open block has room for chunks more chunks."""
+        capture = self.captures[port]
+        if capture.block and len(capture.block) + chunks > model.BLOCK_CHUNKS:
+            capture.pad_to_block()
+
+    def pad_to(self, port, position):
+        """Pad until the next chunk lands at position of a block."""
+        capture = self.captures[port]
+        if len(capture.block) > position:
+            capture.pad_to_block()
+        while len(capture.block) < position:
+            if not capture.block and position == 0:
+                break
+            capture.pad()
+
+    def cut_record(self, port, stream, length, timestamp):
+        """A record that s_axis_tlast ends early, in the middle of its payload."""
+        chunks = 1 + model.frame_chunks(length)
+        self.room(port, chunks + 8)
+        capture = self.captures[port]
+        if not capture.block:
+            capture.pad()
+        start = len(capture.block)
+        tag = self.record(port, stream, length, timestamp)
+        first_beat = (start + 1 + 3) // model.BEAT_CHUNKS
+        last_beat = (start + chunks - 1) // model.BEAT_CHUNKS - 1
+        assert first_beat <= last_beat < model.BLOCK_BEATS - 1
+        capture.truncate((first_beat + last_beat) // 2)
+        return tag
+
+    def span_block(self, port, stream, length, timestamp, before_end=40):
+        """A record that starts before_end chunks ahead of the block's end."""
+        self.pad_to(port, model.BLOCK_CHUNKS - before_end)
+        return self.record(port, stream, length, timestamp)
+
+    def save(self, folder):
+        self.words.append(0)
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// Generated by model/make_cases.py from model/tre_model.py; do not edit.\n")
+            for word in self.words:
+                handle.write(format(word, "x") + "\n")
+        return path
+
+
+# Shared pieces of the runs
+
+REG_NS = 40
+LENGTHS = [1, 15, 16, 17, 60, 64, 65, 100, 128, 200, 256, 300, 511, 512, 513, 777,
+           1000, 1024, 1200, 1500, 1514, 1518, 1535, 1536]
+SHORT_LENGTHS = [length for length in LENGTHS if length <= 512]
+
+
+def lead_for(enables, beats_per_port):
+    """Time from an enable to the release of a backlog that must be whole by then."""
+    return int(enables * 4 * REG_NS + cycles_ns(4 * beats_per_port + 100) + 400)
+
+
+def record_beats(length):
+    return (1 + model.frame_chunks(length) + 3) // 4
+
+
+def timestamp_gap(release_ns, speed):
+    """Capture gap that scales to at least release_ns at speed."""
+    return -(-int(release_ns * 65536) // speed)
+
+
+def line_rate(case, ports, lengths, base, speeds=None, streams=STREAMS):
+    """Records at line-rate spacing: each is due one wire time after the last."""
+    for port in ports:
+        speed = SPEED_ONE if speeds is None else speeds[port]
+        timestamp = base
+        for index, length in enumerate(lengths):
+            case.record(port, index % streams, length, timestamp)
+            timestamp += timestamp_gap(wire_ns(length), speed) if speed else 1
+
+
+def random_groups(case, port, count, base, speed):
+    """Isolated frames, ties across streams, bursts stored out of order and runs
+    in one stream. Returns (groups, ties) that each give a checked release or
+    next winner when the data comes in time."""
+    rng = case.rng
+    timestamp = base
+    free = 0.0
+    release = 0.0
+    groups = 0
+    ties = 0
+    made = 0
+    while made < count:
+        kind = rng.random()
+        size = 1 if kind < 0.45 else rng.randint(2, 4)
+        streams = rng.sample(range(STREAMS), size)
+        lengths = [rng.choice(LENGTHS) for _ in range(size)]
+        if made == 0:
+            start = 0.0
+        else:
+            start = max(release, free) + rng.choice([12, 25, 40, 70])
+        step = timestamp_gap(start - release, speed) if made else 0
+        timestamp += step
+        release = start
+        members = []
+        if kind < 0.65:
+            members = [(stream, length, timestamp) for stream, length in zip(streams, lengths)]
+            ties += size - 1
+        elif kind < 0.85:
+            offsets = sorted(rng.randint(0, 6) for _ in range(size))
+            members = [(stream, length, timestamp + timestamp_gap(offset, speed))
+                       for stream, length, offset in zip(streams, lengths, offsets)]
+            rng.shuffle(members)
+        else:
+            # The interface promises no storage depth, so runs in one stream stay short
+            stream = streams[0]
+            lengths = [rng.choice(SHORT_LENGTHS) for _ in range(size)]
+            members = [(stream, length, timestamp) for length in lengths]
+            ties += size - 1
+        for stream, length, stamp in members:
+            case.record(port, stream, length, stamp)
+        beats = sum(max(6, model.frame_chunks(length)) for length in lengths)
+        free = start + cycles_ns(beats + 14) + 8
+        groups += 1
+        made += size
+    return groups, ties
+
+
+def enable_all(case, lead_ns, speeds=None, ports=range(PORTS), anchor=0):
+    case.epoch()
+    for port in ports:
+        speed = SPEED_ONE if speeds is None else speeds[port]
+        case.enable(port, speed, lead_ns, anchor, epoch=True)
+
+
+def disable_all(case, ports=range(PORTS)):
+    for port in ports:
+        case.disable(port)
+
+
+# Runs
+
+def workload():
+    case = Case("workload", 1, 400)
+    base = 7_000_000
+
+    # Stored backlog of full-size frames, all due at one instant
+    case.note(1)
+    enable_all(case, lead_for(PORTS, 200))
+    case.measure(1)
+    for port in range(PORTS):
+        for stream in range(STREAMS):
+            case.record(port, stream, FULL_FRAME, base)
+    case.send()
+    case.wait_idle()
+    case.measure_end()
+    for port in range(PORTS):
+        case.check_timed(port, 1, STREAMS - 1)
+
+    # Stored backlog of minimum frames
+    case.note(2)
+    disable_all(case)
+    enable_all(case, lead_for(2 * PORTS, 90))
+    case.measure(2)
+    for port in range(PORTS):
+        for index in range(64):
+            case.record(port, index % STREAMS, 64, base)
+    case.send()
+    case.wait_idle()
+    case.measure_end()
+    for port in range(PORTS):
+        case.check_timed(port, 1, 60)
+
+    # Full-size frames streamed through s_axis, all due on arrival
+    case.note(3)
+    disable_all(case)
+    enable_all(case, -400)
+    case.measure(3)
+    for port in range(PORTS):
+        for index in range(16):
+            case.record(port, index % STREAMS, FULL_FRAME, base)
+    case.send()
+    case.wait_idle()
+    case.measure_end()
+    case.check_counts(registers=True)
+    case.read_time()
+    return case
+
+
+def latency(name="latency", seed=2, stalls=False):
+    case = Case(name, seed, 600)
+    speeds = [SPEED_ONE, SPEED_ONE, 0x020000, 0x008000]
+    if stalls:
+        case.dma_mode(True, 20)
+        for port in range(PORTS):
+            case.mac_mode(port, MAC_RANDOM, 70)
+    for segment in range(3):
+        case.note(segment + 1)
+        if segment:
+            disable_all(case)
+        enable_all(case, 1800, speeds)
+        counts = []
+        for port in range(PORTS):
+            counts.append(random_groups(case, port, 16, 40_000_000 + segment * 1_000_000, speeds[port]))
+        case.send()
+        case.wait_idle()
+        for port in range(PORTS):
+            groups, ties = counts[port]
+            if stalls:
+                case.check_timed(port)
+            else:
+                case.check_timed(port, groups // 2, ties // 2)
+    case.check_counts(registers=True)
+    return case
+
+
+def rescale():
+    case = Case("rescale", 3, 400)
+    lead = 1500
+
+    case.note(1)
+    # Port 0: the example of the interface document, then a run of half nanoseconds
+    case.enable(0, 0x018000, lead)
+    for stream, timestamp in ((0, 5000), (0, 5100), (0, 5100), (1, 4900)):
+        case.record(0, stream, 64, timestamp)
+    for index in range(16):
+        case.record(0, 2, 16, 6000 + 37 * index)
+
+    # Port 1: a stream first seen 10 s after the base, a 6 s pause, a backward step
+    ten = 10 * SECOND
+    case.enable(1, SPEED_ONE, lead, anchor=ten)
+    base = 2 * SECOND
+    case.record(1, 0, 64, base)
+    case.record(1, 2, 64, base + 4 * SECOND)
+    case.record(1, 1, 64, base + ten)
+    case.record(1, 2, 100, base + ten)
+    for offset in (1000, 990, 1010, 2000):
+        case.record(1, 3, 64, base + ten + offset)
+    case.record(1, 4, 64, base + ten + 500)
+
+    # Port 2: scaled gap saturated at 2^47 - 1 ns
+    saturated = (1 << 47) - 1
+    case.enable(2, 0x020000, lead, anchor=saturated)
+    case.record(2, 0, 64, 1000)
+    case.record(2, 3, 64, 1000 + (1 << 46) - 100)
+    case.record(2, 1, 64, 1000 + (1 << 46) + 5)
+    case.record(2, 2, 64, 1000 + (1 << 46) + 5)
+    case.record(2, 1, 64, 1000 + (1 << 46) + 1005)
+
+    # Port 3: gap limited to 2^48 - 1 at the smallest speed, timestamps near 2^64
+    limited = (1 << 32) - 1
+    case.enable(3, 0x000001, lead, anchor=limited)
+    base = 0xF000_0000_0000_0000
+    case.record(3, 0, 64, base)
+    case.record(3, 1, 64, base + (1 << 50))
+    case.record(3, 2, 64, base - 5)
+    case.record(3, 3, 64, 0xFFFF_FFFF_FFFF_FFF0)
+    case.record(3, 1, 64, base + (1 << 50) + (1 << 20))
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 2)
+
+    case.note(2)
+    disable_all(case)
+    # Port 0: speed and start written while enabled apply at the next enable
+    thirteen = 13 * SECOND
+    case.enable(0, SPEED_ONE, 2500, anchor=thirteen)
+    base = 3 * SECOND
+    case.record(0, 0, 64, base)
+    case.record(0, 0, 64, base + 10 * SECOND)
+    case.record(0, 1, 64, base + 12 * SECOND)
+    # Port 1: fractions of a nanosecond accumulate in Q
+    case.enable(1, 0x00C001, lead)
+    for index in range(20):
+        case.record(1, 0, 16, 100 + 60 * index)
+    # Port 2: speed 0 puts every record at the start time
+    case.enable(2, 0x000000, lead)
+    for index in range(12):
+        case.record(2, index % 4, 64, 50_000 + 999 * index)
+    # Port 3: the largest speed
+    case.enable(3, 0xFFFFFF, lead)
+    for index in range(10):
+        case.record(3, index % 2, 64, 1000 + index)
+    case.send()
+    case.wait_sent()
+    case.write(port_reg(0, REG_SPEED), 0x020000)
+    case.write_start(0, 4500)
+    case.read(port_reg(0, REG_SPEED))
+    case.read(port_reg(0, REG_START_LO))
+    case.read(port_reg(0, REG_START_HI))
+    case.record(0, 0, 64, base + thirteen)
+    case.record(0, 1, 64, base + thirteen)
+    case.send([0])
+    case.wait_idle()
+    case.check_timed(0, 1, 1)
+    for port in (1, 2, 3):
+        case.check_timed(port, 1)
+    case.disable(0)
+    case.enable(0, 0x020000, keep_speed=True, keep_start=True)
+    base = 5 * SECOND
+    case.record(0, 0, 64, base)
+    case.record(0, 0, 64, base + 100)
+    case.record(0, 1, 64, base + 50)
+    case.send([0])
+    case.wait_idle()
+    case.check_timed(0, 2)
+    case.check_counts(registers=True)
+    return case
+
+
+def framing():
+    case = Case("framing", 4, 600)
+    enable_all(case, 2500)
+    gap = 300
+    stamp = [100_000] * PORTS
+
+    def normal(port, count=2, length=200):
+        for _ in range(count):
+            case.record(port, case.rng.randrange(STREAMS), length, stamp[port])
+            stamp[port] += gap
+
+    # Port 0: records that the parser drops, pads and the largest frame
+    normal(0)
+    case.record(0, 1, 100, stamp[0], header_port=2)
+    normal(0, 1)
+    case.record(0, 2, 100, stamp[0], header_stream=STREAMS)
+    case.record(0, 3, 100, stamp[0], header_stream=255)
+    case.record(0, 3, 100, stamp[0], header_port=7)
+    normal(0, 1)
+    case.captures[0].pad(3)
+    case.span_block(0, 4, 1537, stamp[0])
+    normal(0, 1)
+    case.record(0, 5, 1536, stamp[0])
+    stamp[0] += gap
+    normal(0, 1, 1)
+    normal(0, 1, 16)
+    normal(0, 1, 17)
+    case.record(0, 6, 100, stamp[0], header_length=60000)
+    normal(0, 3)
+    case.captures[0].pad_to_block()
+    normal(0, 2)
+
+    # Port 1: the first record after enable cut by an early tlast, then more cuts
+    case.cut_record(1, 0, FULL_FRAME, stamp[1] + 50_000)
+    normal(1, 3)
+    case.cut_record(1, 0, 800, stamp[1] + 90_000)
+    normal(1, 2)
+    case.captures[1].omit_tlast = False
+    case.pad_to(1, model.BLOCK_CHUNKS - 40)
+    case.captures[1].omit_tlast = True
+    case.record(1, 2, FULL_FRAME, stamp[1])
+    stamp[1] += gap
+    normal(1, 3)
+    case.record(1, 3, 100, stamp[1], header_reserved=1)
+    normal(1, 2)
+    case.captures[1].pad_to_block()
+    normal(1, 2)
+
+    # Port 2: block headers with offset 0, reserved bits and a wrong offset
+    normal(2)
+    case.span_block(2, 1, FULL_FRAME, stamp[2])
+    case.captures[2].header_override = model.block_header(0)
+    normal(2, 3)
+    case.captures[2].pad_to_block()
+    normal(2)
+    case.span_block(2, 2, FULL_FRAME, stamp[2])
+    normal(2, 1)
+    capture = case.captures[2]
+    capture.header_override = model.block_header(capture.header_positions[0], reserved=0x10)
+    normal(2, 3)
+    capture.pad_to_block()
+    normal(2)
+    case.span_block(2, 3, FULL_FRAME, stamp[2])
+    normal(2, 3, 64)
+    capture.header_override = model.block_header(capture.header_positions[1])
+    normal(2, 2)
+    case.record(2, 4, 100, stamp[2], header_length=60)
+    stamp[2] += gap
+    normal(2, 2)
+    case.captures[2].pad_to_block()
+    normal(2, 2)
+
+    # Port 3: a block of pads, a record ending on the block's last chunk, largest frames back to back
+    normal(3)
+    case.captures[3].pad_to_block()
+    case.captures[3].pad(model.BLOCK_CHUNKS - 1)
+    normal(3, 1)
+    case.pad_to(3, model.BLOCK_CHUNKS - 17)
+    case.record(3, 2, 256, stamp[3])
+    stamp[3] += gap
+    normal(3, 1)
+    for index in range(3):
+        case.record(3, 4 + index, 1536, stamp[3])
+        stamp[3] += gap
+    normal(3, 2)
+
+    case.send()
+    case.wait_idle()
+    case.check_counts()
+    return case
+
+
+def ports():
+    case = Case("ports", 5, 900)
+    full = [FULL_FRAME] * 12
+
+    # A port disabled from reset takes its records at full rate and counts them
+    case.note(1)
+    enable_all(case, lead_for(3, 100), ports=(0, 1, 3))
+    line_rate(case, (0, 1, 3), full, 10_000)
+    for index in range(24):
+        case.record(2, index % STREAMS, FULL_FRAME, 10_000 + index)
+    case.send()
+    case.wait_sent(2900)
+    case.wait_idle()
+    for port in (0, 1, 3):
+        case.check_timed(port, 10)
+    case.check_counts()
+
+    # A port held back by its release times does not slow the others
+    case.note(2)
+    disable_all(case, (0, 1, 3))
+    speeds = [0x020000, SPEED_ONE, SPEED_ONE, SPEED_ONE]
+    enable_all(case, 1200, speeds)
+    line_rate(case, range(PORTS), [FULL_FRAME] * 20, 20_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 15 if port else 10)
+        case.command(CMD_CHECK_TIMED, port, 1)
+
+    # Disabling a port whose MAC holds tready low stops nothing else
+    case.note(3)
+    disable_all(case)
+    case.mac_mode(2, MAC_HOLD)
+    enable_all(case, 1200)
+    line_rate(case, (0, 1, 3), [FULL_FRAME] * 16, 30_000)
+    line_rate(case, (2,), [FULL_FRAME] * 10, 30_000)
+    case.send()
+    case.wait(2000)
+    case.disable(2, exact=False)
+    case.wait(500)
+    case.mac_mode(2, MAC_READY)
+    case.wait_idle()
+    case.check_counts()
+    for port in (0, 1, 3):
+        case.check_timed(port, 12)
+        case.command(CMD_CHECK_TIMED, port, 1)
+    case.enable(2, SPEED_ONE, 1200)
+    line_rate(case, (2,), [FULL_FRAME] * 4, 40_000)
+    case.send([2])
+    case.wait_idle()
+    case.check_timed(2, 3)
+
+    # Alternating 1,518- and 1,024-byte frames at line rate, continuing across blocks
+    case.note(4)
+    disable_all(case)
+    enable_all(case, 1200)
+    line_rate(case, range(PORTS), [FULL_FRAME, 1024] * 12, 50_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 20)
+        case.command(CMD_CHECK_TIMED, port, 1)
+
+    # Disable flushes stored frames, and a set during a frame waits for its end
+    case.note(5)
+    case.disable(0)
+    case.enable(0, SPEED_ONE, 30_000)
+    for index in range(4):
+        case.record(0, index, 300, 60_000 + index)
+    case.send([0])
+    case.wait_sent()
+    case.wait(300)
+    case.disable(0)
+    case.mac_mode(0, MAC_HOLD)
+    case.enable(0, SPEED_ONE, -100)
+    case.record(0, 0, FULL_FRAME, 70_000)
+    case.send([0])
+    case.wait(400)
+    case.disable(0)
+    case.enable(0, SPEED_ONE, 4000, pending=True)
+    for index in range(3):
+        case.record(0, index, 500, 80_000)
+    case.send([0])
+    case.wait_sent()
+    case.wait(200)
+    case.mac_mode(0, MAC_READY)
+    case.wait_idle()
+    case.enable_takes_effect(0)
+    for index in range(3):
+        case.record(0, index, 500, 80_000 + 200 * index)
+    case.send([0])
+    case.wait_idle()
+    case.check_timed(0, 2)
+    case.check_counts(registers=True)
+    return case
+
+
+def shared():
+    case = Case("shared", 6, 600)
+    case.dma_mode(credit=False)
+    case.mac_mode(2, MAC_HOLD)
+    enable_all(case, 1200)
+    line_rate(case, range(PORTS), [FULL_FRAME] * 16, 10_000)
+    case.send()
+    case.wait(3000)
+    case.expect_stall(500)
+    case.mac_mode(2, MAC_READY)
+    case.wait_idle()
+    case.check_counts()
+    case.dma_mode(credit=True)
+    disable_all(case)
+    enable_all(case, 1200)
+    line_rate(case, range(PORTS), [FULL_FRAME, 64] * 4, 20_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 4)
+    case.check_counts()
+    return case
+
+
+def resets():
+    case = Case("resets", 7, 900)
+    speed_after = 0x012345
+
+    # rst_n alone at several beats of a frame, with a beat and a register write right after
+    for number, beat in enumerate((0, 1, 47, 93, 94)):
+        case.note(number + 1)
+        enable_all(case, -200)
+        for port in range(PORTS):
+            for index in range(4):
+                case.record(port, index, FULL_FRAME, 1000)
+        case.send()
+        case.reset_main(16, trigger=(0, beat), write_after=(port_reg(1, REG_SPEED), speed_after))
+        for port in range(PORTS):
+            case.record(port, 0, 64, 5)
+            case.record(port, 1, 64, 5)
+        case.send()
+        case.wait_idle()
+        case.command(CMD_READ, flags=1, a=port_reg(1, REG_SPEED))
+        case.check_counts(registers=True)
+        case.read_time()
+
+    # mgmt_rst_n alone while frames are replayed on time
+    case.note(6)
+    enable_all(case, 1200)
+    line_rate(case, range(PORTS), [FULL_FRAME, 200] * 6, 10_000)
+    case.send()
+    case.wait(600)
+    case.reset_mgmt(8, in_flight=port_reg(0, REG_SPEED))
+    case.reset_mgmt(8, after=port_reg(1, REG_SPEED))
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 8)
+        case.command(CMD_CHECK_TIMED, port, 1)
+    case.check_counts(registers=True)
+
+    # Both resets together in mid-traffic
+    case.note(7)
+    disable_all(case)
+    enable_all(case, -100)
+    line_rate(case, range(PORTS), [FULL_FRAME] * 8, 20_000)
+    case.send()
+    case.wait(700)
+    case.reset_both()
+    case.check_counts(registers=True)
+
+    # ID and PARAMS answered during a long rst_n
+    case.note(8)
+    case.reset_main(300, identify=True)
+    case.read(REG_ID, 0x43545245)
+    enable_all(case, 1200)
+    line_rate(case, range(PORTS), [FULL_FRAME, 64, 600] * 2, 30_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 4)
+    case.check_counts(registers=True)
+    return case
+
+
+def crossing():
+    case = Case("crossing", 8, 1500)
+    speed_new = 0x020000
+    speed_address = port_reg(0, REG_SPEED)
+
+    def replay():
+        case.enable(0, speed_new, 450, alternative=SPEED_ONE, keep_speed=True)
+        case.record(0, 0, 64, 1000)
+        case.record(0, 0, 64, 1060)
+        case.send([0])
+        case.wait_idle()
+        case.check_timed(0, 2)
+        case.disable(0)
+        case.write(speed_address, SPEED_ONE)
+
+    case.note(1)
+    for offset in range(12):
+        case.reset_crossing(False, False, offset, speed_address, speed_new)
+        replay()
+    case.note(2)
+    for offset in range(32):
+        case.reset_crossing(True, False, offset, speed_address, speed_new)
+        replay()
+    case.note(3)
+    read_address = port_reg(1, REG_SPEED)
+    case.write(read_address, 0x00ABCD)
+    for offset in range(12):
+        case.reset_crossing(False, True, offset, read_address)
+    for offset in range(32):
+        case.write(read_address, 0x00ABCD)
+        case.reset_crossing(True, True, offset, read_address)
+    case.check_counts(registers=True)
+    return case
+
+
+def registers():
+    case = Case("registers", 9, 300)
+    case.read(REG_ID, 0x43545245)
+    case.read(REG_PARAMS, 0x00000408)
+    case.read_time()
+    case.check_counts(registers=True)
+    unlisted = [0x06, 0x07, 0x0F, 0x16, 0x1F, 0x26, 0x2C, 0x37, 0x4F, 0x50, 0x80, 0xFF]
+    for address in unlisted:
+        case.read(address, 0)
+    for address in unlisted:
+        case.write(address, 0xFFFF_FFFF)
+    for address in unlisted:
+        case.read(address, 0)
+    for address in (REG_ID, REG_PARAMS, REG_TIME_LO, REG_DROPPED, REG_FRAMING):
+        case.write(address, 0x5A5A_5A5A)
+    case.read(REG_ID, 0x43545245)
+    case.read(REG_PARAMS, 0x00000408)
+    for port in range(PORTS):
+        case.write(port_reg(port, REG_ENABLE), 0xFFFF_FFFE)
+        case.write(port_reg(port, REG_LATE), 0xFFFF_FFFF)
+        case.write(port_reg(port, REG_DISCARDED), 0xFFFF_FFFF)
+        case.write(port_reg(port, REG_SPEED), 0xFFFF_FFFF)
+        case.write(port_reg(port, REG_START_LO), 0xA5A5_A5A5 ^ port)
+        case.write(port_reg(port, REG_START_HI), 0xFFFF_FFFF)
+    case.check_counts(registers=True)
+    for port in range(PORTS):
+        case.write(port_reg(port, REG_SPEED), 0x010000 + 0x1111 * port)
+        case.write(port_reg(port, REG_START_LO), 0x0123_4567 + port)
+        case.write(port_reg(port, REG_START_HI), 0x89AB + port)
+    case.check_counts(registers=True)
+    case.read_time()
+
+    # Each port uses its own speed
+    speeds = [0x010000, 0x018000, 0x00C000, 0x024000]
+    enable_all(case, 1200, speeds)
+    for port in range(PORTS):
+        for index in range(6):
+            case.record(port, index % 3, 100, 9000 + 90 * index)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 3)
+    case.check_counts(registers=True)
+    case.read_time()
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "latency": latency,
+    "stalls": lambda: latency("stalls", 12, stalls=True),
+    "rescale": rescale,
+    "framing": framing,
+    "ports": ports,
+    "shared": shared,
+    "resets": resets,
+    "crossing": crossing,
+    "registers": registers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.runs:
+        case = RUNS[name]()
+        path = case.save(arguments.out)
+        print(f"{os.path.relpath(path)}: {len(case.words)} words, dropped {case.dropped()}, framing {case.framing()}")
+
+
+if __name__ == "__main__":
+    main()
