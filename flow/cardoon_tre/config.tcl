@@ -1,0 +1,63 @@
+# Cardoon-TRE top settings, read by every stage of the flow
+
+set design cardoon_tre
+set clock_port clk
+set clock_period 853
+set sdc_func constraints/cardoon_tre.func.sdc
+set sdc_shift constraints/cardoon_tre.shift.sdc
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set vt_list {LVT RVT}
+set macro_masters {port_slice}
+set macro_lef [list $::env(SLICE_LEF)]
+set macro_lib {}
+
+# Synthesis
+set synth_blackboxes {port_slice}
+# The slice RTL is parsed, though not built, so its SRAM must be known
+set synth_cell_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set synth_driver BUFx4_ASAP7_75t_R
+set synth_load_ff 5
+set slvt_limit_pct 32
+
+# Slice abstract
+set abstract_obs_layers {M1 M2 M3 M4 M5}
+set reserved_layer M6
+set reserved_period 0.192
+set reserved_offset 0.016
+
+# Floorplan
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set spine_width 30.24
+set edge_margin 4.32
+set channel_max 12.0
+set channel_min 6.0
+set slice_halo 1.08
+set grid_x 0.432
+set core_margin 1.08
+
+# Pins, by die edge and region
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_south_width 86.4
+set pin_north_width 30.24
+set pins_south {clk rst_n s_axis_*}
+set pins_north {mgmt_clk mgmt_rst_n reg_* scan_*}
+set pins_mac {mac0_* mac1_* mac2_* mac3_*}
+
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan: chains by clock, and no chain ending on a synchronizer's first stage
+set scan_plan {clk: 16 17 18; mgmt_clk: 19}
+set scan_skip_pattern {*.stage1*}
+
+# Placement
+set place_density 0.60
+set place_pad 1
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,119 @@
+# Taps and the top power grid: rails, M5 and M6 over the spine and the
+# margins, M7 over everything and down onto the slices' M6 supply pins, M8
+# and M9 for power
+
+set input_db 2_2_scan.odb
+source flow/load.tcl
+
+# Keep-out and taps, with rows cut by the halo around each slice
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: the M7 straps land on their M6 supply pins
+define_pdn_grid -name slices -macro -cells $macro_masters -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# M6 straps between M5 and M7 are drawn here. Only the two free tracks
+# between reserved ones can carry them, at minimum width, and pdngen neither
+# keeps such straps beside the reserved-track blockages nor builds a via
+# onto them, so the kit's single-cut vias are placed at every crossing.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [$tech findLayer M6]
+set half_width [expr {[$m6 getWidth] / 2}]
+set track_pitch [$m6 getPitch]
+set strap_period [expr {14 * round($reserved_period * $dbu)}]
+set core [$block getCoreArea]
+
+set keep_outs {}
+set halo [expr {round($slice_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc straps {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+set first_track [expr {round($reserved_offset * $dbu)}]
+foreach {name track} {VDD 1 VSS 2} {
+  set net [$block findNet $name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set m5_straps [straps $net M5]
+  set m7_straps [straps $net M7]
+  set start [expr {$first_track + $track * $track_pitch}]
+  while {$start < [$core yMin] + $half_width} {
+    incr start $strap_period
+  }
+  for {set y $start} {$y + $half_width <= [$core yMax]} {incr y $strap_period} {
+    set spans [list [list [$core xMin] [$core xMax]]]
+    foreach box $keep_outs {
+      lassign $box kx0 ky0 kx1 ky1
+      if {$y + $half_width <= $ky0 || $y - $half_width >= $ky1} continue
+      set kept {}
+      foreach span $spans {
+        lassign $span x0 x1
+        if {$kx1 <= $x0 || $kx0 >= $x1} {
+          lappend kept $span
+          continue
+        }
+        if {$kx0 > $x0} { lappend kept [list $x0 $kx0] }
+        if {$kx1 < $x1} { lappend kept [list $kx1 $x1] }
+      }
+      set spans $kept
+    }
+    foreach span $spans {
+      lassign $span x0 x1
+      odb::dbSBox_create $swire $m6 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE
+      foreach {via cut_offsets straps} [list VIA56 {-36 36} $m5_straps VIA67 {-192 -64 64 192} $m7_straps] {
+        set tech_via [$tech findVia $via]
+        foreach strap $straps {
+          lassign $strap sx0 sy0 sx1 sy1
+          if {$sy0 > $y || $sy1 < $y} continue
+          set middle [expr {($sx0 + $sx1) / 2}]
+          if {$middle < $x0 + 100 || $middle > $x1 - 100} continue
+          foreach offset $cut_offsets {
+            odb::dbSBox_create $swire $tech_via [expr {$middle + $offset}] $y STRIPE
+          }
+        }
+      }
+    }
+  }
+}
+
+write_db $results/2_3_pdn.odb
+file copy -force $results/2_3_pdn.odb $results/2_floorplan.odb

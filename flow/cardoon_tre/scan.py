@@ -1,0 +1,144 @@
+# Top scan: swap flops for their scan twins, then stitch one set of chains per clock
+import fnmatch
+import os
+import re
+import sys
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString(f"source {os.environ['FLOW_CONFIG']}")
+results = os.environ["RESULTS"]
+
+
+def setting(name):
+    return design.evalTclString(f"set ::{name}")
+
+
+def label(inst):
+    return inst.getName().replace("\\", "")
+
+
+def swap(block):
+    db = tech.getDB()
+    count = 0
+    for inst in list(block.getInsts()):
+        found = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", inst.getMaster().getName())
+        if not found:
+            continue
+        master = db.findMaster(f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}")
+        if master is None:
+            raise SystemExit(f"no scan twin for {inst.getMaster().getName()}")
+        name = inst.getName()
+        nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
+        odb.dbInst_destroy(inst)
+        twin = odb.dbInst_create(block, master, name)
+        for pin, net in nets.items():
+            if net is not None:
+                twin.findITerm(pin).connect(net)
+        count += 1
+    print(f"swapped {count} flops")
+
+
+# The clock port behind a flop, through clock gates and buffers
+def clock_source(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(32):
+        if net is None:
+            return None
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        gate = drivers[0].getInst()
+        inputs = [iterm for iterm in gate.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() in ("CLK", "A")]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# Chains of one clock. The flops are cut into strips of equal count from west
+# to east, and each chain runs south down the west half of its strip and back
+# north up the east half, so that it starts and ends at its ports on the
+# north edge.
+def stitch_clock(block, flops, chains, skip):
+    flops = sorted(flops, key=lambda inst: centre(inst)[0])
+    size = -(-len(flops) // len(chains))
+    scan_en = block.findBTerm("scan_en").getNet()
+    for index, chain in enumerate(chains):
+        strip = flops[index * size:(index + 1) * size]
+        half = len(strip) // 2
+        order = sorted(strip[:half], key=lambda inst: -centre(inst)[1])
+        order += sorted(strip[half:], key=lambda inst: centre(inst)[1])
+
+        # A chain must not end on the first stage of a synchronizer
+        while any(fnmatch.fnmatchcase(label(order[-1]), pattern) for pattern in skip):
+            order.insert(len(order) // 2, order.pop())
+
+        port_in = block.findBTerm(f"scan_in[{chain}]")
+        previous = port_in.getNet()
+        if previous is None:
+            previous = odb.dbNet_create(block, f"scan_in_{chain}")
+            port_in.connect(previous)
+        for inst in order:
+            inst.findITerm("SI").connect(previous)
+            inst.findITerm("SE").connect(scan_en)
+            output = inst.findITerm("QN")
+            if output.getNet() is None:
+                net = odb.dbNet_create(block, f"scan_{chain}_{label(inst)}")
+                output.connect(net)
+            previous = output.getNet()
+
+        # Take the port off its tie and onto the last flop
+        port = block.findBTerm(f"scan_out[{chain}]")
+        tie = port.getNet()
+        port.disconnect()
+        port.connect(previous)
+        if tie is not None and not tie.getBTerms():
+            loads = [iterm for iterm in tie.getITerms() if iterm.isInputSignal()]
+            if not loads:
+                for iterm in list(tie.getITerms()):
+                    odb.dbInst_destroy(iterm.getInst())
+                odb.dbNet_destroy(tie)
+        print(f"chain {chain}: {len(order)} flops, ends at {label(order[-1])}")
+
+
+def stitch(block):
+    skip = setting("scan_skip_pattern").split()
+    domains = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("SDFH"):
+            domains.setdefault(clock_source(inst), []).append(inst)
+    plan = {}
+    for entry in setting("scan_plan").split(";"):
+        clock, chains = entry.split(":")
+        plan[clock.strip()] = [int(chain) for chain in chains.split()]
+    unknown = sorted(str(clock) for clock in domains if clock not in plan)
+    if unknown:
+        raise SystemExit(f"flops on clocks without chains: {unknown}")
+    for clock, chains in plan.items():
+        if not domains.get(clock):
+            raise SystemExit(f"no scan flops on {clock}")
+        stitch_clock(block, domains[clock], chains, skip)
+
+
+step = sys.argv[1]
+if step == "swap":
+    design.readDb(f"{results}/2_1_floorplan.odb")
+    swap(design.getBlock())
+    design.writeDb(f"{results}/2_2_scan.odb")
+elif step == "stitch":
+    design.readDb(f"{results}/3_1_global.odb")
+    stitch(design.getBlock())
+    design.writeDb(f"{results}/3_2_scan.odb")
+else:
+    raise SystemExit(f"unknown step {step}")

@@ -1,0 +1,63 @@
+# Top synthesis, the port slices kept as black boxes
+yosys -import
+
+source $::env(FLOW_CONFIG)
+set macro_lef {}
+source flow/libraries.tcl
+set results $::env(RESULTS)
+
+# Libraries and sources
+foreach lib [concat $lib_slow $synth_cell_libs] {
+  read_liberty -lib $lib
+}
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $design]
+foreach module $synth_blackboxes {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# A black box keeps its module's parameters, which the netlist must not carry
+foreach module $synth_blackboxes {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
+
+# Generic synthesis
+synth -flatten -top $design -noabc -run :fine
+synth -top $design -noabc -run fine:check
+opt -purge
+renames -wire
+
+# Flip-flops from the first flavour
+set dont_use_args {}
+foreach cell $synth_dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+set seq_lib [lsearch -inline -glob $lib_slow *SEQ_[lindex $vt_list 0]_SS*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+# Logic mapping for delay
+set constraints [open $results/abc.constr w]
+puts $constraints "set_driving_cell $synth_driver"
+puts $constraints "set_load $synth_load_ff"
+close $constraints
+set lib_args {}
+foreach lib $lib_slow {
+  lappend lib_args -liberty $lib
+}
+setundef -zero
+abc -D $clock_period -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $results/abc.constr {*}$lib_args {*}$dont_use_args
+
+# Clean-up and ties
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+tee -o $results/1_synth_stat.txt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $results/1_synth.v
