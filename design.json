@@ -51,7 +51,25 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cardoon_tre_tb",
+    "files": ["tb/tre_tb_pkg.sv", "tb/cardoon_tre_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls",
+      "+test=rescale",
+      "+test=framing",
+      "+test=ports",
+      "+test=shared",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=crossing",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/tre_model.py",
   "macros": [

@@ -26,7 +26,42 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "cardoon_tre_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/cardoon_tre.sv",
+      "rtl/tre_cdc_handshake.sv",
+      "rtl/tre_event_counter.sv",
+      "rtl/tre_ingress.sv",
+      "rtl/tre_link_slice.sv",
+      "rtl/tre_mgmt.sv",
+      "rtl/tre_port_fifo.sv",
+      "rtl/tre_port_parser.sv",
+      "rtl/tre_reg_file.sv",
+      "rtl/tre_reset_sync.sv",
+      "rtl/tre_reset_tree.sv",
+      "rtl/tre_sync.sv",
+      "rtl/tre_time_base.sv",
+      "tb/tre_tb_pkg.sv",
+      "tb/cardoon_tre_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls",
+      "+test=rescale",
+      "+test=framing",
+      "+test=ports",
+      "+test=shared",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=crossing",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/tre_model.py",
   "macros": [
