@@ -62,7 +62,7 @@
       "+test=latency",
       "+test=stalls",
       "+test=rescale",
-      "+test=framing",
+      "+test=format",
       "+test=ports",
       "+test=shared",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",

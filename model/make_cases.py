@@ -434,6 +434,17 @@ def workload():
     case.send()
     case.wait_idle()
     case.measure_end()
+
+    # Alternating 1,518- and 1,024-byte frames at line rate, continuing across blocks
+    case.note(4)
+    disable_all(case)
+    enable_all(case, 1200)
+    line_rate(case, range(PORTS), [FULL_FRAME, 1024] * 12, 50_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 20)
+        case.command(CMD_CHECK_TIMED, port, 1)
     case.check_counts(registers=True)
     case.read_time()
     return case
@@ -561,8 +572,8 @@ def rescale():
     return case
 
 
-def framing():
-    case = Case("framing", 4, 600)
+def format_errors():
+    case = Case("format", 4, 600)
     enable_all(case, 2500)
     gap = 300
     stamp = [100_000] * PORTS
@@ -705,19 +716,8 @@ def ports():
     case.wait_idle()
     case.check_timed(2, 3)
 
-    # Alternating 1,518- and 1,024-byte frames at line rate, continuing across blocks
-    case.note(4)
-    disable_all(case)
-    enable_all(case, 1200)
-    line_rate(case, range(PORTS), [FULL_FRAME, 1024] * 12, 50_000)
-    case.send()
-    case.wait_idle()
-    for port in range(PORTS):
-        case.check_timed(port, 20)
-        case.command(CMD_CHECK_TIMED, port, 1)
-
     # Disable flushes stored frames, and a set during a frame waits for its end
-    case.note(5)
+    case.note(4)
     case.disable(0)
     case.enable(0, SPEED_ONE, 30_000)
     for index in range(4):
@@ -921,7 +921,7 @@ RUNS = {
     "latency": latency,
     "stalls": lambda: latency("stalls", 12, stalls=True),
     "rescale": rescale,
-    "framing": framing,
+    "format": format_errors,
     "ports": ports,
     "shared": shared,
     "resets": resets,
