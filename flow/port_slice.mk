@@ -1,1 +1,69 @@
 # Port slice flow targets
+
+PORT_SLICE := $(BUILD)/port_slice
+PORT_SLICE_RTL ?= rtl/tre_pkg.sv rtl/tre_sync.sv rtl/tre_reset_sync.sv rtl/tre_clock_gate.sv \
+  rtl/tre_sram_128x64.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/port_slice.sv
+PORT_SLICE_SETTINGS := flow/port_slice/config.tcl flow/libraries.tcl
+PORT_SLICE_ENV = FLOW_CONFIG=flow/port_slice/config.tcl RESULTS=$(PORT_SLICE) THREADS=$(THREADS)
+
+# One stage: run the tool with its log, print the log's end on a failure, and
+# note the time taken
+define port_slice_stage
+	@mkdir -p $(PORT_SLICE)
+	@start=$$(date +%s); \
+	if ! $(PORT_SLICE_ENV) $(2) > $(PORT_SLICE)/$(1).log 2>&1; then \
+	  tail -n 30 $(PORT_SLICE)/$(1).log; echo "port_slice: $(1) failed, see $(PORT_SLICE)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(PORT_SLICE)/times.txt
+endef
+
+.PHONY: port_slice-synth port_slice-floorplan port_slice-global port_slice-ci port_slice-place port_slice-clean
+
+port_slice-synth: $(PORT_SLICE)/1_synth.v
+port_slice-floorplan: $(PORT_SLICE)/2_floorplan.odb
+port_slice-global: $(PORT_SLICE)/3_1_global.odb
+port_slice-place: $(PORT_SLICE)/3_place_report.txt
+
+# CI: through global placement, then the checks on that database
+port_slice-ci: $(PORT_SLICE)/3_2_scan_check.txt
+
+$(PORT_SLICE)/1_synth.v: $(PORT_SLICE_RTL) flow/synth.tcl $(PORT_SLICE_SETTINGS)
+	$(call port_slice_stage,1_synth,RTL_FILES="$(PORT_SLICE_RTL)" yosys -c flow/synth.tcl)
+
+$(PORT_SLICE)/2_1_floorplan.odb: $(PORT_SLICE)/1_synth.v flow/floorplan.tcl constraints/port_slice.func.sdc
+	$(call port_slice_stage,2_1_floorplan,openroad -exit flow/floorplan.tcl)
+
+$(PORT_SLICE)/2_2_macros.odb: $(PORT_SLICE)/2_1_floorplan.odb flow/macros.py
+	$(call port_slice_stage,2_2_macros,openroad -python -exit flow/macros.py)
+
+$(PORT_SLICE)/2_3_pins.odb: $(PORT_SLICE)/2_2_macros.odb flow/pins.py
+	$(call port_slice_stage,2_3_pins,openroad -python -exit flow/pins.py)
+
+$(PORT_SLICE)/2_4_scan.odb: $(PORT_SLICE)/2_3_pins.odb flow/scan.py
+	$(call port_slice_stage,2_4_scan,openroad -python -exit flow/scan.py swap)
+
+$(PORT_SLICE)/2_floorplan.odb: $(PORT_SLICE)/2_4_scan.odb flow/pdn.tcl flow/load.tcl
+	$(call port_slice_stage,2_5_pdn,openroad -exit flow/pdn.tcl)
+
+$(PORT_SLICE)/3_1_global.odb: $(PORT_SLICE)/2_floorplan.odb flow/global_place.tcl
+	$(call port_slice_stage,3_1_global,openroad -exit flow/global_place.tcl)
+
+$(PORT_SLICE)/3_2_scan_check.txt: $(PORT_SLICE)/3_2_scan.odb flow/check.tcl
+	$(call port_slice_stage,3_2_scan_check,openroad -exit flow/check.tcl)
+
+$(PORT_SLICE)/3_2_scan.odb: $(PORT_SLICE)/3_1_global.odb flow/scan.py
+	$(call port_slice_stage,3_2_scan,openroad -python -exit flow/scan.py stitch)
+
+$(PORT_SLICE)/3_3_resized.odb: $(PORT_SLICE)/3_2_scan.odb flow/resize.tcl
+	$(call port_slice_stage,3_3_resize,openroad -exit flow/resize.tcl)
+
+$(PORT_SLICE)/3_place.odb: $(PORT_SLICE)/3_3_resized.odb flow/detail_place.tcl
+	$(call port_slice_stage,3_4_detail,openroad -exit flow/detail_place.tcl)
+
+$(PORT_SLICE)/3_place_report.txt: $(PORT_SLICE)/3_place.odb flow/report.tcl
+	$(call port_slice_stage,3_place_report,openroad -exit flow/report.tcl)
+	$(call port_slice_stage,3_place_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
+	  -rd def_file=$(PORT_SLICE)/3_place.def -rd image=$(PORT_SLICE)/3_place.png -rd width=480)
+
+port_slice-clean:
+	rm -rf $(PORT_SLICE)

@@ -1,0 +1,36 @@
+# Picture of a placed database, from its DEF, for the documents
+import os
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+layout = view.cellview(0).layout()
+view.clear_layers()
+
+# Cell outlines, and the macros by their M4 obstruction
+styles = {
+    "OUTLINE": (0x9a9a9a, 0xdcdcdc, 0),
+    "M4.OBS": (0x7a2020, 0xc87878, 0),
+}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.name not in styles:
+        continue
+    frame, fill, pattern = styles[info.name]
+    node = pya.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.frame_color = frame
+    node.fill_color = fill
+    node.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), node)
+
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+box = layout.top_cell().bbox()
+view.save_image(image, int(width), int(int(width) * box.height() / box.width()))

@@ -1,0 +1,73 @@
+# Port slice settings, read by every stage of the flow
+
+set design port_slice
+set clock_port clk
+set clock_period 853
+set sdc_func constraints/port_slice.func.sdc
+set sdc_shift constraints/port_slice.shift.sdc
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set vt_list {LVT RVT SLVT}
+set macro_masters {fakeregfile_128x64}
+set macro_count 17
+set macro_lef [list $platform/lef/fakeregfile_128x64.lef]
+set macro_lib [list $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+# Synthesis
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load_ff 3.898
+set slvt_limit_pct 32
+
+# Floorplan
+set core_utilization 0.54
+set die_height 155.52
+set die_margin_x 1.08
+set die_margin_y 1.08
+set die_width_step 0.432
+
+# Macros
+set macro_stream_regex {g_stream\[(?P<stream>\d+)\]\.u_fifo\.u_sram_(?P<half>low|high)\.}
+set macro_halves {low high}
+set macro_descriptor_regex {u_desc\.u_sram\.}
+set macro_halo 1.0
+set macro_pair_channel 14.0
+set macro_row_gap 4.0
+set macro_pair_gap 2.0
+set macro_east_margin 6.0
+set descriptor_gap 2.0
+set logic_west_min 10.0
+
+# Pins, south to north
+set pin_layer M4
+set pin_length 0.240
+set pin_edge_margin 2.0
+set pin_west {in_valid in_ready in_last in_abort in_data* clk rst_n tb_ns* cfg_enable cfg_speed* cfg_start* sts_* scan_en scan_in* scan_out*}
+set pin_east {mac_data[0:63] mac_valid mac_ready mac_last mac_keep* mac_data[64:127]}
+
+# Taps and power grid
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 2.0
+set reserved_layer M6
+set reserved_period 0.192
+set reserved_offset 0.016
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.032
+set m6_pitch 2.88
+set m6_cut_pitch 0.058
+
+# Scan
+set scan_chains 4
+set scan_cell SDFHx1_ASAP7_75t_L
+set scan_skip_pattern {*.stage1*}
+set scan_strip 5.0
+
+# Placement and repair
+set place_density 0.62
+set place_pad 1
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set port_buffer BUFx4_ASAP7_75t_L

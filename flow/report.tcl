@@ -1,0 +1,70 @@
+# Timing, area and cell counts of the placed slice, and its picture
+
+set input_db 3_place.odb
+source flow/load.tcl
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set report $results/3_place_report.txt
+set block [ord::get_db_block]
+
+# Cells by kind and flavour, taps left out
+set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0 taps 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} continue
+  if {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts cells
+  switch -glob $name {
+    SDFH* - DFF* { dict incr counts flops }
+    ICG* { dict incr counts clock_gates }
+    BUF* { dict incr counts buffers }
+  }
+  switch -glob $name {
+    *_SL { dict incr counts SLVT }
+    *_L { dict incr counts LVT }
+    *_R { dict incr counts RVT }
+  }
+}
+set slvt_pct [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]
+
+proc section {report title} {
+  set file [open $report a]
+  puts $file "\n== $title"
+  close $file
+}
+
+set file [open $report w]
+puts $file "== Cells"
+dict for {key value} $counts {
+  puts $file [format "%-12s %d" $key $value]
+}
+puts $file [format "%-12s %.1f" slvt_pct $slvt_pct]
+close $file
+report_design_area >> $report
+
+section $report "Setup at SS"
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+section $report "Hold at SS"
+report_worst_slack -min -digits 1 >> $report
+section $report "Design rules"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+section $report "Worst paths"
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $results/3_place_endpoints.txt
+
+# Layout for the picture
+write_def $results/3_place.def
+set file [open $results/lef_files.txt w]
+puts $file [join $lef_files " "]
+close $file
+
+if {$slvt_pct > $slvt_limit_pct} {
+  error "SLVT is [format %.1f $slvt_pct]% of the cells, above $slvt_limit_pct%"
+}

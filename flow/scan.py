@@ -1,0 +1,120 @@
+# Scan: swap flops for their scan twins, then stitch chains by location
+import fnmatch
+import os
+import re
+import sys
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString(f"source {os.environ['FLOW_CONFIG']}")
+results = os.environ["RESULTS"]
+step = sys.argv[1]
+block = None
+
+
+def setting(name):
+    return design.evalTclString(f"set ::{name}")
+
+
+def label(inst):
+    return inst.getName().replace("\\", "")
+
+
+# Swap. The kit's scan_replace crashes on ASAP7, so each DFFHQN is rebuilt
+# as the SDFH of the same drive and flavour, under the same name.
+def swap():
+    db = tech.getDB()
+    count = 0
+    for inst in list(block.getInsts()):
+        found = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", inst.getMaster().getName())
+        if not found:
+            continue
+        master = db.findMaster(f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}")
+        if master is None:
+            raise SystemExit(f"no scan twin for {inst.getMaster().getName()}")
+        name = inst.getName()
+        nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
+        odb.dbInst_destroy(inst)
+        twin = odb.dbInst_create(block, master, name)
+        for pin, net in nets.items():
+            if net is not None:
+                twin.findITerm(pin).connect(net)
+        count += 1
+    print(f"swapped {count} flops")
+
+
+# Stitch. Flops are split into bands of equal count by height, one chain a
+# band. Each chain runs east through the lower half of its band in short
+# columns and back west through the upper half, so it starts and ends near
+# its ports on the west edge.
+def stitch():
+    chains = int(setting("scan_chains"))
+    strip = design.micronToDBU(float(setting("scan_strip")))
+    skip = setting("scan_skip_pattern").split()
+    scan_en = block.findBTerm("scan_en").getNet()
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    if not flops:
+        raise SystemExit("no scan flops to stitch")
+
+    def centre(inst):
+        box = inst.getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+    def snake(group, eastward):
+        columns = {}
+        for inst in group:
+            columns.setdefault(centre(inst)[0] // strip, []).append(inst)
+        order = []
+        for index, column in enumerate(sorted(columns, reverse=not eastward)):
+            order += sorted(columns[column], key=lambda inst: centre(inst)[1], reverse=index % 2 == 1)
+        return order
+
+    flops.sort(key=lambda inst: centre(inst)[1])
+    size = -(-len(flops) // chains)
+    for chain in range(chains):
+        band = flops[chain * size:(chain + 1) * size]
+        half = len(band) // 2
+        order = snake(band[:half], True) + snake(band[half:], False)
+
+        # A chain must not end on the first stage of a synchronizer
+        while any(fnmatch.fnmatchcase(label(order[-1]), pattern) for pattern in skip):
+            order.insert(len(order) // 2, order.pop())
+
+        previous = block.findBTerm(f"scan_in[{chain}]").getNet()
+        for inst in order:
+            inst.findITerm("SI").connect(previous)
+            inst.findITerm("SE").connect(scan_en)
+            output = inst.findITerm("QN")
+            if output.getNet() is None:
+                net = odb.dbNet_create(block, f"scan_{chain}_{label(inst)}")
+                output.connect(net)
+            previous = output.getNet()
+
+        # Take the port off its tie and onto the last flop
+        port = block.findBTerm(f"scan_out[{chain}]")
+        tie = port.getNet()
+        port.disconnect()
+        port.connect(previous)
+        if tie is not None and not tie.getBTerms() and all(
+            iterm.getIoType() == "OUTPUT" for iterm in tie.getITerms()
+        ):
+            for iterm in list(tie.getITerms()):
+                odb.dbInst_destroy(iterm.getInst())
+            odb.dbNet_destroy(tie)
+        print(f"chain {chain}: {len(order)} flops, ends at {label(order[-1])}")
+
+
+if step == "swap":
+    design.readDb(f"{results}/2_3_pins.odb")
+    block = design.getBlock()
+    swap()
+    design.writeDb(f"{results}/2_4_scan.odb")
+elif step == "stitch":
+    design.readDb(f"{results}/3_1_global.odb")
+    block = design.getBlock()
+    stitch()
+    design.writeDb(f"{results}/3_2_scan.odb")
+else:
+    raise SystemExit(f"unknown step {step}")

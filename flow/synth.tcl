@@ -1,0 +1,53 @@
+# Synthesis at the slow corner
+yosys -import
+
+source $::env(FLOW_CONFIG)
+source flow/libraries.tcl
+set results $::env(RESULTS)
+
+# Libraries and sources
+foreach lib [concat $lib_slow $macro_lib] {
+  read_liberty -lib $lib
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# Generic synthesis
+synth -flatten -top $design -noabc -run :fine
+synth -top $design -noabc -run fine:check
+opt -purge
+
+# Flip-flops from the first flavour
+set dont_use_args {}
+foreach cell $synth_dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+set seq_lib [lsearch -inline -glob $lib_slow *SEQ_[lindex $vt_list 0]_SS*]
+
+# Legalize first so that the flops keep the names of their registers
+dfflibmap -prepare -liberty $seq_lib {*}$dont_use_args
+renames -wire
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+# Logic mapping for delay
+set constraints [open $results/abc.constr w]
+puts $constraints "set_driving_cell $synth_driver"
+puts $constraints "set_load $synth_load_ff"
+close $constraints
+set lib_args {}
+foreach lib $lib_slow {
+  lappend lib_args -liberty $lib
+}
+setundef -zero
+abc -D $clock_period -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $results/abc.constr {*}$lib_args {*}$dont_use_args
+
+# Clean-up and ties
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+tee -o $results/1_synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_lib 0]
+write_verilog -noattr -noexpr -nohex -nodec $results/1_synth.v
