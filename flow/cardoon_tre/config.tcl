@@ -15,6 +15,9 @@ set macro_lib {}
 
 # Synthesis
 set synth_blackboxes {port_slice}
+# The reset tree and the time-base broadcast repeat registers on purpose, one
+# per branch or port, so these are kept from merging
+set synth_keep_registers {u_reset.* u_time_base.*}
 # The slice RTL is parsed, though not built, so its SRAM must be known
 set synth_cell_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -25,6 +25,14 @@ foreach module $synth_blackboxes {
   }
 }
 
+# Registers that repeat on purpose keep their copies. They are split into
+# single bits first, because bits of one register with equal inputs are
+# merged even when the register is kept.
+foreach pattern $synth_keep_registers {
+  simplemap w:$pattern %ci1 t:\$*dff* %i
+  setattr -set keep 1 w:$pattern %ci1 t:\$_*DFF* %i
+}
+
 # Generic synthesis
 synth -flatten -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:check
