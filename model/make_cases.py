@@ -93,6 +93,7 @@ class Case:
         self.slices = [model.Slice() for _ in range(PORTS)]
         self.alternatives = [model.Slice() for _ in range(PORTS)]
         self.pending = [None] * PORTS
+        self.time_origin = [0] * PORTS
 
     # Program words
 
@@ -119,6 +120,7 @@ class Case:
     def record(self, port, stream, length, timestamp, **header):
         tag = self.next_tag
         self.next_tag += 1
+        timestamp = (timestamp + self.time_origin[port]) & model.MASK64
         self.captures[port].add(model.Record(port, stream, length, timestamp, tag, **header))
         return tag
 
@@ -145,8 +147,11 @@ class Case:
     # Commands
 
     def enable(self, port, speed=SPEED_ONE, lead_ns=0, anchor=0, epoch=False, alternative=None,
-               keep_speed=False, keep_start=False, pending=False):
+               keep_speed=False, keep_start=False, pending=False, fixed_time=False):
+        """Timestamps after an enable count from a random origin, so that
+        every bit of the stored timestamps takes both values across the runs."""
         flags = int(keep_speed) | int(keep_start) << 1 | int(epoch) << 2 | int(pending) << 3
+        self.time_origin[port] = 0 if fixed_time else self.rng.randrange(1 << 44, (1 << 64) - (1 << 52))
         alternative = speed if alternative is None else alternative
         self.command(CMD_ENABLE, port, flags, speed, alternative, int(lead_ns), anchor)
         if pending:
@@ -512,7 +517,7 @@ def rescale():
 
     # Port 3: gap limited to 2^48 - 1 at the smallest speed, timestamps near 2^64
     limited = (1 << 32) - 1
-    case.enable(3, 0x000001, lead, anchor=limited)
+    case.enable(3, 0x000001, lead, anchor=limited, fixed_time=True)
     base = 0xF000_0000_0000_0000
     case.record(3, 0, 64, base)
     case.record(3, 1, 64, base + (1 << 50))
@@ -572,95 +577,111 @@ def rescale():
     return case
 
 
-def format_errors():
-    case = Case("format", 4, 600)
-    enable_all(case, 2500)
-    gap = 300
-    stamp = [100_000] * PORTS
-
-    def normal(port, count=2, length=200):
-        for _ in range(count):
-            case.record(port, case.rng.randrange(STREAMS), length, stamp[port])
-            stamp[port] += gap
-
-    # Port 0: records that the parser drops, pads and the largest frame
-    normal(0)
-    case.record(0, 1, 100, stamp[0], header_port=2)
-    normal(0, 1)
-    case.record(0, 2, 100, stamp[0], header_stream=STREAMS)
-    case.record(0, 3, 100, stamp[0], header_stream=255)
-    case.record(0, 3, 100, stamp[0], header_port=7)
-    normal(0, 1)
-    case.captures[0].pad(3)
-    case.span_block(0, 4, 1537, stamp[0])
-    normal(0, 1)
-    case.record(0, 5, 1536, stamp[0])
-    stamp[0] += gap
-    normal(0, 1, 1)
-    normal(0, 1, 16)
-    normal(0, 1, 17)
-    case.record(0, 6, 100, stamp[0], header_length=60000)
-    normal(0, 3)
-    case.captures[0].pad_to_block()
-    normal(0, 2)
-
-    # Port 1: the first record after enable cut by an early tlast, then more cuts
-    case.cut_record(1, 0, FULL_FRAME, stamp[1] + 50_000)
-    normal(1, 3)
-    case.cut_record(1, 0, 800, stamp[1] + 90_000)
-    normal(1, 2)
-    case.captures[1].omit_tlast = False
-    case.pad_to(1, model.BLOCK_CHUNKS - 40)
-    case.captures[1].omit_tlast = True
-    case.record(1, 2, FULL_FRAME, stamp[1])
-    stamp[1] += gap
-    normal(1, 3)
-    case.record(1, 3, 100, stamp[1], header_reserved=1)
-    normal(1, 2)
-    case.captures[1].pad_to_block()
-    normal(1, 2)
-
-    # Port 2: block headers with offset 0, reserved bits and a wrong offset
+def format_drops(case, port, normal, stamp):
+    """Records that the parser drops, pads and the largest frame."""
+    normal()
+    case.record(port, 1, 100, stamp(), header_port=(port + 2) % PORTS)
+    normal(1)
+    case.record(port, 2, 100, stamp(), header_stream=STREAMS)
+    case.record(port, 3, 100, stamp(), header_stream=255)
+    case.record(port, 3, 100, stamp(), header_port=7)
+    normal(1)
+    case.captures[port].pad(3)
+    case.span_block(port, 4, 1537, stamp())
+    normal(1)
+    case.record(port, 5, 1536, stamp())
+    normal(1, 1)
+    normal(1, 16)
+    normal(1, 17)
+    case.record(port, 6, 100, stamp(), header_length=60000)
+    normal(3)
+    case.captures[port].pad_to_block()
     normal(2)
-    case.span_block(2, 1, FULL_FRAME, stamp[2])
-    case.captures[2].header_override = model.block_header(0)
-    normal(2, 3)
-    case.captures[2].pad_to_block()
+
+
+def format_cuts(case, port, normal, stamp):
+    """The first record after enable cut by an early tlast, more cuts, a missing
+    tlast and a record header with reserved bits."""
+    capture = case.captures[port]
+    case.cut_record(port, 0, FULL_FRAME, stamp() + 50_000)
+    normal(3)
+    case.cut_record(port, 0, 800, stamp() + 90_000)
     normal(2)
-    case.span_block(2, 2, FULL_FRAME, stamp[2])
-    normal(2, 1)
-    capture = case.captures[2]
-    capture.header_override = model.block_header(capture.header_positions[0], reserved=0x10)
-    normal(2, 3)
+    case.pad_to(port, model.BLOCK_CHUNKS - 40)
+    capture.omit_tlast = True
+    case.record(port, 2, FULL_FRAME, stamp())
+    normal(3)
+    case.record(port, 3, 100, stamp(), header_reserved=1 << (port * 8))
+    normal(2)
     capture.pad_to_block()
     normal(2)
-    case.span_block(2, 3, FULL_FRAME, stamp[2])
-    normal(2, 3, 64)
-    capture.header_override = model.block_header(capture.header_positions[1])
-    normal(2, 2)
-    case.record(2, 4, 100, stamp[2], header_length=60)
-    stamp[2] += gap
-    normal(2, 2)
-    case.captures[2].pad_to_block()
-    normal(2, 2)
 
-    # Port 3: a block of pads, a record ending on the block's last chunk, largest frames back to back
+
+def format_headers(case, port, normal, stamp):
+    """Block headers with offset 0, reserved bits and a wrong offset, and a
+    length corrupted to less than the record holds."""
+    capture = case.captures[port]
+    normal()
+    case.span_block(port, 1, FULL_FRAME, stamp())
+    capture.header_override = model.block_header(0)
     normal(3)
-    case.captures[3].pad_to_block()
-    case.captures[3].pad(model.BLOCK_CHUNKS - 1)
-    normal(3, 1)
-    case.pad_to(3, model.BLOCK_CHUNKS - 17)
-    case.record(3, 2, 256, stamp[3])
-    stamp[3] += gap
-    normal(3, 1)
-    for index in range(3):
-        case.record(3, 4 + index, 1536, stamp[3])
-        stamp[3] += gap
-    normal(3, 2)
+    capture.pad_to_block()
+    normal()
+    case.span_block(port, 2, FULL_FRAME, stamp())
+    normal(1)
+    capture.header_override = model.block_header(capture.header_positions[0], reserved=1 << (8 + 30 * port))
+    normal(3)
+    capture.pad_to_block()
+    normal()
+    case.span_block(port, 3, FULL_FRAME, stamp())
+    normal(3, 64)
+    capture.header_override = model.block_header(capture.header_positions[1])
+    normal(2)
+    case.record(port, 4, 100, stamp(), header_length=60)
+    normal(2)
+    capture.pad_to_block()
+    normal(2)
 
-    case.send()
-    case.wait_idle()
-    case.check_counts()
+
+def format_layout(case, port, normal, stamp):
+    """A block of pads, a record ending on the block's last chunk and the
+    largest frames back to back."""
+    capture = case.captures[port]
+    normal()
+    capture.pad_to_block()
+    capture.pad(model.BLOCK_CHUNKS - 1)
+    normal(1)
+    case.pad_to(port, model.BLOCK_CHUNKS - 17)
+    case.record(port, 2, 256, stamp())
+    normal(1)
+    for index in range(3):
+        case.record(port, 4 + index, 1536, stamp())
+    normal(2)
+
+
+def format_errors():
+    case = Case("format", 4, 900)
+    groups = [format_drops, format_cuts, format_headers, format_layout]
+    for segment in range(len(groups)):
+        case.note(segment + 1)
+        if segment:
+            disable_all(case)
+        enable_all(case, 2200)
+        for port in range(PORTS):
+            clock = [100_000]
+
+            def stamp(clock=clock):
+                clock[0] += 160
+                return clock[0]
+
+            def normal(count=2, length=200, port=port, stamp=stamp):
+                for _ in range(count):
+                    case.record(port, case.rng.randrange(STREAMS), length, stamp())
+
+            groups[(port + segment) % len(groups)](case, port, normal, stamp)
+        case.send()
+        case.wait_idle()
+        case.check_counts()
     return case
 
 
