@@ -64,7 +64,9 @@ Programs
      - enable or disable a port, register access, wait, reset, MAC or DMA
        mode, count and timing checks, throughput measurement
 
-A frame word follows the beat that ends its record. Release offsets are
+After every enable the generator counts the port's timestamps from a random
+64-bit origin, so that every bit of the stored timestamps takes both values
+across the runs. A frame word follows the beat that ends its record. Release offsets are
 relative to the start time because the bench chooses the start at run time,
 as the time base value plus a lead minus an anchor. Since the start enters Q
 with a zero fraction, the release time is exactly the start plus the offset,
@@ -189,7 +191,7 @@ thread.
      - the three figures below; release latency and next winner on every
        port; no late frame at line rate
      - R1, C3, m3, R6 activity
-     - 0.5 s
+     - 0.6 s
    * - ``test=latency``
      - three segments of random traffic per port at speeds 1.0, 1.0, 2.0 and
        0.5: isolated frames of 1 to 1,536 bytes, ties across streams, bursts
@@ -197,13 +199,13 @@ thread.
      - release latency and next winner, with a minimum count per port;
        order, early launch, ``LATE``
      - both fixed latencies, m7
-     - 0.3 s
+     - 0.5 s
    * - ``test=stalls``
      - the latency traffic with ``macN_tready`` high 70% of the time and the
        DMA idle 20% of the time
      - data held while ``macN_tready`` is low, order, ``LATE``
      - m6
-     - 0.3 s
+     - 0.5 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
@@ -212,17 +214,19 @@ thread.
        speed 0x00C001 with fractions that accumulate, and the largest speed
      - every release time from the model, exactly
      - R2, R5, time-base wrap
-     - 0.3 s
+     - 0.5 s
    * - ``test=format``
-     - records with a wrong port or stream, lengths of 1,536 and 1,537 bytes,
-       pads, a length corrupted to 60,000 and to 60, early and missing
-       ``s_axis_tlast``, block headers with offset 0, reserved bits or a
-       wrong offset, a record header with reserved bits, the first record
-       after enable cut short
-     - ``DROPPED``, ``FRAMING``, realignment, no part of a cancelled record
-       launched, release times unchanged by a cancelled record
+     - four segments in which each port takes a different group of cases,
+       so that every port's parser sees all of them: records with a wrong
+       port or stream, lengths of 1,536 and 1,537 bytes, pads, a length
+       corrupted to 60,000 and to 60, early and missing ``s_axis_tlast``,
+       block headers with offset 0, reserved bits or a wrong offset, a record
+       header with reserved bits, the first record after enable cut short
+     - ``DROPPED`` and ``FRAMING`` after each segment, realignment, no part
+       of a cancelled record launched, release times unchanged by a
+       cancelled record
      - m1, C4
-     - 0.3 s
+     - 1.3 s
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
@@ -232,7 +236,7 @@ thread.
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
-     - 1.1 s
+     - 1.0 s
    * - ``test=shared``
      - credits ignored while MAC 2 holds ``tready`` low, then released
      - ``s_axis`` stops for at least 500 cycles, everything delivered after
@@ -263,9 +267,10 @@ thread.
      - reset values, field widths, ignored writes, ``TIME_LO`` within the
        read's window, each port using its own speed
      - register map
-     - 0.4 s
+     - 0.3 s
 
-Together the runs take about 6 s here, and 8 to 9 s under the sign-off tool.
+Together the runs take about 7.5 s here, and about 10 s under the sign-off
+tool.
 
 Figures
 -------
@@ -302,16 +307,18 @@ idle cycle.
 Open discrepancies
 ------------------
 
-Three runs fail on the current RTL, and in each case the design commits to
-its next frame right after the previous launch, up to a whole frame before
-the first beat:
+Three runs fail on the current RTL. In each case the design decides on its
+next frame, and judges whether it is late, at about the first beat of the
+frame before it, which can be a whole frame before its own first beat:
 
-* ``test=latency`` and ``test=stalls``: a frame that becomes whole during a
-  long frame loses to one with a later or equal release time in a higher
-  stream, although the interface orders frames at their launch;
-* ``test=stalls`` and ``test=shared``: a frame whose first beat is delayed by
-  ``macN_tready`` after that commitment is not counted in ``LATE``, although
-  the interface counts lateness from ``T(f - 6)``.
+* ``test=latency``, ``test=stalls`` and ``test=shared``: a frame that is
+  reached while another frame is being sent, or whose first beat waits on
+  ``macN_tready``, is not counted in ``LATE``, although the interface counts
+  lateness from ``T(f - 6)``;
+* a frame that becomes whole while a long frame is being sent can lose to
+  one with a later or equal release time in a higher stream, although the
+  interface orders frames at their launch (seen in ``test=latency`` and
+  ``test=stalls`` with other traffic).
 
 Either the design or the interface has to change. The bench follows the
 interface as written.
