@@ -317,10 +317,6 @@ def lead_for(enables, beats_per_port):
     return int(enables * 4 * REG_NS + cycles_ns(4 * beats_per_port + 100) + 400)
 
 
-def record_beats(length):
-    return (1 + model.frame_chunks(length) + 3) // 4
-
-
 def timestamp_gap(release_ns, speed):
     """Capture gap that scales to at least release_ns at speed."""
     return -(-int(release_ns * 65536) // speed)

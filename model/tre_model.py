@@ -9,7 +9,6 @@ BEAT_CHUNKS = 4
 BLOCK_BEATS = 64
 BLOCK_CHUNKS = BEAT_CHUNKS * BLOCK_BEATS
 MAX_FRAME_BYTES = 1536
-INPUT_FIFO_BEATS = 4
 
 TB_INC = 14316558
 TB_FRAC_BITS = 24
@@ -85,11 +84,6 @@ def payload_tag(chunk):
 
 def frame_chunks(length):
     return (length + CHUNK_BYTES - 1) // CHUNK_BYTES
-
-
-def last_keep(length):
-    remainder = length - CHUNK_BYTES * (frame_chunks(length) - 1)
-    return (1 << remainder) - 1
 
 
 # Headers
