@@ -84,6 +84,7 @@ module port_slice
   logic [STREAM_BITS-1:0]              issue_stream;
   logic                                beat_valid;
   logic                                beat_last;
+  logic                                beat_late;
   logic [15:0]                         beat_keep;
   logic                                beat_taken;
   logic [STREAMS-1:0][CHUNK_BITS-1:0]  stream_data;
@@ -194,7 +195,6 @@ module port_slice
     .rst_n(rst_n),
     .running(running),
     .tb_ns(tb_ns),
-    .sts_late(sts_late),
     .root_valid(root_valid),
     .root_stream(root_stream),
     .root_release(root_release),
@@ -205,6 +205,7 @@ module port_slice
     .issue_stream(issue_stream),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
+    .beat_late(beat_late),
     .beat_keep(beat_keep),
     .beat_taken(beat_taken),
     .sequencer_idle(sequencer_idle)
@@ -219,10 +220,12 @@ module port_slice
     .running(running),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
+    .beat_late(beat_late),
     .beat_keep(beat_keep),
     .stream_data(stream_data),
     .beat_taken(beat_taken),
     .output_idle(output_idle),
+    .sts_late(sts_late),
     .mac_valid(mac_valid),
     .mac_ready(mac_ready),
     .mac_data(mac_data),

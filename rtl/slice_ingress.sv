@@ -41,13 +41,17 @@ module slice_ingress
 );
 
   // Chunks of the previous record that the free counts may not show yet
-  localparam logic [7:0] FREE_MARGIN = 8'd2;
+  localparam logic [7:0] FREE_MARGIN = 8'd3;
   localparam int RESERVE_BITS = $clog2(DESC_PER_STREAM) + 1;
   localparam logic [RESERVE_BITS-1:0] RESERVE_FULL = RESERVE_BITS'(DESC_PER_STREAM);
 
-  // Skid buffer
+  // Skid buffer. The head also holds the chunk count that the chunk would
+  // need if it is a header.
   logic                  head_valid;
   logic [CHUNK_BITS-1:0] head_data;
+  logic [7:0]            head_need;
+  logic [CHUNK_BITS-1:0] fill_data;
+  logic [10:0]           fill_length;
   logic                  head_last;
   logic                  head_abort;
   logic                  skid_valid;
@@ -90,16 +94,14 @@ module slice_ingress
     .gated_clk(head_clk)
   );
 
+  assign fill_data = skid_valid ? skid_data : in_data;
+  assign fill_length = fill_data[74:64];
+
   always_ff @(posedge head_clk) begin
-    if (skid_valid) begin
-      head_data <= skid_data;
-      head_last <= skid_last;
-      head_abort <= skid_abort;
-    end else begin
-      head_data <= in_data;
-      head_last <= in_last;
-      head_abort <= in_abort;
-    end
+    head_data <= fill_data;
+    head_last <= skid_valid ? skid_last : in_last;
+    head_abort <= skid_valid ? skid_abort : in_abort;
+    head_need <= {1'b0, fill_length[10:4]} + {7'd0, |fill_length[3:0]} + FREE_MARGIN;
   end
 
   tre_clock_gate u_skid_gate (
@@ -142,12 +144,10 @@ module slice_ingress
   // Header fields
   logic [10:0]            header_length;
   logic [STREAM_BITS-1:0] header_stream;
-  logic [7:0]             header_need;
   logic                   header_kept;
 
   assign header_length = head_data[74:64];
   assign header_stream = head_data[88 +: STREAM_BITS];
-  assign header_need = {1'b0, header_length[10:4]} + {7'd0, |header_length[3:0]} + FREE_MARGIN;
 
   // Record state
   logic                   store_q;
@@ -161,25 +161,31 @@ module slice_ingress
   logic                   header_take;
   logic                   data_take;
   logic                   admit_ready;
-  logic                   space_ok;
-  logic                   slot_ok;
   logic                   write_take;
   logic                   abort_take;
   logic                   header_clk;
+  logic                   header_load;
+  logic [STREAM_BITS-1:0] stream_next;
+  logic [7:0]             need_next;
+  logic                   room_q;
+  logic                   slot_q;
 
-  logic [STREAMS-1:0]                   room;
   logic [STREAMS-1:0][RESERVE_BITS-1:0] reserved_q;
 
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      room[s] = stream_free[s] >= need_q;
-    end
+  // Room and a free slot are judged a cycle ahead for the record's stream.
+  // The slot count may miss an admission in the cycle before, which is safe
+  // because two admissions are always at least two cycles apart.
+  assign header_load = header_take && header_kept;
+  assign stream_next = header_load ? header_stream : stream_q;
+  assign need_next = header_load ? head_need : need_q;
+
+  always_ff @(posedge clk) begin
+    room_q <= stream_free[stream_next] >= need_next;
+    slot_q <= reserved_q[stream_next] != RESERVE_FULL;
   end
 
-  assign space_ok = room[stream_q];
-  assign slot_ok = reserved_q[stream_q] != RESERVE_FULL;
   assign storing = store_q && running_q;
-  assign admit_ready = pending_q && running_q && space_ok && slot_ok && !rescale_busy;
+  assign admit_ready = pending_q && running_q && room_q && slot_q && !rescale_busy;
 
   // A cancelled record must not reach the rescaler in its abort cycle
   assign admit = admit_ready && !(head_valid && in_record_q && head_abort);
@@ -219,7 +225,7 @@ module slice_ingress
 
   tre_clock_gate u_header_gate (
     .clk(clk),
-    .enable(header_take && header_kept),
+    .enable(header_load),
     .scan_en(scan_en),
     .gated_clk(header_clk)
   );
@@ -228,14 +234,12 @@ module slice_ingress
     timestamp_q <= head_data[63:0];
     length_q <= header_length;
     stream_q <= header_stream;
-    need_q <= header_need;
+    need_q <= head_need;
   end
 
   assign admit_stream = stream_q;
   assign admit_timestamp = timestamp_q;
   assign admit_length = length_q;
-  assign record_end = write_take && head_last;
-  assign record_abort = abort_take;
 
   // Descriptor slots promised to records on their way to the ring
   always_ff @(posedge clk) begin
@@ -262,10 +266,14 @@ module slice_ingress
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_abort <= 1'b0;
+      record_end <= 1'b0;
+      record_abort <= 1'b0;
       sts_discard <= 1'b0;
     end else begin
       write_valid <= write_take;
       write_abort <= abort_take;
+      record_end <= write_take && head_last;
+      record_abort <= abort_take;
       sts_discard <= take && head_last && !head_abort && !running_q;
     end
   end

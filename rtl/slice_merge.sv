@@ -43,13 +43,20 @@ module slice_merge
       assign in_stream = g_level[level-1].stream;
     end
 
-    logic [NODES-1:0][47:0] difference;
-    logic [NODES-1:0]       right_wins;
+    logic [NODES-1:0] right_before;
+    logic [NODES-1:0] right_wins;
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      slice_time_compare u_compare (
+        .a(in_release[2*node+1]),
+        .b(in_release[2*node]),
+        .earlier(right_before[node])
+      );
+    end
 
     always_comb begin
       for (int node = 0; node < NODES; node++) begin
-        difference[node] = in_release[2*node+1] - in_release[2*node];
-        right_wins[node] = in_valid[2*node+1] && (!in_valid[2*node] || difference[node][47]);
+        right_wins[node] = in_valid[2*node+1] && (!in_valid[2*node] || right_before[node]);
       end
     end
 

@@ -1,7 +1,8 @@
 // Final read multiplexer, output buffer and MAC link. Beats land in a small
 // buffer whose room the sequencer tracks by credit, and mac_ready moves the
 // output register directly. When the port stops, the frame on the link is
-// completed and every later beat is dropped.
+// completed and every later beat is dropped. A late frame is counted when its
+// first beat goes onto the link.
 module slice_read_path
   import tre_pkg::*;
 #(
@@ -14,10 +15,12 @@ module slice_read_path
 
   input  logic                               beat_valid,
   input  logic                               beat_last,
+  input  logic                               beat_late,
   input  logic [15:0]                        beat_keep,
   input  logic [STREAMS-1:0][CHUNK_BITS-1:0] stream_data,
   output logic                               beat_taken,
   output logic                               output_idle,
+  output logic                               sts_late,
 
   output logic                               mac_valid,
   input  logic                               mac_ready,
@@ -26,7 +29,7 @@ module slice_read_path
   output logic [15:0]                        mac_keep
 );
 
-  localparam int ENTRY_BITS = CHUNK_BITS + 17;
+  localparam int ENTRY_BITS = CHUNK_BITS + 18;
   localparam int POINTER_BITS = $clog2(OUTPUT_DEPTH);
   localparam int COUNT_BITS = $clog2(OUTPUT_DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(OUTPUT_DEPTH - 1);
@@ -34,9 +37,11 @@ module slice_read_path
   // Beat information aligned with the macro output and the stream registers
   logic        side2_valid;
   logic        side2_last;
+  logic        side2_late;
   logic [15:0] side2_keep;
   logic        side3_valid;
   logic        side3_last;
+  logic        side3_late;
   logic [15:0] side3_keep;
 
   always_ff @(posedge clk) begin
@@ -51,8 +56,10 @@ module slice_read_path
 
   always_ff @(posedge clk) begin
     side2_last <= beat_last;
+    side2_late <= beat_late;
     side2_keep <= beat_keep;
     side3_last <= side2_last;
+    side3_late <= side2_late;
     side3_keep <= side2_keep;
   end
 
@@ -86,7 +93,7 @@ module slice_read_path
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {side3_last, side3_keep, merged};
+      value <= {side3_late, side3_last, side3_keep, merged};
     end
 
     assign entry[i] = value;
@@ -128,7 +135,7 @@ module slice_read_path
       end else if (stop_now) begin
         finishing <= mac_valid && !mac_last;
         dropping <= !mac_valid || mac_last;
-      end else if (finishing && present && head_entry[ENTRY_BITS-1]) begin
+      end else if (finishing && present && head_entry[ENTRY_BITS-2]) begin
         finishing <= 1'b0;
         dropping <= 1'b1;
       end
@@ -141,6 +148,7 @@ module slice_read_path
       tail <= '0;
       count <= '0;
       beat_taken <= 1'b0;
+      sts_late <= 1'b0;
       mac_valid <= 1'b0;
       output_idle <= 1'b1;
     end else begin
@@ -152,6 +160,7 @@ module slice_read_path
       end
       count <= count + COUNT_BITS'(side3_valid) - COUNT_BITS'(pop);
       beat_taken <= pop;
+      sts_late <= present && head_entry[ENTRY_BITS-1];
       if (advance) begin
         mac_valid <= offer;
       end
@@ -173,7 +182,7 @@ module slice_read_path
 
   always_ff @(posedge out_clk) begin
     if (offer && rst_n) begin
-      {mac_last, mac_keep, mac_data} <= head_entry;
+      {mac_last, mac_keep, mac_data} <= head_entry[ENTRY_BITS-2:0];
     end else begin
       {mac_last, mac_keep, mac_data} <= '0;
     end

@@ -1,9 +1,8 @@
 // Release comparator and read sequencer. The tree's winner is compared with
-// the time base in its own stage, and a due winner is launched: its head is
-// popped and the frame goes to the sequencer, which holds the frame being read
-// and one more. The sequencer issues one chunk read a cycle while the output
-// buffer has room and starts the next frame right after the last read of the
-// current one.
+// the time base in its own stage, and a due winner is launched as soon as the
+// sequencer is free or is issuing the last read of its frame, so the next
+// frame's first read follows that last read directly. The sequencer issues one
+// chunk read a cycle while the output buffer has room for it.
 module slice_release
   import tre_pkg::*;
 #(
@@ -14,7 +13,6 @@ module slice_release
   input  logic                     running,
 
   input  logic [47:0]              tb_ns,
-  output logic                     sts_late,
 
   input  logic                     root_valid,
   input  logic [STREAM_BITS-1:0]   root_stream,
@@ -27,6 +25,7 @@ module slice_release
   output logic [STREAM_BITS-1:0]   issue_stream,
   output logic                     beat_valid,
   output logic                     beat_last,
+  output logic                     beat_late,
   output logic [15:0]              beat_keep,
   input  logic                     beat_taken,
   output logic                     sequencer_idle
@@ -39,15 +38,16 @@ module slice_release
 
   // Time base and compare
   logic [47:0]            tb_q;
-  // Only the sign of the difference is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0]            difference;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   not_reached;
   logic                   due_q;
   logic                   late_q;
   logic [STREAM_BITS-1:0] winner_q;
 
-  assign difference = tb_q - root_release;
+  slice_time_compare u_due (
+    .a(tb_q),
+    .b(root_release),
+    .earlier(not_reached)
+  );
 
   always_ff @(posedge clk) begin
     tb_q <= tb_ns;
@@ -59,18 +59,39 @@ module slice_release
     if (!rst_n) begin
       due_q <= 1'b0;
     end else begin
-      due_q <= root_valid && !difference[47] && running;
+      due_q <= root_valid && !not_reached && running;
     end
   end
 
+  // Sequencer state
+  logic                   current_valid;
+  logic [STREAM_BITS-1:0] current_stream;
+  logic [6:0]             current_beats;
+  logic                   current_last;
+  logic [3:0]             current_tail;
+  logic                   current_late;
+  logic [CREDIT_BITS-1:0] outstanding;
+  logic [CREDIT_BITS-1:0] outstanding_next;
+  logic                   credit_q;
+  logic                   issue;
+  logic                   issue_last;
+  logic                   current_free;
+
+  assign issue = current_valid && credit_q;
+  assign outstanding_next = outstanding + CREDIT_BITS'(issue) - CREDIT_BITS'(beat_taken);
+  assign issue_last = current_last;
+  assign current_free = !current_valid || (issue && issue_last);
+  assign issue_valid = issue;
+  assign issue_stream = current_stream;
+
   // Launch
   logic [2:0]  shadow_q;
-  logic        next_valid;
+  logic        shadow_clear;
   logic        launch;
   logic [10:0] length;
   logic [6:0]  launch_beats;
 
-  assign launch = due_q && (shadow_q == 3'd0) && !next_valid && running;
+  assign launch = due_q && shadow_clear && current_free && running;
   assign pop_valid = launch;
   assign pop_stream = winner_q;
   assign length = head_length[winner_q];
@@ -79,83 +100,47 @@ module slice_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_q <= '0;
-      sts_late <= 1'b0;
-    end else begin
-      if (launch) begin
-        shadow_q <= SHADOW_CYCLES;
-      end else if (shadow_q != 3'd0) begin
-        shadow_q <= shadow_q - 3'd1;
-      end
-      sts_late <= launch && late_q;
+      shadow_clear <= 1'b1;
+    end else if (launch) begin
+      shadow_q <= SHADOW_CYCLES;
+      shadow_clear <= 1'b0;
+    end else if (!shadow_clear) begin
+      shadow_q <= shadow_q - 3'd1;
+      shadow_clear <= shadow_q == 3'd1;
     end
-  end
-
-  // Sequencer: the frame being read and the next one
-  logic                   current_valid;
-  logic [STREAM_BITS-1:0] current_stream;
-  logic [6:0]             current_beats;
-  logic [3:0]             current_tail;
-  logic [STREAM_BITS-1:0] next_stream;
-  logic [6:0]             next_beats;
-  logic [3:0]             next_tail;
-  logic [CREDIT_BITS-1:0] outstanding;
-  logic                   issue;
-  logic                   issue_last;
-  logic                   current_free;
-  logic                   current_valid_next;
-  logic                   next_valid_next;
-
-  assign issue = current_valid && (outstanding != CREDIT_BITS'(OUTPUT_DEPTH));
-  assign issue_last = current_beats == 7'd1;
-  assign current_free = !current_valid || (issue && issue_last);
-  assign issue_valid = issue;
-  assign issue_stream = current_stream;
-
-  always_comb begin
-    if (current_free) begin
-      current_valid_next = (next_valid && running) || launch;
-    end else begin
-      current_valid_next = 1'b1;
-    end
-    next_valid_next = running && ((next_valid && !current_free) || (launch && !current_free));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      next_valid <= 1'b0;
       outstanding <= '0;
+      credit_q <= 1'b1;
       sequencer_idle <= 1'b1;
     end else begin
-      current_valid <= current_valid_next;
-      next_valid <= next_valid_next;
-      outstanding <= outstanding + CREDIT_BITS'(issue) - CREDIT_BITS'(beat_taken);
-      sequencer_idle <= !current_valid_next && !next_valid_next && !issue;
+      current_valid <= launch || !current_free;
+      outstanding <= outstanding_next;
+      credit_q <= outstanding_next != CREDIT_BITS'(OUTPUT_DEPTH);
+      sequencer_idle <= !launch && current_free && !issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (current_free) begin
-      if (next_valid) begin
-        current_stream <= next_stream;
-        current_beats <= next_beats;
-        current_tail <= next_tail;
-      end else begin
-        current_stream <= winner_q;
-        current_beats <= launch_beats;
-        current_tail <= length[3:0];
-      end
+    if (launch) begin
+      current_stream <= winner_q;
+      current_beats <= launch_beats;
+      current_last <= launch_beats == 7'd1;
+      current_tail <= length[3:0];
+      current_late <= late_q;
     end else if (issue) begin
       current_beats <= current_beats - 7'd1;
-    end
-    if (launch && !current_free) begin
-      next_stream <= winner_q;
-      next_beats <= launch_beats;
-      next_tail <= length[3:0];
+      current_last <= current_beats == 7'd2;
+      current_late <= 1'b0;
     end
   end
 
-  // Beat information travelling beside the reads
+  // Beat information travelling beside the reads. The late mark rides on the
+  // first beat, so a frame that a stop drops before it reaches the link is
+  // never counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -167,6 +152,7 @@ module slice_release
   always_ff @(posedge clk) begin
     if (issue) begin
       beat_last <= issue_last;
+      beat_late <= current_late;
       if (issue_last && (current_tail != 4'd0)) begin
         beat_keep <= (16'd1 << current_tail) - 16'd1;
       end else begin

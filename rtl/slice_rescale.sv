@@ -2,8 +2,8 @@
 // stream's largest timestamp so far, scale it by the latched speed factor in a
 // three-stage carry-save multiplier and add it to the stream's previous release
 // time in Q48.16. Stream state is only written once the record has ended
-// without an abort, so a cancelled record leaves no trace. The third stage holds
-// a record until its last chunk has arrived.
+// without an abort, so a cancelled record leaves no trace. The third stage
+// holds a record until its last chunk has arrived.
 module slice_rescale
   import tre_pkg::*;
 (
@@ -92,7 +92,7 @@ module slice_rescale
   logic [STREAM_BITS-1:0] s1_stream;
   logic [10:0]            s1_length;
   logic [63:0]            s1_timestamp;
-  logic [63:0]            s1_reference;
+  logic [63:0]            s1_negated;
   logic [63:0]            reference;
   logic                   s1_clk;
 
@@ -119,21 +119,29 @@ module slice_rescale
     s1_stream <= admit_stream;
     s1_length <= admit_length;
     s1_timestamp <= admit_timestamp;
-    s1_reference <= reference;
+    s1_negated <= ~reference;
   end
 
-  // Stage 2: timestamp minus reference
-  logic                   s2_valid;
-  logic                   s2_ended;
-  logic                   s2_first_stream;
-  logic                   s2_first_port;
-  logic [STREAM_BITS-1:0] s2_stream;
-  logic [10:0]            s2_length;
-  logic [63:0]            s2_timestamp;
-  logic [63:0]            s2_reference;
-  logic [63:0]            s2_difference;
-  logic                   s2_borrow;
-  logic                   s2_clk;
+  // Stage 2: timestamp minus reference. Stages 2 and 3 read the timestamp,
+  // reference, stream and flags from stage 1, which cannot change while a
+  // record is in them because the ingress admits only when busy is low.
+  logic        s2_valid;
+  logic        s2_ended;
+  logic [63:0] s2_difference;
+  logic        s2_borrow;
+  logic        s2_clk;
+  logic [63:0] difference;
+  logic        no_borrow;
+
+  slice_adder #(
+    .WIDTH(64)
+  ) u_difference (
+    .a(s1_timestamp),
+    .b(s1_negated),
+    .carry_in(1'b1),
+    .sum(difference),
+    .carry_out(no_borrow)
+  );
 
   tre_clock_gate u_s2_gate (
     .clk(clk),
@@ -143,26 +151,18 @@ module slice_rescale
   );
 
   always_ff @(posedge s2_clk) begin
-    s2_first_stream <= s1_first_stream;
-    s2_first_port <= s1_first_port;
-    s2_stream <= s1_stream;
-    s2_length <= s1_length;
-    s2_timestamp <= s1_timestamp;
-    s2_reference <= s1_reference;
-    {s2_borrow, s2_difference} <= {1'b0, s1_timestamp} - {1'b0, s1_reference};
+    s2_difference <= difference;
+    s2_borrow <= !no_borrow;
   end
 
-  // Stage 3: limited gap and new maximum, held until the record ends
-  logic                   s3_valid;
-  logic                   s3_ended;
-  logic                   s3_first_stream;
-  logic                   s3_first_port;
-  logic [STREAM_BITS-1:0] s3_stream;
-  logic [10:0]            s3_length;
-  logic [47:0]            s3_gap;
-  logic [63:0]            s3_max;
-  logic                   s3_leave;
-  logic                   s3_clk;
+  // Stage 3: limited gap, held until the record ends
+  logic        s3_valid;
+  logic        s3_ended;
+  logic        s3_borrow;
+  logic [47:0] s3_gap;
+  logic [63:0] s3_max;
+  logic        s3_leave;
+  logic        s3_clk;
 
   tre_clock_gate u_s3_gate (
     .clk(clk),
@@ -172,23 +172,16 @@ module slice_rescale
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_first_stream <= s2_first_stream;
-    s3_first_port <= s2_first_port;
-    s3_stream <= s2_stream;
-    s3_length <= s2_length;
+    s3_borrow <= s2_borrow;
     if (s2_borrow) begin
       s3_gap <= '0;
-      s3_max <= s2_reference;
     end else begin
       s3_gap <= (|s2_difference[63:48]) ? '1 : s2_difference[47:0];
-      s3_max <= s2_timestamp;
     end
   end
 
+  assign s3_max = s3_borrow ? ~s1_negated : s1_timestamp;
   assign s3_leave = s3_valid && (s3_ended || record_end) && running;
-
-  // Only one record is ever in stages 1 to 3, which the ingress ensures by
-  // admitting the next header only when busy is low.
   assign busy = s1_valid || s2_valid || s3_valid;
 
   always_ff @(posedge clk) begin
@@ -226,24 +219,25 @@ module slice_rescale
       seen_q <= '0;
       base_valid_q <= 1'b0;
     end else if (s3_leave) begin
-      seen_q[s3_stream] <= 1'b1;
-      if (s3_first_port) begin
+      seen_q[s1_stream] <= 1'b1;
+      if (s1_first_port) begin
         base_valid_q <= 1'b1;
       end
     end
   end
 
+  // The port's first record is its own reference, so the base is its timestamp
   logic base_clk;
 
   tre_clock_gate u_base_gate (
     .clk(clk),
-    .enable(s3_leave && s3_first_port),
+    .enable(s3_leave && s1_first_port),
     .scan_en(scan_en),
     .gated_clk(base_clk)
   );
 
   always_ff @(posedge base_clk) begin
-    base_q <= s3_max;
+    base_q <= s1_timestamp;
   end
 
   // Multiplier stage 1: partial products reduced from 24 rows to 4
@@ -300,9 +294,9 @@ module slice_rescale
   );
 
   always_ff @(posedge m1_clk) begin
-    m1_first_stream <= s3_first_stream;
-    m1_stream <= s3_stream;
-    m1_length <= s3_length;
+    m1_first_stream <= s1_first_stream;
+    m1_stream <= s1_stream;
+    m1_length <= s1_length;
     for (int i = 0; i < 4; i++) begin
       m1_row[i] <= layer5[i];
     end
@@ -330,6 +324,18 @@ module slice_rescale
   logic [HALF_BITS-1:0]   m2_high_a;
   logic [HALF_BITS-1:0]   m2_high_b;
   logic                   m2_clk;
+  logic [HALF_BITS-1:0]   low_sum;
+  logic                   low_carry;
+
+  slice_adder #(
+    .WIDTH(HALF_BITS)
+  ) u_low_sum (
+    .a(row_a[HALF_BITS-1:0]),
+    .b(row_b[HALF_BITS-1:0]),
+    .carry_in(1'b0),
+    .sum(low_sum),
+    .carry_out(low_carry)
+  );
 
   tre_clock_gate u_m2_gate (
     .clk(clk),
@@ -342,7 +348,8 @@ module slice_rescale
     m2_first_stream <= m1_first_stream;
     m2_stream <= m1_stream;
     m2_length <= m1_length;
-    {m2_carry, m2_low} <= {1'b0, row_a[HALF_BITS-1:0]} + {1'b0, row_b[HALF_BITS-1:0]};
+    m2_low <= low_sum;
+    m2_carry <= low_carry;
     m2_high_a <= row_a[PRODUCT_BITS-1:HALF_BITS];
     m2_high_b <= row_b[PRODUCT_BITS-1:HALF_BITS];
   end
@@ -354,6 +361,20 @@ module slice_rescale
   logic [10:0]             m3_length;
   logic [PRODUCT_BITS-1:0] m3_product;
   logic                    m3_clk;
+  logic [HALF_BITS-1:0]    high_sum;
+
+  // The product is below 2^72, so the carry out of the top half is zero
+  /* verilator lint_off PINCONNECTEMPTY */
+  slice_adder #(
+    .WIDTH(HALF_BITS)
+  ) u_high_sum (
+    .a(m2_high_a),
+    .b(m2_high_b),
+    .carry_in(m2_carry),
+    .sum(high_sum),
+    .carry_out()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   tre_clock_gate u_m3_gate (
     .clk(clk),
@@ -366,7 +387,7 @@ module slice_rescale
     m3_first_stream <= m2_first_stream;
     m3_stream <= m2_stream;
     m3_length <= m2_length;
-    m3_product <= {m2_high_a + m2_high_b + HALF_BITS'(m2_carry), m2_low};
+    m3_product <= {high_sum, m2_low};
   end
 
   // Saturation and the previous release time
@@ -400,6 +421,20 @@ module slice_rescale
   logic [10:0]            qn_length;
   logic [63:0]            qn_value;
   logic                   qn_clk;
+  logic [63:0]            release_sum;
+
+  // Q wraps modulo 2^64
+  /* verilator lint_off PINCONNECTEMPTY */
+  slice_adder #(
+    .WIDTH(64)
+  ) u_release_sum (
+    .a(sat_base),
+    .b(sat_scaled),
+    .carry_in(1'b0),
+    .sum(release_sum),
+    .carry_out()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   tre_clock_gate u_qn_gate (
     .clk(clk),
@@ -411,7 +446,7 @@ module slice_rescale
   always_ff @(posedge qn_clk) begin
     qn_stream <= sat_stream;
     qn_length <= sat_length;
-    qn_value <= sat_base + sat_scaled;
+    qn_value <= release_sum;
   end
 
   always_ff @(posedge clk) begin
@@ -444,7 +479,7 @@ module slice_rescale
 
     tre_clock_gate u_max_gate (
       .clk(clk),
-      .enable(s3_leave && (s3_stream == STREAM_BITS'(s))),
+      .enable(s3_leave && (s1_stream == STREAM_BITS'(s))),
       .scan_en(scan_en),
       .gated_clk(max_clk)
     );
