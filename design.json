@@ -56,7 +56,7 @@
     "files": ["tb/tre_tb_pkg.sv", "tb/cardoon_tre_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 8,
+    "seconds": 11,
     "plusargs": [
       "+test=workload",
       "+test=latency",

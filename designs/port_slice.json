@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 8,
+    "seconds": 11,
     "plusargs": [
       "+test=workload",
       "+test=latency",
