@@ -24,17 +24,21 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Spine edge
-set spine_inputs [get_ports {rst_n in_valid in_data[*] in_last in_abort tb_ns[*] cfg_enable cfg_speed[*] cfg_start[*] scan_in[*]}]
-set spine_outputs [get_ports {in_ready sts_late sts_discard scan_out[*]}]
-set_input_delay {*}$outside -max 400 $spine_inputs
-set_input_delay {*}$outside -min 20 $spine_inputs
-set_output_delay {*}$outside -max 400 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+# Spine edge. rst_n fans out to every register behind it in the same cycle,
+# so it gets the short top-side share of a reset register beside the pin.
+set_input_delay {*}$outside -max 195 [get_ports rst_n]
+set_input_delay {*}$outside -max 355 [get_ports {in_valid in_data[*] in_last in_abort}]
+set_input_delay {*}$outside -max 455 [get_ports {tb_ns[*]}]
+set_input_delay {*}$outside -max 455 [get_ports {cfg_enable cfg_speed[*] cfg_start[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {rst_n in_valid in_data[*] in_last in_abort tb_ns[*] cfg_enable cfg_speed[*] cfg_start[*] scan_in[*]}]
+set_output_delay {*}$outside -max 335 [get_ports in_ready]
+set_output_delay {*}$outside -max 410 [get_ports {sts_late sts_discard}]
+set_output_delay {*}$outside -max 360 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {in_ready sts_late sts_discard scan_out[*]}]
 
-# MAC edge
-set mac_outputs [get_ports {mac_valid mac_data[*] mac_last mac_keep[*]}]
-set_input_delay {*}$outside -max 360 [get_ports mac_ready]
+# MAC edge. mac_ready drives the output stage in the same cycle.
+set_input_delay {*}$outside -max 370 [get_ports mac_ready]
 set_input_delay {*}$outside -min 20 [get_ports mac_ready]
-set_output_delay {*}$outside -max 360 $mac_outputs
-set_output_delay {*}$outside -min 0 $mac_outputs
+set_output_delay {*}$outside -max 370 [get_ports {mac_valid mac_data[*] mac_last mac_keep[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {mac_valid mac_data[*] mac_last mac_keep[*]}]

@@ -22,6 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
+set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  dict incr flavours [lindex [split [$master getName] _] end]
   if {[string match DFFHQN* [$master getName]]} {
     set area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
     incr flops
@@ -49,8 +51,9 @@ source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set report [open $results/2_1_floorplan.txt w]
-puts $report "instances [llength [$block getInsts]]"
+puts $report "cells [expr {[llength [$block getInsts]] - $macro_count}]"
 puts $report "flops $flops"
+puts $report "cells_lvt_rvt_slvt [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "die_um $die_width x $die_height"

@@ -40,38 +40,45 @@ def ordered(entries, terms):
 
 
 terms = {term.getName(): term for term in block.getBTerms()}
-west = ordered(setting("pin_west"), terms)
-east = ordered(setting("pin_east"), terms)
-placed = west + east
-missing = sorted(set(terms) - set(placed))
-repeated = sorted({name for name in placed if placed.count(name) > 1})
-unknown = sorted(set(placed) - set(terms))
-if missing or repeated or unknown:
-    raise SystemExit(f"pin lists: missing {missing}, repeated {repeated}, unknown {unknown}")
-
 layer = tech.getDB().getTech().findLayer(setting("pin_layer"))
 width = layer.getWidth()
 length = design.micronToDBU(float(setting("pin_length")))
 die = block.getDieArea()
-pitch = layer.getPitchY() if layer.getPitchY() else layer.getPitch()
-offset = design.micronToDBU(0.012)
-margin = design.micronToDBU(float(setting("pin_edge_margin")))
+pitch = layer.getPitch()
+offset = design.micronToDBU(float(setting("pin_track_offset")))
 
 
-# Spread one edge evenly between its margins, each pin on an M4 track
-def place_edge(names, x_low, x_high):
-    span = die.dy() - 2 * margin
-    step = span / len(names)
-    for index, name in enumerate(names):
-        y = die.yMin() + margin + int((index + 0.5) * step)
-        y = offset + round((y - offset) / pitch) * pitch
-        pin = odb.dbBPin_create(terms[name])
-        odb.dbBox_create(pin, layer, x_low, y - width // 2, x_high, y + width // 2)
-        pin.setPlacementStatus("FIRM")
+# Each zone spreads its pins evenly over a stretch of the edge, given as
+# fractions of the height, one pin to a track
+def place_zones(zones, x_low, x_high):
+    names = []
+    for low, high, entries in zones:
+        zone = ordered(entries, terms)
+        bottom = die.yMin() + float(low) * die.dy()
+        step = (float(high) - float(low)) * die.dy() / len(zone)
+        for index, name in enumerate(zone):
+            y = bottom + (index + 0.5) * step
+            y = offset + round((y - offset) / pitch) * pitch
+            pin = odb.dbBPin_create(terms[name])
+            odb.dbBox_create(pin, layer, x_low, y - width // 2, x_high, y + width // 2)
+            pin.setPlacementStatus("FIRM")
+        names += zone
+    return names
 
 
-place_edge(west, die.xMin(), die.xMin() + length)
-place_edge(east, die.xMax() - length, die.xMax())
+def zones_of(name):
+    count = int(design.evalTclString(f"llength ${name}"))
+    return [[design.evalTclString(f"lindex ${name} {index} {field}") for field in range(3)]
+            for index in range(count)]
+
+
+west = place_zones(zones_of("pin_west"), die.xMin(), die.xMin() + length)
+east = place_zones(zones_of("pin_east"), die.xMax() - length, die.xMax())
+placed = west + east
+missing = sorted(set(terms) - set(placed))
+repeated = sorted({name for name in placed if placed.count(name) > 1})
+if missing or repeated:
+    raise SystemExit(f"pin zones: missing {missing}, repeated {repeated}")
 print(f"west edge {len(west)} pins, east edge {len(east)} pins")
 
 design.writeDb(f"{results}/2_3_pins.odb")

@@ -10,15 +10,23 @@ set block [ord::get_db_block]
 
 # Cells by kind and flavour, taps left out
 set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0 taps 0]
+set dbu [$block getDbUnitsPerMicron]
+set areas [dict create cells 0.0 taps 0.0 macros 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    dict set areas macros [expr {[dict get $areas macros] + $area}]
+    continue
+  }
   if {[string match TAPCELL* $name]} {
     dict incr counts taps
+    dict set areas taps [expr {[dict get $areas taps] + $area}]
     continue
   }
   dict incr counts cells
+  dict set areas cells [expr {[dict get $areas cells] + $area}]
   switch -glob $name {
     SDFH* - DFF* { dict incr counts flops }
     ICG* { dict incr counts clock_gates }
@@ -44,8 +52,15 @@ dict for {key value} $counts {
   puts $file [format "%-12s %d" $key $value]
 }
 puts $file [format "%-12s %.1f" slvt_pct $slvt_pct]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts $file "\n== Area, um2"
+dict for {key value} $areas {
+  puts $file [format "%-12s %.1f" $key $value]
+}
+puts $file [format "%-12s %.1f" core $core_area]
+puts $file [format "%-12s %.1f" utilization_pct [expr {100 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
 close $file
-report_design_area >> $report
 
 section $report "Setup at SS"
 report_worst_slack -max -digits 1 >> $report

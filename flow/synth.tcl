@@ -12,9 +12,11 @@ foreach lib [concat $lib_slow $macro_lib] {
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# Generic synthesis
-synth -flatten -top $design -noabc -run :fine
-synth -top $design -noabc -run fine:check
+# Generic synthesis. Operators that the RTL leaves to synthesis get Booth
+# multipliers and Kogge-Stone carry trees in place of ripple carries.
+set arithmetic [list -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -top $design -noabc {*}$arithmetic -run :fine
+synth -top $design -noabc {*}$arithmetic -run fine:check
 opt -purge
 
 # Flip-flops from the first flavour

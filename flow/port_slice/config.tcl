@@ -39,12 +39,19 @@ set macro_east_margin 6.0
 set descriptor_gap 2.0
 set logic_west_min 10.0
 
-# Pins, south to north
+# Pin zones, south to north, as fractions of the edge. The time base sits at
+# mid-height so that both rows see it at the same distance from the spine.
 set pin_layer M4
 set pin_length 0.240
-set pin_edge_margin 2.0
-set pin_west {in_valid in_ready in_last in_abort in_data* clk rst_n tb_ns* cfg_enable cfg_speed* cfg_start* sts_* scan_en scan_in* scan_out*}
-set pin_east {mac_data[0:63] mac_valid mac_ready mac_last mac_keep* mac_data[64:127]}
+set pin_track_offset 0.012
+set pin_west {
+  {0.02 0.42 {in_valid in_ready in_last in_abort in_data*}}
+  {0.42 0.58 {tb_ns[0:23] clk rst_n tb_ns[24:47]}}
+  {0.60 0.98 {cfg_enable cfg_speed* cfg_start* sts_* scan_en scan_in* scan_out*}}
+}
+set pin_east {
+  {0.04 0.96 {mac_data[0:63] mac_valid mac_ready mac_last mac_keep* mac_data[64:127]}}
+}
 
 # Taps and power grid
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -1,0 +1,267 @@
+Port slice budget
+=================
+
+The port slice is hardened once and placed four times, so one set of
+constraints has to serve every copy. This is the first budget, derived from
+the slice floorplan and the planned top floorplan before anything is routed.
+It is rebudgeted once from flat timing across both levels and then frozen.
+Figures that rest on the SRAM's typical-only view are estimates.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 54% utilization. Every
+flop is counted as its scan twin (``SDFHx1`` for ``DFFHQNx1``), because the
+swap happens right after the floorplan. The height is fixed at 155.52 um,
+which is 18 times 8.64 um. That keeps the far row on the reserved M6 track
+grid (8.64 um is the least common multiple of the 0.27 um row and the
+0.192 um track period). The width follows from the area.
+
+.. list-table:: Outline from the synthesized netlist
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells (flops, clock gates)
+     - 32,680 (7,758, 105)
+   * - cell area with scan twins
+     - 5,218.9 um2
+   * - 17 SRAM macros, 8.36 x 33.6 um each
+     - 4,775.2 um2
+   * - core area at 54%
+     - (5,218.9 + 4,775.2) / 0.54 = 18,508 um2
+   * - core height, die height less 1.08 um a side
+     - 155.52 - 2 x 1.08 = 153.36 um
+   * - core width
+     - 18,508 / 153.36 = 120.68 um
+   * - die width, core plus 1.08 um a side, rounded up to 0.432 um
+     - 123.12 um (core 120.96 um)
+   * - utilization as placed
+     - 53.9%
+
+The width step of 0.432 um is the least common multiple of the 0.054 um site
+and the 0.048 um M5 pitch, so the mirrored copies keep their vertical tracks
+and sites aligned. The plan estimated 103 um from 24,000 cells of 0.16 um2.
+Synthesis gives about 32,700 cells, a quarter of them inverters and
+buffers, so the slice is 20 um wider than planned and the top's die grows by
+about 40 um.
+
+Macros
+------
+
+From west to east the slice holds the logic region, the descriptor macro, the
+two column pairs of stream macros and a 6 um strip for the output buffer at
+the MAC edge.
+
+.. list-table:: Macro columns (lower left corner, um)
+   :header-rows: 1
+
+   * - column
+     - x
+     - orientation
+     - contents
+   * - descriptor
+     - 42.120
+     - R0, pins west
+     - ``u_desc``, at mid-height beside the merge and release logic
+   * - west pair, low
+     - 52.488
+     - MY, pins east
+     - low halves of streams 0 to 3
+   * - west pair, high
+     - 74.898
+     - R0, pins west
+     - high halves of streams 0 to 3
+   * - east pair, low
+     - 85.266
+     - MY, pins east
+     - low halves of streams 4 to 7
+   * - east pair, high
+     - 107.676
+     - R0, pins west
+     - high halves of streams 4 to 7
+
+Each pair leaves a 14.05 um channel between its columns, where each stream's
+write register, read address and first read multiplexer sit in the macro row
+of that stream. Rows are 33.6 um tall with 4.032 um gaps (a multiple of the
+0.048 um M4 pitch, so every macro pin lands on an M4 track), at y = 4.560,
+42.144, 79.728 and 117.312 um, stream 0 (and 4) at the bottom. The west
+logic region is 41 um wide.
+
+Macros stand 2 um apart where they are back to back. A halo of 1 um cuts
+the rows round every macro, so those gaps hold no cells and keep their
+M2 to M4 tracks for wires between the channels.
+
+Clock
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - func
+     - shift
+   * - ``clk`` period
+     - 853 ps
+     - 10,000 ps
+   * - uncertainty, setup and hold
+     - 26 ps, 8 ps
+     - 26 ps, 8 ps
+   * - on-chip variation
+     - 5% early and late on cells and nets
+     - same
+   * - SRAM derate
+     - 10% early and late on ``fakeregfile_128x64``
+     - same
+   * - ``scan_en``
+     - 0 by case analysis
+     - 1 by case analysis
+
+Port delays count from the mean clock arrival at the slice registers
+(``at_mean_arrival clk``), so the clock tree's insertion delay on either
+side does not enter the split below.
+
+Splitting a port path
+---------------------
+
+Every port but ``rst_n`` and ``mac_ready`` is registered on both sides.
+A path runs from a top register, over a top wire, to the slice pin and on to
+a slice register, and must fit 853 - 26 = 827 ps. We give the top its own
+need ``T``, give the slice its need ``S``, and share the rest equally. The
+input or output delay is then ``T + (827 - T - S) / 2``, rounded to 5 ps.
+
+``T`` is estimated from the top floorplan. An input needs the top flop's
+clock-to-output (75 ps for ``SDFHx1`` at SS with derate), one port buffer
+(20 ps) and the top wire. An output needs the wire, the buffer and the top
+flop's setup (35 ps). A buffered M4 or M5 wire costs about 0.5 ps/um at SS:
+with the kit's 20 ohm/um and 0.19 fF/um and a ``BUFx4`` every 60 um, a
+segment takes about 7 ps of wire, 6 ps of driver and 15 ps of buffer.
+
+``S`` is measured on the placed slice at SS (ideal clock, placement
+parasitics) as 827 ps less the port's input or output delay and its worst
+slack.
+
+Wire lengths at the top use this outline, a spine 30 um wide and 8.64 um
+between the rows. The spine-side pins are placed in three zones of the west
+edge: ``in_*`` in the lower 40%, ``tb_ns``, ``clk`` and ``rst_n`` about
+mid-height, and ``cfg_*``, ``sts_*`` and ``scan_*`` in the upper 40%.
+
+* ``in_*``: from the port FIFOs at the south end of the spine to the near row,
+  or from the link slices at mid-spine to the far row, at most 65 um up the
+  edge and 15 um across half the spine. We take 90 um.
+* ``tb_ns``: from the time base between the rows to mid-height of either row,
+  77.8 + 4.3 + 15 = 97 um. The zone is centred on the edge so that both rows
+  see the same length.
+* ``cfg_*``, ``sts_*``, ``scan_*``: from the management logic at the north
+  end of the spine to the near row's upper zone, about 62 + 8.6 + 155.5 + 15
+  = 241 um.
+* ``rst_n``: from the last top reset stage, placed beside the pin, 20 um.
+* ``mac_*``: the die pins sit beside the MAC edge, 10 um.
+
+.. list-table:: Port budgets, functional mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - T
+     - S
+     - margin
+     - delay
+   * - ``rst_n``
+     - in
+     - 75 + 20 + 10 = 105
+     - 538
+     - 184
+     - 195
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_abort``
+     - in
+     - 75 + 20 + 45 = 140
+     - 259
+     - 428
+     - 355
+   * - ``tb_ns``
+     - in
+     - 75 + 20 + 50 = 145
+     - 58
+     - 624
+     - 455
+   * - ``cfg_enable``, ``cfg_speed``, ``cfg_start``
+     - in
+     - 75 + 20 + 120 = 215
+     - 127
+     - 485
+     - 455
+   * - ``scan_in``
+     - in
+     - 215
+     - 145
+     - 467
+     - 450
+   * - ``in_ready``
+     - out
+     - 45 + 20 + 35 = 100
+     - 261
+     - 466
+     - 335
+   * - ``sts_late``, ``sts_discard``
+     - out
+     - 120 + 20 + 35 = 175
+     - 186
+     - 466
+     - 410
+   * - ``scan_out``
+     - out
+     - 175
+     - 285
+     - 367
+     - 360
+   * - ``mac_ready``
+     - in
+     - 340 + 20 + 5 = 365
+     - 360
+     - 102
+     - 370
+   * - ``mac_valid``, ``mac_data``, ``mac_last``, ``mac_keep``
+     - out
+     - 340 + 20 + 5 = 365
+     - 202
+     - 260
+     - 370
+
+The MAC edge is the exception to the even split. Its outside share is fixed
+by the specification's 340 ps at the die pin, and the top adds only a buffer
+and a short wire, so the slice keeps the whole margin. ``mac_ready`` needs
+it, because it advances the output stage in the same cycle through about ten
+levels of logic.
+
+``rst_n`` is also a fan-out path. The top registers it beside the pin, so its
+top share is small and the slice gets 632 ps to reach every synchronous reset.
+
+The minimum delays are 20 ps on inputs, the top flop's clock-to-output at FF,
+and 0 ps on outputs, which leaves the top's own hold to the top.
+
+Drive and load
+--------------
+
+Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``, and
+every output sees 5 fF. The top reaches every slice pin through a port buffer
+of its own, and 5 fF covers that buffer's input (about 0.5 fF) and 20 um of
+wire (3.8 fF), which is the longest unbuffered stretch the top leaves at a
+slice pin.
+
+Shift mode
+----------
+
+In shift mode the chains run from ``scan_in`` through four chains of about
+1,940 flops each to ``scan_out``. Every port gets 4,000 ps in each
+direction, 40% of the 10 ns shift period, so a top chain segment of any
+length in the die and the slice's own first and last stages both fit with
+room to spare. The functional ports keep the same 4,000 ps so that no
+register path is left untimed.
+
+What is not covered
+-------------------
+
+``S`` was measured before the clock tree and routing, with an ideal clock.
+The top's ``T`` rests on the planned top floorplan, not on a layout. Both are
+replaced by flat timing with extracted parasitics at the one rebudget.
