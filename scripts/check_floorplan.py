@@ -44,6 +44,8 @@ def settings(path):
 
 
 def read(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"check_floorplan: no database {path}")
     db = odb.dbDatabase.create()
     if odb.read_db(db, path) is None or db.getChip() is None:
         raise SystemExit(f"cannot read {path}")
@@ -62,7 +64,7 @@ def microns(block, value):
 
 
 def area(box):
-    return box.getDX() * box.getDY()
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
 
 
 def is_supply(term):
@@ -364,7 +366,7 @@ def check_top(path, values, slice_values):
     checked.append(f"{level}: slices MY west, R0 east, on the row step")
     rows = sorted({inst.getBBox().yMin() for inst in slices.values()})
     if len(rows) == 2:
-        height = max(inst.getBBox().getDY() for inst in slices.values())
+        height = max(inst.getBBox().yMax() - inst.getBBox().yMin() for inst in slices.values())
         channel = rows[1] - rows[0] - height
         if channel / dbu > float(values["channel_max"]):
             fail(level, f"channel between slice rows is {channel / dbu:.2f} um, above {values['channel_max']} um")
