@@ -83,8 +83,11 @@ module port_slice
   logic                                issue_valid;
   logic [STREAM_BITS-1:0]              issue_stream;
   logic                                beat_valid;
+  logic                                beat_first;
   logic                                beat_last;
   logic                                beat_late;
+  logic                                beat_step;
+  logic [1:0]                          beat_wait;
   logic [15:0]                         beat_keep;
   logic                                beat_taken;
   logic [STREAMS-1:0][CHUNK_BITS-1:0]  stream_data;
@@ -204,8 +207,11 @@ module port_slice
     .issue_valid(issue_valid),
     .issue_stream(issue_stream),
     .beat_valid(beat_valid),
+    .beat_first(beat_first),
     .beat_last(beat_last),
     .beat_late(beat_late),
+    .beat_step(beat_step),
+    .beat_wait(beat_wait),
     .beat_keep(beat_keep),
     .beat_taken(beat_taken),
     .sequencer_idle(sequencer_idle)
@@ -219,8 +225,11 @@ module port_slice
     .scan_en(scan_en),
     .running(running),
     .beat_valid(beat_valid),
+    .beat_first(beat_first),
     .beat_last(beat_last),
     .beat_late(beat_late),
+    .beat_step(beat_step),
+    .beat_wait(beat_wait),
     .beat_keep(beat_keep),
     .stream_data(stream_data),
     .beat_taken(beat_taken),

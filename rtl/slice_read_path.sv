@@ -2,7 +2,8 @@
 // buffer whose room the sequencer tracks by credit, and mac_ready moves the
 // output register directly. When the port stops, the frame on the link is
 // completed and every later beat is dropped. A late frame is counted when its
-// first beat goes onto the link.
+// first beat goes onto the link, from the marks it carries and the cycles it
+// waited beyond the fixed latency.
 module slice_read_path
   import tre_pkg::*;
 #(
@@ -14,8 +15,11 @@ module slice_read_path
   input  logic                               running,
 
   input  logic                               beat_valid,
+  input  logic                               beat_first,
   input  logic                               beat_last,
   input  logic                               beat_late,
+  input  logic                               beat_step,
+  input  logic [1:0]                         beat_wait,
   input  logic [15:0]                        beat_keep,
   input  logic [STREAMS-1:0][CHUNK_BITS-1:0] stream_data,
   output logic                               beat_taken,
@@ -29,19 +33,25 @@ module slice_read_path
   output logic [15:0]                        mac_keep
 );
 
-  localparam int ENTRY_BITS = CHUNK_BITS + 18;
+  localparam int ENTRY_BITS = CHUNK_BITS + 20;
   localparam int POINTER_BITS = $clog2(OUTPUT_DEPTH);
   localparam int COUNT_BITS = $clog2(OUTPUT_DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(OUTPUT_DEPTH - 1);
 
   // Beat information aligned with the macro output and the stream registers
   logic        side2_valid;
+  logic        side2_first;
   logic        side2_last;
   logic        side2_late;
+  logic        side2_step;
+  logic [1:0]  side2_wait;
   logic [15:0] side2_keep;
   logic        side3_valid;
+  logic        side3_first;
   logic        side3_last;
   logic        side3_late;
+  logic        side3_step;
+  logic [1:0]  side3_wait;
   logic [15:0] side3_keep;
 
   always_ff @(posedge clk) begin
@@ -55,11 +65,17 @@ module slice_read_path
   end
 
   always_ff @(posedge clk) begin
+    side2_first <= beat_first;
     side2_last <= beat_last;
     side2_late <= beat_late;
+    side2_step <= beat_step;
+    side2_wait <= beat_wait;
     side2_keep <= beat_keep;
+    side3_first <= side2_first;
     side3_last <= side2_last;
     side3_late <= side2_late;
+    side3_step <= side2_step;
+    side3_wait <= side2_wait;
     side3_keep <= side2_keep;
   end
 
@@ -80,6 +96,16 @@ module slice_read_path
   logic [COUNT_BITS-1:0]   count;
   logic [ENTRY_BITS-1:0]   head_entry;
   logic                    buffer_empty;
+  logic                    running_q;
+  logic                    finishing;
+  logic                    dropping;
+  logic                    stop_now;
+  logic                    drop;
+  logic                    offer;
+  logic                    advance;
+  logic                    present;
+  logic                    pop;
+  logic                    out_load;
 
   for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_entry
     logic                  entry_clk;
@@ -93,7 +119,7 @@ module slice_read_path
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {side3_late, side3_last, side3_keep, merged};
+      value <= {side3_first, side3_late, side3_step, side3_last, side3_keep, merged};
     end
 
     assign entry[i] = value;
@@ -102,17 +128,42 @@ module slice_read_path
   assign head_entry = entry[head];
   assign buffer_empty = count == '0;
 
+  // Cycles that each held beat has waited, saturating at 2
+  logic [OUTPUT_DEPTH-1:0] held;
+  logic [1:0]              waited [OUTPUT_DEPTH];
+  logic [1:0]              head_wait;
+  logic                    head_late;
+
+  assign head_wait = waited[head];
+  assign head_late = head_entry[ENTRY_BITS-2]
+    || (head_wait == 2'd2)
+    || ((head_wait == 2'd1) && head_entry[ENTRY_BITS-3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        if (side3_valid && (tail == POINTER_BITS'(i))) begin
+          held[i] <= 1'b1;
+        end else if (pop && (head == POINTER_BITS'(i))) begin
+          held[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      if (side3_valid && (tail == POINTER_BITS'(i))) begin
+        waited[i] <= side3_wait;
+      end else if (held[i] && (waited[i] != 2'd2)) begin
+        waited[i] <= waited[i] + 2'd1;
+      end
+    end
+  end
+
   // Stop handling
-  logic running_q;
-  logic finishing;
-  logic dropping;
-  logic stop_now;
-  logic drop;
-  logic offer;
-  logic advance;
-  logic present;
-  logic pop;
-  logic out_load;
 
   assign stop_now = running_q && !running;
   assign drop = dropping || (stop_now && (!mac_valid || mac_last));
@@ -135,7 +186,7 @@ module slice_read_path
       end else if (stop_now) begin
         finishing <= mac_valid && !mac_last;
         dropping <= !mac_valid || mac_last;
-      end else if (finishing && present && head_entry[ENTRY_BITS-2]) begin
+      end else if (finishing && present && head_entry[ENTRY_BITS-4]) begin
         finishing <= 1'b0;
         dropping <= 1'b1;
       end
@@ -160,7 +211,7 @@ module slice_read_path
       end
       count <= count + COUNT_BITS'(side3_valid) - COUNT_BITS'(pop);
       beat_taken <= pop;
-      sts_late <= present && head_entry[ENTRY_BITS-1];
+      sts_late <= present && head_entry[ENTRY_BITS-1] && head_late;
       if (advance) begin
         mac_valid <= offer;
       end
@@ -182,7 +233,7 @@ module slice_read_path
 
   always_ff @(posedge out_clk) begin
     if (offer && rst_n) begin
-      {mac_last, mac_keep, mac_data} <= head_entry[ENTRY_BITS-2:0];
+      {mac_last, mac_keep, mac_data} <= head_entry[ENTRY_BITS-4:0];
     end else begin
       {mac_last, mac_keep, mac_data} <= '0;
     end

@@ -24,8 +24,11 @@ module slice_release
   output logic                     issue_valid,
   output logic [STREAM_BITS-1:0]   issue_stream,
   output logic                     beat_valid,
+  output logic                     beat_first,
   output logic                     beat_last,
   output logic                     beat_late,
+  output logic                     beat_step,
+  output logic [1:0]               beat_wait,
   output logic [15:0]              beat_keep,
   input  logic                     beat_taken,
   output logic                     sequencer_idle
@@ -49,11 +52,18 @@ module slice_release
     .earlier(not_reached)
   );
 
+  logic                   tb_previous;
+  logic                   stepped;
+
   always_ff @(posedge clk) begin
     tb_q <= tb_ns;
+    tb_previous <= tb_q[0];
     late_q <= tb_q != root_release;
     winner_q <= root_stream;
   end
+
+  // The time base moves by 0 or 1 ns a cycle, so its lowest bit shows a step
+  assign stepped = tb_q[0] ^ tb_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +79,10 @@ module slice_release
   logic [6:0]             current_beats;
   logic                   current_last;
   logic [3:0]             current_tail;
+  logic                   current_first;
   logic                   current_late;
+  logic                   current_step;
+  logic [1:0]             current_wait;
   logic [CREDIT_BITS-1:0] outstanding;
   logic [CREDIT_BITS-1:0] outstanding_next;
   logic                   credit_q;
@@ -130,17 +143,25 @@ module slice_release
       current_beats <= launch_beats;
       current_last <= launch_beats == 7'd1;
       current_tail <= length[3:0];
+      current_first <= 1'b1;
       current_late <= late_q;
+      current_step <= stepped;
+      current_wait <= 2'd0;
     end else if (issue) begin
       current_beats <= current_beats - 7'd1;
       current_last <= current_beats == 7'd2;
-      current_late <= 1'b0;
+      current_first <= 1'b0;
+    end else if (current_first && (current_wait != 2'd2)) begin
+      current_wait <= current_wait + 2'd1;
     end
   end
 
-  // Beat information travelling beside the reads. The late mark rides on the
-  // first beat, so a frame that a stop drops before it reaches the link is
-  // never counted.
+  // Beat information travelling beside the reads. The first beat carries what
+  // the read path needs to judge lateness when the beat reaches the link: the
+  // frame was due with the time base at its release time or later, and if it
+  // was exactly at it, the frame is late once its first beat comes two cycles
+  // after the fixed latency, or one cycle after it when the time base stepped
+  // in the cycle after the compare. The wait so far saturates at 2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -151,8 +172,11 @@ module slice_release
 
   always_ff @(posedge clk) begin
     if (issue) begin
+      beat_first <= current_first;
       beat_last <= issue_last;
       beat_late <= current_late;
+      beat_step <= current_step;
+      beat_wait <= current_wait;
       if (issue_last && (current_tail != 4'd0)) begin
         beat_keep <= (16'd1 << current_tail) - 16'd1;
       end else begin
