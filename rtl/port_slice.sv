@@ -1,4 +1,4 @@
-// Port slice: the hardened partition that replays one port
+// Port slice, the hardened partition that replays one port
 module port_slice
   import tre_pkg::*;
 (

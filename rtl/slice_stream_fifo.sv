@@ -1,4 +1,4 @@
-// Frame store of one stream: 128 chunks in a low and a high macro at one address
+// Frame store of one stream, 128 chunks in a low and a high macro at one address
 module slice_stream_fifo
   import tre_pkg::*;
 #(

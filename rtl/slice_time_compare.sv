@@ -1,4 +1,4 @@
-// Modulo time compare: earlier is set when (a - b) mod 2^WIDTH has its top bit
+// Modulo time compare. earlier is set when (a - b) mod 2^WIDTH has its top bit
 // set. Only the carry into the top bit is formed, by a balanced tree.
 module slice_time_compare #(
   parameter int WIDTH = 48
