@@ -4,6 +4,7 @@
     "rtl/tre_pkg.sv",
     "rtl/cardoon_tre.sv",
     "rtl/port_slice.sv",
+    "rtl/slice_adder.sv",
     "rtl/slice_desc_store.sv",
     "rtl/slice_ingress.sv",
     "rtl/slice_merge.sv",
@@ -11,6 +12,7 @@
     "rtl/slice_release.sv",
     "rtl/slice_rescale.sv",
     "rtl/slice_stream_fifo.sv",
+    "rtl/slice_time_compare.sv",
     "rtl/tre_cdc_handshake.sv",
     "rtl/tre_clock_gate.sv",
     "rtl/tre_event_counter.sv",
@@ -53,9 +55,14 @@
   ],
   "bench": {
     "top": "cardoon_tre_tb",
-    "files": ["tb/tre_tb_pkg.sv", "tb/cardoon_tre_tb.sv"],
+    "files": [
+      "tb/tre_tb_pkg.sv",
+      "tb/cardoon_tre_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 11,
     "plusargs": [
       "+test=workload",

@@ -4,6 +4,7 @@
     "rtl/tre_pkg.sv",
     "rtl/tre_clock_gate.sv",
     "rtl/tre_sram_128x64.sv",
+    "rtl/slice_adder.sv",
     "rtl/slice_desc_store.sv",
     "rtl/slice_ingress.sv",
     "rtl/slice_merge.sv",
@@ -11,6 +12,7 @@
     "rtl/slice_release.sv",
     "rtl/slice_rescale.sv",
     "rtl/slice_stream_fifo.sv",
+    "rtl/slice_time_compare.sv",
     "rtl/port_slice.sv"
   ],
   "inc": [],
@@ -47,7 +49,9 @@
       "tb/cardoon_tre_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 11,
     "plusargs": [
       "+test=workload",
