@@ -1,6 +1,7 @@
 // One port's record parser. It takes a chunk a cycle from the port's FIFO into
-// a holding register, follows the block and record framing from there, and
-// passes the records that belong to the port on to the slice link. Every
+// a holding register, decoding the header fields on the way in, follows the
+// block and record framing from there, and passes the records that belong to
+// the port on to the slice link. Every
 // block header is checked against the place where we expect the next record
 // header, and on a framing error we cancel a partly sent record with an abort
 // chunk and realign on the next block header's offset.
@@ -50,15 +51,18 @@ module tre_port_parser #(
   logic [12:0] remaining_next;
   logic [5:0] beat_index;
 
+  logic [15:0] length;
+  logic [7:0] offset_less_one;
+  logic offset_is_one;
+  logic block_header_ok;
+  logic record_reserved_ok;
+  logic length_zero;
+  logic record_wanted;
+  logic [12:0] length_chunks;
+
   logic block_start;
   logic beat_error;
-  logic [7:0] offset;
-  logic block_header_ok;
   logic offset_match;
-  logic [15:0] length;
-  logic [12:0] length_chunks;
-  logic record_reserved_ok;
-  logic record_wanted;
   logic emit;
   logic emit_last;
   logic abort;
@@ -93,29 +97,32 @@ module tre_port_parser #(
     .gated_clk(held_clk)
   );
 
+  // Header fields, decoded from the chunk as it is popped
+  assign length = chunk_data[79:64];
+
   always_ff @(posedge held_clk) begin
     held_data <= chunk_data;
+    offset_less_one <= chunk_data[7:0] - 8'd1;
+    offset_is_one <= chunk_data[7:0] == 8'd1;
+    block_header_ok <= chunk_data[7:0] != 8'd0 && chunk_data[127:8] == '0;
+    record_reserved_ok <= chunk_data[127:96] == '0;
+    length_zero <= length == 16'd0;
+    record_wanted <= chunk_data[87:80] == 8'(PORT)
+                  && chunk_data[95:88] < 8'(tre_pkg::STREAMS)
+                  && length <= 16'(tre_pkg::MAX_FRAME_BYTES);
+    length_chunks <= 13'(({1'b0, length} + 17'd15) >> 4);
   end
 
-  // Header fields
   assign block_start = beat_index == 6'd0 && held_lane == 2'd0;
   assign beat_error = held_lane == 2'd0 && held_block_last != (beat_index == LAST_BEAT[5:0]);
-  assign offset = held_data[7:0];
-  assign block_header_ok = offset != 8'd0 && held_data[127:8] == '0;
-  assign length = held_data[79:64];
-  assign length_chunks = 13'(({1'b0, length} + 17'd15) >> 4);
-  assign record_reserved_ok = held_data[127:96] == '0;
-  assign record_wanted = held_data[87:80] == 8'(PORT)
-                      && held_data[95:88] < 8'(tre_pkg::STREAMS)
-                      && length <= 16'(tre_pkg::MAX_FRAME_BYTES);
 
   // The next record header is due at offset 1 after a record boundary, or
   // right after the chunks that the current record still owes
   always_comb begin
     if (mode == HEADER) begin
-      offset_match = offset == 8'd1;
+      offset_match = offset_is_one;
     end else begin
-      offset_match = {5'd0, offset - 8'd1} == remaining;
+      offset_match = {5'd0, offset_less_one} == remaining;
     end
   end
 
@@ -140,12 +147,12 @@ module tre_port_parser #(
         abort = mode == BODY && forwarding;
         if (!block_header_ok) begin
           mode_next = SEEK;
-        end else if (offset == 8'd1) begin
+        end else if (offset_is_one) begin
           mode_next = HEADER;
         end else begin
           mode_next = BODY;
           forwarding_next = 1'b0;
-          remaining_next = {5'd0, offset - 8'd1};
+          remaining_next = {5'd0, offset_less_one};
         end
       end
     end else begin
@@ -154,7 +161,7 @@ module tre_port_parser #(
           if (!record_reserved_ok) begin
             framing_event = 1'b1;
             mode_next = SEEK;
-          end else if (length != 16'd0) begin
+          end else if (!length_zero) begin
             emit = record_wanted;
             drop_event = !record_wanted;
             mode_next = BODY;

@@ -15,6 +15,7 @@ module tre_time_base (
   localparam int STAGES = tre_pkg::TOP_TB_STAGES;
   localparam int LEAD = tre_pkg::TB_LOOKAHEAD;
   localparam logic [71:0] INCREMENT = tre_pkg::TB_INC;
+  localparam int FRACTION = tre_pkg::TB_FRAC_BITS;
 
   // Q48.24 value of the counter after a given number of cycles, negative
   // counts wrapping like the counter itself
@@ -26,31 +27,46 @@ module tre_time_base (
 
   localparam logic [71:0] FRACTION_VALUE = value_at(LEAD + 1);
   localparam logic [71:0] WHOLE_VALUE = value_at(LEAD);
-  localparam logic [23:0] FRACTION_RESET = FRACTION_VALUE[23:0];
-  localparam logic [47:0] WHOLE_RESET = WHOLE_VALUE[71:24];
-  localparam logic [47:0] CARRY_VALUE = FRACTION_VALUE[71:24] - WHOLE_VALUE[71:24] - INCREMENT[71:24];
+  localparam logic [FRACTION-1:0] FRACTION_RESET = FRACTION_VALUE[FRACTION-1:0];
+  localparam logic [47:0] WHOLE_RESET = WHOLE_VALUE[FRACTION+:48];
+  localparam logic [47:0] CARRY_VALUE = FRACTION_VALUE[FRACTION+:48] - WHOLE_VALUE[FRACTION+:48];
   localparam logic CARRY_RESET = CARRY_VALUE[0];
+  localparam logic LOW_FULL_RESET = WHOLE_RESET[23:0] == '1;
 
-  logic [23:0] fraction;
-  logic [24:0] fraction_sum;
+  logic [FRACTION-1:0] fraction;
+  logic [FRACTION:0] fraction_sum;
   logic carry;
+  logic [23:0] whole_low;
+  logic [23:0] whole_high;
+  logic low_full;
   logic [47:0] whole;
 
-  assign fraction_sum = {1'b0, fraction} + {1'b0, INCREMENT[23:0]};
+  assign fraction_sum = {1'b0, fraction} + {1'b0, INCREMENT[FRACTION-1:0]};
 
-  // Counter
+  // Counter. The increment is below 1 ns, so the whole part only counts the
+  // fraction's carries. It is kept in two halves, and low_full, updated a
+  // cycle ahead, marks a low half of all ones so that no carry runs 48 bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fraction <= FRACTION_RESET;
       carry <= CARRY_RESET;
-      whole <= WHOLE_RESET;
+      whole_low <= WHOLE_RESET[23:0];
+      whole_high <= WHOLE_RESET[47:24];
+      low_full <= LOW_FULL_RESET;
     end else begin
-      fraction <= fraction_sum[23:0];
-      carry <= fraction_sum[24];
-      whole <= whole + INCREMENT[71:24] + {47'd0, carry};
+      fraction <= fraction_sum[FRACTION-1:0];
+      carry <= fraction_sum[FRACTION];
+      whole_low <= whole_low + {23'd0, carry};
+      if (carry && low_full) begin
+        whole_high <= whole_high + 24'd1;
+      end
+      if (carry) begin
+        low_full <= whole_low == 24'hfffffe;
+      end
     end
   end
 
+  assign whole = {whole_high, whole_low};
   assign time_ns = whole;
 
   // Broadcast, the same stages to every slice
@@ -68,7 +84,7 @@ module tre_time_base (
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          value <= STAGE_VALUE[71:24];
+          value <= STAGE_VALUE[FRACTION+:48];
         end else begin
           value <= source;
         end
