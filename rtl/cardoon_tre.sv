@@ -44,7 +44,11 @@ module cardoon_tre (
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
+  // The top's own chains 16 to 19 are stitched in layout, so their inputs
+  // have no load here and their outputs are tied low
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [19:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0]  scan_out
 );
 
@@ -266,13 +270,6 @@ module cardoon_tre (
     .scan_out(scan_out[15:12])
   );
 
-  // The top's own chains are stitched in layout, so their ports are unused here
   assign scan_out[19:16] = '0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] top_scan_in;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign top_scan_in = scan_in[19:16];
 
 endmodule
