@@ -39,12 +39,15 @@ cycles. These lengths cover the synchronizers, the reset pipeline to the four
 slices, and one full handshake of the register crossing. Either reset may be
 asserted alone, in any cycle, or both together.
 
-The block is in reset on the ``clk`` side from the assertion of ``rst_n``
-until the first rising edge of ``clk`` at which ``s_axis_tready`` is high.
-Call that cycle *cycle 0*. No port accepts a transfer while the logic behind
-it is in reset: ``s_axis_tready``, ``s_axis_credit`` and every
-``macN_tvalid`` are low, and ``reg_ack`` is low while ``mgmt_rst_n`` holds the
-management side in reset.
+Each reset pin passes a two-stage synchronizer and a short reset pipeline,
+so the logic enters reset on the 5th rising edge of ``clk`` after ``rst_n``
+falls (the 4th of ``mgmt_clk`` after ``mgmt_rst_n`` falls) and leaves it the
+same number of edges after the pin rises. A beat accepted before the 5th
+edge may be lost. The first cycle after a ``clk`` reset in which
+``s_axis_tready`` is high is *cycle 0*. No port accepts a transfer while the
+logic behind it is in reset: ``s_axis_tready``, ``s_axis_credit`` and every
+``macN_tvalid`` are low, and ``reg_ack`` is low while the management side is
+in reset.
 
 Storage input
 -------------
@@ -165,8 +168,9 @@ record of that port that has only partly been passed on is cancelled, so no
 part of it is ever launched, and the port realigns at the next block header
 using its offset.
 
-* ``s_axis_tlast`` on a beat other than beat 63 of the port's block, which
-  then ends the block there, or beat 63 without ``s_axis_tlast``.
+* ``s_axis_tlast`` on a beat other than beat 63 of the port's block, or
+  beat 63 without ``s_axis_tlast``. Either beat ends the block, none of its
+  chunks is passed on, and the port's next beat starts a new block.
 * A block header whose offset is 0, whose reserved bits are not zero, or
   whose offset differs from the chunk at which the port expected its next
   record header to begin.
