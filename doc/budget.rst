@@ -23,26 +23,26 @@ grid (8.64 um is the least common multiple of the 0.27 um row and the
    * - item
      - value
    * - synthesized cells (flops, clock gates)
-     - 32,680 (7,758, 105)
+     - 32,842 (7,808, 105)
    * - cell area with scan twins
-     - 5,218.9 um2
+     - 5,239.3 um2
    * - 17 SRAM macros, 8.36 x 33.6 um each
      - 4,775.2 um2
    * - core area at 54%
-     - (5,218.9 + 4,775.2) / 0.54 = 18,508 um2
+     - (5,239.3 + 4,775.2) / 0.54 = 18,545 um2
    * - core height, die height less 1.08 um a side
      - 155.52 - 2 x 1.08 = 153.36 um
    * - core width
-     - 18,508 / 153.36 = 120.68 um
+     - 18,545 / 153.36 = 120.93 um
    * - die width, core plus 1.08 um a side, rounded up to 0.432 um
      - 123.12 um (core 120.96 um)
-   * - utilization as placed
-     - 53.9%
+   * - utilization at the floorplan, and placed with taps and repair buffers
+     - 54.0%, 54.9%
 
 The width step of 0.432 um is the least common multiple of the 0.054 um site
 and the 0.048 um M5 pitch, so the mirrored copies keep their vertical tracks
 and sites aligned. The plan estimated 103 um from 24,000 cells of 0.16 um2.
-Synthesis gives about 32,700 cells, a quarter of them inverters and
+Synthesis gives about 32,800 cells, a quarter of them inverters and
 buffers, so the slice is 20 um wider than planned and the top's die grows by
 about 40 um.
 
@@ -253,7 +253,7 @@ Shift mode
 ----------
 
 In shift mode the chains run from ``scan_in`` through four chains of about
-1,940 flops each to ``scan_out``. Every port gets 4,000 ps in each
+1,950 flops each to ``scan_out``. Every port gets 4,000 ps in each
 direction, 40% of the 10 ns shift period, so a top chain segment of any
 length in the die and the slice's own first and last stages both fit with
 room to spare. The functional ports keep the same 4,000 ps so that no
