@@ -60,6 +60,7 @@
       "+test=rescale",
       "+test=format",
       "+test=ports",
+      "+test=disable",
       "+test=shared",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=crossing",

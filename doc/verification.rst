@@ -230,13 +230,24 @@ thread.
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
-       ``tready`` low, then enabled again; a disable that flushes stored
-       frames; an enable set while a frame is still being sent
+       ``tready`` low, then enabled again; all four ports held back by their
+       release times so that every stream FIFO fills; a disable that flushes
+       stored frames; an enable set while a frame is still being sent
      - port 2 drains at full rate and counts ``DISCARDED``; the other ports
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
      - 1.0 s
+   * - ``test=disable``
+     - on each port in turn, a disable that lands while a full-size frame is
+       being sent with three more stored behind it (started at beats 5 to 78
+       of the frame), an enable written right after, and new records in
+       three streams 300 cycles later
+     - the frame on the link completes, the stored frames never appear,
+       ``DISCARDED`` in range, the new records released from the new start
+       with every stream forgotten
+     - C2, enable and disable
+     - 0.3 s
    * - ``test=shared``
      - credits ignored while MAC 2 holds ``tready`` low, then released
      - ``s_axis`` stops for at least 500 cycles, everything delivered after
@@ -269,7 +280,7 @@ thread.
      - register map
      - 0.3 s
 
-Together the runs take about 7.5 s here, and about 10 s under the sign-off
+Together the runs take about 8 s here, and about 11 s under the sign-off
 tool.
 
 Figures
@@ -307,9 +318,12 @@ idle cycle.
 Open discrepancies
 ------------------
 
-Three runs fail on the current RTL. In each case the design decides on its
-next frame, and judges whether it is late, at about the first beat of the
-frame before it, which can be a whole frame before its own first beat:
+Four runs fail on the current RTL. ``test=disable`` fails because a stored
+frame escapes the flush of a disable that lands in mid-frame, and the streams
+that held flushed frames keep their state across the following enable, so
+their next records are released early. In the other three the design decides
+on its next frame, and judges whether it is late, at about the first beat of
+the frame before it, which can be a whole frame before its own first beat:
 
 * ``test=latency``, ``test=stalls`` and ``test=shared``: a frame that is
   reached while another frame is being sent, or whose first beat waits on

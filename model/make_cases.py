@@ -166,8 +166,10 @@ class Case:
         self.slices[port].enable(speed)
         self.alternatives[port].enable(alternative)
 
-    def disable(self, port, exact=True):
-        self.command(CMD_DISABLE, port, int(exact))
+    def disable(self, port, exact=True, at_beat=None):
+        """at_beat starts the disable when the port's link takes that beat of a frame."""
+        flags = int(exact) | int(at_beat is not None) << 1
+        self.command(CMD_DISABLE, port, flags, at_beat or 0)
         self.slices[port].disable()
         self.alternatives[port].disable()
 
@@ -599,13 +601,14 @@ def format_cuts(case, port, normal, stamp):
     """The first record after enable cut by an early tlast, more cuts, a missing
     tlast and a record header with reserved bits."""
     capture = case.captures[port]
-    case.cut_record(port, 0, FULL_FRAME, stamp() + 50_000)
+    first = 3 * port
+    case.cut_record(port, first % STREAMS, FULL_FRAME, stamp() + 50_000)
     normal(3)
-    case.cut_record(port, 0, 800, stamp() + 90_000)
+    case.cut_record(port, (first + 1) % STREAMS, 800, stamp() + 90_000)
     normal(2)
     case.pad_to(port, model.BLOCK_CHUNKS - 40)
     capture.omit_tlast = True
-    case.record(port, 2, FULL_FRAME, stamp())
+    case.record(port, (first + 2) % STREAMS, FULL_FRAME, stamp())
     normal(3)
     case.record(port, 3, 100, stamp(), header_reserved=1 << (port * 8))
     normal(2)
@@ -617,19 +620,20 @@ def format_headers(case, port, normal, stamp):
     """Block headers with offset 0, reserved bits and a wrong offset, and a
     length corrupted to less than the record holds."""
     capture = case.captures[port]
+    first = 3 * port + 4
     normal()
-    case.span_block(port, 1, FULL_FRAME, stamp())
+    case.span_block(port, first % STREAMS, FULL_FRAME, stamp())
     capture.header_override = model.block_header(0)
     normal(3)
     capture.pad_to_block()
     normal()
-    case.span_block(port, 2, FULL_FRAME, stamp())
+    case.span_block(port, (first + 1) % STREAMS, FULL_FRAME, stamp())
     normal(1)
     capture.header_override = model.block_header(capture.header_positions[0], reserved=1 << (8 + 30 * port))
     normal(3)
     capture.pad_to_block()
     normal()
-    case.span_block(port, 3, FULL_FRAME, stamp())
+    case.span_block(port, (first + 2) % STREAMS, FULL_FRAME, stamp())
     normal(3, 64)
     capture.header_override = model.block_header(capture.header_positions[1])
     normal(2)
@@ -733,8 +737,19 @@ def ports():
     case.wait_idle()
     case.check_timed(2, 3)
 
-    # Disable flushes stored frames, and a set during a frame waits for its end
+    # Every port held back by its release times, so that every stream FIFO fills
     case.note(4)
+    disable_all(case)
+    enable_all(case, 1500)
+    line_rate(case, range(PORTS), [FULL_FRAME, 700, 1200] * 8, 60_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 12)
+        case.command(CMD_CHECK_TIMED, port, 1)
+
+    # Disable flushes stored frames, and a set during a frame waits for its end
+    case.note(5)
     case.disable(0)
     case.enable(0, SPEED_ONE, 30_000)
     for index in range(4):
@@ -763,6 +778,31 @@ def ports():
     case.send([0])
     case.wait_idle()
     case.check_timed(0, 2)
+    case.check_counts(registers=True)
+    return case
+
+
+def disable_mid_frame():
+    """A disable that lands in mid-frame on every port, then an enable at once."""
+    case = Case("disable", 10, 300)
+    enable_all(case, 1500)
+    for number, beat in enumerate((5, 40, 62, 70, 74, 78, 20, 50)):
+        port = number % PORTS
+        case.note(number + 1)
+        case.disable(port)
+        case.enable(port, SPEED_ONE, -100)
+        for stream in range(4):
+            case.record(port, (stream + number) % STREAMS, FULL_FRAME, 70_000)
+        case.send([port])
+        case.disable(port, exact=False, at_beat=beat)
+        case.enable(port, SPEED_ONE, 1500)
+        # The interface does not bound the flush, so the new records wait for it
+        case.wait(300)
+        for stream in range(3):
+            case.record(port, (stream + 2 * number) % STREAMS, 300, 80_000 + 100 * stream)
+        case.send([port])
+        case.wait_idle()
+        case.check_timed(port, 2)
     case.check_counts(registers=True)
     return case
 
@@ -940,6 +980,7 @@ RUNS = {
     "rescale": rescale,
     "format": format_errors,
     "ports": ports,
+    "disable": disable_mid_frame,
     "shared": shared,
     "resets": resets,
     "crossing": crossing,

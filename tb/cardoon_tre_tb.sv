@@ -279,7 +279,7 @@ module cardoon_tre_tb;
       returned[port] = 0;
       credits[port] = CREDITS;
       remove_queued(port);
-      if (monitor_tag[port] != 0) frame_state[monitor_tag[port]] = FRAME_REMOVED;
+      if (monitor_tag[port] > 0) frame_state[monitor_tag[port]] = FRAME_REMOVED;
       monitor_tag[port] = 0;
       monitor_beat[port] = 0;
       expect_cycle[port] = -1;
@@ -338,6 +338,7 @@ module cardoon_tre_tb;
     if (index != 0 || tag == 0 || tag >= FRAME_SLOTS || frame_state[tag] != FRAME_QUEUED
         || int'(frame_port[tag]) != port) begin
       fail($sformatf("mac%0d unexpected frame, first chunk %h", port, mac_tdata[port][31:0]));
+      monitor_tag[port] = -1;
       return;
     end
     stream = frame_stream[tag];
@@ -426,6 +427,12 @@ module cardoon_tre_tb;
     if (monitor_tag[port] == 0) launch(port);
     tag = monitor_tag[port];
     if (tag == 0) return;
+
+    // Follow a frame that was not expected to its end, so that it is reported once
+    if (tag < 0) begin
+      if (mac_tready[port] && mac_tlast[port]) monitor_tag[port] = 0;
+      return;
+    end
     beats = beats_of(frame_length[tag]);
     last = monitor_beat[port] == beats - 1;
     keep = last ? last_keep(frame_length[tag]) : 16'hFFFF;
@@ -883,10 +890,12 @@ module cardoon_tre_tb;
       idle = clk_phase == PHASE_RUN;
       for (int port = 0; port < PORTS; port++) idle = idle && port_idle(port);
       quiet = idle ? quiet + 1 : 0;
+      // Nothing after a hang is worth judging, and the runs must stay short
       if (cycle - start > limit) begin
         fail("not idle in time");
         report_outstanding();
-        return;
+        $display("BENCH FAIL stopped at a hang");
+        $finish;
       end
     end
     for (int port = 0; port < PORTS; port++) begin
@@ -937,11 +946,19 @@ module cardoon_tre_tb;
     port_quiet[port] = flags[3];
   endtask
 
-  task automatic do_disable(int port, bit exact);
+  task automatic do_disable(int port, bit exact, bit triggered, int beat);
     int tag;
     longint certain;
     longint most;
     @(negedge clk);
+    if (triggered) begin
+      trigger_port = port;
+      trigger_beat = beat;
+      trigger_hit = 1'b0;
+      trigger_armed = 1'b1;
+      wait (trigger_hit);
+      @(negedge clk);
+    end
     port_quiet[port] = 1'b1;
     expect_cycle[port] = -1;
     winner_deadline[port] = -1;
@@ -1096,7 +1113,7 @@ module cardoon_tre_tb;
     d = word[191:144];
     case (word[15:8])
       CMD_ENABLE: do_enable(port, flags, a[23:0], b[23:0], c, d);
-      CMD_DISABLE: do_disable(port, flags[0]);
+      CMD_DISABLE: do_disable(port, flags[0], flags[1], int'(a));
       CMD_WRITE: write_register(a[7:0], b);
       CMD_READ: begin
         if (flags[0]) check_register(a[7:0], shadow_value(a[7:0]), 32'hFFFF_FFFF);
@@ -1109,7 +1126,7 @@ module cardoon_tre_tb;
         write_register(port_reg(port, REG_START_HI), {16'h0, c[47:32]});
       end
       CMD_WAIT_SENT: wait_sent(a);
-      CMD_WAIT_IDLE: wait_idle(a != 0 ? longint'(a) : 200000);
+      CMD_WAIT_IDLE: wait_idle(a != 0 ? longint'(a) : 30000);
       CMD_WAIT: repeat (a) @(posedge clk);
       CMD_CHECK_COUNTS: check_counts(a, b, flags[0]);
       CMD_MAC_MODE: begin
