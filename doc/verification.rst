@@ -226,7 +226,7 @@ thread.
        of a cancelled record launched, release times unchanged by a
        cancelled record
      - m1, C4
-     - 1.3 s
+     - 1.5 s
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
@@ -237,7 +237,7 @@ thread.
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
-     - 1.0 s
+     - 1.3 s
    * - ``test=disable``
      - on each port in turn, a disable that lands while a full-size frame is
        being sent with three more stored behind it (started at beats 5 to 78
@@ -271,7 +271,7 @@ thread.
      - read-back is the old or the new value, never a torn one; a replay of
        two frames shows that the port uses what reads back
      - R4
-     - 1.7 s
+     - 1.8 s
    * - ``test=registers``
      - every register and unlisted addresses, writes of all ones to read-only
        and unlisted addresses, a distinct speed and start on each port
