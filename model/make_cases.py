@@ -456,11 +456,13 @@ def workload():
 def latency(name="latency", seed=2, stalls=False):
     case = Case(name, seed, 600)
     speeds = [SPEED_ONE, SPEED_ONE, 0x020000, 0x008000]
+    segments = 3
     if stalls:
+        segments = 5
         case.dma_mode(True, 20)
-        for port in range(PORTS):
-            case.mac_mode(port, MAC_RANDOM, 70)
-    for segment in range(3):
+        for port, percent in enumerate((50, 70, 85, 95)):
+            case.mac_mode(port, MAC_RANDOM, percent)
+    for segment in range(segments):
         case.note(segment + 1)
         if segment:
             disable_all(case)
@@ -571,6 +573,26 @@ def rescale():
     case.send([0])
     case.wait_idle()
     case.check_timed(0, 2)
+
+    # Random large anchors and speeds: Q wraps through 2^64 and release times
+    # lie on both sides of the 2^48 wrap, so every carry of the sums and
+    # compares takes part
+    for segment in range(2):
+        case.note(3 + segment)
+        disable_all(case)
+        case.epoch()
+        for port in range(PORTS):
+            anchor = case.rng.randrange(1 << 33, (1 << 47) - (1 << 33))
+            speed = case.rng.randrange(0x004000, 0x040000)
+            case.enable(port, speed, 1500, anchor, epoch=True)
+            case.record(port, 0, 64, 0)
+            for stream in range(1, STREAMS):
+                target = anchor + 40 * stream
+                case.record(port, stream, 64, timestamp_gap(target, speed))
+        case.send()
+        case.wait_idle()
+        for port in range(PORTS):
+            case.check_timed(port, 5)
     case.check_counts(registers=True)
     return case
 

@@ -400,7 +400,7 @@ module cardoon_tre_tb;
     end
     if (waiting && !port_quiet[port]) begin
       winner_deadline[port] = cycle + (beats > RELEASE_LATENCY ? beats : RELEASE_LATENCY);
-      winner_ok[port] = 1'b1;
+      winner_ok[port] = mac_tready[port];
     end
 
     if (measuring && measure_count[port] < MEASURE_SLOTS) begin
