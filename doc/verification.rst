@@ -201,17 +201,20 @@ thread.
      - both fixed latencies, m7
      - 0.5 s
    * - ``test=stalls``
-     - the latency traffic with ``macN_tready`` high 70% of the time and the
-       DMA idle 20% of the time
+     - five segments of the latency traffic with ``macN_tready`` high 50%,
+       70%, 85% and 95% of the time on ports 0 to 3, and the DMA idle 20% of
+       the time
      - data held while ``macN_tready`` is low, order, ``LATE``
      - m6
-     - 0.5 s
+     - 0.8 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
        step; a saturated scaled gap; the gap limit at speed 2^-16 with
        timestamps near 2^64; speed and start written while enabled; speed 0,
-       speed 0x00C001 with fractions that accumulate, and the largest speed
+       speed 0x00C001 with fractions that accumulate, and the largest speed;
+       random large anchors and speeds on every stream, so that Q wraps
+       through 2^64 and release times lie on both sides of the 2^48 wrap
      - every release time from the model, exactly
      - R2, R5, time-base wrap
      - 0.5 s
@@ -280,7 +283,7 @@ thread.
      - register map
      - 0.3 s
 
-Together the runs take about 8 s here, and about 11 s under the sign-off
+Together the runs take about 9 s here, and about 12 s under the sign-off
 tool.
 
 Figures
