@@ -33,7 +33,7 @@ set reserved_offset 0.016
 
 # Floorplan
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set spine_width 30.24
+set spine_width 47.52
 set edge_margin 4.32
 set channel_max 12.0
 set channel_min 6.0
@@ -58,6 +58,12 @@ set tap_distance 25
 # Scan: chains by clock, and no chain ending on a synchronizer's first stage
 set scan_plan {clk: 16 17 18; mgmt_clk: 19}
 set scan_skip_pattern {*.stage1*}
+
+# Placement region about the channel for the registers of the far-row link
+# slices and the time base, matched by name. Held there, the link slices
+# draw the far ports' FIFOs and parsers to the south end with the near ones.
+set region_channel {g_link* u_time_base.* time_ns* tb_ns*}
+set region_channel_half 24.0
 
 # Placement
 set place_density 0.60

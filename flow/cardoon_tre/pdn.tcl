@@ -115,5 +115,9 @@ foreach {name track} {VDD 1 VSS 2} {
   }
 }
 
+# Both nets whole, from the M9 pins down to every rail and slice pin
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $results/2_3_pdn.odb
 file copy -force $results/2_3_pdn.odb $results/2_floorplan.odb
