@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is of the port slice at full size (8 streams, 17 macros) at
+Runs 1 to 5 are of the port slice at full size (8 streams, 17 macros) at
 853 ps, timed at SS with 5% OCV, 10% on the SRAMs and 26 ps of setup
 uncertainty, with an ideal clock and placement parasitics. No run has a
 clock tree or routing yet, so overflow is the global placer's final
@@ -71,8 +71,86 @@ SRAMs rest on their typical-only view and are estimates.
      - not run
      - 18,550
      - 32,527
+   * - 6
+     - top-reset-merge
+     - detailed placement, provisional slice outline
+     - -16.6
+     - -754.4
+     - +18.6
+     - below 0.10
+     - not run
+     - 81,718
+     - 29,178
+   * - 7
+     - top-reset-merge
+     - detailed placement, provisional slice outline
+     - -0.1
+     - -0.1
+     - +18.6
+     - below 0.10
+     - not run
+     - 81,718
+     - 29,629
+   * - 8
+     - top-spine-width
+     - detailed placement
+     - -50.1
+     - -691.3
+     - +18.5
+     - below 0.10
+     - not run
+     - 95,603
+     - not kept
+   * - 9
+     - top-spine-width
+     - global placement, diverged
+     - not timed
+     - not timed
+     - not timed
+     - 0.245 at the snapshot
+     - not run
+     - 101,388
+     - none
+   * - 10
+     - top-spine-width
+     - detailed placement
+     - -54.2
+     - -87.3
+     - +18.4
+     - below 0.10
+     - not run
+     - 101,388
+     - 29,431
+   * - 11
+     - top-spine-width
+     - detailed placement
+     - +10.0
+     - 0
+     - +18.4
+     - below 0.10
+     - not run
+     - 101,388
+     - 29,431
+   * - 12
+     - top-spine-width
+     - detailed placement
+     - +2.9
+     - 0
+     - +18.8
+     - below 0.10
+     - not run
+     - 101,388
+     - 30,593
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
 the budget. Runs 4 and 5 have the budgets as documented, run 5 on the slice
 RTL that the documents describe.
+
+Runs 6 to 12 are of the top level, with the slices as black boxes on their
+abstract, so they time only the top's own paths, at SS with the same
+derates and uncertainty. Their core area is the top's whole core, slices
+included, and the cells are the top's own, taps aside. Runs 6 and 7 used a
+provisional slice outline of 103.68 by 155.52 um and a 30.24 um spine, run
+8 the slice floorplan's outline with that spine, and runs 9 to 12 a
+47.52 um spine. Run 12 is on the current RTL.

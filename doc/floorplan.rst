@@ -1,0 +1,249 @@
+Cardoon-TRE top floorplan
+=========================
+
+The top level is a narrow spine of logic with the four port slices on either
+side of it. Each row holds a mirrored pair of slices, so that every slice
+turns its spine edge (ingress, time base, configuration) towards the spine and
+its MAC edge towards the nearer die edge. The DMA enters at the south end, so
+the near row takes ports 2 and 3 and the far row ports 0 and 1.
+
+.. list-table:: Slice placement
+   :header-rows: 1
+
+   * - instance
+     - row
+     - side
+     - orientation
+     - origin (um)
+   * - ``u_slice0``
+     - far (north)
+     - west
+     - MY
+     - 4.320, 172.800
+   * - ``u_slice1``
+     - far (north)
+     - east
+     - R0
+     - 176.256, 172.800
+   * - ``u_slice2``
+     - near (south)
+     - west
+     - MY
+     - 4.320, 8.640
+   * - ``u_slice3``
+     - near (south)
+     - east
+     - R0
+     - 176.256, 8.640
+
+The flow finds the slices by instance name, sets their orientation and
+origin through OpenDB and fixes them before any cell is placed.
+
+Sizes
+-----
+
+Every size below follows from the slice outline, which the slice floorplan
+sets to 124.416 by 155.52 um. The flow derives the same figures from the
+slice abstract, so a new slice outline moves the die without an edit.
+
+Row step. Cell rows are 0.27 um high and the reserved M6 tracks repeat every
+0.192 um. Their least common multiple is 8.64 um. Every slice origin sits on
+a multiple of 8.64 um in y, so that all four slices share the top's row grid
+and reserved tracks. Mirroring about the y axis moves no track in y.
+
+Row offset and channel. The far row sits at the smallest multiple of 8.64 um
+that leaves at least 6 um between the rows: 164.16 um, which leaves a plain
+channel of 8.64 um, below the limit of 12 um.
+
+Spine. The spine is 47.52 um wide (110 steps of the 0.432 um x grid), set
+by the ingress. Its FIFOs, parsers and input register slice take about
+4,600 um2 with their logic, of some 6,400 um2 that the top's cells take once
+placed, and they belong at the south end, below the link slices. Below the
+channel region (see Placement) the spine offers 45.4 by 143.4 um inside the
+halos, 6,500 um2, and the storage band under it 560 um2 more, so the ingress
+fills about 65% there. A 30 um spine offers 4,000 um2 below the channel,
+less than the ingress needs. Over the whole die the top's cells fill 30% of
+the 21,500 um2 that the slices and their halos leave.
+
+.. list-table:: The top's own cells
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - flops
+     - area (um2)
+   * - synthesis
+     - 28,953
+     - 12,162
+     - 5,187
+   * - placed, scan flops, port buffers and repair included
+     - 30,593
+     - 12,162
+     - 6,388
+
+The placed figures leave out the 8,204 tap cells. The requirement's
+estimate was 14,000 cells; the per-port input FIFOs of four beats (8,192
+flops) account for most of the difference.
+
+Edge margin. The die edge lies 4.32 um outside each MAC edge. After the core
+inset and the slice halo of 1.08 um each, that leaves 2.16 um of rows for the
+146 port buffers of each MAC link.
+
+Die. The die is 2 x (4.32 + 124.416) + 47.52 = 304.992 um wide and
+8.64 + 164.16 + 155.52 + 8.64 = 336.96 um tall. The 8.64 um band at the
+south end is the first row step above the die origin. It also carries the
+wires from the storage pins, which spread 43.2 um either side of the spine's
+centre, into the spine. The band at the north end is kept equal to it and
+gives the management logic room beside the far row.
+
+.. list-table:: Top floorplan figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - slice outline
+     - 124.416 x 155.52 um
+   * - die
+     - 304.992 x 336.96 um
+   * - spine
+     - 47.52 um
+   * - channel between the rows
+     - 8.64 um
+   * - far-row offset
+     - 164.16 um (19 row steps)
+   * - halo around each slice
+     - 1.08 um
+
+Pins
+----
+
+Pins stand on M4 on the west and east edges and on M5 on the south and
+north edges. They are placed by region, and within its region each pin goes
+where its net pulls it. The MAC pins line up with their slice's MAC pins,
+because those are fixed when the pins are placed.
+
+.. list-table:: Pin regions
+   :header-rows: 1
+
+   * - edge
+     - span
+     - pins
+   * - south
+     - 86.4 um centred on the spine
+     - ``clk``, ``rst_n``, ``s_axis_*``
+   * - north
+     - the spine's width
+     - ``mgmt_clk``, ``mgmt_rst_n``, ``reg_*``, ``scan_*``
+   * - west
+     - beside ``u_slice0`` and ``u_slice2``
+     - ``mac0_*``, ``mac2_*``
+   * - east
+     - beside ``u_slice1`` and ``u_slice3``
+     - ``mac1_*``, ``mac3_*``
+
+The storage region is wider than the spine because its 523 pins would take
+more than half of the M5 tracks of the spine's span.
+
+Reserved tracks
+---------------
+
+Every third M6 track of the top's grid (y = 0.016 + 0.192k um) is left free
+for chip-level buses that cross the engine from east to west. The top lays a
+routing blockage on each of them across the whole die, slices included. The
+slice abstract leaves them free too: its M6 obstruction covers only the
+strips between reserved tracks, less a spacing on each side, and its supply
+pins sit in those strips.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails to M9. Over the slices only M7, M8
+and M9 are drawn, and each M7 strap drops onto the slice's M6 supply pins
+where it crosses them.
+
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rails)
+     - cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - outside the slices
+   * - M6
+     - horizontal
+     - 0.032
+     - 2.688
+     - outside the slices
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - everywhere
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - everywhere
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - everywhere, block pins
+
+M6 can carry power only on the two free tracks between reserved ones, at
+minimum width, so each M6 strap is a VDD and a VSS wire of one track each.
+The kit's single-cut vias join them to M5 and M7 at every crossing, because
+the grid generator builds no via onto a strap that narrow.
+
+Placement
+---------
+
+The registers of the far-row link slices and of the time base are held in a
+region of the spine's width, 48 um tall and centred on the channel between
+the rows. Everything else is free. Held there, the link slices pull the far
+ports' FIFOs and parsers south to join the near ones, and the 512-bit beat
+bus stays at the south end. The time base sits between the rows, where its
+per-port stages reach the ``tb_ns`` pins of both rows. A wider set of
+regions (one for each unit) made global placement diverge, because the
+placer keeps every other cell, the units' own logic included, out of a
+region.
+
+After the first legal placement a setup repair buffers the registers that
+the placer leaves midway between a unit and a distant reader, such as the
+parsers' drop pulses counted at the north end, and the cells are legalized
+again. The functional constraints hold ``scan_en`` low, so for port
+buffering and repair the flow frees it, and its tree is built like any
+other net's.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN, and the flow swaps each for the SDFH of
+the same drive before the grid is built. After global placement the top's
+flops are stitched into four chains by clock: three on ``clk`` (chains 16 to
+18) and one on ``mgmt_clk`` (chain 19). The ``clk`` flops are cut into three
+strips of equal count from west to east. Each chain runs south down the west
+half of its strip and back north up the east half, so it starts and ends at
+its ports on the north edge. A chain never ends on the first stage of a
+synchronizer. The slices' chains pass straight through ``scan_in[4p+3:4p]``
+and ``scan_out[4p+3:4p]``.
+
+Checks
+------
+
+``make check-floorplan`` holds both placed databases and the flow's settings
+to this floorplan and to the slice's: utilization near the 54% start in the
+slice, the channel between the rows, the halos, pin edges and regions,
+macro and slice orientation, the slice origins on the row step, four chains
+per level once stitched, the routing layers, and no shape on a reserved M6
+track. It prints one line per failure and fails the build if there is any.
