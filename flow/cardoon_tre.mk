@@ -11,6 +11,8 @@ SLICE_PLACED_DB ?= $(BUILD)/port_slice/3_2_scan.odb
 SLICE_CI_TARGET ?= port_slice-ci
 CI_DIR := $(BUILD)/ci
 CI_CHECKS := lock,design,bench
+SLICE_SIGNOFF ?= signoff/port_slice.toml
+TOP_SIGNOFF ?= signoff/cardoon_tre.toml
 
 # Runs a stage with its log in the build folder, and shows the log's tail if it fails
 define top_stage
@@ -62,11 +64,11 @@ endef
 
 test:
 	@mkdir -p $(CI_DIR)
-	$(call timed,slice design and bench,signoff run signoff/port_slice.toml --only $(CI_CHECKS) --out $(CI_DIR)/port_slice)
-	$(call timed,top design and bench,signoff run signoff/cardoon_tre.toml --only $(CI_CHECKS) --out $(CI_DIR)/cardoon_tre)
-	$(call timed,slice flow to global placement,$(MAKE) --no-print-directory $(SLICE_CI_TARGET))
-	$(call timed,slice early sign-off,signoff run signoff/port_slice.toml --early $(SLICE_PLACED_DB) --out $(CI_DIR)/port_slice.early)
+	$(call timed,slice design and bench,signoff run $(SLICE_SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/port_slice)
+	$(call timed,top design and bench,signoff run $(TOP_SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/cardoon_tre)
+	$(call timed,slice flow to global placement,$(MAKE) --no-print-directory $(SLICE_CI_TARGET) $(SLICE_PLACED_DB))
+	$(call timed,slice early sign-off,signoff run $(SLICE_SIGNOFF) -j $(THREADS) --early $(SLICE_PLACED_DB) --out $(CI_DIR)/port_slice.early)
 	$(call timed,top synthesis,$(MAKE) --no-print-directory cardoon_tre-synth)
-	$(call timed,top early sign-off,signoff run signoff/cardoon_tre.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/cardoon_tre.early)
+	$(call timed,top early sign-off,signoff run $(TOP_SIGNOFF) -j $(THREADS) --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/cardoon_tre.early)
 	$(call timed,top floorplan,$(MAKE) --no-print-directory cardoon_tre-floorplan)
 	$(call timed,floorplan check,scripts/check_floorplan.py --slice $(SLICE_PLACED_DB) --top $(TOP_DIR)/2_floorplan.odb)
