@@ -291,6 +291,18 @@ class Case:
         capture.truncate((first_beat + last_beat) // 2)
         return tag
 
+    def cut_at_end(self, port, stream, timestamp):
+        """A record whose last chunk falls in a beat that carries an early tlast."""
+        self.room(port, 40)
+        capture = self.captures[port]
+        if not capture.block:
+            capture.pad()
+        while (len(capture.block) + 5) % model.BEAT_CHUNKS != 1:
+            capture.pad()
+        tag = self.record(port, stream, 100, timestamp)
+        capture.truncate((len(capture.block) - 1) // model.BEAT_CHUNKS)
+        return tag
+
     def span_block(self, port, stream, length, timestamp, before_end=40):
         """A record that starts before_end chunks ahead of the block's end."""
         self.pad_to(port, model.BLOCK_CHUNKS - before_end)
@@ -635,6 +647,8 @@ def format_cuts(case, port, normal, stamp):
     case.record(port, 3, 100, stamp(), header_reserved=1 << (port * 8))
     normal(2)
     capture.pad_to_block()
+    normal(2)
+    case.cut_at_end(port, (first + 3) % STREAMS, stamp())
     normal(2)
 
 

@@ -126,6 +126,17 @@ class Blocks(unittest.TestCase):
         self.assertEqual([r.tag for r in parsed], [1, 3])
         self.assertEqual(parser.framing, 1)
 
+    def test_record_ending_in_early_tlast_beat(self):
+        capture = model.Capture(0)
+        capture.pad(3)
+        capture.add(model.Record(0, 0, 100, 0, tag=1))
+        capture.truncate(2)
+        capture.add(model.Record(0, 1, 64, 0, tag=2))
+        capture.pad_to_block()
+        parsed, parser = parse(capture.take())
+        self.assertEqual([r.tag for r in parsed], [2])
+        self.assertEqual(parser.framing, 1)
+
     def test_missing_tlast(self):
         capture = model.Capture(0)
         capture.pad(200)

@@ -271,6 +271,13 @@ class Parser:
         done = []
         ordinal = self.beat_count
         self.beat_count += 1
+
+        # A misplaced tlast ends the block, and none of the beat's chunks is passed on
+        if beat.last != (self.beat_in_block == BLOCK_BEATS - 1):
+            self._framing_error()
+            self.beat_in_block = 0
+            return done
+
         for lane, chunk in enumerate(beat.chunks):
             position = self.beat_in_block * BEAT_CHUNKS + lane
             if position == 0:
@@ -284,11 +291,7 @@ class Parser:
             else:
                 self.next_header = None
                 self._record_header(chunk, beat.port, ordinal)
-        if beat.last != (self.beat_in_block == BLOCK_BEATS - 1):
-            self._framing_error()
-            self.beat_in_block = 0
-        else:
-            self.beat_in_block = (self.beat_in_block + 1) % BLOCK_BEATS
+        self.beat_in_block = (self.beat_in_block + 1) % BLOCK_BEATS
         return done
 
     def _block_header(self, chunk):

@@ -571,9 +571,10 @@ module cardoon_tre_tb;
   endtask
 
   always @(posedge clk) begin
+    // The logic enters reset on the 5th edge, so its outputs show it from the 6th
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges >= CLK_RESET_MIN) judge_reset_outputs();
+      if (reset_edges > CLK_RESET_ACTS) judge_reset_outputs();
     end else begin
       if (clk_phase == PHASE_RESET) begin
         clk_phase = PHASE_WAKE;
@@ -643,7 +644,7 @@ module cardoon_tre_tb;
   always @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       mgmt_reset_edges++;
-      if (mgmt_reset_edges >= MGMT_RESET_MIN) begin
+      if (mgmt_reset_edges > MGMT_RESET_ACTS) begin
         mgmt_judged = 1'b1;
         if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) fail("reg_ack or reg_rdata active in mgmt reset");
       end

@@ -7,6 +7,8 @@ package tre_tb_pkg;
   localparam int WHOLE_AFTER = 100;
   localparam int CLK_RESET_MIN = 16;
   localparam int MGMT_RESET_MIN = 8;
+  localparam int CLK_RESET_ACTS = 5;
+  localparam int MGMT_RESET_ACTS = 4;
   localparam int CREDITS = 4;
   localparam longint unsigned TB_INC = 64'd14316558;
   localparam logic [47:0] HALF48 = 48'h8000_0000_0000;
