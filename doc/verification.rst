@@ -137,12 +137,13 @@ Checks
        registers and the model's counts
    * - all of the above in reset
      - ``s_axis_tready``, ``s_axis_credit`` and ``macN_tvalid`` low, with
-       zero MAC beats, from the edge at which ``rst_n`` has been low for 16
-       cycles until cycle 0; ``reg_ack`` and ``reg_rdata`` low from the edge
-       at which ``mgmt_rst_n`` has been low for 8 cycles
+       zero MAC beats, from the 6th edge after ``rst_n`` falls until cycle 0;
+       ``reg_ack`` and ``reg_rdata`` low from the 5th edge after
+       ``mgmt_rst_n`` falls
 
-Outputs are judged only once a reset has been held for its minimum length,
-because the resets reach the logic through synchronizers and a pipeline, and
+The logic enters reset on the 5th ``clk`` edge after ``rst_n`` falls and on
+the 4th ``mgmt_clk`` edge after ``mgmt_rst_n`` falls, so outputs are judged
+from the edge after that. Nothing is judged before the first reset has acted,
 because gate-level runs start from a random state.
 
 Release times are checked at the first beat ``f`` of every frame:
@@ -222,14 +223,15 @@ thread.
      - four segments in which each port takes a different group of cases,
        so that every port's parser sees all of them: records with a wrong
        port or stream, lengths of 1,536 and 1,537 bytes, pads, a length
-       corrupted to 60,000 and to 60, early and missing ``s_axis_tlast``,
-       block headers with offset 0, reserved bits or a wrong offset, a record
-       header with reserved bits, the first record after enable cut short
+       corrupted to 60,000 and to 60, early and missing ``s_axis_tlast``
+       (one early in the beat where a record ends), block headers with
+       offset 0, reserved bits or a wrong offset, a record header with
+       reserved bits, the first record after enable cut short
      - ``DROPPED`` and ``FRAMING`` after each segment, realignment, no part
        of a cancelled record launched, release times unchanged by a
        cancelled record
      - m1, C4
-     - 1.5 s
+     - 1.6 s
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
@@ -283,7 +285,7 @@ thread.
      - register map
      - 0.3 s
 
-Together the runs take about 9 s here, and about 12 s under the sign-off
+Together the runs take about 10 s here, and about 13 s under the sign-off
 tool.
 
 Figures
@@ -318,27 +320,15 @@ A backlog of 8 full-size frames sent back to back gives 8 x 1,518 x 8 bits
 in 760 cycles, which is 127.83, so the first figure has no room for a single
 idle cycle.
 
-Open discrepancies
-------------------
+Open faults
+-----------
 
-Four runs fail on the current RTL. ``test=disable`` fails because a stored
-frame escapes the flush of a disable that lands in mid-frame, and the streams
-that held flushed frames keep their state across the following enable, so
-their next records are released early. In the other three the design decides
-on its next frame, and judges whether it is late, at about the first beat of
-the frame before it, which can be a whole frame before its own first beat:
-
-* ``test=latency``, ``test=stalls`` and ``test=shared``: a frame that is
-  reached while another frame is being sent, or whose first beat waits on
-  ``macN_tready``, is not counted in ``LATE``, although the interface counts
-  lateness from ``T(f - 6)``;
-* a frame that becomes whole while a long frame is being sent can lose to
-  one with a later or equal release time in a higher stream, although the
-  interface orders frames at their launch (seen in ``test=latency`` and
-  ``test=stalls`` with other traffic).
-
-Either the design or the interface has to change. The bench follows the
-interface as written.
+``test=disable`` fails on the current RTL. When a disable lands while a
+frame is being sent with more frames stored behind it, and the port is
+enabled again right after, one stored frame escapes the flush and is sent
+later, and the streams that held flushed frames keep their largest timestamp
+and release time across the enable, so their next records are released
+early. The bench follows the section Enable and disable as written.
 
 Four-state simulation
 ---------------------
@@ -366,8 +356,7 @@ Not covered
 * The exact ``DISCARDED`` count when a port is disabled with records in
   flight: the interface does not say which stored records are whole, so the
   bench checks a range.
-* A record that ends in the beat that carries an early ``s_axis_tlast``, a
-  framing error on a disabled port, and ``ENABLE`` set while a record is
+* A framing error on a disabled port, and ``ENABLE`` set while a record is
   being discarded: the interface leaves the outcome open or the case was
   not built.
 * The release latency and next winner under MAC back-pressure, where only
