@@ -109,10 +109,9 @@ class Case:
             self.words.append(OP_PAYLOAD | payload[0] << 8 | payload[1] << 32)
 
     def _frame(self, record, offset, alternative, discard):
-        span = record.last_beat - record.first_beat + 1
-        assert record.tag < 1 << 16 and span < 1 << 16
+        assert record.tag < 1 << 16
         self.words.append(OP_FRAME | record.port << 8 | int(discard) << 12 | record.stream << 16
-                          | record.tag << 24 | record.length << 48 | span << 64
+                          | record.tag << 24 | record.length << 48
                           | (offset or 0) << 80 | (alternative or 0) << 128)
 
     # Records and beats

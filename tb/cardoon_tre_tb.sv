@@ -114,7 +114,6 @@ module cardoon_tre_tb;
   logic [31:0] random_state;
   logic [31:0] noise_state;
   int errors;
-  bit finished;
   bit verbose;
   int trace_port;
   longint trace_from;
@@ -156,7 +155,6 @@ module cardoon_tre_tb;
   int frame_length [FRAME_SLOTS];
   logic [47:0] frame_release [FRAME_SLOTS];
   longint frame_reach [FRAME_SLOTS];
-  int frame_first [FRAME_SLOTS];
   int frame_last [FRAME_SLOTS];
   int stream_queue [PORTS][STREAMS][QUEUE_SLOTS];
   int queue_head [PORTS][STREAMS];
@@ -840,7 +838,6 @@ module cardoon_tre_tb;
           frame_length[tag] = int'(word[63:48]);
           frame_release[tag] = port_start[port] + offset;
           frame_last[tag] = pushed[port] - 1;
-          frame_first[tag] = pushed[port] - int'(word[79:64]);
           frame_reach[tag] = reach_cycle(frame_release[tag], cycle);
           frame_state[tag] = FRAME_QUEUED;
           stream_queue[port][stream][queue_tail[port][stream] % QUEUE_SLOTS] = tag;
@@ -1217,7 +1214,6 @@ module cardoon_tre_tb;
 
   task automatic initialise();
     errors = 0;
-    finished = 1'b0;
     pc = 0;
     chunk_fill = 0;
     cycle = 0;
@@ -1347,7 +1343,6 @@ module cardoon_tre_tb;
       end
     end
 
-    finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
