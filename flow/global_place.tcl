@@ -3,9 +3,7 @@
 set input_db 2_floorplan.odb
 source flow/load.tcl
 
-set_dont_use $flow_dont_use
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
+set_dont_use $dont_use
 
 global_placement -timing_driven -density $place_density \
   -pad_left $place_pad -pad_right $place_pad

@@ -44,7 +44,7 @@ rows = stream_count // 2
 # Grid
 core = block.getCoreArea()
 site_width = block.getRows()[0].getSite().getWidth()
-track_pitch = dbu(0.048)
+track_pitch = tech.getDB().getTech().findLayer("M4").getPitch()
 
 
 def snap_x(x):

@@ -1,8 +1,8 @@
 # Port slice flow targets
 
 PORT_SLICE := $(BUILD)/port_slice
-PORT_SLICE_RTL ?= rtl/tre_pkg.sv rtl/tre_sync.sv rtl/tre_reset_sync.sv rtl/tre_clock_gate.sv \
-  rtl/tre_sram_128x64.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/port_slice.sv
+PORT_SLICE_RTL ?= rtl/tre_pkg.sv rtl/tre_clock_gate.sv rtl/tre_sram_128x64.sv \
+  $(sort $(wildcard rtl/slice_*.sv)) rtl/port_slice.sv
 PORT_SLICE_SETTINGS := flow/port_slice/config.tcl flow/libraries.tcl
 PORT_SLICE_ENV = FLOW_CONFIG=flow/port_slice/config.tcl RESULTS=$(PORT_SLICE) THREADS=$(THREADS)
 

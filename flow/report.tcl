@@ -2,8 +2,6 @@
 
 set input_db 3_place.odb
 source flow/load.tcl
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set report $results/3_place_report.txt
 set block [ord::get_db_block]

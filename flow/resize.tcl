@@ -3,9 +3,7 @@
 set input_db 3_2_scan.odb
 source flow/load.tcl
 
-set_dont_use $flow_dont_use
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
+set_dont_use $dont_use
 estimate_parasitics -placement
 
 # scan_en is held low by case analysis, which hides it from buffer_ports and

@@ -21,7 +21,7 @@ opt -purge
 
 # Flip-flops from the first flavour
 set dont_use_args {}
-foreach cell $synth_dont_use {
+foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell
 }
 set seq_lib [lsearch -inline -glob $lib_slow *SEQ_[lindex $vt_list 0]_SS*]

@@ -72,6 +72,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 18,550
      - 32,527
    * - 6
+     - slice-place-budget
+     - detailed placement
+     - +35.7
+     - 0
+     - +29.8
+     - 0.099
+     - not run
+     - 18,550
+     - 32,571
+   * - 6
      - top-reset-merge
      - detailed placement, provisional slice outline
      - -16.6
@@ -144,8 +154,9 @@ SRAMs rest on their typical-only view and are estimates.
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
-the budget. Runs 4 and 5 have the budgets as documented, run 5 on the slice
-RTL that the documents describe.
+the budget. Runs 4 to 6 have the budgets as documented, runs 5 and 6 on the
+slice RTL that the documents describe. Run 5 set the signal wire RC of M3,
+and run 6 keeps the kit's correlated value.
 
 Runs 6 to 12 are of the top level, with the slices as black boxes on their
 abstract, so they time only the top's own paths, at SS with the same

@@ -1,10 +1,8 @@
 # Port slice settings, read by every stage of the flow
 
 set design port_slice
-set clock_port clk
 set clock_period 853
 set sdc_func constraints/port_slice.func.sdc
-set sdc_shift constraints/port_slice.shift.sdc
 
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,8 +12,8 @@ set macro_count 17
 set macro_lef [list $platform/lef/fakeregfile_128x64.lef]
 set macro_lib [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 
-# Synthesis
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis. DFFHQx4 has no scan twin, and scan flops come in only at the swap.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set synth_driver BUFx2_ASAP7_75t_L
 set synth_load_ff 3.898
 set slvt_limit_pct 32
@@ -76,5 +74,4 @@ set scan_strip 5.0
 # Placement and repair
 set place_density 0.62
 set place_pad 1
-set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set port_buffer BUFx4_ASAP7_75t_L
