@@ -243,7 +243,8 @@ Checks
 
 ``make check-floorplan`` holds both placed databases and the flow's settings
 to this floorplan and to the slice's: utilization near the 54% start in the
-slice, the channel between the rows, the halos, pin edges and regions,
+slice, the channel between the rows, the halos (no cell row inside one,
+and no cell once the placement is legal), pin edges and regions,
 macro and slice orientation, the slice origins on the row step, four chains
 per level once stitched, the routing layers, and no shape on a reserved M6
 track. It prints one line per failure and fails the build if there is any.

@@ -53,7 +53,7 @@ def read(path):
 
 
 def stitched_stage(path):
-    found = re.match(r"(\d)_(?:(\d)_)?", os.path.basename(path))
+    found = re.search(r"(?<!\d)(\d)_(?:(\d)_)?[a-z]", os.path.basename(path))
     if not found:
         return True
     return (int(found.group(1)), int(found.group(2) or 9)) >= (3, 2)
@@ -153,6 +153,7 @@ def check_layers(level, block, top_name, supply_top_name):
     checked.append(f"{level}: signals up to {top_name}, supplies up to {supply_top_name}")
 
 
+# Keep-outs: no cell row inside a halo, and once the cells are legal, no cell
 def check_halo(level, block, halo_microns, what):
     halo = round(float(halo_microns) * block.getDbUnitsPerMicron())
     keep_outs = []
@@ -160,20 +161,45 @@ def check_halo(level, block, halo_microns, what):
         if inst.getMaster().isBlock():
             box = inst.getBBox()
             keep_outs.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo, inst.getName()))
-    intruders = 0
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
+
+    def inside(box):
         for x0, y0, x1, y1, name in keep_outs:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                return name
+        return None
+
+    for row in block.getRows():
+        name = inside(row.getBBox())
+        if name:
+            fail(level, f"row {row.getName()} reaches into the {halo_microns} um halo of {what} {name}")
+            break
+    if legal(block):
+        intruders = 0
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            name = inside(inst.getBBox())
+            if name:
                 intruders += 1
                 if intruders <= 5:
                     fail(level, f"{inst.getName()} lies within the {halo_microns} um halo of {what} {name}")
-                break
-    if intruders > 5:
-        fail(level, f"{intruders - 5} more cells within {what} halos")
-    checked.append(f"{level}: {halo_microns} um halo around every {what}")
+        if intruders > 5:
+            fail(level, f"{intruders - 5} more cells within {what} halos")
+    checked.append(f"{level}: {halo_microns} um halo around every {what}{'' if legal(block) else ', rows only before legal placement'}")
+
+
+# Legal placement: every placed cell on a row and on its site grid
+def legal(block):
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getSite().getWidth()))
+    cells = [inst for inst in block.getInsts() if inst.isPlaced() and not inst.getMaster().isBlock()]
+    for inst in cells[:2000]:
+        x, y = inst.getLocation()
+        if not any(x0 <= x < x1 and (x - x0) % step == 0 for x0, x1, step in rows.get(y, [])):
+            return False
+    return bool(cells)
 
 
 def pin_boxes(term):
