@@ -91,8 +91,8 @@ outputs at the edge, in the RTL and in netlists alike.
        until it is taken and drives random data while ``s_axis_tvalid`` is
        low. One command switches credits off, another inserts idle cycles.
    * - MACs
-     - ``macN_tready`` always high, held low, or random with a given share of
-       high cycles. Each MAC is reset with ``rst_n``.
+     - ``macN_tready`` always high, held low, random with a given share of
+       high cycles, or in random bursts. Each MAC is reset with ``rst_n``.
    * - register master
      - one request at a time, the next one in the cycle after ``reg_ack``
        when the program has one, random ``reg_addr`` and ``reg_wdata`` while
@@ -202,12 +202,13 @@ thread.
      - both fixed latencies, m7
      - 0.6 s
    * - ``test=stalls``
-     - five segments of the latency traffic with ``macN_tready`` high 50%,
-       70%, 85% and 95% of the time on ports 0 to 3, and the DMA idle 20% of
-       the time
+     - five segments of the latency traffic with the DMA idle 20% of the
+       time and ``macN_tready`` random: high 50% and 85% of the time on ports
+       0 and 2, and in bursts on ports 1 and 3 (high for 1 to 16 cycles, low
+       for 1 to 8)
      - data held while ``macN_tready`` is low, order, ``LATE``
      - m6
-     - 0.9 s
+     - 0.7 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward

@@ -59,6 +59,7 @@ REG_DISCARDED = 0x5
 MAC_READY = 0
 MAC_HOLD = 1
 MAC_RANDOM = 2
+MAC_BURSTS = 3
 
 FULL_FRAME = 1518
 MASK48 = (1 << 48) - 1
@@ -471,8 +472,10 @@ def latency(name="latency", seed=2, stalls=False):
     if stalls:
         segments = 5
         case.dma_mode(True, 20)
-        for port, percent in enumerate((50, 70, 85, 95)):
-            case.mac_mode(port, MAC_RANDOM, percent)
+        case.mac_mode(0, MAC_RANDOM, 50)
+        case.mac_mode(1, MAC_BURSTS)
+        case.mac_mode(2, MAC_RANDOM, 85)
+        case.mac_mode(3, MAC_BURSTS)
     for segment in range(segments):
         case.note(segment + 1)
         if segment:
@@ -588,7 +591,7 @@ def rescale():
     # Random large anchors and speeds: Q wraps through 2^64 and release times
     # lie on both sides of the 2^48 wrap, so every carry of the sums and
     # compares takes part
-    for segment in range(2):
+    for segment in range(4):
         case.note(3 + segment)
         disable_all(case)
         case.epoch()

@@ -176,6 +176,7 @@ module cardoon_tre_tb;
   // MAC model and monitor
   int mac_mode [PORTS];
   int mac_pct [PORTS];
+  int mac_burst [PORTS];
   logic mac_ready_next [PORTS];
   int monitor_tag [PORTS];
   int monitor_beat [PORTS];
@@ -546,7 +547,15 @@ module cardoon_tre_tb;
       case (mac_mode[p])
         0: mac_ready_next[p] = 1'b1;
         1: mac_ready_next[p] = 1'b0;
-        default: mac_ready_next[p] = (random_state % 100) < mac_pct[p];
+        2: mac_ready_next[p] = (random_state % 100) < mac_pct[p];
+        default: begin
+          // Bursts: ready for 1 to 16 cycles, then held low for 1 to 8
+          if (mac_burst[p] == 0) begin
+            mac_ready_next[p] = !mac_ready_next[p];
+            mac_burst[p] = mac_ready_next[p] ? 1 + int'(random_state % 16) : 1 + int'(random_state % 8);
+          end
+          mac_burst[p]--;
+        end
       endcase
     end
     if (offer_valid) return;
@@ -1257,6 +1266,7 @@ module cardoon_tre_tb;
       monitor_beat[port] = 0;
       mac_mode[port] = 0;
       mac_pct[port] = 100;
+      mac_burst[port] = 0;
       timed_count[port] = 0;
       winner_count[port] = 0;
       port_start[port] = '0;
