@@ -132,7 +132,7 @@ because those are fixed when the pins are placed.
      - 86.4 um centred on the spine
      - ``clk``, ``rst_n``, ``s_axis_*``
    * - north
-     - the spine's width
+     - 30.24 um centred on the spine
      - ``mgmt_clk``, ``mgmt_rst_n``, ``reg_*``, ``scan_*``
    * - west
      - beside ``u_slice0`` and ``u_slice2``

@@ -48,8 +48,6 @@ set pin_south_width 86.4
 set pin_north_width 30.24
 set pins_south {clk rst_n s_axis_*}
 set pins_north {mgmt_clk mgmt_rst_n reg_* scan_*}
-set pins_mac {mac0_* mac1_* mac2_* mac3_*}
-
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
