@@ -81,7 +81,8 @@
   "spec": "doc/spec.rst",
   "model": "model/tre_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "port_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -24,3 +24,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# The hardened partition; its views come from the slice flow
+[[macro]]
+name = "port_slice"
+
+# Scan ports in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# The shift constraints keep the functional budgets on the other ports
+[[timing.port]]
+name = ["s_axis_*", "mac*"]
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Register crossing between mgmt_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.u_crossing.request_level", "u_mgmt.u_crossing.acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.access_write", "u_mgmt.access_address", "u_mgmt.access_wdata", "u_mgmt.cross_response"]
+reason = "held request and response words, loaded only while the handshake is idle and read after its synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through its own two-stage synchronizer"
