@@ -190,6 +190,6 @@ Not checked
 
 This flow stops at detailed placement. The clock tree, hold at FF, routing,
 DRC, IR drop and the scan shift simulation are not run, and the clock is
-ideal. The early sign-off run passes its lock, placement, exceptions and
-constrained checks but fails ``sdc`` until the slice's sign-off
-configuration lists these port budgets under ``[[timing.port]]``.
+ideal. The early sign-off run on the stitched global placement passes all
+it judges (lock, placement, exceptions, constrained and sdc) and ends
+SIGNOFF PARTIAL.
