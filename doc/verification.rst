@@ -196,7 +196,9 @@ thread.
    * - ``test=latency``
      - three segments of random traffic per port at speeds 1.0, 1.0, 2.0 and
        0.5: isolated frames of 1 to 1,536 bytes, ties across streams, bursts
-       stored out of order, short runs in one stream
+       stored out of order, short runs in one stream; each port's base record
+       lies a random 2^33 to 2^46 ns before its traffic, so every release sum
+       wraps Q with random high bits
      - release latency and next winner, with a minimum count per port;
        order, early launch, ``LATE``
      - both fixed latencies, m7
@@ -208,7 +210,7 @@ thread.
        for 1 to 8)
      - data held while ``macN_tready`` is low, order, ``LATE``
      - m6
-     - 0.7 s
+     - 1.0 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
@@ -216,10 +218,12 @@ thread.
        timestamps near 2^64; speed and start written while enabled; speed 0,
        speed 0x00C001 with fractions that accumulate, and the largest speed;
        random large anchors and speeds on every stream, so that Q wraps
-       through 2^64 and release times lie on both sides of the 2^48 wrap
+       through 2^64 and release times lie on both sides of the 2^48 wrap,
+       with a frame 2^30 to 2^46 ns in the future behind each one that must
+       never be sent and is flushed by the next disable
      - every release time from the model, exactly
      - R2, R5, time-base wrap
-     - 0.8 s
+     - 1.1 s
    * - ``test=format``
      - four segments in which each port takes a different group of cases,
        so that every port's parser sees all of them: records with a wrong

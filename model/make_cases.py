@@ -480,10 +480,17 @@ def latency(name="latency", seed=2, stalls=False):
         case.note(segment + 1)
         if segment:
             disable_all(case)
-        enable_all(case, 1800, speeds)
+        case.epoch()
         counts = []
         for port in range(PORTS):
-            counts.append(random_groups(case, port, 16, 40_000_000 + segment * 1_000_000, speeds[port]))
+            # A base record far before the traffic puts every release sum across
+            # the wrap of Q, with random high bits
+            anchor = case.rng.randrange(1 << 33, 1 << 46)
+            case.enable(port, speeds[port], 1800, anchor, epoch=True)
+            base = 40_000_000 + segment * 1_000_000
+            case.record(port, case.rng.randrange(STREAMS), 64, base)
+            start = base + timestamp_gap(anchor, speeds[port])
+            counts.append(random_groups(case, port, 16, start, speeds[port]))
         case.send()
         case.wait_idle()
         for port in range(PORTS):
@@ -603,10 +610,14 @@ def rescale():
             for stream in range(1, STREAMS):
                 target = anchor + 40 * stream
                 case.record(port, stream, 64, timestamp_gap(target, speed))
+                # Far in the future: never due in the run, flushed by the next disable
+                far = target + case.rng.randrange(1 << 30, 1 << 46)
+                case.record(port, stream, 64, timestamp_gap(far, speed))
         case.send()
-        case.wait_idle()
+        case.wait(2500)
         for port in range(PORTS):
             case.check_timed(port, 5)
+    disable_all(case)
     case.check_counts(registers=True)
     return case
 
