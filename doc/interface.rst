@@ -149,7 +149,7 @@ same port, skipping that block's header chunk.
    * - 127:96
      - reserved, zero
 
-A record takes ``1 + ceil(length / 16)`` chunks. STREAMS is 8. The tail of a
+A record takes ``1 + ceil(length / 16)`` chunks. STREAMS is 4. The tail of a
 capture is filled with pads.
 
 Records that are dropped
@@ -283,7 +283,7 @@ is ignored. Both are acknowledged.
    * - 0x01
      - ``PARAMS``
      - RO
-     - 0x00000408
+     - 0x00000404
      - bits 7:0 STREAMS, bits 15:8 number of ports
    * - 0x02
      - ``TIME_LO``

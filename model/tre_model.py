@@ -1,9 +1,22 @@
 """Reference model of Cardoon-TRE as seen at its ports: storage blocks, record parsing, rescaling and launch order."""
 
+import os
+import re
 from dataclasses import dataclass, field
 
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tre_pkg.sv")
+
+
+def package_value(name):
+    with open(PACKAGE) as package:
+        match = re.search(r"localparam\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", package.read())
+    if match is None:
+        raise SystemExit(f"tre_model: {name} not found in {PACKAGE}")
+    return int(match.group(1))
+
+
 PORTS = 4
-STREAMS = 8
+STREAMS = package_value("STREAMS")
 CHUNK_BYTES = 16
 BEAT_CHUNKS = 4
 BLOCK_BEATS = 64
