@@ -21,6 +21,7 @@ set scan_master [[ord::get_db] findMaster $scan_cell]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set macros 0
 set flops 0
 set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    incr macros
     continue
   }
   dict incr flavours [lindex [split [$master getName] _] end]
@@ -51,7 +53,8 @@ source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set report [open $results/2_1_floorplan.txt w]
-puts $report "cells [expr {[llength [$block getInsts]] - $macro_count}]"
+puts $report "cells [expr {[llength [$block getInsts]] - $macros}]"
+puts $report "macros $macros"
 puts $report "flops $flops"
 puts $report "cells_lvt_rvt_slvt [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]"
 puts $report "cell_area_um2 [format %.1f $cell_area]"

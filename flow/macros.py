@@ -1,4 +1,5 @@
-# Macro placement: the descriptor macro and two column pairs of stream macros
+# Macro placement: the descriptor macro and one column pair of stream macros
+# for every four streams
 import os
 import re
 import odb
@@ -37,9 +38,12 @@ for inst in block.getInsts():
     else:
         raise SystemExit(f"macro {name} matches neither the stream nor the descriptor pattern")
 stream_count = len(streams) // 2
+if stream_count != int(setting("streams")):
+    raise SystemExit(f"found {stream_count} streams of macros, the package has {setting('streams')}")
 if descriptor is None or sorted(streams) != [(s, h) for s in range(stream_count) for h in (0, 1)]:
     raise SystemExit(f"expected a descriptor macro and two macros a stream, found {sorted(streams)}")
-rows = stream_count // 2
+rows = int(setting("macro_rows"))
+pairs = -(-stream_count // rows)
 
 # Grid
 core = block.getCoreArea()
@@ -63,13 +67,16 @@ pair_gap = dbu(setting("macro_pair_gap"))
 descriptor_gap = dbu(setting("descriptor_gap"))
 row_gap = dbu(setting("macro_row_gap"))
 
-# Columns from the MAC edge westwards. In each pair the west column is
-# mirrored so that both columns face their pins into the channel.
-east_high = snap_x(core.xMax() - dbu(setting("macro_east_margin")) - width)
-east_low = snap_x(east_high - channel - width)
-west_high = snap_x(east_low - pair_gap - width)
-west_low = snap_x(west_high - channel - width)
-descriptor_x = snap_x(west_low - descriptor_gap - width)
+# Columns from the MAC edge westwards, the last pair first. In each pair the
+# west column is mirrored so that both columns face their pins into the channel.
+columns = []
+east = core.xMax() - dbu(setting("macro_east_margin"))
+for pair in range(pairs):
+    high_x = snap_x(east - width)
+    low_x = snap_x(high_x - channel - width)
+    columns.insert(0, (low_x, high_x))
+    east = low_x - pair_gap
+descriptor_x = snap_x(columns[0][0] - descriptor_gap - width)
 if descriptor_x - core.xMin() < dbu(setting("logic_west_min")):
     raise SystemExit("the core is too narrow for the logic west of the macros")
 stack = rows * height + (rows - 1) * row_gap
@@ -88,11 +95,10 @@ def place(inst, x, y, orient):
 
 for stream in range(stream_count):
     pair, row = divmod(stream, rows)
-    low_x, high_x = (west_low, west_high) if pair == 0 else (east_low, east_high)
+    low_x, high_x = columns[pair]
     y = bottom + row * pitch
     place(streams[(stream, 0)], low_x, y, "MY")
     place(streams[(stream, 1)], high_x, y, "R0")
 place(descriptor, descriptor_x, snap_y(core.yMin() + (core.dy() - height) // 2), "R0")
-
 
 design.writeDb(f"{results}/2_2_macros.odb")

@@ -61,7 +61,7 @@ $(PORT_SLICE)/3_place.odb: $(PORT_SLICE)/3_3_resized.odb flow/detail_place.tcl
 	$(call port_slice_stage,3_4_detail,openroad -exit flow/detail_place.tcl)
 
 $(PORT_SLICE)/3_place_report.txt: $(PORT_SLICE)/3_place.odb flow/report.tcl
-	$(call port_slice_stage,3_place_report,openroad -exit flow/report.tcl)
+	$(call port_slice_stage,3_place_report,STAGE=3_place openroad -exit flow/report.tcl)
 	$(call port_slice_stage,3_place_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
 	  -rd def_file=$(PORT_SLICE)/3_place.def -rd image=$(PORT_SLICE)/3_place.png -rd width=480)
 

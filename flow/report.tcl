@@ -1,13 +1,28 @@
-# Timing, area and cell counts of the placed slice, and its picture
+# Timing, area and cell counts of the placed or the routed slice, and its
+# picture
 
-set input_db 3_place.odb
-source flow/load.tcl
-estimate_parasitics -placement
-set report $results/3_place_report.txt
+set stage $::env(STAGE)
+set input_db $stage.odb
+if {$stage eq "3_place"} {
+  source flow/load.tcl
+  estimate_parasitics -placement
+  set corners {}
+} else {
+  set corners {ss tt ff}
+  set clock_tree_built 1
+  source flow/load.tcl
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$stage.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/$stage.spef
+  }
+}
+set report $results/${stage}_report.txt
 set block [ord::get_db_block]
 
-# Cells by kind and flavour, taps left out
-set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0 taps 0]
+# Cells by kind and flavour, taps and fill left out
+set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0 taps 0 fill 0]
 set dbu [$block getDbUnitsPerMicron]
 set areas [dict create cells 0.0 taps 0.0 macros 0.0]
 foreach inst [$block getInsts] {
@@ -16,6 +31,10 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     dict set areas macros [expr {[dict get $areas macros] + $area}]
+    continue
+  }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    dict incr counts fill
     continue
   }
   if {[string match TAPCELL* $name]} {
@@ -60,20 +79,30 @@ puts $file [format "%-12s %.1f" core $core_area]
 puts $file [format "%-12s %.1f" utilization_pct [expr {100 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
 close $file
 
-section $report "Setup at SS"
-report_worst_slack -max -digits 1 >> $report
-report_tns -digits 1 >> $report
-section $report "Hold at SS"
-report_worst_slack -min -digits 1 >> $report
+if {![llength $corners]} {
+  section $report "Setup at SS"
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  section $report "Hold at SS"
+  report_worst_slack -min -digits 1 >> $report
+} else {
+  section $report "Setup and hold by corner"
+  set file [open $report a]
+  puts $file [corner_summary]
+  close $file
+  section $report "Clock tree"
+  report_clock_skew -digits 1 >> $report
+  report_clock_latency -digits 1 >> $report
+}
 section $report "Design rules"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 section $report "Worst paths"
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
-report_checks -path_delay min -digits 1 >> $report
-report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $results/3_place_endpoints.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $results/${stage}_endpoints.txt
 
 # Layout for the picture
-write_def $results/3_place.def
+write_def $results/$stage.def
 set file [open $results/lef_files.txt w]
 puts $file [join $lef_files " "]
 close $file

@@ -8,7 +8,6 @@ set sdc_func constraints/port_slice.func.sdc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set vt_list {LVT RVT SLVT}
 set macro_masters {fakeregfile_128x64}
-set macro_count 17
 set macro_lef [list $platform/lef/fakeregfile_128x64.lef]
 set macro_lib [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 
@@ -25,7 +24,16 @@ set die_margin_x 1.08
 set die_margin_y 1.08
 set die_width_step 0.432
 
-# Macros
+# Macros. Each stream has a low and a high macro, and one more holds the
+# descriptors, so the count follows STREAMS in the package.
+set package [open rtl/tre_pkg.sv]
+set found [regexp {localparam\s+int\s+STREAMS\s*=\s*(\d+)} [read $package] -> streams]
+close $package
+if {!$found} {
+  error "no STREAMS in rtl/tre_pkg.sv"
+}
+set macro_count [expr {2 * $streams + 1}]
+set macro_rows 4
 set macro_stream_regex {g_stream\[(?P<stream>\d+)\]\.u_fifo\.u_sram_(?P<half>low|high)\.}
 set macro_halves {low high}
 set macro_descriptor_regex {u_desc\.u_sram\.}
@@ -75,3 +83,18 @@ set scan_strip 5.0
 set place_density 0.62
 set place_pad 1
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree and its repair (ps)
+set clock_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set setup_margin 5
+set hold_margin 10
+
+# Routing. M1 carries only the cells' pins and rails.
+set route_signal_layers M2-M6
+set route_clock_layers M4-M6
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
