@@ -59,7 +59,8 @@ Programs
        ``s_axis_tlast``
    * - frame
      - a record kept by the parser: port, stream, tag, length and its release
-       offset from the start time, or a mark that the port discards it
+       offset from the start time, or a mark that the port discards it, and
+       whether timing and order checks may rest on it
    * - command
      - enable or disable a port, register access, wait, reset, MAC or DMA
        mode, count and timing checks, throughput measurement
@@ -157,7 +158,9 @@ Release times are checked at the first beat ``f`` of every frame:
 The bench takes a frame as whole 100 cycles after the credit for its
 record's last beat came back. This is a little later than the interface's
 condition (the record taken on ``s_axis`` at least 100 cycles before), so a
-record that waits in its input FIFO never trips a check.
+record that waits in its input FIFO never trips a check. The interface gives
+no storage depth, so a program marks the frames that follow a deliberate
+overfill of a stream as untimed, and no timing or order check rests on them.
 
 The release latency is checked exactly. When a whole frame is first reached
 in cycle ``k``, no other frame of the port is being sent or has been reached
@@ -185,7 +188,8 @@ thread.
      - covers
      - time
    * - ``test=workload``
-     - 8 full-size frames per port stored and due at one instant; 64
+     - one full-size frame per stream of each port, stored and due at one
+       instant; 64
        64-byte frames per port due at one instant; 16 full-size frames per
        port streamed through ``s_axis`` in rotation, all due; alternating
        1,518- and 1,024-byte frames at line rate, continuing across blocks
@@ -314,15 +318,15 @@ The workload run prints three figures for the sign-off goals.
      - highest over the ports of the mean cycles between launches of the
        64-byte backlog
      - at most 6
-     - 5.00
+     - 4.00
    * - ``streamed_bits_per_cycle``
      - lowest over the ports of frame bits per cycle between the third and
        the last first beat of the streamed frames
      - at least 84.2
      - 126.00
 
-A backlog of 8 full-size frames sent back to back gives 8 x 1,518 x 8 bits
-in 760 cycles, which is 127.83, so the first figure has no room for a single
+A backlog of full-size frames sent back to back gives 1,518 x 8 bits in 95
+cycles each, which is 127.83, so the first figure has no room for a single
 idle cycle.
 
 Open faults

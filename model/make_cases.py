@@ -44,6 +44,7 @@ CMD_READ_TIME = 19
 CMD_NOTE = 20
 CMD_EPOCH = 21
 
+PARAMS_VALUE = PORTS << 8 | STREAMS
 REG_ID = 0x00
 REG_PARAMS = 0x01
 REG_TIME_LO = 0x02
@@ -60,6 +61,7 @@ MAC_READY = 0
 MAC_HOLD = 1
 MAC_RANDOM = 2
 MAC_BURSTS = 3
+MAC_STALL_LAST = 4
 
 FULL_FRAME = 1518
 MASK48 = (1 << 48) - 1
@@ -95,6 +97,7 @@ class Case:
         self.alternatives = [model.Slice() for _ in range(PORTS)]
         self.pending = [None] * PORTS
         self.time_origin = [0] * PORTS
+        self.untimed = [False] * PORTS
 
     # Program words
 
@@ -111,7 +114,8 @@ class Case:
 
     def _frame(self, record, offset, alternative, discard):
         assert record.tag < 1 << 16
-        self.words.append(OP_FRAME | record.port << 8 | int(discard) << 12 | record.stream << 16
+        untimed = int(self.untimed[record.port]) << 13
+        self.words.append(OP_FRAME | record.port << 8 | int(discard) << 12 | untimed | record.stream << 16
                           | record.tag << 24 | record.length << 48
                           | (offset or 0) << 80 | (alternative or 0) << 128)
 
@@ -152,6 +156,7 @@ class Case:
         every bit of the stored timestamps takes both values across the runs."""
         flags = int(keep_speed) | int(keep_start) << 1 | int(epoch) << 2 | int(pending) << 3
         self.time_origin[port] = 0 if fixed_time else self.rng.randrange(1 << 44, (1 << 64) - (1 << 52))
+        self.untimed[port] = False
         alternative = speed if alternative is None else alternative
         self.command(CMD_ENABLE, port, flags, speed, alternative, int(lead_ns), anchor)
         if pending:
@@ -393,6 +398,21 @@ def random_groups(case, port, count, base, speed):
     return groups, ties
 
 
+def stalled_pairs(case, port, count, base):
+    """Pairs of frames in which the second is due just as the first ends, so
+    that a stall of the first frame's last beat makes the second late by a
+    fraction of a nanosecond to a few nanoseconds."""
+    rng = case.rng
+    release = 0
+    for _ in range(count):
+        length = rng.choice([length for length in LENGTHS if length > 16])
+        streams = rng.sample(range(STREAMS), 2)
+        case.record(port, streams[0], length, base + release)
+        follow = release + int(cycles_ns(model.frame_chunks(length))) + rng.choice([-1, 0, 1, 2])
+        case.record(port, streams[1], rng.choice(LENGTHS), base + follow)
+        release = follow + 300
+
+
 def enable_all(case, lead_ns, speeds=None, ports=range(PORTS), anchor=0):
     case.epoch()
     for port in ports:
@@ -499,6 +519,18 @@ def latency(name="latency", seed=2, stalls=False):
                 case.check_timed(port)
             else:
                 case.check_timed(port, groups // 2, ties // 2)
+    if stalls:
+        for segment, stalls_by_port in enumerate(((1, 2, 3, 4), (5, 6, 7, 8))):
+            case.note(segments + segment + 1)
+            disable_all(case)
+            for port in range(PORTS):
+                case.mac_mode(port, MAC_STALL_LAST, stalls_by_port[port])
+            enable_all(case, 1800)
+            for port in range(PORTS):
+                stalled_pairs(case, port, 10, 90_000_000)
+            case.send()
+            case.wait_idle()
+            case.check_counts()
     case.check_counts(registers=True)
     return case
 
@@ -525,7 +557,6 @@ def rescale():
     case.record(1, 2, 100, base + ten)
     for offset in (1000, 990, 1010, 2000):
         case.record(1, 3, 64, base + ten + offset)
-    case.record(1, 4, 64, base + ten + 500)
 
     # Port 2: scaled gap saturated at 2^47 - 1 ns
     saturated = (1 << 47) - 1
@@ -603,20 +634,28 @@ def rescale():
         disable_all(case)
         case.epoch()
         for port in range(PORTS):
-            anchor = case.rng.randrange(1 << 33, (1 << 47) - (1 << 33))
-            speed = case.rng.randrange(0x004000, 0x040000)
+            anchor = case.rng.randrange(1 << 33, 1 << 45)
+            speed = case.rng.randrange(0x004000, 0x040000) if port % 2 else case.rng.randrange(1, 1 << 24)
             case.enable(port, speed, 1500, anchor, epoch=True)
             case.record(port, 0, 64, 0)
             for stream in range(1, STREAMS):
                 target = anchor + 40 * stream
                 case.record(port, stream, 64, timestamp_gap(target, speed))
-                # Far in the future: never due in the run, flushed by the next disable
-                far = target + case.rng.randrange(1 << 30, 1 << 46)
-                case.record(port, stream, 64, timestamp_gap(far, speed))
+
+                # Far in the future: never due in the run, flushed by the next
+                # disable. The first sits at a bit pattern for the due compare,
+                # the rest take random gaps for the multiplier.
+                bit = 24 + (segment * 28 + port * 7 + stream) % 21
+                patterns = [1 << bit, 3 << (bit - 1), (1 << bit) - (1 << (bit - 8))]
+                far = target + patterns[(segment + port + stream) % 3]
+                case.record(port, stream, 16, timestamp_gap(far, speed))
+                for _ in range(6):
+                    far += case.rng.randrange(1 << 20, 1 << 40)
+                    case.record(port, stream, 16, timestamp_gap(far, speed))
         case.send()
         case.wait(2500)
         for port in range(PORTS):
-            case.check_timed(port, 5)
+            case.check_timed(port, 1)
     disable_all(case)
     case.check_counts(registers=True)
     return case
@@ -632,13 +671,13 @@ def format_drops(case, port, normal, stamp):
     case.record(port, 3, 100, stamp(), header_port=7)
     normal(1)
     case.captures[port].pad(3)
-    case.span_block(port, 4, 1537, stamp())
+    case.span_block(port, 0, 1537, stamp())
     normal(1)
-    case.record(port, 5, 1536, stamp())
+    case.record(port, 1, 1536, stamp())
     normal(1, 1)
     normal(1, 16)
     normal(1, 17)
-    case.record(port, 6, 100, stamp(), header_length=60000)
+    case.record(port, 2, 100, stamp(), header_length=60000)
     normal(3)
     case.captures[port].pad_to_block()
     normal(2)
@@ -664,6 +703,14 @@ def format_cuts(case, port, normal, stamp):
     case.cut_at_end(port, (first + 3) % STREAMS, stamp())
     normal(2)
 
+    # Every stream deeper than its descriptor ring, in the enable that saw the
+    # cancels. The interface gives no storage depth, so frames from here on
+    # carry no timing or order expectation.
+    case.untimed[port] = True
+    due = stamp() + 1500
+    for index in range((128 // STREAMS + 8) * STREAMS):
+        case.record(port, index % STREAMS, 16, due)
+
 
 def format_headers(case, port, normal, stamp):
     """Block headers with offset 0, reserved bits and a wrong offset, and a
@@ -686,7 +733,7 @@ def format_headers(case, port, normal, stamp):
     normal(3, 64)
     capture.header_override = model.block_header(capture.header_positions[1])
     normal(2)
-    case.record(port, 4, 100, stamp(), header_length=60)
+    case.record(port, (first + 3) % STREAMS, 100, stamp(), header_length=60)
     normal(2)
     capture.pad_to_block()
     normal(2)
@@ -704,7 +751,7 @@ def format_layout(case, port, normal, stamp):
     case.record(port, 2, 256, stamp())
     normal(1)
     for index in range(3):
-        case.record(port, 4 + index, 1536, stamp())
+        case.record(port, (1 + index) % STREAMS, 1536, stamp())
     normal(2)
 
 
@@ -978,7 +1025,7 @@ def crossing():
 def registers():
     case = Case("registers", 9, 300)
     case.read(REG_ID, 0x43545245)
-    case.read(REG_PARAMS, 0x00000408)
+    case.read(REG_PARAMS, PARAMS_VALUE)
     case.read_time()
     case.check_counts(registers=True)
     unlisted = [0x06, 0x07, 0x0F, 0x16, 0x1F, 0x26, 0x2C, 0x37, 0x4F, 0x50, 0x80, 0xFF]
@@ -991,7 +1038,7 @@ def registers():
     for address in (REG_ID, REG_PARAMS, REG_TIME_LO, REG_DROPPED, REG_FRAMING):
         case.write(address, 0x5A5A_5A5A)
     case.read(REG_ID, 0x43545245)
-    case.read(REG_PARAMS, 0x00000408)
+    case.read(REG_PARAMS, PARAMS_VALUE)
     for port in range(PORTS):
         case.write(port_reg(port, REG_ENABLE), 0xFFFF_FFFE)
         case.write(port_reg(port, REG_LATE), 0xFFFF_FFFF)

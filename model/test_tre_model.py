@@ -97,7 +97,7 @@ class Rescaling(unittest.TestCase):
 class Blocks(unittest.TestCase):
 
     def test_records_round_trip_across_blocks(self):
-        records = [model.Record(0, i % 8, 1518, 10 * i, tag=i + 1) for i in range(6)]
+        records = [model.Record(0, i % model.STREAMS, 1518, 10 * i, tag=i + 1) for i in range(6)]
         capture = capture_of(records)
         beats = capture.take()
         self.assertEqual(len(beats) % model.BLOCK_BEATS, 0)

@@ -156,6 +156,7 @@ module cardoon_tre_tb;
   logic [47:0] frame_release [FRAME_SLOTS];
   longint frame_reach [FRAME_SLOTS];
   int frame_last [FRAME_SLOTS];
+  bit frame_untimed [FRAME_SLOTS];
   int stream_queue [PORTS][STREAMS][QUEUE_SLOTS];
   int queue_head [PORTS][STREAMS];
   int queue_tail [PORTS][STREAMS];
@@ -302,6 +303,8 @@ module cardoon_tre_tb;
   function automatic bit eligible(int tag, longint at);
     int port;
     int ordinal;
+    // An untimed frame is never taken as whole, so it sets no timing or order check
+    if (frame_untimed[tag]) return 1'b0;
     port = frame_port[tag];
     ordinal = frame_last[tag];
     if (returned[port] <= ordinal) return 1'b0;
@@ -446,6 +449,7 @@ module cardoon_tre_tb;
       trigger_hit = 1'b1;
     end
     monitor_beat[port]++;
+    if (mac_mode[port] == 4 && monitor_beat[port] == beats - 1) mac_burst[port] = mac_pct[port];
     if (monitor_beat[port] == beats) begin
       frame_state[tag] = FRAME_SENT;
       monitor_tag[port] = 0;
@@ -548,6 +552,15 @@ module cardoon_tre_tb;
         0: mac_ready_next[p] = 1'b1;
         1: mac_ready_next[p] = 1'b0;
         2: mac_ready_next[p] = (random_state % 100) < mac_pct[p];
+        4: begin
+          // Stall the last beat of each frame for a fixed number of cycles
+          if (mac_burst[p] > 0) begin
+            mac_ready_next[p] = 1'b0;
+            mac_burst[p]--;
+          end else begin
+            mac_ready_next[p] = 1'b1;
+          end
+        end
         default: begin
           // Bursts: ready for 1 to 16 cycles, then held low for 1 to 8
           if (mac_burst[p] == 0) begin
@@ -847,6 +860,7 @@ module cardoon_tre_tb;
           frame_length[tag] = int'(word[63:48]);
           frame_release[tag] = port_start[port] + offset;
           frame_last[tag] = pushed[port] - 1;
+          frame_untimed[tag] = word[13];
           frame_reach[tag] = reach_cycle(frame_release[tag], cycle);
           frame_state[tag] = FRAME_QUEUED;
           stream_queue[port][stream][queue_tail[port][stream] % QUEUE_SLOTS] = tag;

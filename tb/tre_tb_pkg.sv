@@ -1,8 +1,8 @@
 // Constants and helpers of the Cardoon-TRE testbench
 package tre_tb_pkg;
 
-  localparam int PORTS = 4;
-  localparam int STREAMS = 8;
+  localparam int PORTS = tre_pkg::PORTS;
+  localparam int STREAMS = tre_pkg::STREAMS;
   localparam int RELEASE_LATENCY = 6;
   localparam int WHOLE_AFTER = 100;
   localparam int CLK_RESET_MIN = 16;
@@ -61,7 +61,7 @@ package tre_tb_pkg;
   localparam logic [3:0] REG_LATE = 4'h4;
   localparam logic [3:0] REG_DISCARDED = 4'h5;
   localparam logic [31:0] ID_VALUE = 32'h43545245;
-  localparam logic [31:0] PARAMS_VALUE = 32'h00000408;
+  localparam logic [31:0] PARAMS_VALUE = {16'h0, 8'(PORTS), 8'(STREAMS)};
   localparam logic [23:0] SPEED_RESET = 24'h010000;
 
   function automatic logic [7:0] port_reg(int port, logic [3:0] offset);
