@@ -33,7 +33,10 @@ if {![info exists sdc_file]} {
   set sdc_file $sdc_func
 }
 tee -variable sdc_messages "read_sdc $sdc_file"
+
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5
 source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Worst setup slack, setup TNS and worst hold slack at each corner (ps)
 proc corner_summary {} {
