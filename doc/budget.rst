@@ -17,43 +17,44 @@ which is 18 times 8.64 um. That keeps the far row on the reserved M6 track
 grid (8.64 um is the least common multiple of the 0.27 um row and the
 0.192 um track period). The width follows from the area.
 
-.. list-table:: Outline from the synthesized netlist
+.. list-table:: Outline from the synthesized netlist at 4 streams
    :header-rows: 1
 
    * - item
      - value
    * - synthesized cells (flops, clock gates)
-     - 32,842 (7,808, 105)
+     - 24,574 (5,357, 65)
    * - cell area with scan twins
-     - 5,239.3 um2
-   * - 17 SRAM macros, 8.36 x 33.6 um each
-     - 4,775.2 um2
+     - 3,813.5 um2
+   * - 9 SRAM macros, 8.36 x 33.6 um each
+     - 2,528.1 um2
    * - core area at 54%
-     - (5,239.3 + 4,775.2) / 0.54 = 18,545 um2
+     - (3,813.5 + 2,528.1) / 0.54 = 11,744 um2
    * - core height, die height less 1.08 um a side
      - 155.52 - 2 x 1.08 = 153.36 um
    * - core width
-     - 18,545 / 153.36 = 120.93 um
+     - 11,744 / 153.36 = 76.58 um
    * - die width, core plus 1.08 um a side, rounded up to 0.432 um
-     - 123.12 um (core 120.96 um)
+     - 79.056 um (core 76.896 um)
    * - utilization at the floorplan, and placed with taps and repair buffers
-     - 54.0%, 54.9%
+     - 53.8%, 55.0%
 
 The width step of 0.432 um is the least common multiple of the 0.054 um site
 and the 0.048 um M5 pitch, so the mirrored copies keep their vertical tracks
-and sites aligned. The plan estimated 103 um from 24,000 cells of 0.16 um2.
-Synthesis gives about 32,800 cells, a quarter of them inverters and
-buffers, so the slice is 20 um wider than planned and the top's die grows by
-about 40 um.
+and sites aligned. The plan estimated 103 um for 8 streams and 17 macros.
+At 4 streams the slice holds 9 macros and is 79.06 um wide, so the top's die
+is about 48 um narrower than with the plan's slice.
 
 Macros
 ------
 
-From west to east the slice holds the logic region, the descriptor macro, the
-two column pairs of stream macros and a 6 um strip for the output buffer at
-the MAC edge.
+From west to east the slice holds the logic region, the descriptor macro,
+one column pair of stream macros and a 6 um strip for the output buffer at
+the MAC edge. A pair holds four streams, one to a macro row, so the macro
+script places one pair for every four streams and finds the count from the
+netlist.
 
-.. list-table:: Macro columns (lower left corner, um)
+.. list-table:: Macro columns at 4 streams (lower left corner, um)
    :header-rows: 1
 
    * - column
@@ -61,36 +62,28 @@ the MAC edge.
      - orientation
      - contents
    * - descriptor
-     - 42.120
+     - 30.834
      - R0, pins west
      - ``u_desc``, at mid-height beside the merge and release logic
-   * - west pair, low
-     - 52.488
+   * - pair, low
+     - 41.202
      - MY, pins east
      - low halves of streams 0 to 3
-   * - west pair, high
-     - 74.898
+   * - pair, high
+     - 63.612
      - R0, pins west
      - high halves of streams 0 to 3
-   * - east pair, low
-     - 85.266
-     - MY, pins east
-     - low halves of streams 4 to 7
-   * - east pair, high
-     - 107.676
-     - R0, pins west
-     - high halves of streams 4 to 7
 
-Each pair leaves a 14.05 um channel between its columns, where each stream's
+The pair leaves a 14.05 um channel between its columns, where each stream's
 write register, read address and first read multiplexer sit in the macro row
 of that stream. Rows are 33.6 um tall with 4.032 um gaps (a multiple of the
 0.048 um M4 pitch, so every macro pin lands on an M4 track), at y = 4.560,
-42.144, 79.728 and 117.312 um, stream 0 (and 4) at the bottom. The west
-logic region is 41 um wide.
+42.144, 79.728 and 117.312 um, stream 0 at the bottom. The west logic region
+is 29.8 um wide.
 
-Macros stand 2 um apart where they are back to back. A halo of 1 um cuts
-the rows round every macro, so those gaps hold no cells and keep their
-M2 to M4 tracks for wires between the channels.
+A halo of 1 um cuts the rows round every macro, so the 2 um gap west of the
+descriptor macro and the gaps between macro rows hold no cells and keep
+their M2 to M4 tracks for wires into the channel.
 
 Clock
 -----

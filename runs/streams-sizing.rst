@@ -18,8 +18,8 @@ gates.
    * - 4
      - 9
      - 24,583
-     - see the first 4-stream placement
-     - about 600 synthesized
+     - 24,464 (taps left out, after repair)
+     - 464 placed
    * - 8
      - 17
      - 32,842
@@ -43,5 +43,10 @@ package's STREAMS set to 4 in a copy of the package, before the change was
 committed. Its floorplan stopped at macro placement, because the macro
 script still expected two column pairs.
 
-What was not checked: the 16-stream count through the flow, and the 4-stream
-count after placement, which the first placement at 4 streams records.
+The 4-stream count as placed was taken by ``make port_slice-place`` once the
+macro script placed one column pair for every four streams. The flow's own
+synthesis gave 24,574 cells there, and placement with the port buffers and
+electrical repair gave 24,464, with 3,607 taps besides. Hold repair comes
+later, with the clock tree.
+
+What was not checked: the 16-stream count through the flow.
