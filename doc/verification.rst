@@ -196,7 +196,7 @@ thread.
      - the three figures below; release latency and next winner on every
        port; no late frame at line rate
      - R1, C3, m3, R6 activity
-     - 0.7 s
+     - 0.5 s
    * - ``test=latency``
      - three segments of random traffic per port at speeds 1.0, 1.0, 2.0 and
        0.5: isolated frames of 1 to 1,536 bytes, ties across streams, bursts
@@ -206,7 +206,7 @@ thread.
      - release latency and next winner, with a minimum count per port;
        order, early launch, ``LATE``
      - both fixed latencies, m7
-     - 0.6 s
+     - 0.4 s
    * - ``test=stalls``
      - five segments of the latency traffic with the DMA idle 20% of the
        time and ``macN_tready`` random: high 50% and 85% of the time on ports
@@ -214,7 +214,7 @@ thread.
        for 1 to 8)
      - data held while ``macN_tready`` is low, order, ``LATE``
      - m6
-     - 1.0 s
+     - 0.9 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
@@ -227,7 +227,7 @@ thread.
        never be sent and is flushed by the next disable
      - every release time from the model, exactly
      - R2, R5, time-base wrap
-     - 1.1 s
+     - 0.9 s
    * - ``test=format``
      - four segments in which each port takes a different group of cases,
        so that every port's parser sees all of them: records with a wrong
@@ -251,7 +251,7 @@ thread.
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
-     - 1.5 s
+     - 0.7 s
    * - ``test=disable``
      - on each port in turn, a disable that lands while a full-size frame is
        being sent with three more stored behind it (started at beats 5 to 78
@@ -261,13 +261,13 @@ thread.
        ``DISCARDED`` in range, the new records released from the new start
        with every stream forgotten
      - C2, enable and disable
-     - 0.4 s
+     - 0.2 s
    * - ``test=shared``
      - credits ignored while MAC 2 holds ``tready`` low, then released
      - ``s_axis`` stops for at least 500 cycles, everything delivered after
        the release, then credit mode again
      - R3 (one shared stream)
-     - 0.5 s
+     - 0.3 s
    * - ``test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5``
      - random start state; ``rst_n`` alone at beats 0, 1, 47, 93 and 94 of a
        frame, with a beat offered and a register write in the first cycle
@@ -278,23 +278,23 @@ thread.
        reset values, later frames correct, replay undisturbed by
        ``mgmt_rst_n``
      - m2, each reset alone and together
-     - 0.8 s
+     - 0.5 s
    * - ``test=crossing``
      - ``mgmt_rst_n`` at each of 12 ``mgmt_clk`` cycles and ``rst_n`` at each
        of 32 ``clk`` cycles of a ``SPEED`` write and of a ``SPEED`` read
      - read-back is the old or the new value, never a torn one; a replay of
        two frames shows that the port uses what reads back
      - R4
-     - 1.9 s
+     - 1.1 s
    * - ``test=registers``
      - every register and unlisted addresses, writes of all ones to read-only
        and unlisted addresses, a distinct speed and start on each port
      - reset values, field widths, ignored writes, ``TIME_LO`` within the
        read's window, each port using its own speed
      - register map
-     - 0.4 s
+     - 0.2 s
 
-Together the runs take about 10 s here, and about 13 s under the sign-off
+Together the runs take about 7.5 s here, and about 10 s under the sign-off
 tool.
 
 Figures
@@ -328,6 +328,38 @@ The workload run prints three figures for the sign-off goals.
 A backlog of full-size frames sent back to back gives 1,518 x 8 bits in 95
 cycles each, which is 127.83, so the first figure has no room for a single
 idle cycle.
+
+Coverage and mutants
+--------------------
+
+Measured with the sign-off tool on the RTL at 4 streams, without
+``test=disable`` (which fails on the open fault below, and a mutant run needs
+every run to pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control
+   * - ``cardoon_tre``
+     - 99.8%
+     - 99.6%
+     - 26 of 30
+     - 18 of 20
+   * - ``port_slice``
+     - 100%
+     - 100%
+     - 26 of 30
+     - 18 of 20
+
+The lines that no run reaches are the wrap of the 48-bit time base. Among the
+survivors, a clock gate's inverted clock or test pin and an address compare
+that cannot change its result change no output. The others sit in carry terms
+of the rescaler's multiplier and of the due compare, in the output buffer's
+wait count and in the launch shadow.
 
 Open faults
 -----------
