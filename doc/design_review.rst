@@ -49,8 +49,8 @@ added cases C1 to C4, which changed the interface (credits, block headers,
      - Configuration only in the ``clk`` domain. Four-phase crossing with
        held data that has no reset and loads only while idle. No acknowledge
        while the ``clk`` side is in reset.
-     - bench reset runs, each reset alone at every cycle of a write and a
-       read crossing
+     - bench runs ``test=resets`` and ``test=crossing``, each reset alone at
+       every cycle of a write and a read crossing
    * - R5
      - A speed write while enabled skews streams by seconds, and a 48-bit
        start written as two words can be taken half-written.
@@ -103,7 +103,7 @@ added cases C1 to C4, which changed the interface (credits, block headers,
      - minor
      - ``mac_ready`` advances the output stage in the same cycle and is
        budgeted as a fan-out path.
-     - bench ready-toggling on every run, slice budget
+     - bench ``test=stalls`` (random and bursty ready), slice budget
    * - m7
      - The tree still shows the launched stream for about four cycles.
      - minor
@@ -125,7 +125,8 @@ added cases C1 to C4, which changed the interface (credits, block headers,
      - A disable acts at once: the record being stored is dropped with the
        rest of its chunks, unlaunched frames are flushed, and only a frame
        already on the link is completed. A new enable waits for both.
-     - bench disable run with ``macN_tready`` held low
+     - bench ``test=ports`` (disable with ``macN_tready`` held low) and
+       ``test=disable`` (disable in mid-frame, then an enable)
    * - C3
      - Alternating 1,518- and 1,024-byte frames leave 95 chunks of padding in
        every block, so ingress supplies 94.6% of line rate and frames drift
