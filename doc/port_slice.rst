@@ -21,8 +21,8 @@ Units
      - job
    * - ``u_ingress``
      - ``slice_ingress``
-     - skid buffer on the chunk link, header capture, room check, chunk
-       write stage, enable state, discard count
+     - pin registers and chunk buffer on the link, header capture, room
+       check, chunk write stage, enable state, discard count
    * - ``u_rescale``
      - ``slice_rescale``
      - gap, 48 x 24 multiplier, saturation and new release time; per-stream
@@ -59,10 +59,26 @@ the whole slice in one cycle.
 Ingress
 -------
 
-The chunk link enters a two-entry skid buffer, so ``in_ready`` is a flop and
-a chunk is taken every cycle while the buffer drains. The head entry also
-holds the number of chunks that the chunk would need as a header, computed
-as it is loaded: ``ceil(length / 16)`` plus a margin of 3.
+The chunk link goes straight into pin registers (``pin_valid``,
+``pin_data``, ``pin_last``, ``pin_abort``) and from there into a buffer of
+three entries, the head and two skid entries. No logic sits between a pin
+and its flop (``in_valid`` also drives the enable of the clock gate of
+``pin_data``), and ``in_ready`` is a flop as well, so the link budget sees a
+register on each side. A chunk sent in cycle c with ``in_ready`` high is in
+the pin registers in c + 1 and in the buffer in c + 2, which means that two
+chunks can be in flight when ``in_ready`` is decided. We therefore raise
+``in_ready`` for the next cycle only while the buffer, after this cycle's
+moves, holds at most 2 - ``in_ready`` entries.
+
+With the head taken every cycle the buffer holds one entry and ``in_ready``
+stays high, so the link runs at a chunk a cycle. If the head stalls in cycle
+t, the chunk in the pin registers goes to a skid entry and ``in_ready`` falls
+for t + 1. The chunk sent in t arrives in t + 1 and takes the second skid
+entry, and nothing more is sent. When the head moves again, one entry is
+free and no chunk is in flight, so ``in_ready`` rises for the next cycle.
+
+The head entry also holds the number of chunks that the chunk would need as
+a header, computed as it is loaded: ``ceil(length / 16)`` plus a margin of 3.
 
 A header with a nonzero length on a running port is captured (timestamp,
 length, stream) and the record waits for admission. Admission needs:
@@ -273,14 +289,14 @@ The flush is over when the sequencer, the side pipeline and the output
 buffer are empty and ``mac_valid`` is low. An enable takes effect only then,
 and only between records. In that cycle ``cfg_speed`` and ``cfg_start`` are
 latched, the stream state and the base are forgotten and ``running`` rises.
-A header waiting in the skid buffer is held for that one cycle and is then
+A header waiting in the chunk buffer is held for that one cycle and is then
 taken as the first record of the new run.
 
 Clock gating, reset and scan
 ----------------------------
 
 Every register bank of 32 bits or more with a shared enable sits behind a
-``tre_clock_gate``, 71 of them at 8 streams besides the two in each SRAM
+``tre_clock_gate``, 73 of them at 8 streams besides the two in each SRAM
 wrapper. The tree levels and the time-base register load every cycle and
 have no gate. ``rst_n`` arrives synchronized and is
 used as a synchronous reset on control flops only. The stream read registers

@@ -1,8 +1,9 @@
-// Port slice ingress. Chunks from the parser pass a registered skid buffer,
-// a record header is captured, and its data chunks wait until the stream
-// has room for the whole frame and a descriptor slot. From then on one data
-// chunk a cycle goes to the stream FIFOs. We also keep the port's enable
-// state here because an enable may only take effect between records.
+// Port slice ingress. Chunks from the parser land in pin registers and a
+// three-entry buffer, a record header is captured, and its data chunks wait
+// until the stream has room for the whole frame and a descriptor slot. From
+// then on one data chunk a cycle goes to the stream FIFOs. We also keep the
+// port's enable state here because an enable may only take effect between
+// records.
 module slice_ingress
   import tre_pkg::*;
 (
@@ -45,45 +46,93 @@ module slice_ingress
   localparam int RESERVE_BITS = $clog2(DESC_PER_STREAM) + 1;
   localparam logic [RESERVE_BITS-1:0] RESERVE_FULL = RESERVE_BITS'(DESC_PER_STREAM);
 
-  // Skid buffer. The head also holds the chunk count that the chunk would
-  // need if it is a header.
-  logic                  head_valid;
-  logic [CHUNK_BITS-1:0] head_data;
-  logic [7:0]            head_need;
-  logic [CHUNK_BITS-1:0] fill_data;
-  logic [10:0]           fill_length;
-  logic                  head_last;
-  logic                  head_abort;
-  logic                  skid_valid;
-  logic [CHUNK_BITS-1:0] skid_data;
-  logic                  skid_last;
-  logic                  skid_abort;
-  logic                  take;
-  logic                  accept;
-  logic                  head_load;
-  logic                  head_fill;
-  logic                  skid_load;
-  logic                  skid_valid_next;
-  logic                  head_clk;
-  logic                  skid_clk;
+  // Pin registers. The chunk link goes straight into flops, so in_ready must
+  // leave room for the chunk in these flops and one more behind it.
+  logic                  pin_valid;
+  logic                  pin_ready;
+  logic [CHUNK_BITS-1:0] pin_data;
+  logic                  pin_last;
+  logic                  pin_abort;
+  logic                  pin_clk;
+  logic                  arrive;
 
-  assign accept = in_valid && in_ready;
-  assign head_load = !head_valid || take;
-  assign head_fill = head_load && (skid_valid || accept);
-  assign skid_load = accept && !head_load;
-  assign skid_valid_next = skid_valid ? !head_load : skid_load;
+  always_ff @(posedge clk) begin
+    pin_valid <= in_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pin_ready <= 1'b0;
+    end else begin
+      pin_ready <= in_ready;
+    end
+  end
+
+  tre_clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .scan_en(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= in_data;
+    pin_last <= in_last;
+    pin_abort <= in_abort;
+  end
+
+  assign arrive = pin_valid && pin_ready;
+
+  // Chunk buffer: the head and two skid entries, oldest first. The head also
+  // holds the chunk count that the chunk would need if it is a header.
+  logic                  head_valid;
+  logic [CHUNK_BITS-1:0] head_data;
+  logic [7:0]            head_need;
+  logic                  head_last;
+  logic                  head_abort;
+  logic [1:0]            skid_count;
+  logic [CHUNK_BITS-1:0] skid0_data;
+  logic                  skid0_last;
+  logic                  skid0_abort;
+  logic [CHUNK_BITS-1:0] skid1_data;
+  logic                  skid1_last;
+  logic                  skid1_abort;
+  logic [CHUNK_BITS-1:0] fill_data;
+  logic [10:0]           fill_length;
+  logic                  take;
+  logic                  head_open;
+  logic                  head_fill;
+  logic                  from_skid;
+  logic                  skid0_load;
+  logic                  skid0_shift;
+  logic                  skid1_load;
+  logic                  head_valid_next;
+  logic [1:0]            skid_count_next;
+  logic                  head_clk;
+  logic                  skid0_clk;
+  logic                  skid1_clk;
+
+  assign head_open = !head_valid || take;
+  assign from_skid = skid_count != 2'd0;
+  assign head_fill = head_open && (from_skid || arrive);
+  assign head_valid_next = head_open ? (from_skid || arrive) : 1'b1;
+  assign skid_count_next = skid_count + 2'(arrive) - 2'(head_fill);
+  assign skid0_shift = head_open && (skid_count == 2'd2);
+  assign skid0_load = skid0_shift || (arrive && (head_open ? (skid_count == 2'd1) : (skid_count == 2'd0)));
+  assign skid1_load = arrive && (head_open ? (skid_count == 2'd2) : (skid_count == 2'd1));
+
+  // A chunk sent in the cycle in which in_ready is high reaches the buffer two
+  // cycles later, so ready stays high only while the buffer has room for that
+  // chunk and for the one that may already sit in the pin registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= '0;
       in_ready <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= skid_valid || accept;
-      end
-      skid_valid <= skid_valid_next;
-      in_ready <= !skid_valid_next;
+      head_valid <= head_valid_next;
+      skid_count <= skid_count_next;
+      in_ready <= (3'(head_valid_next) + 3'(skid_count_next) + 3'(in_ready)) <= 3'd2;
     end
   end
 
@@ -94,27 +143,40 @@ module slice_ingress
     .gated_clk(head_clk)
   );
 
-  assign fill_data = skid_valid ? skid_data : in_data;
+  assign fill_data = from_skid ? skid0_data : pin_data;
   assign fill_length = fill_data[74:64];
 
   always_ff @(posedge head_clk) begin
     head_data <= fill_data;
-    head_last <= skid_valid ? skid_last : in_last;
-    head_abort <= skid_valid ? skid_abort : in_abort;
+    head_last <= from_skid ? skid0_last : pin_last;
+    head_abort <= from_skid ? skid0_abort : pin_abort;
     head_need <= {1'b0, fill_length[10:4]} + {7'd0, |fill_length[3:0]} + FREE_MARGIN;
   end
 
-  tre_clock_gate u_skid_gate (
+  tre_clock_gate u_skid0_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(skid0_load),
     .scan_en(scan_en),
-    .gated_clk(skid_clk)
+    .gated_clk(skid0_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
-    skid_last <= in_last;
-    skid_abort <= in_abort;
+  always_ff @(posedge skid0_clk) begin
+    skid0_data <= skid0_shift ? skid1_data : pin_data;
+    skid0_last <= skid0_shift ? skid1_last : pin_last;
+    skid0_abort <= skid0_shift ? skid1_abort : pin_abort;
+  end
+
+  tre_clock_gate u_skid1_gate (
+    .clk(clk),
+    .enable(skid1_load),
+    .scan_en(scan_en),
+    .gated_clk(skid1_clk)
+  );
+
+  always_ff @(posedge skid1_clk) begin
+    skid1_data <= pin_data;
+    skid1_last <= pin_last;
+    skid1_abort <= pin_abort;
   end
 
   // Enable state
@@ -128,11 +190,13 @@ module slice_ingress
   assign start_run = enable_now;
 
   always_ff @(posedge clk) begin
+    cfg_enable_q <= cfg_enable;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_enable_q <= 1'b0;
       running_q <= 1'b0;
     end else begin
-      cfg_enable_q <= cfg_enable;
       if (enable_now) begin
         running_q <= 1'b1;
       end else if (!cfg_enable_q) begin

@@ -60,12 +60,6 @@ module slice_rescale
   logic [47:0] start_q;
   logic        start_clk;
 
-  always_ff @(posedge clk) begin
-    if (start_run) begin
-      speed_q <= cfg_speed;
-    end
-  end
-
   tre_clock_gate u_start_gate (
     .clk(clk),
     .enable(start_run),
@@ -74,6 +68,7 @@ module slice_rescale
   );
 
   always_ff @(posedge start_clk) begin
+    speed_q <= cfg_speed;
     start_q <= cfg_start;
   end
 
