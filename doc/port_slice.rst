@@ -298,12 +298,41 @@ Clock gating, reset and scan
 Every register bank of 32 bits or more with a shared enable sits behind a
 ``tre_clock_gate``, 73 of them at 8 streams besides the two in each SRAM
 wrapper. The tree levels and the time-base register load every cycle and
-have no gate. ``rst_n`` arrives synchronized and is
-used as a synchronous reset on control flops only. The stream read registers
-have no reset: they load zeros during reset through their clock gate, and
-the output register loads zeros the same way. ``scan_en`` goes to every
-clock gate. ``scan_in`` has no load and ``scan_out`` is tied low in RTL,
-because the chains are stitched in layout.
+have no gate. The stream read registers have no reset: they load zeros
+during reset through their clock gate, and the output register loads zeros
+the same way. ``scan_en`` goes to every clock gate. ``scan_in`` has no load
+and ``scan_out`` is tied low in RTL, because the chains are stitched in
+layout.
+
+``rst_n`` comes straight from the top's reset synchronizer. The slice
+registers it at the pin (``pin_rst_n``) and passes it through one register
+per unit, which drives that unit's synchronous resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+   * - ``ingress_rst_n``
+     - ``u_ingress``
+   * - ``rescale_rst_n``
+     - ``u_rescale``
+   * - ``g_stream[s].fifo_rst_n``
+     - ``g_stream[s].u_fifo``, one for each stream
+   * - ``desc_rst_n``
+     - ``u_desc``
+   * - ``merge_rst_n``
+     - ``u_merge``
+   * - ``release_rst_n``
+     - ``u_release``
+   * - ``read_rst_n``
+     - ``u_read_path``
+
+With these two stages the slice enters and leaves reset at the same clock
+edge as the spine's own logic (Cardoon-TRE spine design, section Resets).
+The unit registers carry ``keep``, because Yosys merges registers with equal
+inputs and would otherwise leave one flop driving every reset of the slice
+again. Resets go to control flops only.
 
 Floorplan view
 --------------

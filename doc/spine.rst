@@ -326,8 +326,9 @@ pipelined. Every register uses a synchronous reset.
      - 2
      - ingress, far-row link slices, register file and crossing
    * - ``slice_rst_n[p]``
-     - 2
-     - the ``rst_n`` pin of each slice, one register per slice
+     - 0 in the top, 2 in the slice
+     - the ``rst_n`` pin of each slice, which registers it and drives one
+       register per unit
    * - ``time_rst_n``
      - 3
      - time base
@@ -336,15 +337,22 @@ pipelined. Every register uses a synchronous reset.
      - management side
 
 When ``rst_n`` changes between two clk edges, the first edge samples it and
-the branches of depth 2 follow at the fourth edge. So ``s_axis_tready`` and
-the credits are low from the fifth edge after ``rst_n`` falls, and beats
-taken before then are lost with the reset. After ``rst_n`` rises,
-``s_axis_tready`` rises at the fifth edge, and the cycle that this edge
-begins is cycle 0. All four slices leave reset one cycle earlier, and the
-time base, one stage later, holds its cycle-0 values in cycle 0. On the
-management side ``reg_ack`` and ``reg_rdata`` are held low from the fourth
-``mgmt_clk`` edge after ``mgmt_rst_n`` falls until the fourth edge after it
-rises.
+the branches of depth 2 follow at the fourth edge, the unit registers inside
+the slices included. So ``s_axis_tready`` and the credits are low from the
+fifth edge after ``rst_n`` falls, and beats taken before then are lost with
+the reset. After ``rst_n`` rises, the branches rise at the fourth edge,
+``s_axis_tready`` rises at the fifth, and the cycle that this edge begins is
+cycle 0. The time base, one stage later, holds its cycle-0 values in cycle 0.
+On the management side ``reg_ack`` and ``reg_rdata`` are held low from the
+fourth ``mgmt_clk`` edge after ``mgmt_rst_n`` falls until the fourth edge
+after it rises.
+
+Each slice registers its ``rst_n`` pin and fans it out through one register
+per unit (Port slice design, section Clock gating, reset and scan), so the
+top feeds the four pins straight from the synchronizer's output. A register
+in the top would put the slices a cycle behind the spine. The synchronizer's
+second stage therefore drives ``main_stage`` and the four slice pins, and
+the wire to the far-row pins is a whole-cycle path from that flop.
 
 The interface asks for ``rst_n`` low for 16 clk cycles and ``mgmt_rst_n``
 for 8 ``mgmt_clk`` cycles. Our own logic needs less. Every register sees the

@@ -39,6 +39,52 @@ module port_slice
 
   assign scan_out = '0;
 
+  // Reset tree: the pin register and one register per unit, kept apart in
+  // synthesis so that no flop drives every reset of the slice. The top feeds
+  // the pin from its synchronizer, so the units leave reset in the same cycle
+  // as the spine.
+  logic pin_rst_n;
+  logic ingress_rst_n;
+  logic rescale_rst_n;
+  logic desc_rst_n;
+  logic merge_rst_n;
+  logic release_rst_n;
+  logic read_rst_n;
+
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ingress_rst_n <= pin_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rescale_rst_n <= pin_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    desc_rst_n <= pin_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_rst_n <= pin_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    release_rst_n <= pin_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_rst_n <= pin_rst_n;
+  end
+
   // Control
   logic running;
   logic start_run;
@@ -94,7 +140,7 @@ module port_slice
 
   slice_ingress u_ingress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(ingress_rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -124,7 +170,7 @@ module port_slice
 
   slice_rescale u_rescale (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rescale_rst_n),
     .scan_en(scan_en),
     .running(running),
     .start_run(start_run),
@@ -144,11 +190,18 @@ module port_slice
   );
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic fifo_rst_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      fifo_rst_n <= pin_rst_n;
+    end
+
     slice_stream_fifo #(
       .INDEX(s)
     ) u_fifo (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(fifo_rst_n),
       .scan_en(scan_en),
       .running(running),
       .write_valid(write_valid),
@@ -165,7 +218,7 @@ module port_slice
 
   slice_desc_store u_desc (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(desc_rst_n),
     .scan_en(scan_en),
     .running(running),
     .write_valid(desc_valid),
@@ -182,7 +235,7 @@ module port_slice
 
   slice_merge u_merge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(merge_rst_n),
     .running(running),
     .head_valid(head_valid),
     .head_release(head_release),
@@ -195,7 +248,7 @@ module port_slice
     .OUTPUT_DEPTH(OUTPUT_DEPTH)
   ) u_release (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(release_rst_n),
     .running(running),
     .tb_ns(tb_ns),
     .root_valid(root_valid),
@@ -221,7 +274,7 @@ module port_slice
     .OUTPUT_DEPTH(OUTPUT_DEPTH)
   ) u_read_path (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(read_rst_n),
     .scan_en(scan_en),
     .running(running),
     .beat_valid(beat_valid),

@@ -1,7 +1,9 @@
 // Reset synchronizers and the pipelined fan-out of both domains. Every branch
 // of the clk reset has the same depth, so the ingress, the register file and
-// all four slices leave reset in one cycle. The time base gets one stage more
-// because it must hold its cycle-0 value in the first cycle of s_axis_tready.
+// all four slices leave reset in one cycle. The slices take the synchronizer's
+// output because they hold their two stages inside. The time base gets one
+// stage more because it must hold its cycle-0 value in the first cycle of
+// s_axis_tready.
 module tre_reset_tree (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -27,12 +29,13 @@ module tre_reset_tree (
     .sync_rst_n(main_synced)
   );
 
+  assign slice_rst_n = {tre_pkg::PORTS{main_synced}};
+
   always_ff @(posedge clk) begin
     main_stage <= main_synced;
     ingress_rst_n <= main_stage;
     link_rst_n <= main_stage;
     regs_rst_n <= main_stage;
-    slice_rst_n <= {tre_pkg::PORTS{main_stage}};
     time_stage <= main_stage;
     time_rst_n <= time_stage;
   end
