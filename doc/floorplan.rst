@@ -24,7 +24,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - far (north)
      - east
      - R0
-     - 176.256, 172.800
+     - 130.896, 172.800
    * - ``u_slice2``
      - near (south)
      - west
@@ -34,7 +34,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - near (south)
      - east
      - R0
-     - 176.256, 8.640
+     - 130.896, 8.640
 
 The flow finds the slices by instance name, sets their orientation and
 origin through OpenDB and fixes them before any cell is placed.
@@ -43,8 +43,10 @@ Sizes
 -----
 
 Every size below follows from the slice outline, which the slice floorplan
-sets to 124.416 by 155.52 um. The flow derives the same figures from the
-slice abstract, so a new slice outline moves the die without an edit.
+sets to 79.056 by 155.52 um at 4 streams (9 macros, one column pair). The
+flow derives the same figures from the slice abstract, so a new slice outline
+moves the die without an edit. The first top floorplans used the 8-stream
+outline of 124.416 um, and the die is now 90.72 um narrower.
 
 Row step. Cell rows are 0.27 um high and the reserved M6 tracks repeat every
 0.192 um. Their least common multiple is 8.64 um. Every slice origin sits on
@@ -62,8 +64,9 @@ placed, and they belong at the south end, below the link slices. Below the
 channel region (see Placement) the spine offers 45.4 by 143.4 um inside the
 halos, 6,500 um2, and the storage band under it 560 um2 more, so the ingress
 fills about 65% there. A 30 um spine offers 4,000 um2 below the channel,
-less than the ingress needs. Over the whole die the top's cells fill 30% of
-the 21,500 um2 that the slices and their halos leave.
+less than the ingress needs. The spine does not depend on the slice's width,
+so the 4-stream slice leaves it unchanged. Over the whole die the top's cells
+fill 33% of the 19,800 um2 of core that the slices and their halos leave.
 
 .. list-table:: The top's own cells
    :header-rows: 1
@@ -73,15 +76,15 @@ the 21,500 um2 that the slices and their halos leave.
      - flops
      - area (um2)
    * - synthesis
-     - 28,953
-     - 12,162
-     - 5,187
+     - 30,018
+     - 12,694
+     - 5,378
    * - placed, scan flops, port buffers and repair included
-     - 30,593
-     - 12,162
-     - 6,388
+     - 30,998
+     - 12,694
+     - 6,551
 
-The placed figures leave out the 8,204 tap cells. The requirement's
+The placed figures leave out the 8,048 tap cells. The requirement's
 estimate was 14,000 cells; the per-port input FIFOs of four beats (8,192
 flops) account for most of the difference.
 
@@ -89,7 +92,7 @@ Edge margin. The die edge lies 4.32 um outside each MAC edge. After the core
 inset and the slice halo of 1.08 um each, that leaves 2.16 um of rows for the
 146 port buffers of each MAC link.
 
-Die. The die is 2 x (4.32 + 124.416) + 47.52 = 304.992 um wide and
+Die. The die is 2 x (4.32 + 79.056) + 47.52 = 214.272 um wide and
 8.64 + 164.16 + 155.52 + 8.64 = 336.96 um tall. The 8.64 um band at the
 south end is the first row step above the die origin. It also carries the
 wires from the storage pins, which spread 43.2 um either side of the spine's
@@ -102,9 +105,9 @@ gives the management logic room beside the far row.
    * - figure
      - value
    * - slice outline
-     - 124.416 x 155.52 um
+     - 79.056 x 155.52 um
    * - die
-     - 304.992 x 336.96 um
+     - 214.272 x 336.96 um
    * - spine
      - 47.52 um
    * - channel between the rows

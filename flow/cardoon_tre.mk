@@ -5,7 +5,13 @@ TOP_CONFIG := flow/cardoon_tre/config.tcl
 TOP_RTL := rtl/tre_pkg.sv $(filter-out rtl/tre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_LEF := $(TOP_DIR)/port_slice.lef
 SLICE_ABSTRACT_DB ?= $(BUILD)/port_slice/2_floorplan.odb
-TOP_ENV := FLOW_CONFIG=$(TOP_CONFIG) RESULTS=$(TOP_DIR) THREADS=$(THREADS) SLICE_LEF=$(SLICE_LEF)
+SLICE_VIEWS ?= $(BUILD)/port_slice/views
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/port_slice_ss.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/port_slice_ff.lib
+SLICE_GDS ?= $(BUILD)/port_slice/6_final.gds
+TOP_ENV := FLOW_CONFIG=$(TOP_CONFIG) RESULTS=$(TOP_DIR) THREADS=$(THREADS) SLICE_LEF=$(SLICE_LEF) \
+  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+TOP_LATE := $(TOP_COMMON) flow/cardoon_tre/open.tcl
 TOP_COMMON := $(TOP_CONFIG) flow/libraries.tcl flow/load.tcl
 SLICE_PLACED_DB ?= $(BUILD)/port_slice/3_2_scan.odb
 SLICE_CI_TARGET ?= port_slice-ci
@@ -21,12 +27,16 @@ define top_stage
 	@$(TOP_ENV) $(2) > $(TOP_DIR)/$(1).log 2>&1 || { tail -n 30 $(TOP_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: cardoon_tre-synth cardoon_tre-abstract cardoon_tre-floorplan cardoon_tre-place check-floorplan test
+.PHONY: cardoon_tre-synth cardoon_tre-abstract cardoon_tre-floorplan cardoon_tre-place cardoon_tre-cts \
+  cardoon_tre-route cardoon_tre-final flat-timing signoff-cardoon_tre check-floorplan test
 
 cardoon_tre-synth: $(TOP_DIR)/1_synth.v
 cardoon_tre-abstract: $(SLICE_LEF)
 cardoon_tre-floorplan: $(TOP_DIR)/2_floorplan.odb
 cardoon_tre-place: $(TOP_DIR)/3_place.odb
+cardoon_tre-cts: $(TOP_DIR)/4_cts.odb
+cardoon_tre-route: $(TOP_DIR)/5_2_route.odb
+cardoon_tre-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/cardoon_tre/synth.tcl $(TOP_COMMON)
 	$(call top_stage,1_synth,RTL_FILES="$(TOP_RTL)" yosys -c flow/cardoon_tre/synth.tcl)
@@ -51,6 +61,53 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_1_global.odb flow/cardoon_tre/scan.py
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb flow/cardoon_tre/detail_place.tcl
 	$(call top_stage,3_3_place,openroad -exit -no_init flow/cardoon_tre/detail_place.tcl)
+
+# Clock tree and repair. The slices' insertion delay comes from their slow
+# timing view; with SLICE_LIB_SLOW and SLICE_LIB_FAST empty, from the setting.
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cardoon_tre/cts.tcl flow/cardoon_tre/clocking.tcl $(TOP_LATE) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,4_1_tree,openroad -exit -no_init flow/cardoon_tre/cts.tcl)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_tree.odb flow/cardoon_tre/cts_repair.tcl
+	$(call top_stage,4_2_repair,openroad -exit -no_init flow/cardoon_tre/cts_repair.tcl)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/cardoon_tre/global_route.tcl
+	$(call top_stage,5_1_grt,openroad -exit -no_init flow/cardoon_tre/global_route.tcl)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/cardoon_tre/detail_route.tcl
+	$(call top_stage,5_2_route,openroad -exit -no_init flow/cardoon_tre/detail_route.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/cardoon_tre/eco.tcl
+	$(call top_stage,6_1_eco,openroad -exit -no_init flow/cardoon_tre/eco.tcl)
+
+# GDS: the slices as instances of their own GDS, the SRAMs inside them as
+# black boxes, since the kit has no layout of them
+TOP_GDS_FILES = $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+TOP_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
+	$(call top_stage,6_2_lyt,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/cardoon_tre.lyt --lef-files $(TOP_LEF_FILES))
+	$(call top_stage,6_2_gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd tech_file=$(TOP_DIR)/cardoon_tre.lyt -rd layer_map= -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd design_name=cardoon_tre -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd out_file=$@)
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/cardoon_tre/image.py
+	$(call top_stage,6_3_image,LEF_FILES="$(TOP_LEF_FILES)" klayout -zz -r flow/cardoon_tre/image.py \
+	  -rd def_file=$(TOP_DIR)/6_final.def -rd image=$@ -rd width=640)
+
+# Flat timing across both levels, from the final netlists and parasitics
+FLAT_ENV = TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef \
+  SLICE_NETLIST=$(SLICE_VIEWS)/port_slice.v SLICE_SPEF_SLOW=$(SLICE_VIEWS)/port_slice_ss.spef \
+  SLICE_SPEF_FAST=$(SLICE_VIEWS)/port_slice_ff.spef REPORTS=$(TOP_DIR)/flat
+
+flat-timing: $(TOP_DIR)/6_final.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl
+
+# Full sign-off of the top. Its levels check reads the slice's own run, so
+# that one must have finished on the same slice GDS.
+signoff-cardoon_tre: $(TOP_DIR)/6_final.gds
+	signoff run $(TOP_SIGNOFF) -j $(THREADS)
 
 # Floorplan and scan targets of both levels
 check-floorplan: $(SLICE_PLACED_DB) $(TOP_DIR)/2_floorplan.odb

@@ -11,6 +11,17 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set vt_list {LVT RVT}
 set macro_masters {port_slice}
 set macro_lef [list $::env(SLICE_LEF)]
+
+# The slice's timing views, once its flow has written them. Until then the
+# slices are black boxes to timing, and the clock tree takes the slice's
+# insertion delay from the setting below.
+set slice_lib_slow {}
+set slice_lib_fast {}
+foreach {name variable} {SLICE_LIB_SLOW slice_lib_slow SLICE_LIB_FAST slice_lib_fast} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable [list $::env($name)]
+  }
+}
 set macro_lib {}
 
 # Synthesis
@@ -68,3 +79,30 @@ set place_density 0.60
 set place_pad 1
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+set clock_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set slice_clock_pin clk
+# Mean insertion delay from a slice's clock pin to its registers at SS, from
+# the slice's clock tree report, used only while no timing view exists
+set slice_insertion_ps 326
+set slice_feed_buffer BUFx12_ASAP7_75t_L
+set slice_delay_buffer BUFx4_ASAP7_75t_L
+set slice_feed_step 130.0
+set slice_balance_tolerance_ps 10
+set slice_delay_step_ps 24
+set setup_margin 5
+set hold_margin 5
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}
+set hold_buffer_percent 50
+
+# Routing
+set route_adjustment 0.25
+set route_bottom_layer M2
+set route_top_layer M7
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set rcx_rules $platform/rcx_patterns.rules

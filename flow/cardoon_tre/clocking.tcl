@@ -1,0 +1,103 @@
+# Clock tree helpers: the slice's insertion delay, clock buffers by OpenDB,
+# and clock arrivals at single pins
+
+# Insertion delay of the slice at SS in ps, midway between its earliest and
+# latest register on the rising edge, from the slice's slow timing view, or
+# the setting while there is none
+proc slice_insertion {} {
+  global slice_lib_slow slice_insertion_ps
+  if {![llength $slice_lib_slow]} {
+    return $slice_insertion_ps
+  }
+  set file [open [lindex $slice_lib_slow 0]]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*"?%s_clock_tree_path"?\s*;\s*cell_rise\s*\(\w*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} $side]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${side}_clock_tree_path on the rising edge in [lindex $slice_lib_slow 0]"
+    }
+    lappend values $value
+  }
+  set middle [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+    set middle [expr {$middle * 1000.0}]
+  }
+  return $middle
+}
+
+proc place_near {inst x y} {
+  $inst setLocation [expr {round($x) - [[$inst getMaster] getWidth] / 2}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer on net input, placed near x y; returns its new output net
+proc add_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  place_near $buffer $x $y
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# A delay buffer at the end of the line that ends at iterm, placed beside
+# the pin, so that no other line sees its load
+proc push_clock_buffer {master name iterm} {
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $iterm disconnect
+  $iterm connect [add_clock_buffer $master $name $net $x $y]
+}
+
+# A buffer between the clock pin and the root of the register tree
+proc delay_register_tree {master name x y} {
+  global clock_net split_buffer
+  set roots {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ne $split_buffer} {
+      lappend roots $iterm
+    }
+  }
+  set output [add_clock_buffer $master $name $clock_net $x $y]
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# Clock arrival at a pin in ps, midway between early and late
+proc pin_clock_arrival {name corner} {
+  global clock_port
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock_port $corner]} {
+    error "no $clock_port arrival at $name in corner $corner"
+  }
+  return [sta::time_sta_ui [dict get $times $clock_port $corner]]
+}
+
+proc report_slice_clocks {slice_pins insertion file} {
+  global clock_port slice_clock_pin
+  set report [open $file w]
+  puts $report "slice insertion delay at SS (ps): [format %.1f $insertion]"
+  foreach corner {slow fast} {
+    puts $report "$corner: top register mean arrival (ps) [format %.1f [mean_clock_arrival $clock_port $corner]]"
+    foreach {name iterm} $slice_pins {
+      puts $report "$corner: $name/$slice_clock_pin arrival (ps) [format %.1f [pin_clock_arrival $name/$slice_clock_pin $corner]]"
+    }
+  }
+  close $report
+}
+
