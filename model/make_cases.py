@@ -203,8 +203,9 @@ class Case:
     def check_counts(self, registers=False):
         self.command(CMD_CHECK_COUNTS, flags=int(registers), a=self.dropped(), b=self.framing())
 
-    def mac_mode(self, port, mode, percent=100):
-        self.command(CMD_MAC_MODE, port, mode, percent)
+    def mac_mode(self, port, mode, percent=100, offset=0):
+        """MAC_STALL_LAST holds the beat offset beats before the last for percent cycles."""
+        self.command(CMD_MAC_MODE, port, mode, percent, offset)
 
     def dma_mode(self, credit=True, idle_percent=0):
         self.command(CMD_DMA_MODE, flags=int(not credit), a=idle_percent)
@@ -398,6 +399,17 @@ def random_groups(case, port, count, base, speed):
     return groups, ties
 
 
+def split_gap(rng, total, pieces):
+    """Random cut points of a gap, with every piece within the gap limit."""
+    if total > pieces * model.GAP_LIMIT // 2:
+        return [total]
+    while True:
+        cuts = sorted(rng.randrange(1, total) for _ in range(pieces - 1))
+        steps = [after - before for before, after in zip([0] + cuts, cuts + [total])]
+        if all(0 < step <= model.GAP_LIMIT for step in steps):
+            return steps
+
+
 def stalled_pairs(case, port, count, base):
     """Pairs of frames in which the second is due just as the first ends, so
     that a stall of the first frame's last beat makes the second late by a
@@ -410,6 +422,22 @@ def stalled_pairs(case, port, count, base):
         case.record(port, streams[0], length, base + release)
         follow = release + int(cycles_ns(model.frame_chunks(length))) + rng.choice([-1, 0, 1, 2])
         case.record(port, streams[1], rng.choice(LENGTHS), base + follow)
+        release = follow + 300
+
+
+def held_pairs(case, port, count, base):
+    """Pairs in which the second frame falls due at about the cycle of the
+    first frame's last read. With the link held six beats before the first
+    frame's end, the output buffer is full at that read, so the second frame's
+    first read waits after its launch and its lateness rests on that wait."""
+    rng = case.rng
+    release = 0
+    for index in range(count):
+        length = rng.choice([length for length in LENGTHS if 256 <= length <= 777])
+        streams = rng.sample(range(STREAMS), 2)
+        case.record(port, streams[0], length, base + release)
+        follow = release + int(cycles_ns(model.frame_chunks(length))) + index % 8 - 3
+        case.record(port, streams[1], rng.choice(SHORT_LENGTHS), base + follow)
         release = follow + 300
 
 
@@ -531,6 +559,17 @@ def latency(name="latency", seed=2, stalls=False):
             case.send()
             case.wait_idle()
             case.check_counts()
+        for segment, holds in enumerate(((2, 4, 2, 5), (4, 2, 5, 2))):
+            case.note(segments + 3 + segment)
+            disable_all(case)
+            for port in range(PORTS):
+                case.mac_mode(port, MAC_STALL_LAST, holds[port], offset=6)
+            enable_all(case, 1800)
+            for port in range(PORTS):
+                held_pairs(case, port, 16, 95_000_000)
+            case.send()
+            case.wait_idle()
+            case.check_counts()
     case.check_counts(registers=True)
     return case
 
@@ -640,7 +679,15 @@ def rescale():
             case.record(port, 0, 64, 0)
             for stream in range(1, STREAMS):
                 target = anchor + 40 * stream
-                case.record(port, stream, 64, timestamp_gap(target, speed))
+                total = timestamp_gap(target, speed)
+
+                # Three earlier records cut the gap at random points. Each
+                # adds its own large random product to Q and falls due at once.
+                stamp = 0
+                for step in split_gap(case.rng, total, 4)[:-1]:
+                    stamp += step
+                    case.record(port, stream, 16, stamp)
+                case.record(port, stream, 64, total)
 
                 # Far in the future: never due in the run, flushed by the next
                 # disable. The first sits at a bit pattern for the due compare,

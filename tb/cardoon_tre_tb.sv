@@ -178,6 +178,7 @@ module cardoon_tre_tb;
   int mac_mode [PORTS];
   int mac_pct [PORTS];
   int mac_burst [PORTS];
+  int mac_offset [PORTS];
   logic mac_ready_next [PORTS];
   int monitor_tag [PORTS];
   int monitor_beat [PORTS];
@@ -449,7 +450,7 @@ module cardoon_tre_tb;
       trigger_hit = 1'b1;
     end
     monitor_beat[port]++;
-    if (mac_mode[port] == 4 && monitor_beat[port] == beats - 1) mac_burst[port] = mac_pct[port];
+    if (mac_mode[port] == 4 && monitor_beat[port] == beats - 1 - mac_offset[port]) mac_burst[port] = mac_pct[port];
     if (monitor_beat[port] == beats) begin
       frame_state[tag] = FRAME_SENT;
       monitor_tag[port] = 0;
@@ -553,7 +554,7 @@ module cardoon_tre_tb;
         1: mac_ready_next[p] = 1'b0;
         2: mac_ready_next[p] = (random_state % 100) < mac_pct[p];
         4: begin
-          // Stall the last beat of each frame for a fixed number of cycles
+          // Hold one beat near the end of each frame for a fixed number of cycles
           if (mac_burst[p] > 0) begin
             mac_ready_next[p] = 1'b0;
             mac_burst[p]--;
@@ -1154,6 +1155,7 @@ module cardoon_tre_tb;
         @(negedge clk);
         mac_mode[port] = int'(flags);
         mac_pct[port] = int'(a);
+        mac_offset[port] = int'(b);
         if (flags != 0) port_quiet[port] = 1'b1;
       end
       CMD_DMA_MODE: begin
@@ -1281,6 +1283,7 @@ module cardoon_tre_tb;
       mac_mode[port] = 0;
       mac_pct[port] = 100;
       mac_burst[port] = 0;
+      mac_offset[port] = 0;
       timed_count[port] = 0;
       winner_count[port] = 0;
       port_start[port] = '0;
