@@ -228,6 +228,33 @@ again. The functional constraints hold ``scan_en`` low, so for port
 buffering and repair the flow frees it, and its tree is built like any
 other net's.
 
+Clock tree
+----------
+
+The tree builder sees only the top's own registers and clock gates. The
+slices' ``clk`` pins are taken off the net while it runs, because it would
+otherwise put them on a macro tree of their own, clocked about as late as
+the top's registers. Each slice's registers then would see their clock one
+insertion delay late, which is a hold miss on every path into the slice.
+
+After the tree is built, one buffer at the ``clk`` pin splits off four
+lines, one for each slice. A line is a chain of BUFx12 cells, one every
+130 um or less along the spine and then across to the slice's pin. Each
+slice pin must see the top registers' mean arrival less the slice's own
+insertion delay, so that the registers on both sides of a slice port are
+clocked together. The flow times the lines at SS and adds BUFx4 delay
+cells at the end of each line that is early. If a bare line is already
+late, the whole register tree gets a delay buffer at its root instead.
+Both steps repeat until every slice pin lies within 10 ps of its target,
+or one delay cell above it.
+
+The insertion delay is read from the slice's slow timing view, midway
+between its earliest and latest register (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``). Until that view exists the flow takes
+326 ps, the mean arrival at the slice's registers measured at SS on its
+clock tree database. The far-row lines are about 250 um long and take
+about 190 ps, which sets the top's mean arrival near 520 ps at SS.
+
 Scan
 ----
 
