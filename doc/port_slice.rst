@@ -60,22 +60,28 @@ Ingress
 -------
 
 The chunk link goes straight into pin registers (``pin_valid``,
-``pin_data``, ``pin_last``, ``pin_abort``) and from there into a buffer of
-three entries, the head and two skid entries. No logic sits between a pin
-and its flop (``in_valid`` also drives the enable of the clock gate of
-``pin_data``), and ``in_ready`` is a flop as well, so the link budget sees a
-register on each side. A chunk sent in cycle c with ``in_ready`` high is in
-the pin registers in c + 1 and in the buffer in c + 2, which means that two
-chunks can be in flight when ``in_ready`` is decided. We therefore raise
-``in_ready`` for the next cycle only while the buffer, after this cycle's
-moves, holds at most 2 - ``in_ready`` entries.
+``pin_data``, ``pin_last``, ``pin_abort``), and ``in_ready`` is a flop, so
+the link budget sees a register on each side. The pin registers load in
+every cycle in which ``in_ready`` is high and hold otherwise. Behind them sit
+the head and one skid entry, and the pin registers serve as the third entry
+of the buffer. This saves a 131-bit skid entry, at the price of clocking the
+pin registers in every cycle while the link is idle.
 
-With the head taken every cycle the buffer holds one entry and ``in_ready``
-stays high, so the link runs at a chunk a cycle. If the head stalls in cycle
-t, the chunk in the pin registers goes to a skid entry and ``in_ready`` falls
-for t + 1. The chunk sent in t arrives in t + 1 and takes the second skid
-entry, and nothing more is sent. When the head moves again, one entry is
-free and no chunk is in flight, so ``in_ready`` rises for the next cycle.
+A chunk sent in cycle c with ``in_ready`` high is in the pin registers in
+c + 1. If ``in_ready`` is high in c + 1 too, they load again at the end of
+that cycle, so the chunk must move on into the head or the skid entry at
+once. We therefore raise ``in_ready`` for the next cycle only while the head
+and skid entries, after this cycle's moves, leave room for what the pin
+registers may hold then, counting a chunk there whenever ``in_ready`` is high
+now.
+
+With the head taken every cycle, each chunk goes from the pin registers
+straight to the head and ``in_ready`` stays high, so the link runs at a
+chunk a cycle. If the head stalls in cycle t, the chunk in the pin registers
+goes to the skid entry and ``in_ready`` falls for t + 1. The chunk sent in t
+arrives in the pin registers in t + 1 and stays there, and nothing more is
+sent. When the head moves again, the skid entry and the pin registers move
+up one place and ``in_ready`` rises for the next cycle.
 
 The head entry also holds the number of chunks that the chunk would need as
 a header, computed as it is loaded: ``ceil(length / 16)`` plus a margin of 3.
@@ -296,7 +302,7 @@ Clock gating, reset and scan
 ----------------------------
 
 Every register bank of 32 bits or more with a shared enable sits behind a
-``tre_clock_gate``, 73 of them at 8 streams besides the two in each SRAM
+``tre_clock_gate``, 72 of them at 8 streams besides the two in each SRAM
 wrapper. The tree levels and the time-base register load every cycle and
 have no gate. The stream read registers have no reset: they load zeros
 during reset through their clock gate, and the output register loads zeros

@@ -1,9 +1,9 @@
-// Port slice ingress. Chunks from the parser land in pin registers and a
-// three-entry buffer, a record header is captured, and its data chunks wait
-// until the stream has room for the whole frame and a descriptor slot. From
-// then on one data chunk a cycle goes to the stream FIFOs. We also keep the
-// port's enable state here because an enable may only take effect between
-// records.
+// Port slice ingress. Chunks from the parser land in pin registers that
+// double as a buffer entry, a record header is captured, and its data chunks
+// wait until the stream has room for the whole frame and a descriptor slot.
+// From then on one data chunk a cycle goes to the stream FIFOs. We also keep
+// the port's enable state here because an enable may only take effect
+// between records.
 module slice_ingress
   import tre_pkg::*;
 (
@@ -46,93 +46,81 @@ module slice_ingress
   localparam int RESERVE_BITS = $clog2(DESC_PER_STREAM) + 1;
   localparam logic [RESERVE_BITS-1:0] RESERVE_FULL = RESERVE_BITS'(DESC_PER_STREAM);
 
-  // Pin registers. The chunk link goes straight into flops, so in_ready must
-  // leave room for the chunk in these flops and one more behind it.
+  // Pin registers. They load in every cycle in which in_ready is high and
+  // hold otherwise, so the chunk link meets nothing but flops and the pin
+  // registers are the third entry of the chunk buffer.
   logic                  pin_valid;
-  logic                  pin_ready;
+  logic                  pin_moved;
   logic [CHUNK_BITS-1:0] pin_data;
   logic                  pin_last;
   logic                  pin_abort;
+  logic                  pin_full;
+  logic                  pin_take;
   logic                  pin_clk;
-  logic                  arrive;
-
-  always_ff @(posedge clk) begin
-    pin_valid <= in_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_ready <= 1'b0;
-    end else begin
-      pin_ready <= in_ready;
-    end
-  end
 
   tre_clock_gate u_pin_gate (
     .clk(clk),
-    .enable(in_valid),
+    .enable(in_ready),
     .scan_en(scan_en),
     .gated_clk(pin_clk)
   );
 
   always_ff @(posedge pin_clk) begin
+    pin_valid <= in_valid;
     pin_data <= in_data;
     pin_last <= in_last;
     pin_abort <= in_abort;
   end
 
-  assign arrive = pin_valid && pin_ready;
+  assign pin_full = pin_valid && !pin_moved;
 
-  // Chunk buffer: the head and two skid entries, oldest first. The head also
-  // holds the chunk count that the chunk would need if it is a header.
+  // Chunk buffer: the head, one skid entry and the pin registers, oldest
+  // first. The head also holds the chunk count that the chunk would need if
+  // it is a header.
   logic                  head_valid;
   logic [CHUNK_BITS-1:0] head_data;
   logic [7:0]            head_need;
   logic                  head_last;
   logic                  head_abort;
-  logic [1:0]            skid_count;
-  logic [CHUNK_BITS-1:0] skid0_data;
-  logic                  skid0_last;
-  logic                  skid0_abort;
-  logic [CHUNK_BITS-1:0] skid1_data;
-  logic                  skid1_last;
-  logic                  skid1_abort;
+  logic                  skid_valid;
+  logic [CHUNK_BITS-1:0] skid_data;
+  logic                  skid_last;
+  logic                  skid_abort;
   logic [CHUNK_BITS-1:0] fill_data;
   logic [10:0]           fill_length;
   logic                  take;
   logic                  head_open;
   logic                  head_fill;
-  logic                  from_skid;
-  logic                  skid0_load;
-  logic                  skid0_shift;
-  logic                  skid1_load;
+  logic                  skid_load;
   logic                  head_valid_next;
-  logic [1:0]            skid_count_next;
+  logic                  skid_valid_next;
+  logic                  pin_held_next;
   logic                  head_clk;
-  logic                  skid0_clk;
-  logic                  skid1_clk;
+  logic                  skid_clk;
 
   assign head_open = !head_valid || take;
-  assign from_skid = skid_count != 2'd0;
-  assign head_fill = head_open && (from_skid || arrive);
-  assign head_valid_next = head_open ? (from_skid || arrive) : 1'b1;
-  assign skid_count_next = skid_count + 2'(arrive) - 2'(head_fill);
-  assign skid0_shift = head_open && (skid_count == 2'd2);
-  assign skid0_load = skid0_shift || (arrive && (head_open ? (skid_count == 2'd1) : (skid_count == 2'd0)));
-  assign skid1_load = arrive && (head_open ? (skid_count == 2'd2) : (skid_count == 2'd1));
+  assign head_fill = head_open && (skid_valid || pin_full);
+  assign pin_take = pin_full && (head_open || !skid_valid);
+  assign skid_load = pin_full && (head_open ? skid_valid : !skid_valid);
+  assign head_valid_next = head_open ? (skid_valid || pin_full) : 1'b1;
+  assign skid_valid_next = head_open ? (skid_valid && pin_full) : (skid_valid || pin_full);
+  assign pin_held_next = pin_full && !pin_take;
 
-  // A chunk sent in the cycle in which in_ready is high reaches the buffer two
-  // cycles later, so ready stays high only while the buffer has room for that
-  // chunk and for the one that may already sit in the pin registers.
+  // The pin registers load again at the end of any cycle with in_ready high,
+  // so whatever they hold in that cycle must move on at once. in_ready rises
+  // only while the head and skid entries leave room for it, counting a chunk
+  // in the pin registers whenever in_ready is high now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      skid_count <= '0;
+      skid_valid <= 1'b0;
+      pin_moved <= 1'b1;
       in_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
-      skid_count <= skid_count_next;
-      in_ready <= (3'(head_valid_next) + 3'(skid_count_next) + 3'(in_ready)) <= 3'd2;
+      skid_valid <= skid_valid_next;
+      pin_moved <= !in_ready && (pin_moved || pin_take);
+      in_ready <= (2'(head_valid_next) + 2'(skid_valid_next) + 2'(in_ready || pin_held_next)) <= 2'd2;
     end
   end
 
@@ -143,40 +131,27 @@ module slice_ingress
     .gated_clk(head_clk)
   );
 
-  assign fill_data = from_skid ? skid0_data : pin_data;
+  assign fill_data = skid_valid ? skid_data : pin_data;
   assign fill_length = fill_data[74:64];
 
   always_ff @(posedge head_clk) begin
     head_data <= fill_data;
-    head_last <= from_skid ? skid0_last : pin_last;
-    head_abort <= from_skid ? skid0_abort : pin_abort;
+    head_last <= skid_valid ? skid_last : pin_last;
+    head_abort <= skid_valid ? skid_abort : pin_abort;
     head_need <= {1'b0, fill_length[10:4]} + {7'd0, |fill_length[3:0]} + FREE_MARGIN;
   end
 
-  tre_clock_gate u_skid0_gate (
+  tre_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid0_load),
+    .enable(skid_load),
     .scan_en(scan_en),
-    .gated_clk(skid0_clk)
+    .gated_clk(skid_clk)
   );
 
-  always_ff @(posedge skid0_clk) begin
-    skid0_data <= skid0_shift ? skid1_data : pin_data;
-    skid0_last <= skid0_shift ? skid1_last : pin_last;
-    skid0_abort <= skid0_shift ? skid1_abort : pin_abort;
-  end
-
-  tre_clock_gate u_skid1_gate (
-    .clk(clk),
-    .enable(skid1_load),
-    .scan_en(scan_en),
-    .gated_clk(skid1_clk)
-  );
-
-  always_ff @(posedge skid1_clk) begin
-    skid1_data <= pin_data;
-    skid1_last <= pin_last;
-    skid1_abort <= pin_abort;
+  always_ff @(posedge skid_clk) begin
+    skid_data <= pin_data;
+    skid_last <= pin_last;
+    skid_abort <= pin_abort;
   end
 
   // Enable state
