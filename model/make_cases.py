@@ -410,6 +410,30 @@ def split_gap(rng, total, pieces):
             return steps
 
 
+def carry_gaps(rng, total, pieces):
+    """Gaps of about 2^k / 3. At a speed of 3 * 2^j the two partial products
+    differ in every bit, and their sum, 2^(k+j) plus a few units, carries from
+    the bottom through every bit of the product."""
+    steps = []
+    remaining = total
+    for index in range(pieces - 1):
+        top = remaining.bit_length() - 1
+        if top < 8:
+            break
+        if index == 0:
+            power = (3 * remaining - 3).bit_length() - 1
+        else:
+            power = rng.randrange(max(8, top - 4), top)
+        step = -(-(1 << power) // 3)
+        if step > model.GAP_LIMIT:
+            break
+        steps.append(step)
+        remaining -= step
+    if remaining > model.GAP_LIMIT:
+        return [total]
+    return steps + [remaining]
+
+
 def stalled_pairs(case, port, count, base):
     """Pairs of frames in which the second is due just as the first ends, so
     that a stall of the first frame's last beat makes the second late by a
@@ -668,23 +692,35 @@ def rescale():
     # Random large anchors and speeds: Q wraps through 2^64 and release times
     # lie on both sides of the 2^48 wrap, so every carry of the sums and
     # compares takes part
-    for segment in range(4):
+    for segment in range(6):
         case.note(3 + segment)
         disable_all(case)
         case.epoch()
         for port in range(PORTS):
+            carries = (segment + port) % 2 == 0
             anchor = case.rng.randrange(1 << 33, 1 << 45)
-            speed = case.rng.randrange(0x004000, 0x040000) if port % 2 else case.rng.randrange(1, 1 << 24)
+            if carries:
+                anchor = case.rng.randrange(1 << 45, (1 << 47) - (1 << 42))
+            if carries:
+                speed = 3 << case.rng.randrange(max(6, anchor.bit_length() - 32), 22)
+            elif port % 2:
+                speed = case.rng.randrange(0x004000, 0x040000)
+            else:
+                speed = case.rng.randrange(1, 1 << 24)
             case.enable(port, speed, 1500, anchor, epoch=True)
             case.record(port, 0, 64, 0)
             for stream in range(1, STREAMS):
-                target = anchor + 40 * stream
+                target = anchor + 400 * stream
                 total = timestamp_gap(target, speed)
 
-                # Three earlier records cut the gap at random points. Each
-                # adds its own large random product to Q and falls due at once.
+                # Earlier records cut the gap into pieces. Each adds its own
+                # large product to Q and falls due at once.
+                if carries:
+                    pieces = carry_gaps(case.rng, total, 8)
+                else:
+                    pieces = split_gap(case.rng, total, 8)
                 stamp = 0
-                for step in split_gap(case.rng, total, 4)[:-1]:
+                for step in pieces[:-1]:
                     stamp += step
                     case.record(port, stream, 16, stamp)
                 case.record(port, stream, 64, total)
@@ -700,7 +736,26 @@ def rescale():
                     far += case.rng.randrange(1 << 20, 1 << 40)
                     case.record(port, stream, 16, timestamp_gap(far, speed))
         case.send()
-        case.wait(2500)
+        case.wait(3600)
+        for port in range(PORTS):
+            case.check_timed(port, STREAMS - 1)
+
+    # Products just above 2^m for m from 63 to 71. The multiplier's sum
+    # carries into bit m through every bit below it, and the scaled gap
+    # saturates, so the frames tie at the start plus 2^47 - 1.
+    for segment in range(2):
+        case.note(9 + segment)
+        disable_all(case)
+        case.epoch()
+        for port in range(PORTS):
+            speed = case.rng.randrange((1 << 23) + 1, 1 << 24)
+            case.enable(port, speed, 1500, (1 << 47) - 1, epoch=True)
+            case.record(port, 0, 64, 0)
+            for stream in range(1, STREAMS):
+                power = 63 + (segment * 12 + port * 3 + stream - 1) % 9
+                case.record(port, stream, 64, -(-(1 << power) // speed))
+        case.send()
+        case.wait_idle()
         for port in range(PORTS):
             case.check_timed(port, 1)
     disable_all(case)
@@ -750,9 +805,19 @@ def format_cuts(case, port, normal, stamp):
     case.cut_at_end(port, (first + 3) % STREAMS, stamp())
     normal(2)
 
-    # Every stream deeper than its descriptor ring, in the enable that saw the
-    # cancels. The interface gives no storage depth, so frames from here on
-    # carry no timing or order expectation.
+    fill_after_cuts(case, port, normal, stamp, (port % STREAMS, (port + 1) % STREAMS))
+
+
+def fill_after_cuts(case, port, normal, stamp, streams):
+    """Four cancelled records in each of two streams, then every stream deeper
+    than its descriptor ring in the same enable. A descriptor slot given back
+    to the wrong stream adds up to more than the head prefetch hides. The
+    interface gives no storage depth, so frames from here on carry no timing
+    or order expectation."""
+    for stream in streams:
+        for _ in range(4):
+            case.cut_at_end(port, stream, stamp())
+            normal(1)
     case.untimed[port] = True
     due = stamp() + 1500
     for index in range((128 // STREAMS + 8) * STREAMS):
@@ -787,8 +852,8 @@ def format_headers(case, port, normal, stamp):
 
 
 def format_layout(case, port, normal, stamp):
-    """A block of pads, a record ending on the block's last chunk and the
-    largest frames back to back."""
+    """A block of pads, a record ending on the block's last chunk, the largest
+    frames back to back, and full rings after cuts in the other two streams."""
     capture = case.captures[port]
     normal()
     capture.pad_to_block()
@@ -800,6 +865,7 @@ def format_layout(case, port, normal, stamp):
     for index in range(3):
         case.record(port, (1 + index) % STREAMS, 1536, stamp())
     normal(2)
+    fill_after_cuts(case, port, normal, stamp, ((port + 2) % STREAMS, (port + 3) % STREAMS))
 
 
 def format_errors():
@@ -918,6 +984,31 @@ def ports():
     case.enable_takes_effect(0)
     for index in range(3):
         case.record(0, index, 500, 80_000 + 200 * index)
+    case.send([0])
+    case.wait_idle()
+    case.check_timed(0, 2)
+
+    # The same with only the last beat held on the link, so that the output
+    # buffer is empty while the frame is still being sent
+    case.note(6)
+    case.disable(0)
+    case.mac_mode(0, MAC_STALL_LAST, 1500)
+    case.enable(0, SPEED_ONE, -100)
+    case.record(0, 0, 200, 100_000)
+    case.send([0])
+    case.wait(300)
+    case.disable(0)
+    case.enable(0, SPEED_ONE, 4000, pending=True)
+    for index in range(3):
+        case.record(0, index, 500, 110_000)
+    case.send([0])
+    case.wait_sent()
+    case.wait(200)
+    case.wait_idle()
+    case.mac_mode(0, MAC_READY)
+    case.enable_takes_effect(0)
+    for index in range(3):
+        case.record(0, index, 500, 110_000 + 200 * index)
     case.send([0])
     case.wait_idle()
     case.check_timed(0, 2)

@@ -16,7 +16,7 @@ TOP_CHAINS = 20
 CHECKED_BITS = 256
 SCAN_FLOP = re.compile(r"SDF[HL]x\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_\w+$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
 
 
