@@ -240,6 +240,9 @@ the winner, the link idle and ``mac_ready`` high:
 
 So SLICE_TB_STAGES is 8. The top broadcasts the counter's value
 TOP_TB_STAGES + 8 - 6 increments ahead, and the chip-level latency is 6.
+``u_release`` puts SLICE_TB_STAGES - 7 time-base registers in front of the
+compare (one today), so a change of that package constant changes the
+slice's latency with it.
 
 Next winner. A launch in cycle d pops the head at the end of d. The next
 head is in the flops in d + 1, the tree levels register it in d + 2, d + 3
@@ -303,7 +306,7 @@ Clock gating, reset and scan
 
 Every register bank of 32 bits or more with a shared enable sits behind a
 ``tre_clock_gate``, 72 of them at 8 streams besides the two in each SRAM
-wrapper. The tree levels and the time-base register load every cycle and
+wrapper. The tree levels and the time-base registers load every cycle and
 have no gate. The stream read registers have no reset: they load zeros
 during reset through their clock gate, and the output register loads zeros
 the same way. ``scan_en`` goes to every clock gate. ``scan_in`` has no load

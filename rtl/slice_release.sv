@@ -55,8 +55,23 @@ module slice_release
   logic                   tb_previous;
   logic                   stepped;
 
+  // Time-base input stages. The slice takes 7 cycles from the compare
+  // register to the first beat, so the package's SLICE_TB_STAGES sets how
+  // many registers sit in front of it.
+  localparam int TB_INPUT_STAGES = SLICE_TB_STAGES - 7;
+
+  logic [47:0] tb_stage [TB_INPUT_STAGES];
+
   always_ff @(posedge clk) begin
-    tb_q <= tb_ns;
+    tb_stage[0] <= tb_ns;
+    for (int i = 1; i < TB_INPUT_STAGES; i++) begin
+      tb_stage[i] <= tb_stage[i-1];
+    end
+  end
+
+  assign tb_q = tb_stage[TB_INPUT_STAGES-1];
+
+  always_ff @(posedge clk) begin
     tb_previous <= tb_q[0];
     late_q <= tb_q != root_release;
     winner_q <= root_stream;

@@ -94,7 +94,7 @@ module slice_stream_fifo
     end else begin
       read_enable <= issue_valid && (issue_stream == SELF);
       read_pointer <= read_pointer + 8'(read_enable);
-      free_chunks <= 8'd128 - (write_pointer - read_pointer);
+      free_chunks <= 8'(FIFO_CHUNKS) - (write_pointer - read_pointer);
     end
   end
 
