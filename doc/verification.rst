@@ -93,7 +93,9 @@ outputs at the edge, in the RTL and in netlists alike.
        low. One command switches credits off, another inserts idle cycles.
    * - MACs
      - ``macN_tready`` always high, held low, random with a given share of
-       high cycles, or in random bursts. Each MAC is reset with ``rst_n``.
+       high cycles, in random bursts, or held for a set number of cycles on
+       one beat a set distance before the end of every frame. Each MAC is
+       reset with ``rst_n``.
    * - register master
      - one request at a time, the next one in the cycle after ``reg_ack``
        when the program has one, random ``reg_addr`` and ``reg_wdata`` while
@@ -196,7 +198,7 @@ thread.
      - the three figures below; release latency and next winner on every
        port; no late frame at line rate
      - R1, C3, m3, R6 activity
-     - 0.5 s
+     - 0.4 s
    * - ``test=latency``
      - three segments of random traffic per port at speeds 1.0, 1.0, 2.0 and
        0.5: isolated frames of 1 to 1,536 bytes, ties across streams, bursts
@@ -206,28 +208,39 @@ thread.
      - release latency and next winner, with a minimum count per port;
        order, early launch, ``LATE``
      - both fixed latencies, m7
-     - 0.4 s
+     - 0.3 s
    * - ``test=stalls``
      - five segments of the latency traffic with the DMA idle 20% of the
        time and ``macN_tready`` random: high 50% and 85% of the time on ports
        0 and 2, and in bursts on ports 1 and 3 (high for 1 to 16 cycles, low
-       for 1 to 8)
+       for 1 to 8); pairs of frames in which the second falls due as the
+       first ends, with the first frame's last beat held 1 to 8 cycles; pairs
+       in which the second falls due at about the first frame's last read,
+       with the link held 1 to 5 cycles six beats before the first frame's
+       end, so that the output buffer is full when the second frame is
+       launched and its first read waits
      - data held while ``macN_tready`` is low, order, ``LATE``
      - m6
-     - 0.9 s
+     - 1.4 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
        step; a saturated scaled gap; the gap limit at speed 2^-16 with
        timestamps near 2^64; speed and start written while enabled; speed 0,
        speed 0x00C001 with fractions that accumulate, and the largest speed;
-       random large anchors and speeds on every stream, so that Q wraps
-       through 2^64 and release times lie on both sides of the 2^48 wrap,
-       with a frame 2^30 to 2^46 ns in the future behind each one that must
-       never be sent and is flushed by the next disable
-     - every release time from the model, exactly
+       six segments of random large anchors and speeds on every stream, so
+       that Q wraps through 2^64 and release times lie on both sides of the
+       2^48 wrap: each stream's gap is cut into eight pieces whose records
+       fall due at once, so every piece adds its own large product to Q, and
+       in every other segment the speed is 3 x 2^j and the pieces are about
+       2^k / 3, so the multiplier's sum carries through every bit below
+       2^(k+j); a frame 2^30 to 2^46 ns in the future behind each stream that
+       must never be sent and is flushed by the next disable; two segments of
+       products just above 2^63 to 2^71, which saturate
+     - every release time from the model, exactly; the last frame of every
+       stream at the release latency
      - R2, R5, time-base wrap
-     - 0.9 s
+     - 1.1 s
    * - ``test=format``
      - four segments in which each port takes a different group of cases,
        so that every port's parser sees all of them: records with a wrong
@@ -235,23 +248,28 @@ thread.
        corrupted to 60,000 and to 60, early and missing ``s_axis_tlast``
        (one early in the beat where a record ends), block headers with
        offset 0, reserved bits or a wrong offset, a record header with
-       reserved bits, the first record after enable cut short
+       reserved bits, the first record after enable cut short; four
+       cancelled records in each of two streams and then every stream filled
+       deeper than its descriptor ring, twice per port with the other two
+       streams
      - ``DROPPED`` and ``FRAMING`` after each segment, realignment, no part
        of a cancelled record launched, release times unchanged by a
        cancelled record
      - m1, C4
-     - 1.6 s
+     - 1.3 s
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
        ``tready`` low, then enabled again; all four ports held back by their
        release times so that every stream FIFO fills; a disable that flushes
-       stored frames; an enable set while a frame is still being sent
+       stored frames; an enable set while a frame is still being sent, once
+       with the MAC holding the frame's first beat and once with it holding
+       only the last beat, when the output buffer is already empty
      - port 2 drains at full rate and counts ``DISCARDED``; the other ports
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
-     - 0.7 s
+     - 1.0 s
    * - ``test=disable``
      - on each port in turn, a disable that lands while a full-size frame is
        being sent with three more stored behind it (started at beats 5 to 78
@@ -267,7 +285,7 @@ thread.
      - ``s_axis`` stops for at least 500 cycles, everything delivered after
        the release, then credit mode again
      - R3 (one shared stream)
-     - 0.3 s
+     - 0.4 s
    * - ``test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5``
      - random start state; ``rst_n`` alone at beats 0, 1, 47, 93 and 94 of a
        frame, with a beat offered and a register write in the first cycle
@@ -278,14 +296,14 @@ thread.
        reset values, later frames correct, replay undisturbed by
        ``mgmt_rst_n``
      - m2, each reset alone and together
-     - 0.5 s
+     - 0.7 s
    * - ``test=crossing``
      - ``mgmt_rst_n`` at each of 12 ``mgmt_clk`` cycles and ``rst_n`` at each
        of 32 ``clk`` cycles of a ``SPEED`` write and of a ``SPEED`` read
      - read-back is the old or the new value, never a torn one; a replay of
        two frames shows that the port uses what reads back
      - R4
-     - 1.1 s
+     - 1.0 s
    * - ``test=registers``
      - every register and unlisted addresses, writes of all ones to read-only
        and unlisted addresses, a distinct speed and start on each port
@@ -294,7 +312,7 @@ thread.
      - register map
      - 0.2 s
 
-Together the runs take about 7.5 s here, and about 10 s under the sign-off
+Together the runs take about 8 s here, and about 9 s under the sign-off
 tool.
 
 Figures
@@ -332,9 +350,11 @@ idle cycle.
 Coverage and mutants
 --------------------
 
-Measured with the sign-off tool on the RTL at 4 streams, without
-``test=disable`` (which fails on the open fault below, and a mutant run needs
-every run to pass):
+Measured with the sign-off tool on the RTL at 4 streams. A mutant run needs
+every run to pass with no mutant on, so until the open fault below is fixed
+both checks run without ``test=disable``. Times are wall-clock for the
+function checks that CI runs (``lock``, ``design``, ``bench``, ``coverage``
+and ``mutants``) with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -344,22 +364,108 @@ every run to pass):
      - branches
      - mutants, all modules
      - mutants, control
+     - time
    * - ``cardoon_tre``
-     - 99.8%
-     - 99.6%
-     - 26 of 30
-     - 18 of 20
+     - 99.8% (854 of 856)
+     - 99.6% (280 of 281)
+     - 27 of 30
+     - 19 of 20
+     - 592 s
    * - ``port_slice``
      - 100%
      - 100%
-     - 26 of 30
+     - 28 of 30
      - 18 of 20
+     - 342 s
 
-The lines that no run reaches are the wrap of the 48-bit time base. Among the
-survivors, a clock gate's inverted clock or test pin and an address compare
-that cannot change its result change no output. The others sit in carry terms
-of the rescaler's multiplier and of the due compare, in the output buffer's
-wait count and in the launch shadow.
+The bars are 26 of 30 and 14 of 20. Before the stimulus described below was
+added, both levels caught exactly 26 of 30, with 18 and 17 of 20 in control
+logic. The mutant run takes most of the time (589 s and 339 s), the bench
+83 s and 116 s including its build, and coverage 89 s and 121 s. The lines
+that no run reaches are the wrap of the 48-bit time base.
+
+Each survivor of the first runs was answered with a sharper run where a
+test can see it. The others change no output that the interface defines,
+or only one that no short run reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - level
+     - mutant
+     - answer
+   * - top
+     - ``slice_adder.sv:35``, a group propagate of the rescaler's product
+       adder stuck at 1 (bits 48 to 55 of the product)
+     - caught by ``test=rescale``: each stream's gap is now cut into pieces
+       whose records all fall due, so that every piece adds its own large
+       product to Q, about 300 products a port in the run
+   * - top
+     - ``slice_release.sv:170``, bit 1 of the first beat's wait count
+       inverted
+     - caught by ``test=stalls``: with the link held six beats before a
+       frame's end, the next frame's first read waits 1 to 4 cycles after
+       its launch, and ``LATE`` then differs from the bench's count
+   * - slice
+     - ``slice_adder.sv:36``, a group propagate stuck at 0 (bits 54 to 61
+       of the product)
+     - caught by ``test=rescale``: products of about 2^k / 3 and 3 x 2^j
+       carry from the bottom through every bit up to 2^62, and the last frame
+       of every stream must now be sent at the release latency
+   * - slice
+     - ``slice_ingress.sv:294``, the stream compare of a cancelled record's
+       slot return pointed at another stream
+     - caught by ``test=format``: four cancels in each of two streams, then
+       every ring filled, so that the wrong stream takes more descriptors
+       than the head prefetch hides
+   * - slice
+     - ``slice_read_path.sv:220``, the output register left out of
+       ``output_idle``
+     - caught by ``test=ports``: an enable set while the MAC holds only the
+       last beat of a frame must wait for that beat
+   * - slice
+     - ``slice_read_path.sv:187``, a disable in mid-frame taken as one at a
+       frame's end
+     - shows only when the next frame's beats are already in the output
+       buffer as the disable lands. ``test=disable`` lands disables there and
+       will catch it once it passes. It is not counted above.
+   * - slice
+     - ``slice_adder.sv:35``, a generate term stuck at 0 at bits 66 to 69 of
+       the product
+     - left. The lost carry into bit 70 shows only for a product between
+       2^70 and 2^70 + 2^63 whose bits 63 to 69 are clear, which saturates
+       without the fault. About one random product of that size in 2,000
+       does so. The run's two segments of products just above 2^63 to 2^71
+       catch other faults at the top of the adder, not this one.
+   * - slice
+     - ``slice_time_compare.sv:50``, bit 37 of the due compare
+     - left. It needs bit 36 of the time base set, which takes 2^36 ns (69 s)
+       of simulated time.
+   * - top
+     - ``slice_release.sv:137``, the launch shadow ending on 0 instead of 1
+     - left. The shadow lasts 5 cycles instead of 4, so the next winner
+       comes 5 cycles after a launch instead of 4. Both are within the
+       interface's bound of max(6, n), so no check written from the
+       interface can see it.
+   * - top
+     - ``tre_clock_gate.sv:10``, the clock of an SRAM write gate inverted
+     - left. The write lands half a cycle early, which no read can see
+       because the design never reads an address in the cycle in which it
+       writes it. This is a clock gate of the kind that sign-off allows for.
+   * - top
+     - ``slice_read_path.sv:147``, the set condition of ``held`` stuck at 1
+     - equivalent. ``held`` only stops the wait count of an empty entry,
+       and the count is loaded again when the entry is written, so the
+       register is redundant and can be removed.
+   * - top
+     - ``tre_mgmt.sv:52``, ``reg_addr[0]`` stuck at 1 in ``reg_addr[3:0] >=
+       2``
+     - equivalent. It only turns 0 into 1, and both are below 2.
+   * - slice
+     - ``slice_stream_fifo.sv:90``, the read pointer without its reset
+     - equivalent. Both pointers restart from the read pointer while the
+       port is stopped, so their start value does not matter.
 
 Open faults
 -----------
@@ -386,14 +492,133 @@ of the RTL in which one register of the management unit had lost its reset
 (``RTL=path`` selects the copy), it failed with ``reg_ack`` unknown from the
 first request on.
 
+Fixed latencies
+---------------
+
+``scripts/check_latency.py`` is the scripted check that both fixed
+latencies hold in every instance (``make check-latency``). It runs
+``test=latency`` once on the RTL and once on the gate-level netlists of the
+slice and the top, linked together with the slice as a black box in the
+top's netlist. The run asserts the first beat exactly 6 cycles after the
+release time and the next winner within max(6, n) on all four ports, and it
+fails when a port gives fewer checked frames than its program states.
+
+Both builds use Verilator. The kit's combinational cell models are used as
+they are, renamed for the L and SL libraries. Its flop and clock-gate models
+are UDP tables, which Verilator does not read, so the script writes
+equivalent always blocks under the same names, with the clock gate's latch
+open while ``CLK`` is low. The SRAM takes the project's model. A missing
+netlist, a failed build or a failed run fails the check. By default it takes
+the flow's final netlists, ``build/port_slice/views/port_slice.v`` and
+``build/cardoon_tre/6_final.v``, and ``--slice`` and ``--top`` (or
+``LATENCY_SLICE`` and ``LATENCY_TOP`` for make) select others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+     - build
+     - run
+   * - RTL
+     - pass
+     - 35 s
+     - 0.4 s
+   * - synthesized netlists (``1_synth.v`` of both levels)
+     - pass
+     - 224 s
+     - 1.3 s
+   * - final netlists
+     - not run, the flow has not written them yet
+     -
+     -
+
+To show that it fails, we copied the RTL into ``build/`` and gave the slice
+one more time-base input stage (``TB_INPUT_STAGES`` one higher). The check
+failed on all four ports::
+
+    latency: rtl: latency run failed
+      BENCH FAIL c=2132 mac0 tag 2 not sent 6 cycles after its release
+      BENCH FAIL c=2132 mac3 tag 55 not sent 6 cycles after its release
+      BENCH FAIL c=2133 mac2 tag 37 not sent 6 cycles after its release
+      BENCH FAIL c=2138 mac1 tag 19 not sent 6 cycles after its release
+    LATENCY FAIL
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` shifts through every chain of the slice and the
+top (``make scan-shift``). It takes netlists or OpenROAD databases, which it
+writes out with ``write_verilog`` first.
+
+The script first traces each chain in the netlist, from ``scan_in[i]``
+through buffers and inverters to the SI pin of a scan flop, from that flop's
+QN to the next SI, and so on to ``scan_out[i]``. Every step must reach
+exactly one next element, so an open, a fork, a loop or a chain that comes
+out at another ``scan_out`` fails here. At the top a chain that enters
+``u_sliceN.scan_in[k]`` continues with the trace of that slice chain. SDFH
+has only QN, so every flop inverts, and the trace gives each chain's length
+and whether it inverts as a whole. The simulation then holds ``scan_en``
+high, runs every clock at the 100 MHz shift rate, sends a random bit stream
+into each ``scan_in`` and compares each ``scan_out`` with the bit sent one
+chain length earlier, for 256 bits a chain. It uses the cell models of the
+latency check.
+
+The final databases do not exist yet, so we ran it on the stitched and
+placed ones (``3_place.odb`` of both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops
+     - chain lengths
+     - inverting
+     - build
+     - result
+   * - ``port_slice``
+     - 4
+     - 5,357
+     - 1,337 to 1,340
+     - 1
+     - 130 s
+     - pass
+   * - ``cardoon_tre``
+     - 20
+     - 34,122 (12,694 of the top's own)
+     - 81 to 4,205
+     - 8
+     - 388 s
+     - pass
+
+At the top, chains 0 to 15 are the slice chains with no flop of the top
+between, chains 16 to 18 hold 4,203 to 4,205 flops on ``clk`` and chain 19
+holds 81 on ``mgmt_clk``. Two broken copies of the placed slice netlist
+failed. With one flop's SI tied low, the trace stopped::
+
+    scan: port_slice chain 0 ends after 974 flops (net _04641_)
+    SCAN FAIL
+
+With one flop's SE tied low, the trace passed and the shift did not::
+
+    SCAN FAIL chain 0 cycle 1341: scan_out 1, sent 0
+    SCAN FAIL chain 0 cycle 1342: scan_out 0, sent 1
+    SCAN FAIL
+
 Not covered
 -----------
 
 * Scan: ``scan_out`` is not checked in functional mode, where the interface
-  leaves it open. Shift is left to the scan simulation.
+  leaves it open. The scan shift simulation checks shift only, not capture,
+  and has run on the placed databases, not yet on the final ones.
+* The latency check has run on the RTL and the synthesized netlists, not yet
+  on the final netlists.
 * Counts wrapping at 2^32, ``TIME_HI`` above zero and the time base itself
   wrapping at 2^48 ns all need far longer runs. Release times wrap through a
-  start time near 2^48 instead.
+  start time near 2^48 instead. A run covers about 100 us, so the time base
+  never sets a bit above bit 17, and faults in the due compare that need a
+  higher bit of the time base stay unseen.
 * The exact ``DISCARDED`` count when a port is disabled with records in
   flight: the interface does not say which stored records are whole, so the
   bench checks a range.
