@@ -452,7 +452,9 @@ or only one that no short run reaches.
      - ``tre_clock_gate.sv:10``, the clock of an SRAM write gate inverted
      - left. The write lands half a cycle early, which no read can see
        because the design never reads an address in the cycle in which it
-       writes it. This is a clock gate of the kind that sign-off allows for.
+       writes it. An earlier draw inverted the test pin of an SRAM read gate
+       instead, which only keeps the gate open. Sign-off allows for both,
+       as clock gates and power-saving enables.
    * - top
      - ``slice_read_path.sv:147``, the set condition of ``held`` stuck at 1
      - equivalent. ``held`` only stops the wait count of an empty entry,
