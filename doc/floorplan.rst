@@ -24,7 +24,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - far (north)
      - east
      - R0
-     - 130.896, 172.800
+     - 143.856, 172.800
    * - ``u_slice2``
      - near (south)
      - west
@@ -34,7 +34,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - near (south)
      - east
      - R0
-     - 130.896, 8.640
+     - 143.856, 8.640
 
 The flow finds the slices by instance name, sets their orientation and
 origin through OpenDB and fixes them before any cell is placed.
@@ -46,7 +46,7 @@ Every size below follows from the slice outline, which the slice floorplan
 sets to 79.056 by 155.52 um at 4 streams (9 macros, one column pair). The
 flow derives the same figures from the slice abstract, so a new slice outline
 moves the die without an edit. The first top floorplans used the 8-stream
-outline of 124.416 um, and the die is now 90.72 um narrower.
+outline of 124.416 um.
 
 Row step. Cell rows are 0.27 um high and the reserved M6 tracks repeat every
 0.192 um. Their least common multiple is 8.64 um. Every slice origin sits on
@@ -57,16 +57,19 @@ Row offset and channel. The far row sits at the smallest multiple of 8.64 um
 that leaves at least 6 um between the rows: 164.16 um, which leaves a plain
 channel of 8.64 um, below the limit of 12 um.
 
-Spine. The spine is 47.52 um wide (110 steps of the 0.432 um x grid), set
-by the ingress. Its FIFOs, parsers and input register slice take about
-4,600 um2 with their logic, of some 6,400 um2 that the top's cells take once
-placed, and they belong at the south end, below the link slices. Below the
-channel region (see Placement) the spine offers 45.4 by 143.4 um inside the
-halos, 6,500 um2, and the storage band under it 560 um2 more, so the ingress
-fills about 65% there. A 30 um spine offers 4,000 um2 below the channel,
-less than the ingress needs. The spine does not depend on the slice's width,
-so the 4-stream slice leaves it unchanged. Over the whole die the top's cells
-fill 33% of the 19,800 um2 of core that the slices and their halos leave.
+Spine. The spine is 60.48 um wide (140 steps of the 0.432 um x grid), set
+by routing. The ingress gives the lower bound. Its FIFOs, parsers and input
+register slice take about 4,600 um2 with their logic, and they belong at the
+south end, below the link slices. A 30 um spine offers 4,000 um2 below the
+channel region (see Placement), less than the ingress needs, and a 47.52 um
+spine offers 6,500 um2, which the ingress fills to about 65%. That spine was
+placed and given its clock tree, but it could not be routed. Hold repair
+added about 10,500 buffers (nearly one for every scan hop at FF), the
+spine's cells then filled 62 to 76% of it in 20 um bins, and global routing
+still had overflow after 20 minutes of extra iterations. The wider spine
+lowers the fill by a fifth. The spine does not depend on the slice's width.
+Over the whole die the top's placed cells fill 27% of the 24,100 um2 of
+core that the slices and their halos leave.
 
 .. list-table:: The top's own cells
    :header-rows: 1
@@ -76,15 +79,15 @@ fill 33% of the 19,800 um2 of core that the slices and their halos leave.
      - flops
      - area (um2)
    * - synthesis
-     - 30,018
-     - 12,694
-     - 5,378
+     - 30,071
+     - 12,702
+     - 5,385
    * - placed, scan flops, port buffers and repair included
-     - 30,998
-     - 12,694
-     - 6,551
+     - 30,718
+     - 12,702
+     - 6,505
 
-The placed figures leave out the 8,048 tap cells. The requirement's
+The placed figures leave out the 8,671 tap cells. The requirement's
 estimate was 14,000 cells; the per-port input FIFOs of four beats (8,192
 flops) account for most of the difference.
 
@@ -92,7 +95,7 @@ Edge margin. The die edge lies 4.32 um outside each MAC edge. After the core
 inset and the slice halo of 1.08 um each, that leaves 2.16 um of rows for the
 146 port buffers of each MAC link.
 
-Die. The die is 2 x (4.32 + 79.056) + 47.52 = 214.272 um wide and
+Die. The die is 2 x (4.32 + 79.056) + 60.48 = 227.232 um wide and
 8.64 + 164.16 + 155.52 + 8.64 = 336.96 um tall. The 8.64 um band at the
 south end is the first row step above the die origin. It also carries the
 wires from the storage pins, which spread 43.2 um either side of the spine's
@@ -107,9 +110,9 @@ gives the management logic room beside the far row.
    * - slice outline
      - 79.056 x 155.52 um
    * - die
-     - 214.272 x 336.96 um
+     - 227.232 x 336.96 um
    * - spine
-     - 47.52 um
+     - 60.48 um
    * - channel between the rows
      - 8.64 um
    * - far-row offset

@@ -67,7 +67,10 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb flow/cardoon_tre/detail_place.tc
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cardoon_tre/cts.tcl flow/cardoon_tre/clocking.tcl $(TOP_LATE) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,4_1_tree,openroad -exit -no_init flow/cardoon_tre/cts.tcl)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_tree.odb flow/cardoon_tre/cts_repair.tcl
+$(TOP_DIR)/4_1_scan.odb: $(TOP_DIR)/4_1_tree.odb flow/cardoon_tre/scan.py
+	$(call top_stage,4_1_scan,openroad -python -exit flow/cardoon_tre/scan.py restitch)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_scan.odb flow/cardoon_tre/cts_repair.tcl
 	$(call top_stage,4_2_repair,openroad -exit -no_init flow/cardoon_tre/cts_repair.tcl)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/cardoon_tre/global_route.tcl

@@ -44,7 +44,7 @@ set reserved_offset 0.016
 
 # Floorplan
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set spine_width 47.52
+set spine_width 60.48
 set edge_margin 4.32
 set channel_max 12.0
 set channel_min 6.0
@@ -97,7 +97,6 @@ set slice_balance_tolerance_ps 10
 set slice_delay_step_ps 24
 set setup_margin 5
 set hold_margin 5
-set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}
 set hold_buffer_percent 50
 
 # Routing

@@ -1,6 +1,6 @@
 # Setup repair at SS and hold repair at SS and FF on the built tree
 
-set input_db 4_1_tree.odb
+set input_db 4_1_scan.odb
 set clock_tree_built 1
 source flow/cardoon_tre/open.tcl
 source flow/cardoon_tre/clocking.tcl
@@ -14,12 +14,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold. Nearly every scan hop needs a buffer at FF, a few thousand of them,
-# so the kit's delay cells are allowed here and the buffer count may pass
-# the repair's default share of the design.
-unset_dont_use [get_lib_cells $hold_cells]
+# Hold. The repair may add buffers beyond its default share of the design.
+# The kit's delay cells (HB*xp67) stay unused: placed on the storage inputs,
+# they were too weak for the wires that legal placement gave them.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $synth_dont_use
 
 detailed_placement
 optimize_mirroring

@@ -1,4 +1,5 @@
-# Top scan: swap flops for their scan twins, then stitch one set of chains per clock
+# Top scan: swap flops for their scan twins, stitch one set of chains per
+# clock, and stitch them again by leaf net once the clock tree is built
 import fnmatch
 import os
 import re
@@ -70,15 +71,43 @@ def centre(inst):
 # to east, and each chain runs south down the west half of its strip and back
 # north up the east half, so that it starts and ends at its ports on the
 # north edge.
-def stitch_clock(block, flops, chains, skip):
+def by_place(strip):
+    half = len(strip) // 2
+    order = sorted(strip[:half], key=lambda inst: -centre(inst)[1])
+    order += sorted(strip[half:], key=lambda inst: centre(inst)[1])
+    return order
+
+
+# Once the tree is built, the flops on one leaf net of the tree follow each
+# other, so that a chain changes leaf only once per group. Flops on one leaf
+# see nearly the same clock, and their hops need no hold buffer.
+def by_leaf(strip):
+    groups = {}
+    for inst in strip:
+        groups.setdefault(inst.findITerm("CLK").getNet().getName(), []).append(inst)
+    groups = list(groups.values())
+
+    def middle(group):
+        points = [centre(inst) for inst in group]
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    groups.sort(key=lambda group: middle(group)[0])
+    half = len(groups) // 2
+    order = []
+    for group in sorted(groups[:half], key=lambda group: -middle(group)[1]):
+        order += sorted(group, key=lambda inst: -centre(inst)[1])
+    for group in sorted(groups[half:], key=lambda group: middle(group)[1]):
+        order += sorted(group, key=lambda inst: centre(inst)[1])
+    return order
+
+
+def stitch_clock(block, flops, chains, skip, arrange):
     flops = sorted(flops, key=lambda inst: centre(inst)[0])
     size = -(-len(flops) // len(chains))
     scan_en = block.findBTerm("scan_en").getNet()
     for index, chain in enumerate(chains):
         strip = flops[index * size:(index + 1) * size]
-        half = len(strip) // 2
-        order = sorted(strip[:half], key=lambda inst: -centre(inst)[1])
-        order += sorted(strip[half:], key=lambda inst: centre(inst)[1])
+        order = arrange(strip)
 
         # A chain must not end on the first stage of a synchronizer
         while any(fnmatch.fnmatchcase(label(order[-1]), pattern) for pattern in skip):
@@ -91,7 +120,9 @@ def stitch_clock(block, flops, chains, skip):
             port_in.connect(previous)
         for inst in order:
             inst.findITerm("SI").connect(previous)
-            inst.findITerm("SE").connect(scan_en)
+            enable = inst.findITerm("SE")
+            if enable.getNet() is None:
+                enable.connect(scan_en)
             output = inst.findITerm("QN")
             if output.getNet() is None:
                 net = odb.dbNet_create(block, f"scan_{chain}_{label(inst)}")
@@ -112,7 +143,22 @@ def stitch_clock(block, flops, chains, skip):
         print(f"chain {chain}: {len(order)} flops, ends at {label(order[-1])}")
 
 
-def stitch(block):
+# Take the chains apart: every scan input off its net, every chain output
+# port off its flop, and the nets that then drive nothing removed
+def unstitch(block):
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("SDFH"):
+            inst.findITerm("SI").disconnect()
+    for port in block.getBTerms():
+        if port.getName().startswith("scan_out["):
+            port.disconnect()
+    for net in list(block.getNets()):
+        if net.getName().startswith("scan_") and not net.getBTerms():
+            if not any(iterm.isInputSignal() for iterm in net.getITerms()):
+                odb.dbNet_destroy(net)
+
+
+def stitch(block, arrange):
     skip = setting("scan_skip_pattern").split()
     domains = {}
     for inst in block.getInsts():
@@ -128,7 +174,7 @@ def stitch(block):
     for clock, chains in plan.items():
         if not domains.get(clock):
             raise SystemExit(f"no scan flops on {clock}")
-        stitch_clock(block, domains[clock], chains, skip)
+        stitch_clock(block, domains[clock], chains, skip, arrange)
 
 
 step = sys.argv[1]
@@ -138,7 +184,12 @@ if step == "swap":
     design.writeDb(f"{results}/2_2_scan.odb")
 elif step == "stitch":
     design.readDb(f"{results}/3_1_global.odb")
-    stitch(design.getBlock())
+    stitch(design.getBlock(), by_place)
     design.writeDb(f"{results}/3_2_scan.odb")
+elif step == "restitch":
+    design.readDb(f"{results}/4_1_tree.odb")
+    unstitch(design.getBlock())
+    stitch(design.getBlock(), by_leaf)
+    design.writeDb(f"{results}/4_1_scan.odb")
 else:
     raise SystemExit(f"unknown step {step}")
