@@ -10,6 +10,14 @@ all: signoff
 
 include flow/port_slice.mk
 include flow/cardoon_tre.mk
+include tests/checks.mk
+
+# Every level to GDS, sign-off at both levels, then the project's own checks
+signoff:
+	$(MAKE) --no-print-directory signoff-port_slice
+	$(MAKE) --no-print-directory signoff-cardoon_tre
+	$(MAKE) --no-print-directory flat-timing check-latency scan-shift check-floorplan
+	bash tests/four_state/run.sh
 
 clean:
 	rm -rf $(BUILD)/port_slice $(BUILD)/cardoon_tre
