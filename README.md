@@ -5,42 +5,89 @@ Cardoon-TRE is a four-port, timing-accurate traffic replay engine for ASAP7 at
 DMA on a 512-bit AXI4-Stream input and launches every frame on one of four
 128-bit MAC links at its captured time, or at that time rescaled by a per-port
 speed factor. The top level `cardoon_tre` (the spine) holds the record parser,
-the time base and the register port, around four copies of the hardened
-partition `port_slice`, each with 17 `fakeregfile_128x64` macros.
+the per-port input FIFOs with their credits, the time base and the register
+port. Around it sit four copies of the hardened partition `port_slice`, one per
+port, each with 4 streams and 9 `fakeregfile_128x64` macros (36 in all; the
+run record on sizing STREAMS explains why not the 68 that 8 streams would
+give).
 
-The design is **not signed off**. The status below says what has been run.
+![Port slice at 4 streams, placed](doc/images/port_slice_placed.png)
+
+The placed port slice (79.056 x 155.52 um): logic to the west, the
+descriptor macro beside the merge and release logic, and one column pair of
+stream macros facing each other across a 14 um channel.
+
+**The design is not signed off.** Both levels are placed; the slice has a
+clock tree and is being routed, and the top has a clock tree. No level has
+been through a full `signoff run` yet. Open items are in `signoff/pending`.
 
 ## Targets and results
 
+Figures from the bench come from `signoff run --only lock,design,bench` at
+commit 218d61f (CI layout, clean clone). Physical figures come from the
+flow's own reports (SS 0.63 V 100 C with 5% OCV, 10% on the SRAMs, 26 ps setup
+uncertainty); they are not sign-off figures, and those that involve the SRAMs
+rest on their typical-only view and are estimates. The slice's physical run
+used the RTL of commit a4fcfbb (4 streams), before the slice's input registers
+and reset tree were added.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 853 ps | not yet measured | |
+| main clock, slice, after clock tree and global route | 853 ps, setup at SS | +8.0 ps setup; hold +18.3 ps SS, +8.5 ps FF | slice flow, `5_1_grt` |
+| main clock, top's own paths, placed | 853 ps | +2.9 ps (ideal clock, slices as black boxes) | top run 12, `runs/runs.rst` |
+| main clock, top after clock tree | 853 ps | -58.1 ps setup, -3.8 ps hold at FF | top flow, `4_cts`, on e77155a |
+| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` |
+| launches on a 64-byte backlog | at most 6 cycles apart | 4.00 | bench `test=workload` |
+| streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126.00 | bench `test=workload` |
+| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame | bench `test=latency` |
+| next winner | at most 6 cycles | asserted, max(6, beats) | bench `test=latency` |
+| slice cells as placed | about 24,000 | 24,464 (taps left out) | `runs/streams-sizing.rst` |
+| slice starting utilization | 54% | 54.0% at floorplan | slice flow |
+| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
+| SLVT share, slice | at most 32% | 18.9% placed | slice flow report |
+| coverage, lines and branches | 90% | top 99.8% / 99.6%, slice 100% / 100% | `doc/verification.rst` |
+| mutants | 26 of 30, 14 of 20 | top 27 / 19, slice 28 / 18 (without `test=disable`) | `doc/verification.rst` |
+| static IR drop | 1% slice, 2% top | not run | |
+| flat timing across both levels | every target | not run | |
+| DRC, LVS | clean | not run | |
 
-## Layout
+## Open
 
-Not yet drawn.
+- `test=disable` fails: a disable in mid-frame followed at once by an enable
+  lets one stored frame escape the flush. It is listed in `signoff/pending`.
+- Routing, GDS and the full sign-off runs of both levels, flat timing, the
+  one rebudget of the slice constraints and RTL freeze are still to come.
+- The top misses setup by 58 ps after its clock tree.
 
 ## Use
 
 ```
-make test        # what CI runs: sign-off lock, design and bench at both levels, early checks, slice placement
+make test        # what CI runs (about 15 minutes on 4 threads)
 make signoff     # every level from a clean checkout to GDS, then sign-off (hours)
+make port_slice-place cardoon_tre-place    # the flow through placement
 ```
+
+`make test` runs the sign-off command's lock, design and bench checks at
+both levels, the slice flow through global placement with its own checks,
+`signoff run --early` on the placed slice and the top's synthesized netlist,
+the top floorplan and `scripts/check_floorplan.py`. `.ci/run` installs what
+it needs and calls it.
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 this machine), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator,
 Icarus Verilog and KLayout, and OpenROAD-flow-scripts' ASAP7 platform in
 `$FLOW_HOME/platforms/asap7`.
 
-## Layout of the repository
+## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` the SRAM model |
-| `tb/`, `tests/` | self-checking testbench, its generated cases, own simulations |
-| `model/` | Python reference model |
+| `tb/`, `tests/` | self-checking testbench, its generated programs, own simulations |
+| `model/` | Python reference model and the program generator |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, power grid, placement and later stages |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree and routing |
+| `scripts/` | own checks: floorplan, fixed latencies, scan shift |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, review, budgets |
+| `doc/` | specification, interface, review, budgets, floorplan, verification, integration notes |
 | `runs/` | run table and records |
