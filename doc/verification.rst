@@ -530,6 +530,11 @@ the flow's final netlists, ``build/port_slice/views/port_slice.v`` and
      - pass
      - 224 s
      - 1.3 s
+   * - netlists after the clock tree, with scan and hold buffers
+       (``4_cts.odb`` of both levels, written out)
+     - pass
+     - 425 s
+     - 18.3 s
    * - final netlists
      - not run, the flow has not written them yet
      -
@@ -567,7 +572,9 @@ chain length earlier, for 256 bits a chain. It uses the cell models of the
 latency check.
 
 The final databases do not exist yet, so we ran it on the stitched and
-placed ones (``3_place.odb`` of both levels):
+placed ones (``3_place.odb`` of both levels), and again after the clock tree
+(``4_cts.odb``), where the top's hold repair has put a buffer on nearly
+every scan hop. Both gave the same chains:
 
 .. list-table::
    :header-rows: 1
@@ -584,15 +591,15 @@ placed ones (``3_place.odb`` of both levels):
      - 5,357
      - 1,337 to 1,340
      - 1
-     - 130 s
-     - pass
+     - 130 s, 103 s
+     - pass, pass
    * - ``cardoon_tre``
      - 20
      - 34,122 (12,694 of the top's own)
      - 81 to 4,205
      - 8
-     - 388 s
-     - pass
+     - 388 s, 337 s
+     - pass, pass
 
 At the top, chains 0 to 15 are the slice chains with no flop of the top
 between, chains 16 to 18 hold 4,203 to 4,205 flops on ``clk`` and chain 19
@@ -613,9 +620,10 @@ Not covered
 
 * Scan: ``scan_out`` is not checked in functional mode, where the interface
   leaves it open. The scan shift simulation checks shift only, not capture,
-  and has run on the placed databases, not yet on the final ones.
-* The latency check has run on the RTL and the synthesized netlists, not yet
-  on the final netlists.
+  and has run on the placed and clock-tree databases, not yet on the final
+  ones.
+* The latency check has run on the RTL, the synthesized netlists and the
+  netlists after the clock tree, not yet on the final netlists.
 * Counts wrapping at 2^32, ``TIME_HI`` above zero and the time base itself
   wrapping at 2^48 ns all need far longer runs. Release times wrap through a
   start time near 2^48 instead. A run covers about 100 us, so the time base
