@@ -97,10 +97,9 @@ inset and the slice halo of 1.08 um each, that leaves 2.16 um of rows for the
 
 Die. The die is 2 x (4.32 + 79.056) + 60.48 = 227.232 um wide and
 8.64 + 164.16 + 155.52 + 8.64 = 336.96 um tall. The 8.64 um band at the
-south end is the first row step above the die origin. It also carries the
-wires from the storage pins, which spread 43.2 um either side of the spine's
-centre, into the spine. The band at the north end is kept equal to it and
-gives the management logic room beside the far row.
+south end is the first row step above the die origin. The band at the north
+end is kept equal to it and gives the management logic room beside the far
+row.
 
 .. list-table:: Top floorplan figures
    :header-rows: 1
@@ -135,7 +134,7 @@ because those are fixed when the pins are placed.
      - span
      - pins
    * - south
-     - 86.4 um centred on the spine
+     - 56.16 um centred on the spine
      - ``clk``, ``rst_n``, ``s_axis_*``
    * - north
      - 30.24 um centred on the spine
@@ -147,8 +146,11 @@ because those are fixed when the pins are placed.
      - beside ``u_slice1`` and ``u_slice3``
      - ``mac1_*``, ``mac3_*``
 
-The storage region is wider than the spine because its 523 pins would take
-more than half of the M5 tracks of the spine's span.
+The storage region lies within the spine, inside the slices' halos. Its 523
+pins take 45% of the M5 tracks of its span. An 86.4 um region, which the
+47.52 um spine needed, put pins below the near row. Their wires then had to
+cross the 8.64 um band under the slices, and global routing overflowed
+there (about 4,800 of some 7,000 overflowed edges lay in that band).
 
 Reserved tracks
 ---------------

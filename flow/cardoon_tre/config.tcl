@@ -55,7 +55,7 @@ set core_margin 1.08
 # Pins, by die edge and region
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pin_south_width 86.4
+set pin_south_width 56.16
 set pin_north_width 30.24
 set pins_south {clk rst_n s_axis_*}
 set pins_north {mgmt_clk mgmt_rst_n reg_* scan_*}

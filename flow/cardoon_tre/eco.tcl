@@ -1,0 +1,99 @@
+# ECO on the routed database: timing from extracted parasitics at both
+# corners, repair of what is left, and a reroute of the touched nets only
+
+set input_db 5_2_route.odb
+set clock_tree_built 1
+source flow/cardoon_tre/open.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $synth_dont_use
+set block [ord::get_db_block]
+
+proc extract {name} {
+  global rcx_rules results
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/$name.spef
+  }
+}
+
+proc violations {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {$side eq "max" && $corner eq "fast"} continue
+      if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+extract 6_1_before
+report_stage_timing $results/6_1_before_timing.txt
+
+if {[violations]} {
+  # Cells as they stand, to find what the repair moved or changed
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+
+  remove_fillers
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and changed cells move in legal placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net on a new, moved or resized cell are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations 100 -congestion_report_file $results/6_1_congestion.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $results/6_1_route_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  extract 6_final
+  report_stage_timing $results/6_1_after_timing.txt
+} else {
+  file copy -force $results/6_1_before.spef $results/6_final.spef
+}
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $results/6_final.v
