@@ -21,11 +21,12 @@ Units
      - placed
    * - ``u_ingress.u_input``
      - ``tre_link_slice``
-     - register slice on ``s_axis``, 515 bits
+     - register slice on ``s_axis``, 517 bits
      - south end
    * - ``u_ingress.g_port[p].u_fifo``
      - ``tre_port_fifo``
-     - port p's FIFO, 4 beats in four lane banks
+     - port p's FIFO, 4 beats in four lane banks and a chunk output
+       register
      - south end
    * - ``u_ingress.g_port[p].u_parser``
      - ``tre_port_parser``
@@ -58,10 +59,10 @@ Units
 
 The spine has about 12,000 flip-flops, and 8,192 of them are the FIFO
 storage. Every bank of 32 bits or more that loads under one enable has its
-own ``tre_clock_gate``: each lane bank entry of the FIFOs, both registers of
-every link slice, the parser's holding and link registers, the ten counts,
-``START_LO`` of each port, and the held words of the crossing and
-``reg_rdata``. The gate's test input is ``scan_en``.
+own ``tre_clock_gate``: each lane bank entry and the output register of
+the FIFOs, both registers of every link slice, the parser's holding and link
+registers, the ten counts, ``START_LO`` of each port, and the held words of
+the crossing and ``reg_rdata``. The gate's test input is ``scan_en``.
 
 Storage input
 -------------
@@ -72,22 +73,31 @@ has room. The register slice is a main and a skid register with a registered
 ready. ``s_axis_tready`` is high whenever the skid register is empty, so a
 beat for a full FIFO is still taken, and the next one too, before the ready
 falls. With credits in use the FIFO always has room and the slice never
-fills.
+fills. The register slice holds ``s_axis_tdest`` decoded to one bit per port,
+and each FIFO keeps its room as a register, computed from its next fill
+level, so the slice's ready is an AND-OR of two registered words.
 
 Each port's FIFO holds 4 beats. Lane l of every beat goes to lane bank l, so
 a beat is written in one cycle through the clock gates of one entry and the
 512-bit word fans out only to registers. The read side takes one chunk a
 cycle, lane 0 to lane 3 of the oldest beat, through an AND-OR selected by a
-one-hot pointer of 16 bits. A beat's entry is freed when its lane 3 is
-popped, and that pop becomes the port's credit.
+one-hot pointer of 16 bits, into an output register from which the parser
+pops it. The pointer is kept in four copies, one for each quarter of the
+chunk, so that each of its flops drives 32 gates of the AND-OR instead of
+128. The output register is loaded whenever it is empty or being
+popped, so it reads a cycle ahead of the parser and the parser's header
+decode starts from a flop instead of the 16-word select. A beat's entry is
+freed when its lane 3 is read into the output register, and that read
+becomes the port's credit.
 
 Credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axis_credit[p]`` is high in cycle c + 2 for a pop of lane 3 from port p's
-FIFO in cycle c. The pop is registered once inside the FIFO and once at the
-output, so the credit is a clean register output at the DMA end. The table
-follows a beat offered in cycle a to an empty FIFO and a ready slice.
+``s_axis_credit[p]`` is high in cycle c + 2 for a read of lane 3 into port
+p's output register in cycle c. The read is registered once inside the FIFO
+and once at the output, so the credit is a clean register output at the DMA
+end. The table follows a beat offered in cycle a to an empty FIFO and a
+ready slice.
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +109,25 @@ follows a beat offered in cycle a to an empty FIFO and a ready slice.
    * - a + 1
      - register slice, written into the port's FIFO at the end of the cycle
    * - a + 2
+     - lane 0 is read into the FIFO's output register
+   * - a + 3
      - lane 0 is popped into the parser's holding register
-   * - a + 4
-     - lane 0 is on ``in_data`` of a near-row slice (a + 5 on the far row)
    * - a + 5
-     - lane 3 is popped, the entry is free
+     - lane 0 is on ``in_data`` of a near-row slice (a + 6 on the far row),
+       and lane 3 is read, which frees the entry
    * - a + 7
      - ``s_axis_credit[p]`` is high
 
 A port drains a chunk a cycle, so with four ports busy each one needs a beat
 every 4 cycles and the bus is full. Take beat n, offered in cycle a and
-first popped in a + 2. Its credit is high in a + 7, and if the DMA offers
-beat n + 4 d cycles after that credit, its lane 0 can be popped in
-a + 9 + d. Beats n to n + 3 cover 16 cycles of pops from a + 2, so beat
+first read in a + 2. Its credit is high in a + 7, and if the DMA offers
+beat n + 4 d cycles after that credit, its lane 0 can be read in
+a + 9 + d. Beats n to n + 3 cover 16 cycles of reads from a + 2, so beat
 n + 4 is needed by a + 18, and d may be up to 9. Our unit bench keeps all
 four ports at a beat every 4 cycles for d from 0 to 9 and drops to 0.94 of
-full rate at d = 10. The interface promises full rate for offers within 8
-cycles, which leaves a cycle in hand.
+full rate at d = 10. The output register leaves these figures as they were,
+because the reads from storage keep their schedule. The interface promises
+full rate for offers within 8 cycles, which leaves a cycle in hand.
 
 Parser
 ------
@@ -306,7 +318,10 @@ is read or written at one clk edge, so a read is never torn.
 
 LATE and DISCARDED count the slices' ``sts_late`` and ``sts_discard``
 pulses, which are registered at the top first. DROPPED and FRAMING add the
-four parsers' registered events, summed in a register stage of their own.
+four parsers' event pulses. The parsers sit at the south end and the
+register file at the north end, about 250 um apart, so each pulse is
+registered in the parser, registered again beside the counts, and then
+summed in a register stage of its own.
 Every count adds in its own stage. Each port's ``ENABLE``, ``SPEED`` and
 ``START`` registers drive the slice's ``cfg_*`` pins directly.
 
@@ -322,9 +337,10 @@ pipelined. Every register uses a synchronous reset.
    * - branch
      - stages after the synchronizer
      - feeds
-   * - ``ingress_rst_n``, ``link_rst_n``, ``regs_rst_n``
+   * - ``ingress_rst_n``, ``port_rst_n[p]``, ``link_rst_n``, ``regs_rst_n``
      - 2
-     - ingress, far-row link slices, register file and crossing
+     - input register slice and credits, port p's FIFO and parser, far-row
+       link slices, register file and crossing
    * - ``slice_rst_n[p]``
      - 0 in the top, 2 in the slice
      - the ``rst_n`` pin of each slice, which registers it and drives one

@@ -55,6 +55,7 @@ module cardoon_tre (
   localparam int PORTS = tre_pkg::PORTS;
 
   logic ingress_rst_n;
+  logic [PORTS-1:0] port_rst_n;
   logic link_rst_n;
   logic regs_rst_n;
   logic time_rst_n;
@@ -90,6 +91,7 @@ module cardoon_tre (
     .mgmt_clk(mgmt_clk),
     .mgmt_rst_n(mgmt_rst_n),
     .ingress_rst_n(ingress_rst_n),
+    .port_rst_n(port_rst_n),
     .link_rst_n(link_rst_n),
     .regs_rst_n(regs_rst_n),
     .time_rst_n(time_rst_n),
@@ -101,6 +103,7 @@ module cardoon_tre (
   tre_ingress u_ingress (
     .clk(clk),
     .rst_n(ingress_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),

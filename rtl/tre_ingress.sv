@@ -2,6 +2,7 @@
 module tre_ingress (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic [tre_pkg::PORTS-1:0]       port_rst_n,
   input  logic                            scan_en,
   input  logic                            s_axis_tvalid,
   output logic                            s_axis_tready,
@@ -23,27 +24,35 @@ module tre_ingress (
   logic beat_valid;
   logic beat_ready;
   logic [511:0] beat_data;
-  logic [1:0] beat_dest;
+  logic [PORTS-1:0] beat_dest;
   logic beat_last;
   logic [PORTS-1:0] room;
   logic [PORTS-1:0] beat_freed;
+  logic [PORTS-1:0] tdest_decoded;
 
-  // Input register slice
+  // Input register slice. The port is decoded on the way in and each FIFO's
+  // room is a register, so that the ready of the slice is two gates deep.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      tdest_decoded[port] = s_axis_tdest == 2'(port);
+    end
+  end
+
   tre_link_slice #(
-    .WIDTH(515)
+    .WIDTH(513 + PORTS)
   ) u_input (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(s_axis_tvalid),
     .in_ready(s_axis_tready),
-    .in_data({s_axis_tlast, s_axis_tdest, s_axis_tdata}),
+    .in_data({s_axis_tlast, tdest_decoded, s_axis_tdata}),
     .out_valid(beat_valid),
     .out_ready(beat_ready),
     .out_data({beat_last, beat_dest, beat_data})
   );
 
-  assign beat_ready = room[beat_dest];
+  assign beat_ready = |(beat_dest & room);
 
   // Per-port FIFO and parser
   for (genvar port = 0; port < PORTS; port++) begin : g_port
@@ -55,10 +64,10 @@ module tre_ingress (
 
     tre_port_fifo u_fifo (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(port_rst_n[port]),
       .scan_en(scan_en),
       .room(room[port]),
-      .write(beat_valid && beat_dest == port && room[port]),
+      .write(beat_valid && beat_dest[port] && room[port]),
       .write_data(beat_data),
       .write_last(beat_last),
       .chunk_valid(chunk_valid),
@@ -73,7 +82,7 @@ module tre_ingress (
       .PORT(port)
     ) u_parser (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(port_rst_n[port]),
       .scan_en(scan_en),
       .chunk_valid(chunk_valid),
       .chunk_pop(chunk_pop),

@@ -27,6 +27,8 @@ module tre_reg_file (
   logic [15:0] snapshot_high;
   logic [PORTS-1:0] late_event;
   logic [PORTS-1:0] discard_event;
+  logic [PORTS-1:0] dropped_event;
+  logic [PORTS-1:0] framing_event;
   logic [2:0] dropped_sum;
   logic [2:0] framing_sum;
   logic [31:0] dropped_count;
@@ -49,18 +51,23 @@ module tre_reg_file (
     end
   end
 
-  // Events into counts
+  // Events into counts. The parsers sit at the far end of the spine, so
+  // their pulses are registered here before they are summed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_event <= '0;
       discard_event <= '0;
+      dropped_event <= '0;
+      framing_event <= '0;
       dropped_sum <= '0;
       framing_sum <= '0;
     end else begin
       late_event <= late;
       discard_event <= discard;
-      dropped_sum <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
-      framing_sum <= 3'(framing[0]) + 3'(framing[1]) + 3'(framing[2]) + 3'(framing[3]);
+      dropped_event <= dropped;
+      framing_event <= framing;
+      dropped_sum <= 3'(dropped_event[0]) + 3'(dropped_event[1]) + 3'(dropped_event[2]) + 3'(dropped_event[3]);
+      framing_sum <= 3'(framing_event[0]) + 3'(framing_event[1]) + 3'(framing_event[2]) + 3'(framing_event[3]);
     end
   end
 

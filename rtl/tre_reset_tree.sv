@@ -10,6 +10,7 @@ module tre_reset_tree (
   input  logic                      mgmt_clk,
   input  logic                      mgmt_rst_n,
   output logic                      ingress_rst_n,
+  output logic [tre_pkg::PORTS-1:0] port_rst_n,
   output logic                      link_rst_n,
   output logic                      regs_rst_n,
   output logic                      time_rst_n,
@@ -34,6 +35,7 @@ module tre_reset_tree (
   always_ff @(posedge clk) begin
     main_stage <= main_synced;
     ingress_rst_n <= main_stage;
+    port_rst_n <= {tre_pkg::PORTS{main_stage}};
     link_rst_n <= main_stage;
     regs_rst_n <= main_stage;
     time_stage <= main_stage;
