@@ -301,6 +301,17 @@ latched, the stream state and the base are forgotten and ``running`` rises.
 A header waiting in the chunk buffer is held for that one cycle and is then
 taken as the first record of the new run.
 
+Only what the slice holds is flushed. Records that are still on their way
+(in the spine or not yet sent by the DMA) are judged as they arrive: every
+record that starts while ``running`` is low is discarded, and the first one
+to start after the enable has taken effect is kept. For example, take a
+full-size frame on the link, a disable at its 5th beat and an enable
+written right after it, with three more full-size records queued behind the
+frame. The record being stored when the disable lands is discarded, and
+so is the next one, which starts before the frame on the link is complete.
+The third starts after the enable has taken effect and is kept as the first
+record of the new run, so it also sets the new base.
+
 Clock gating, reset and scan
 ----------------------------
 
@@ -389,23 +400,23 @@ SRAM view, so it is an estimate.
      - macros
      - worst slack before wires
    * - 4
-     - 19,969
-     - 5,357
-     - 65
+     - 24,752
+     - 5,500
+     - 66
      - 9
-     - 98 ps
+     - 141 ps
    * - 8
-     - 27,351
-     - 7,808
-     - 105
+     - 33,098
+     - 7,955
+     - 106
      - 17
-     - 101 ps
+     - 121 ps
    * - 16
-     - 41,782
-     - 12,667
-     - 185
+     - 49,183
+     - 12,822
+     - 186
      - 33
-     - 74 ps
+     - 120 ps
 
-The tightest paths are the multiplier's second stage, the ring refill choice
-at 16 streams and the room check of the ingress.
+The tightest paths are the multiplier's second stage, the timestamp
+difference of the rescaler and the first levels of the tree.

@@ -388,7 +388,9 @@ parsing with records across blocks, every framing error and drop, credits
 and full rate on four ports, the pin values against ``T(k + P - 6)`` in
 every cycle, register accesses, and each reset alone and both together at
 every clk cycle of a write and a read crossing, on two-state Verilator from
-random start states. The project testbench passes all its runs on the whole
-design. Neither covers the 2^48 ns wrap of the counter (about 3.3 days of
-operation), X propagation beyond the four-state reset check, scan or the
-gate netlist.
+random start states. At 4 streams the project testbench passes every run
+on the whole design except ``test=disable``, which expects a record that
+starts after the enable has taken effect to be discarded (Port slice
+design, section Disable, flush and enable). Neither covers the 2^48 ns wrap
+of the counter (about 3.3 days of operation), X propagation beyond the
+four-state reset check, scan or the gate netlist.
