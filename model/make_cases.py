@@ -1024,7 +1024,8 @@ def disable_mid_frame():
         port = number % PORTS
         case.note(number + 1)
         case.disable(port)
-        case.enable(port, SPEED_ONE, -100)
+        # Far enough ahead that all four frames are stored before the first launches
+        case.enable(port, SPEED_ONE, 900)
         for stream in range(4):
             case.record(port, (stream + number) % STREAMS, FULL_FRAME, 70_000)
         case.send([port])
