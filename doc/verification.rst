@@ -469,15 +469,19 @@ or only one that no short run reaches.
      - equivalent. Both pointers restart from the read pointer while the
        port is stopped, so their start value does not matter.
 
-Open faults
------------
+The disable run
+---------------
 
-``test=disable`` fails on the current RTL. When a disable lands while a
-frame is being sent with more frames stored behind it, and the port is
-enabled again right after, one stored frame escapes the flush and is sent
-later, and the streams that held flushed frames keep their largest timestamp
-and release time across the enable, so their next records are released
-early. The bench follows the section Enable and disable as written.
+``test=disable`` first failed with one frame sent after a disable that should
+have flushed it, and with the next records released early. The trace showed
+that the program enabled each port only 100 ns ahead, so the first frame
+launched while the other three were still on their way from the DMA. Those
+that arrived during the disable were discarded, and the one that began after
+the enable had taken effect was kept and set the new base timestamp, exactly
+as the section Enable and disable gives. The bench had assumed all three were
+stored. The program now enables 900 ns ahead, so the four frames are stored
+before the first launches, which is what the run means to test, and the run
+passes on the same RTL.
 
 Four-state simulation
 ---------------------
