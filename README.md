@@ -17,6 +17,13 @@ The placed port slice (79.056 x 155.52 um): logic to the west, the
 descriptor macro beside the merge and release logic, and one column pair of
 stream macros facing each other across a 14 um channel.
 
+![Top level, placed](doc/images/cardoon_tre_placed.png)
+
+The placed top (flow/cardoon_tre/image.py on a DEF of `3_place.odb`): four
+slices around the spine, with the far row 8.64 um above the near row; the
+M7 to M9 straps cover the slices, and the spine's cells lie under its own
+grid.
+
 **The design is not signed off.** Both levels are placed; the slice has a
 clock tree and is being routed, and the top has a clock tree. No level has
 been through a full `signoff run` yet.
