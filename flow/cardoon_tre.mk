@@ -16,7 +16,7 @@ TOP_COMMON := $(TOP_CONFIG) flow/libraries.tcl flow/load.tcl
 SLICE_PLACED_DB ?= $(BUILD)/port_slice/3_2_scan.odb
 SLICE_CI_TARGET ?= port_slice-ci
 CI_DIR := $(BUILD)/ci
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 SLICE_SIGNOFF ?= signoff/port_slice.toml
 TOP_SIGNOFF ?= signoff/cardoon_tre.toml
 

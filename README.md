@@ -31,7 +31,7 @@ been through a full `signoff run` yet.
 ## Targets and results
 
 Figures from the bench come from `signoff run --only lock,design,bench` at
-commit 218d61f (CI layout, clean clone). Physical figures come from the
+commit 218d61f (CI layout, clean clone), and again unchanged after e196278. Physical figures come from the
 flow's own reports (SS 0.63 V 100 C with 5% OCV, 10% on the SRAMs, 26 ps setup
 uncertainty); they are not sign-off figures, and those that involve the SRAMs
 rest on their typical-only view and are estimates. The slice's physical run
@@ -52,8 +52,8 @@ and reset tree were added.
 | slice starting utilization | 54% | 54.0% at floorplan | slice flow |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | SLVT share, slice | at most 32% | 18.9% placed | slice flow report |
-| coverage, lines and branches | 90% | top 99.8% / 99.6%, slice 100% / 100% | `doc/verification.rst` |
-| mutants | 26 of 30, 14 of 20 | top 27 / 19, slice 28 / 18 (before the disable run passed) | `doc/verification.rst` |
+| coverage, lines and branches | 90% | top 99.8% / 99.6%, slice 100% / 100% | `signoff --only coverage` after e196278 |
+| mutants | 26 of 30, 14 of 20 | top 27 / 19, slice 28 / 18 | `signoff --only mutants` after e196278 |
 | static IR drop | 1% slice, 2% top | not run | |
 | flat timing across both levels | every target | not run | |
 | DRC, LVS | clean | not run | |
@@ -67,13 +67,13 @@ and reset tree were added.
 ## Use
 
 ```
-make test        # what CI runs (about 15 minutes on 4 threads)
+make test        # what CI runs (about 30 minutes on 4 threads)
 make signoff     # every level from a clean checkout to GDS, then sign-off (hours)
 make port_slice-place cardoon_tre-place    # the flow through placement
 ```
 
-`make test` runs the sign-off command's lock, design and bench checks at
-both levels, the slice flow through global placement with its own checks,
+`make test` runs the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels, the slice flow through global placement with its own checks,
 `signoff run --early` on the placed slice and the top's synthesized netlist,
 the top floorplan and `scripts/check_floorplan.py`. `.ci/run` installs what
 it needs and calls it.
