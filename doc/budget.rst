@@ -23,27 +23,29 @@ grid (8.64 um is the least common multiple of the 0.27 um row and the
    * - item
      - value
    * - synthesized cells (flops, clock gates)
-     - 24,574 (5,357, 65)
+     - 24,743 (5,500, 66)
    * - cell area with scan twins
-     - 3,813.5 um2
+     - 3,861.8 um2
    * - 9 SRAM macros, 8.36 x 33.6 um each
      - 2,528.1 um2
    * - core area at 54%
-     - (3,813.5 + 2,528.1) / 0.54 = 11,744 um2
+     - (3,861.8 + 2,528.1) / 0.54 = 11,833 um2
    * - core height, die height less 1.08 um a side
      - 155.52 - 2 x 1.08 = 153.36 um
    * - core width
-     - 11,744 / 153.36 = 76.58 um
+     - 11,833 / 153.36 = 77.16 um
    * - die width, core plus 1.08 um a side, rounded up to 0.432 um
-     - 79.056 um (core 76.896 um)
+     - 79.488 um (core 77.328 um)
    * - utilization at the floorplan, and placed with taps and repair buffers
-     - 53.8%, 55.0%
+     - 53.9%, 55.0%
 
 The width step of 0.432 um is the least common multiple of the 0.054 um site
 and the 0.048 um M5 pitch, so the mirrored copies keep their vertical tracks
 and sites aligned. The plan estimated 103 um for 8 streams and 17 macros.
-At 4 streams the slice holds 9 macros and is 79.06 um wide, so the top's die
-is about 48 um narrower than with the plan's slice.
+At 4 streams the slice holds 9 macros and is 79.49 um wide, so the top's die
+is about 47 um narrower than with the plan's slice. The width moves in steps
+of 0.432 um with the synthesized area, so an RTL change of about 40 cells
+can move it by one step.
 
 Macros
 ------
@@ -62,15 +64,15 @@ netlist.
      - orientation
      - contents
    * - descriptor
-     - 30.834
+     - 31.266
      - R0, pins west
      - ``u_desc``, at mid-height beside the merge and release logic
    * - pair, low
-     - 41.202
+     - 41.634
      - MY, pins east
      - low halves of streams 0 to 3
    * - pair, high
-     - 63.612
+     - 64.044
      - R0, pins west
      - high halves of streams 0 to 3
 
@@ -79,7 +81,7 @@ write register, read address and first read multiplexer sit in the macro row
 of that stream. Rows are 33.6 um tall with 4.032 um gaps (a multiple of the
 0.048 um M4 pitch, so every macro pin lands on an M4 track), at y = 4.560,
 42.144, 79.728 and 117.312 um, stream 0 at the bottom. The west logic region
-is 29.8 um wide.
+is 30.2 um wide.
 
 A halo of 1 um cuts the rows round every macro, so the 2 um gap west of the
 descriptor macro and the gaps between macro rows hold no cells and keep

@@ -18,8 +18,8 @@ gates.
    * - 4
      - 9
      - 24,583
-     - 24,464 (taps left out, after repair)
-     - 464 placed
+     - 24,620 (taps left out, after repair)
+     - 620 placed
    * - 8
      - 17
      - 32,842
@@ -44,9 +44,12 @@ committed. Its floorplan stopped at macro placement, because the macro
 script still expected two column pairs.
 
 The 4-stream count as placed was taken by ``make port_slice-place`` once the
-macro script placed one column pair for every four streams. The flow's own
-synthesis gave 24,574 cells there, and placement with the port buffers and
-electrical repair gave 24,464, with 3,607 taps besides. Hold repair comes
-later, with the clock tree.
+macro script placed one column pair for every four streams, on the RTL that
+registers the chunk link at the pins and has its own reset tree. The flow's
+synthesis gave 24,743 cells there (5,500 flops), and placement with the
+port buffers and electrical repair gave 24,620, with 3,607 taps besides.
+The clock tree stage then adds about 5,900 hold buffers (the worst hold
+paths before repair are scan hops at FF), so the slice as routed holds
+about 31,000 cells.
 
 What was not checked: the 16-stream count through the flow.
