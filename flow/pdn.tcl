@@ -22,7 +22,10 @@ define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_connect -grid core -layers {M1 M2}
+# The two rails of a row run on top of each other, so a cut every site
+# would put about a million V1 cuts in the slice, which slows the router
+# and adds nothing to the drop. One cut every rail_cut_pitch is enough.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $rail_cut_pitch
 add_pdn_connect -grid core -layers {M2 M5}
 
 # SRAM supply pins are M4 rails under the M5 straps

@@ -18,13 +18,14 @@ define port_slice_stage
 endef
 
 .PHONY: port_slice-synth port_slice-floorplan port_slice-global port_slice-ci port_slice-place port_slice-clean \
-  port_slice-cts
+  port_slice-cts port_slice-grt
 
 port_slice-synth: $(PORT_SLICE)/1_synth.v
 port_slice-floorplan: $(PORT_SLICE)/2_floorplan.odb
 port_slice-global: $(PORT_SLICE)/3_1_global.odb
 port_slice-place: $(PORT_SLICE)/3_place_report.txt
 port_slice-cts: $(PORT_SLICE)/4_cts.odb
+port_slice-grt: $(PORT_SLICE)/5_1_grt.odb
 
 # CI: through global placement, then the checks on that database
 port_slice-ci: $(PORT_SLICE)/3_2_scan_check.txt
@@ -67,9 +68,12 @@ $(PORT_SLICE)/3_place_report.txt: $(PORT_SLICE)/3_place.odb flow/report.tcl
 	$(call port_slice_stage,3_place_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
 	  -rd def_file=$(PORT_SLICE)/3_place.def -rd image=$(PORT_SLICE)/3_place.png -rd width=480)
 
-# Clock tree
+# Clock tree and global route
 $(PORT_SLICE)/4_cts.odb: $(PORT_SLICE)/3_place.odb flow/clock_tree.tcl
 	$(call port_slice_stage,4_cts,openroad -exit flow/clock_tree.tcl)
+
+$(PORT_SLICE)/5_1_grt.odb: $(PORT_SLICE)/4_cts.odb flow/global_route.tcl
+	$(call port_slice_stage,5_1_grt,openroad -exit flow/global_route.tcl)
 
 port_slice-clean:
 	rm -rf $(PORT_SLICE)

@@ -66,6 +66,7 @@ set row_min_width 2.0
 set reserved_layer M6
 set reserved_period 0.192
 set reserved_offset 0.016
+set rail_cut_pitch 0.54
 set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 0.3
@@ -93,8 +94,16 @@ set cts_cluster_diameter 40
 set setup_margin 5
 set hold_margin 10
 
-# Routing. M1 carries only the cells' pins and rails.
+# Routing. M1 carries only the cells' pins and rails. M6 is the only
+# horizontal layer over the macros, so it must stay open to signals.
 set route_signal_layers M2-M6
 set route_clock_layers M4-M6
-set route_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
+set route_iterations 10
+
+# Fill after routing. Decap cells are left out, since their metal can break
+# spacing to wires that are already routed.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

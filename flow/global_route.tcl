@@ -1,0 +1,41 @@
+# Global route, then repair on its parasitics
+
+set input_db 4_cts.odb
+set corners {ss ff}
+set clock_tree_built 1
+source flow/load.tcl
+
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# The reserved M6 tracks are obstructions from the floorplan on, so the
+# router sees M6 with a third of its tracks gone
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose
+
+# Repair. Each round moves cells, so the nets that it touched are routed again.
+set_placement_padding -global -left $place_pad -right $place_pad
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+puts [corner_summary]
+
+write_guides $results/5_1_route.guide
+write_db $results/5_1_grt.odb
