@@ -226,6 +226,16 @@ regions (one for each unit) made global placement diverge, because the
 placer keeps every other cell, the units' own logic included, out of a
 region.
 
+Each slice's column, halo included, has no cell rows over the whole core
+height, so no cell of the top lies in the bands above and below the slices
+or in the channel beside the spine. Without that the placer put a parser
+flop in the channel 28 um east of the spine and its driver in the band
+under the same slice. Their net had to cross the slice, where only M7 is
+free, and global routing could not clear its overflow. Placement blockages
+over the same areas made the global placer fail in the channel region
+(GPL-0305), so the grid script removes the rows instead, before the taps
+are placed.
+
 After the first legal placement a setup repair buffers the registers that
 the placer leaves midway between a unit and a distant reader, such as the
 parsers' drop pulses counted at the north end, and the cells are legalized

@@ -5,6 +5,55 @@
 set input_db 2_2_scan.odb
 source flow/load.tcl
 
+# Rows only in the spine and beside the MAC edges. Each slice's column,
+# halo included, loses its rows over the whole core height, so no cell lies
+# in the bands above and below the slices or in the channel beside the
+# spine, where a net to the spine would have to cross a slice with only M7
+# free. Placement blockages there made the placer fail in the channel region.
+set block [ord::get_db_block]
+set halo [expr {round($slice_halo * [$block getDbUnitsPerMicron])}]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend columns [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+}
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set step [$site getWidth]
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach column [lsort -unique $columns] {
+    lassign $column west east
+    set kept {}
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$east <= $x0 || $west >= $x1} {
+        lappend kept $span
+        continue
+      }
+      if {$west > $x0} { lappend kept [list $x0 $west] }
+      if {$east < $x1} { lappend kept [list $east $x1] }
+    }
+    set spans $kept
+  }
+  set name [$row getName]
+  set origin [$box xMin]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach span $spans {
+    lassign $span x0 x1
+    set start [expr {$origin + (($x0 - $origin + $step - 1) / $step) * $step}]
+    set count [expr {($x1 - $start) / $step}]
+    if {$count > 0} {
+      odb::dbRow_create $block ${name}_[incr index] $site $start $y $orient HORIZONTAL $count $step
+    }
+  }
+}
+
 # Keep-out and taps, with rows cut by the halo around each slice
 tapcell -distance $tap_distance \
   -tapcell_master $tap_cell -endcap_master $tap_cell \
