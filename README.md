@@ -24,8 +24,9 @@ slices around the spine, with the far row 8.64 um above the near row; the
 M7 to M9 straps cover the slices, and the spine's cells lie under its own
 grid.
 
-**The design is not signed off.** Both levels are placed; the slice has a
-clock tree and is being routed, and the top has a clock tree. No level has
+**The design is not signed off.** Both levels are placed and have clock
+trees, and the slice is globally routed with no overflow; detailed routing
+of both is the next step. No level has
 been through a full `signoff run` yet.
 
 ## Targets and results
@@ -35,20 +36,20 @@ commit 218d61f (CI layout, clean clone), and again unchanged after e196278. Phys
 flow's own reports (SS 0.63 V 100 C with 5% OCV, 10% on the SRAMs, 26 ps setup
 uncertainty); they are not sign-off figures, and those that involve the SRAMs
 rest on their typical-only view and are estimates. The slice's physical run
-used the RTL of commit a4fcfbb (4 streams), before the slice's input registers
-and reset tree were added.
+used the current RTL (4 streams, registered slice inputs, reset tree inside
+the slice).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice, after clock tree and global route | 853 ps, setup at SS | +8.0 ps setup; hold +18.3 ps SS, +8.5 ps FF | slice flow, `5_1_grt` |
+| main clock, slice, after clock tree and global route | 853 ps, setup at SS | +5.4 ps setup; hold +9.5 ps FF; no overflow | slice flow `5_1_grt`, 456d962 |
 | main clock, top's own paths, placed | 853 ps | +2.9 ps (ideal clock, slices as black boxes) | top run 12, `runs/runs.rst` |
-| main clock, top after clock tree | 853 ps | -58.1 ps setup, -3.8 ps hold at FF | top flow, `4_cts`, on e77155a |
+| main clock, top after clock tree | 853 ps | -1.1 ps setup, hold +13.9 ps SS and -1.6 ps FF, before routing | top flow `4_cts`, feb8d80 |
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` |
 | launches on a 64-byte backlog | at most 6 cycles apart | 4.00 | bench `test=workload` |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126.00 | bench `test=workload` |
 | release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame | bench `test=latency` |
 | next winner | at most 6 cycles | asserted, max(6, beats) | bench `test=latency` |
-| slice cells as placed | about 24,000 | 24,464 (taps left out) | `runs/streams-sizing.rst` |
+| slice cells as placed | about 24,000 | 24,620 (taps left out) | `runs/streams-sizing.rst`, 32a9482 |
 | slice starting utilization | 54% | 54.0% at floorplan | slice flow |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | SLVT share, slice | at most 32% | 18.9% placed | slice flow report |
@@ -62,7 +63,8 @@ and reset tree were added.
 
 - Routing, GDS and the full sign-off runs of both levels, flat timing, the
   one rebudget of the slice constraints and RTL freeze are still to come.
-- The top misses setup by 58 ps after its clock tree.
+- The top misses setup by 1.1 ps and FF hold by 1.6 ps after its clock tree,
+  before routing.
 
 ## Use
 
