@@ -1,0 +1,37 @@
+# Global route, then repair on its parasitics at both corners
+
+set input_db 4_cts.odb
+set clock_tree_built 1
+source flow/cardoon_tre/open.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $synth_dont_use
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $results/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair on the routed estimate, each round followed by an incremental route
+# of the nets that legal placement moved
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing $results/5_1_grt_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $results/5_1_grt_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $results/5_1_grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_1_grt_electrical.txt
+
+write_db $results/5_1_grt.odb
