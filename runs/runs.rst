@@ -151,6 +151,36 @@ SRAMs rest on their typical-only view and are estimates.
      - not run
      - 101,388
      - 30,593
+   * - 13
+     - top-clock-route
+     - clock tree and repair, 47.52 um spine
+     - -55.0
+     - -142.6
+     - -4.4
+     - not cleared after 20 min
+     - not run
+     - 71,015
+     - not kept
+   * - 14
+     - top-clock-route
+     - clock tree and repair, 60.48 um spine
+     - -58.1
+     - -148.0
+     - -3.8
+     - 6,997 edges
+     - not run
+     - 75,354
+     - 37,404
+   * - 15
+     - top-clock-route
+     - global route
+     - +8.2
+     - 0
+     - -1.1
+     - 0
+     - not run
+     - 75,354
+     - 38,564
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -165,3 +195,11 @@ included, and the cells are the top's own, taps aside. Runs 6 and 7 used a
 provisional slice outline of 103.68 by 155.52 um and a 30.24 um spine, run
 8 the slice floorplan's outline with that spine, and runs 9 to 12 a
 47.52 um spine. Run 12 is on the current RTL.
+
+Runs 13 to 15 are of the top on the 4-stream slice (79.056 um), with the
+slices as black boxes on their floorplan abstract and their insertion delay
+taken as 326 ps. They have propagated clocks, setup at SS and hold at SS and
+FF, and the worse hold of the two corners is given. Their overflow is the
+global router's. Runs 14 and 15 have their chains stitched again by leaf
+clock net after the tree, and run 15 has the storage pins within the spine
+and no cell rows beside the slices.
