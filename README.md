@@ -25,8 +25,8 @@ M7 to M9 straps cover the slices, and the spine's cells lie under its own
 grid.
 
 **The design is not signed off.** Both levels are placed and have clock
-trees, and the slice is globally routed with no overflow; detailed routing
-of both is the next step. No level has
+trees and global routes with no overflow; detailed routing of both is the
+next step. No level has
 been through a full `signoff run` yet.
 
 ## Targets and results
@@ -43,7 +43,7 @@ the slice).
 |---|---|---|---|
 | main clock, slice, after clock tree and global route | 853 ps, setup at SS | +5.4 ps setup; hold +9.5 ps FF; no overflow | slice flow `5_1_grt`, 456d962 |
 | main clock, top's own paths, placed | 853 ps | +2.9 ps (ideal clock, slices as black boxes) | top run 12, `runs/runs.rst` |
-| main clock, top after clock tree | 853 ps | -1.1 ps setup, hold +13.9 ps SS and -1.6 ps FF, before routing | top flow `4_cts`, feb8d80 |
+| main clock, top after global route | 853 ps | +8.2 ps setup, hold +14.5 ps SS and -1.1 ps FF (one scan input); no overflow | top flow `5_1_grt`, d5b6642 |
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` |
 | launches on a 64-byte backlog | at most 6 cycles apart | 4.00 | bench `test=workload` |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126.00 | bench `test=workload` |
@@ -63,8 +63,7 @@ the slice).
 
 - Routing, GDS and the full sign-off runs of both levels, flat timing, the
   one rebudget of the slice constraints and RTL freeze are still to come.
-- The top misses setup by 1.1 ps and FF hold by 1.6 ps after its clock tree,
-  before routing.
+- The top misses FF hold by 1.1 ps on one scan input after global route.
 
 ## Use
 
