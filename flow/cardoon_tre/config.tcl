@@ -101,7 +101,5 @@ set hold_buffer_percent 50
 
 # Routing
 set route_adjustment 0.15
-set route_bottom_layer M2
-set route_top_layer M7
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set rcx_rules $platform/rcx_patterns.rules

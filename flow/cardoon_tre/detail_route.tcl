@@ -4,10 +4,8 @@ set input_db 5_1_grt.odb
 set clock_tree_built 1
 source flow/cardoon_tre/open.tcl
 
-set_thread_count $::env(THREADS)
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $results/5_2_route_drc.rpt -output_maze $results/5_2_route_maze.log \
-  -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $results/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $fill_cells
 global_connect

@@ -42,20 +42,25 @@ if {[violations]} {
   }
 
   remove_fillers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   # Only new and changed cells move in legal placement
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   # Wires of every net on a new, moved or resized cell are routed again
@@ -79,11 +84,8 @@ if {[violations]} {
   }
   puts "ECO: [dict size $touched] nets to route again"
 
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  global_route -congestion_iterations 100 -congestion_report_file $results/6_1_congestion.rpt
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $results/6_1_route_drc.rpt -droute_end_iter 64 -verbose 1
+  global_route -end_incremental -congestion_report_file $results/6_1_congestion.rpt
+  detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

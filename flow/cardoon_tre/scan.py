@@ -101,6 +101,33 @@ def by_leaf(strip):
     return order
 
 
+def buffer_pin(iterm, pin):
+    inst = iterm.getInst()
+    if inst.getMaster().getName().startswith("BUF"):
+        return inst.findITerm(pin)
+    return None
+
+
+# Where a chain starts and ends: the scan input port, or the output of its
+# port buffer, and the scan output port, or the input of its port buffer
+def chain_ends(block, chain):
+    port_in = block.findBTerm(f"scan_in[{chain}]")
+    head = port_in.getNet()
+    if head is None:
+        head = odb.dbNet_create(block, f"scan_in_{chain}")
+        port_in.connect(head)
+    loads = [iterm for iterm in head.getITerms() if iterm.isInputSignal()]
+    if len(loads) == 1 and buffer_pin(loads[0], "Y") is not None:
+        head = buffer_pin(loads[0], "Y").getNet()
+    port_out = block.findBTerm(f"scan_out[{chain}]")
+    tail = port_out
+    if port_out.getNet() is not None:
+        drivers = [iterm for iterm in port_out.getNet().getITerms() if iterm.isOutputSignal()]
+        if len(drivers) == 1 and buffer_pin(drivers[0], "A") is not None:
+            tail = buffer_pin(drivers[0], "A")
+    return head, tail
+
+
 def stitch_clock(block, flops, chains, skip, arrange):
     flops = sorted(flops, key=lambda inst: centre(inst)[0])
     size = -(-len(flops) // len(chains))
@@ -113,11 +140,7 @@ def stitch_clock(block, flops, chains, skip, arrange):
         while any(fnmatch.fnmatchcase(label(order[-1]), pattern) for pattern in skip):
             order.insert(len(order) // 2, order.pop())
 
-        port_in = block.findBTerm(f"scan_in[{chain}]")
-        previous = port_in.getNet()
-        if previous is None:
-            previous = odb.dbNet_create(block, f"scan_in_{chain}")
-            port_in.connect(previous)
+        previous, tail = chain_ends(block, chain)
         for inst in order:
             inst.findITerm("SI").connect(previous)
             enable = inst.findITerm("SE")
@@ -129,29 +152,27 @@ def stitch_clock(block, flops, chains, skip, arrange):
                 output.connect(net)
             previous = output.getNet()
 
-        # Take the port off its tie and onto the last flop
-        port = block.findBTerm(f"scan_out[{chain}]")
-        tie = port.getNet()
-        port.disconnect()
-        port.connect(previous)
-        if tie is not None and not tie.getBTerms():
-            loads = [iterm for iterm in tie.getITerms() if iterm.isInputSignal()]
-            if not loads:
-                for iterm in list(tie.getITerms()):
+        # Take the end off its tie, or off the last flop of an earlier
+        # stitch, and onto the last flop
+        old = tail.getNet()
+        tail.disconnect()
+        tail.connect(previous)
+        if old is not None and not old.getBTerms():
+            loads = [iterm for iterm in old.getITerms() if iterm.isInputSignal()]
+            drivers = [iterm for iterm in old.getITerms() if iterm.isOutputSignal()]
+            if not loads and all(iterm.getInst().getMaster().getName().startswith("TIE") for iterm in drivers):
+                for iterm in drivers:
                     odb.dbInst_destroy(iterm.getInst())
-                odb.dbNet_destroy(tie)
+                odb.dbNet_destroy(old)
         print(f"chain {chain}: {len(order)} flops, ends at {label(order[-1])}")
 
 
-# Take the chains apart: every scan input off its net, every chain output
-# port off its flop, and the nets that then drive nothing removed
+# Take the chains apart: every scan input off its net, and the nets that
+# then drive nothing removed. The ports and their buffers stay.
 def unstitch(block):
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("SDFH"):
             inst.findITerm("SI").disconnect()
-    for port in block.getBTerms():
-        if port.getName().startswith("scan_out["):
-            port.disconnect()
     for net in list(block.getNets()):
         if net.getName().startswith("scan_") and not net.getBTerms():
             if not any(iterm.isInputSignal() for iterm in net.getITerms()):
