@@ -24,7 +24,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - far (north)
      - east
      - R0
-     - 143.856, 172.800
+     - 144.288, 172.800
    * - ``u_slice2``
      - near (south)
      - west
@@ -34,7 +34,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - near (south)
      - east
      - R0
-     - 143.856, 8.640
+     - 144.288, 8.640
 
 The flow finds the slices by instance name, sets their orientation and
 origin through OpenDB and fixes them before any cell is placed.
@@ -43,7 +43,7 @@ Sizes
 -----
 
 Every size below follows from the slice outline, which the slice floorplan
-sets to 79.056 by 155.52 um at 4 streams (9 macros, one column pair). The
+sets to 79.488 by 155.52 um at 4 streams (9 macros, one column pair). The
 flow derives the same figures from the slice abstract, so a new slice outline
 moves the die without an edit. The first top floorplans used the 8-stream
 outline of 124.416 um.
@@ -95,7 +95,7 @@ Edge margin. The die edge lies 4.32 um outside each MAC edge. After the core
 inset and the slice halo of 1.08 um each, that leaves 2.16 um of rows for the
 146 port buffers of each MAC link.
 
-Die. The die is 2 x (4.32 + 79.056) + 60.48 = 227.232 um wide and
+Die. The die is 2 x (4.32 + 79.488) + 60.48 = 228.096 um wide and
 8.64 + 164.16 + 155.52 + 8.64 = 336.96 um tall. The 8.64 um band at the
 south end is the first row step above the die origin. The band at the north
 end is kept equal to it and gives the management logic room beside the far
@@ -107,9 +107,9 @@ row.
    * - figure
      - value
    * - slice outline
-     - 79.056 x 155.52 um
+     - 79.488 x 155.52 um
    * - die
-     - 227.232 x 336.96 um
+     - 228.096 x 336.96 um
    * - spine
      - 60.48 um
    * - channel between the rows
@@ -161,6 +161,12 @@ routing blockage on each of them across the whole die, slices included. The
 slice abstract leaves them free too: its M6 obstruction covers only the
 strips between reserved tracks, less a spacing on each side, and its supply
 pins sit in those strips.
+
+On M1 to M5 the abstract is one obstruction less a hole around each pin. A
+signal pin's hole reaches 0.072 um beyond it, the kit's spacing next to wide
+metal, because the router counts the obstruction as wide. With holes of the
+plain 0.024 um spacing it found no legal access to any slice pin
+(DRT-0073).
 
 Power grid
 ----------

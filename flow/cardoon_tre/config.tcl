@@ -38,6 +38,7 @@ set slvt_limit_pct 32
 
 # Slice abstract
 set abstract_obs_layers {M1 M2 M3 M4 M5}
+set abstract_pin_clearance 0.072
 set reserved_layer M6
 set reserved_period 0.192
 set reserved_offset 0.016

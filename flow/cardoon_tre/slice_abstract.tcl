@@ -111,18 +111,24 @@ foreach bterm [$block getBTerms] {
 }
 
 # Obstructions: every layer that the slice routes on, less the pins with
-# their spacing, and on the reserved layer only the strips between the
-# reserved tracks, so that chip-level buses can cross the slice.
+# their clearance, and on the reserved layer only the strips between the
+# reserved tracks, so that chip-level buses can cross the slice. A signal
+# pin keeps the spacing that the kit asks next to wide metal, because the
+# obstruction counts as wide: with the plain spacing the router found no
+# legal access to any pin (DRT-0073).
+set clearance [expr {round($abstract_pin_clearance * $dbu)}]
 puts $lef "  OBS"
 foreach name [concat $abstract_obs_layers $reserved_layer] {
   set layer [$tech findLayer $name]
   set spacing [$layer getSpacing]
   set holes {}
   dict for {pin list} $shapes {
+    set type [[$block findBTerm $pin] getSigType]
+    set margin [expr {$type eq "POWER" || $type eq "GROUND" ? $spacing : max($spacing, $clearance)}]
     foreach shape $list {
       if {[lindex $shape 0] ne $name} continue
       lassign $shape - x0 y0 x1 y1
-      lappend holes [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      lappend holes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     }
   }
   set bases {}
