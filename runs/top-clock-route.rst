@@ -139,3 +139,33 @@ not mend (``g_link[0].g_far.u_link.in_data[42]$_DFF_P_/SI``).
      - -1.1
      - +13.9 / -1.6
      - no overflow after 24 extra iterations; +8.2 setup, -1.1 hold at FF
+
+Detailed route
+--------------
+
+The first detailed route stopped while reading the design::
+
+   [INFO DRT-0150] Reading design.
+   Signal 11 received
+    2# drt::io::TopLayerBTermHandler::processBTermsAboveTopLayer(bool)
+
+The second stitch of the chains had taken every ``scan_out`` port off its
+net, the slices' sixteen included, and joined only the top's four again.
+The router does not survive a port without a net. The stitch now keeps
+every port and its buffer and joins a chain to the buffer's pin.
+
+The next attempt found no access to the slices' pins::
+
+   [ERROR DRT-0073] No access point for u_slice0/cfg_enable (port_slice).
+   [ERROR DRT-0073] No access point for u_slice1/cfg_enable (port_slice).
+
+The router reports only the first pin of each class of instance, so every
+pin of the slice was affected. Pin access alone (``pin_access``) on copies
+of the master settled the cause in a few minutes a try. It passed with no
+obstruction, with M6 alone, with M4 and M6, and with everything but M4,
+and it failed only with the full obstruction on M1 to M5. The hole around
+each M4 pin was the plain 0.024 um spacing, but the obstruction counts as
+wide metal, which needs 0.072 um, and with M5 closed above the pin there
+was no other way in. The abstract's signal pin holes are now 0.072 um wide
+of the pin, and pin access completes for all 1,275 pins of the floorplan.
+
