@@ -401,6 +401,15 @@ def check_top(path, values, slice_values):
         fail(level, f"slices stand in {len(rows)} rows, not 2")
     check_halo(level, block, values["slice_halo"], "slice")
 
+    # No cell rows in a slice's column, above or below it or in the channel
+    halo = round(float(values["slice_halo"]) * dbu)
+    columns = sorted({(inst.getBBox().xMin() - halo, inst.getBBox().xMax() + halo) for inst in slices.values()})
+    crossing = [row.getName() for row in block.getRows()
+                if any(row.getBBox().xMin() < east and row.getBBox().xMax() > west for west, east in columns)]
+    if crossing:
+        fail(level, f"{len(crossing)} cell rows lie in a slice's column, such as {crossing[0]}")
+    checked.append(f"{level}: no cell rows in the slices' columns")
+
     # Pin regions
     half_south = round(float(values["pin_south_width"]) * dbu) // 2
     half_north = round(float(values["pin_north_width"]) * dbu) // 2
