@@ -1,14 +1,22 @@
-# Fixed latencies and scan shift on the final netlists
+# Fixed latencies, scan shift and the remaining targets on the final views
 
 LATENCY_SLICE ?= $(BUILD)/port_slice/views/port_slice.v
 LATENCY_TOP ?= $(BUILD)/cardoon_tre/6_final.v
 SCAN_SLICE ?= $(BUILD)/port_slice/views/port_slice.v
 SCAN_TOP ?= $(BUILD)/cardoon_tre/6_final.v
+TARGETS_SLICE_DB ?= $(BUILD)/port_slice/6_final.odb
+TARGETS_TOP_DB ?= $(BUILD)/cardoon_tre/6_final.odb
+TARGETS_SLICE_REPORT ?= $(BUILD)/signoff/port_slice/report.json
+TARGETS_TOP_REPORT ?= $(BUILD)/signoff/cardoon_tre/report.json
 
-.PHONY: check-latency scan-shift
+.PHONY: check-latency scan-shift check-targets
 
 check-latency:
 	scripts/check_latency.py --slice $(LATENCY_SLICE) --top $(LATENCY_TOP) --out $(BUILD)/verif/latency --threads $(THREADS)
 
 scan-shift:
 	scripts/scan_shift.py --slice $(SCAN_SLICE) --top $(SCAN_TOP) --out $(BUILD)/verif/scan --threads $(THREADS)
+
+check-targets:
+	scripts/check_targets.py --slice-db $(TARGETS_SLICE_DB) --top-db $(TARGETS_TOP_DB) \
+	  --slice-report $(TARGETS_SLICE_REPORT) --top-report $(TARGETS_TOP_REPORT)
