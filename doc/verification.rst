@@ -619,6 +619,89 @@ With one flop's SE tied low, the trace passed and the shift did not::
     SCAN FAIL chain 0 cycle 1342: scan_out 0, sent 1
     SCAN FAIL
 
+SLVT share and IR drop
+----------------------
+
+``scripts/check_targets.py`` (``make check-targets``) covers the two targets
+of the specification's section Power and IR drop that the sign-off command
+does not judge as a whole.
+
+The SLVT share is counted in each level's final database. Every instance of
+a standard cell counts, and those whose master ends in ``_SL`` are SLVT.
+Taps, fillers and decaps are left out, and so are the SRAM macros and, at
+the top, the four slices, whose cells count at their own level. The share
+must be at most 32% at each level. ``--slvt-limit`` can set a lower limit,
+never a higher one.
+
+For IR drop, the script reads the ``ir`` check of both levels' sign-off
+reports and takes the drop of each rail from its items. Each level must stay
+within its own share of the ``ir_drop_pct`` in its limits file (1% for the
+slice, 2% for the top), and for every rail the two drops together must be at
+most 3%. A missing database or report, a report of the other level, an
+``ir`` check that is absent or did not pass, an item that does not parse,
+a rail found at only one level, or an ``ir_drop_pct`` figure that is not the
+worst rail fails the check.
+
+The final databases and the top's sign-off report do not exist yet. We ran
+the script on the routed slice (``5_2_route.odb``), the top after global
+route (``5_1_grt.odb``) and the IR drop of the slice's first full sign-off
+run, on the same routed slice. As a stand-in for the top's report we used a
+copy of the slice's report, renamed ``cardoon_tre``, with drops of 1.81% on
+VDD and 1.79% on VSS. The top figures below are made up in this way and are
+not a measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - level
+     - measured
+     - limit
+     - result
+   * - SLVT share
+     - ``port_slice``, routed
+     - 3,854 of 32,205 cells, 11.97%
+     - 32%
+     - pass
+   * - SLVT share
+     - ``cardoon_tre``, global route
+     - 0 of 38,531 cells
+     - 32%
+     - pass
+   * - IR drop
+     - ``port_slice``
+     - VDD 0.495%, VSS 0.504%
+     - 1%
+     - pass
+   * - IR drop
+     - both levels, stand-in top
+     - VDD 2.305%, VSS 2.294%
+     - 3%
+     - pass
+
+The slice count leaves out 3,607 taps, 135,049 fillers and the 9 macros, and
+it agrees with the slice flow's own report of the routed slice (12.0%). The
+top leaves out 8,682 taps and the 4 slices.
+
+Four bad inputs failed. A stand-in top report with 2.61% on VDD failed both
+the top's share and the sum::
+
+    IR drop, cardoon_tre VDD           2.610%                                   at most 2%     FAIL
+    IR drop, both levels VDD           0.495% + 2.610% = 3.105%                 at most 3%     FAIL
+    TARGETS FAIL
+
+A limit of 10% failed the slice's SLVT share::
+
+    SLVT share, port_slice             3,854 of 32,205 cells, 11.97%            at most 10%    FAIL
+
+A report without its ``ir`` check, and one with an item reading ``0.5 %% of
+VDD``, failed without a figure::
+
+    IR drop, cardoon_tre               build/targets_dev/top_no_ir.json has no ir check  FAIL
+    IR drop, both levels               needs both reports  FAIL
+
+    IR drop, cardoon_tre               unparsed ir item in build/targets_dev/top_unparsed.json: drop/VSS: '0.5 %% of VDD'  FAIL
+
 Not covered
 -----------
 
@@ -628,6 +711,9 @@ Not covered
   ones.
 * The latency check has run on the RTL, the synthesized netlists and the
   netlists after the clock tree, not yet on the final netlists.
+* The SLVT and IR-drop check has not run on the final databases, and the top
+  has no sign-off report with IR drop yet, so the sum over both levels is
+  untested on real figures.
 * Counts wrapping at 2^32, ``TIME_HI`` above zero and the time base itself
   wrapping at 2^48 ns all need far longer runs. Release times wrap through a
   start time near 2^48 instead. A run covers about 100 us, so the time base
