@@ -11,6 +11,14 @@ set_propagated_clock [all_clocks]
 # The reserved M6 tracks are obstructions from the floorplan on, so the
 # router sees M6 with a third of its tracks gone
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# The tree's nets carry a double-spacing rule, which a clock wire on M6 can
+# never meet beside a reserved track, so the rule is taken off
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -20,7 +28,7 @@ global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_ite
 # Repair. Each round moves cells, so the nets that it touched are routed again.
 set_placement_padding -global -left $place_pad -right $place_pad
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt

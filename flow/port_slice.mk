@@ -18,14 +18,16 @@ define port_slice_stage
 endef
 
 .PHONY: port_slice-synth port_slice-floorplan port_slice-global port_slice-ci port_slice-place port_slice-clean \
-  port_slice-cts port_slice-grt
+  port_slice-cts port_slice-route port_slice-final port_slice-views signoff-port_slice
 
 port_slice-synth: $(PORT_SLICE)/1_synth.v
 port_slice-floorplan: $(PORT_SLICE)/2_floorplan.odb
 port_slice-global: $(PORT_SLICE)/3_1_global.odb
 port_slice-place: $(PORT_SLICE)/3_place_report.txt
 port_slice-cts: $(PORT_SLICE)/4_cts.odb
-port_slice-grt: $(PORT_SLICE)/5_1_grt.odb
+port_slice-route: $(PORT_SLICE)/5_2_route.odb
+port_slice-views: $(PORT_SLICE)/views/port_slice.lef $(PORT_SLICE)/views/port_slice.v $(foreach corner,ss tt ff,$(PORT_SLICE)/views/port_slice_$(corner).lib)
+port_slice-final: $(PORT_SLICE)/6_final.gds $(PORT_SLICE)/6_final_report.txt port_slice-views
 
 # CI: through global placement, then the checks on that database
 port_slice-ci: $(PORT_SLICE)/3_2_scan_check.txt
@@ -68,12 +70,59 @@ $(PORT_SLICE)/3_place_report.txt: $(PORT_SLICE)/3_place.odb flow/report.tcl
 	$(call port_slice_stage,3_place_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
 	  -rd def_file=$(PORT_SLICE)/3_place.def -rd image=$(PORT_SLICE)/3_place.png -rd width=480)
 
-# Clock tree and global route
-$(PORT_SLICE)/4_cts.odb: $(PORT_SLICE)/3_place.odb flow/clock_tree.tcl
-	$(call port_slice_stage,4_cts,openroad -exit flow/clock_tree.tcl)
+# Clock tree, routing and the ECO on the routed database
+$(PORT_SLICE)/4_1_tree.odb: $(PORT_SLICE)/3_place.odb flow/clock_tree.tcl
+	$(call port_slice_stage,4_1_tree,STEP=tree openroad -exit flow/clock_tree.tcl)
+
+$(PORT_SLICE)/4_1_scan.odb: $(PORT_SLICE)/4_1_tree.odb flow/scan.py
+	$(call port_slice_stage,4_1_scan,openroad -python -exit flow/scan.py restitch)
+
+$(PORT_SLICE)/4_cts.odb: $(PORT_SLICE)/4_1_scan.odb flow/clock_tree.tcl
+	$(call port_slice_stage,4_2_repair,STEP=repair openroad -exit flow/clock_tree.tcl)
 
 $(PORT_SLICE)/5_1_grt.odb: $(PORT_SLICE)/4_cts.odb flow/global_route.tcl
 	$(call port_slice_stage,5_1_grt,openroad -exit flow/global_route.tcl)
+
+$(PORT_SLICE)/5_2_route.odb: $(PORT_SLICE)/5_1_grt.odb flow/detail_route.tcl
+	$(call port_slice_stage,5_2_route,openroad -exit flow/detail_route.tcl)
+
+$(PORT_SLICE)/5_2_route_report.txt: $(PORT_SLICE)/5_2_route.odb flow/report.tcl
+	$(call port_slice_stage,5_3_report,STAGE=5_2_route openroad -exit flow/report.tcl)
+
+$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/5_2_route_report.txt flow/eco.tcl
+	$(call port_slice_stage,6_1_eco,openroad -exit flow/eco.tcl)
+
+$(PORT_SLICE)/6_final_report.txt: $(PORT_SLICE)/6_final.odb flow/report.tcl
+	$(call port_slice_stage,6_2_report,STAGE=6_final openroad -exit flow/report.tcl)
+	$(call port_slice_stage,6_2_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
+	  -rd def_file=$(PORT_SLICE)/6_final.def -rd image=$(PORT_SLICE)/6_final.png -rd width=480 -rd wires="M5 M6")
+
+# GDS, with the SRAM macros as black boxes since the kit has no layout of them
+PORT_SLICE_GDS_FILES = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT_SLICE)/6_final.gds: $(PORT_SLICE)/6_final_report.txt flow/stream.py
+	$(call port_slice_stage,6_3_gds,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" GDS_FILES="$(PORT_SLICE_GDS_FILES)" \
+	  BLACK_BOXES="fakeregfile_.*" klayout -zz -r flow/stream.py -rd design=port_slice \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd layer_map= \
+	  -rd def_file=$(PORT_SLICE)/6_final.def -rd gds_file=$@)
+
+# Views: abstract, netlist and SDC first, then one session a corner
+# The abstract is the one that the top's floorplan reads, here from the
+# routed database; its settings are the top's, since they serve integration
+$(PORT_SLICE)/views/port_slice.lef: $(PORT_SLICE)/6_final.odb flow/cardoon_tre/slice_abstract.tcl
+	@mkdir -p $(PORT_SLICE)/views
+	$(call port_slice_stage,6_4_abstract,FLOW_CONFIG=flow/cardoon_tre/config.tcl SLICE_ODB=$(PORT_SLICE)/6_final.odb OUT=$@ \
+	  openroad -exit -no_init flow/cardoon_tre/slice_abstract.tcl)
+
+$(PORT_SLICE)/views/port_slice.v: $(PORT_SLICE)/6_final.odb flow/views.tcl constraints/port_slice.func.sdc constraints/port_slice.shift.sdc
+	$(call port_slice_stage,6_4_netlist,VIEW=netlist openroad -exit flow/views.tcl)
+
+$(PORT_SLICE)/views/port_slice_%.lib: $(PORT_SLICE)/views/port_slice.v
+	$(call port_slice_stage,6_4_views_$*,VIEW=$* openroad -exit flow/views.tcl)
+
+# The full sign-off run of the slice
+signoff-port_slice: port_slice-final
+	signoff run signoff/port_slice.toml -j $(THREADS)
 
 port_slice-clean:
 	rm -rf $(PORT_SLICE)

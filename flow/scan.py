@@ -106,6 +106,84 @@ def stitch():
         print(f"chain {chain}: {len(order)} flops, ends at {label(order[-1])}")
 
 
+# Restitch once the clock tree is built. The bands are the same, but within
+# a band the flops on one leaf net of the tree follow each other, so that a
+# chain changes leaf only once per group: flops on one leaf see nearly the
+# same clock, and their hops need no hold buffer. Groups in the lower half of
+# the band run east and those in the upper half back west, as before.
+def restitch():
+    chains = int(setting("scan_chains"))
+    skip = setting("scan_skip_pattern").split()
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+
+    def centre(inst):
+        box = inst.getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+    # The chain's ends as the stitch left them: the net that feeds its first
+    # flop, and the pin that its last flop drives (the scan output port, or
+    # the input of that port's buffer)
+    ends = []
+    for chain in range(chains):
+        port_in = block.findBTerm(f"scan_in[{chain}]").getNet()
+        loads = [iterm for iterm in port_in.getITerms() if iterm.isInputSignal()]
+        head = port_in
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+            head = loads[0].getInst().findITerm("Y").getNet()
+        port_out = block.findBTerm(f"scan_out[{chain}]")
+        tail = port_out
+        drivers = [iterm for iterm in port_out.getNet().getITerms() if iterm.isOutputSignal()]
+        if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            tail = drivers[0].getInst().findITerm("A")
+        ends.append((head, tail))
+
+    # Take the chains apart: every scan input off its net, and the chain
+    # nets that then drive nothing removed
+    for inst in flops:
+        inst.findITerm("SI").disconnect()
+    for _, tail in ends:
+        tail.disconnect()
+    for net in list(block.getNets()):
+        if net.getName().startswith("scan_") and not net.getBTerms():
+            if not any(iterm.isInputSignal() for iterm in net.getITerms()):
+                odb.dbNet_destroy(net)
+
+    flops.sort(key=lambda inst: centre(inst)[1])
+    size = -(-len(flops) // chains)
+    for chain in range(chains):
+        band = flops[chain * size:(chain + 1) * size]
+        groups = {}
+        for inst in band:
+            groups.setdefault(inst.findITerm("CLK").getNet().getName(), []).append(inst)
+
+        def middle(group):
+            return (sum(centre(inst)[0] for inst in group) / len(group),
+                    sum(centre(inst)[1] for inst in group) / len(group))
+
+        groups = sorted(groups.values(), key=lambda group: middle(group)[1])
+        half = len(groups) // 2
+        order = []
+        for group in sorted(groups[:half], key=lambda group: middle(group)[0]):
+            order += sorted(group, key=lambda inst: centre(inst)[0])
+        for group in sorted(groups[half:], key=lambda group: -middle(group)[0]):
+            order += sorted(group, key=lambda inst: -centre(inst)[0])
+
+        # A chain must not end on the first stage of a synchronizer
+        while any(fnmatch.fnmatchcase(label(order[-1]), pattern) for pattern in skip):
+            order.insert(len(order) // 2, order.pop())
+
+        previous, tail = ends[chain]
+        for inst in order:
+            inst.findITerm("SI").connect(previous)
+            output = inst.findITerm("QN")
+            if output.getNet() is None:
+                net = odb.dbNet_create(block, f"scan_{chain}_{label(inst)}")
+                output.connect(net)
+            previous = output.getNet()
+        tail.connect(previous)
+        print(f"chain {chain}: {len(order)} flops on {len(groups)} leaf nets, ends at {label(order[-1])}")
+
+
 if step == "swap":
     design.readDb(f"{results}/2_3_pins.odb")
     block = design.getBlock()
@@ -116,5 +194,10 @@ elif step == "stitch":
     block = design.getBlock()
     stitch()
     design.writeDb(f"{results}/3_2_scan.odb")
+elif step == "restitch":
+    design.readDb(f"{results}/4_1_tree.odb")
+    block = design.getBlock()
+    restitch()
+    design.writeDb(f"{results}/4_1_scan.odb")
 else:
     raise SystemExit(f"unknown step {step}")

@@ -91,8 +91,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set cts_max_wire 30
+set macro_clock_gate ICGx5_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
+set slew_margin 20
 
 # Routing. M1 carries only the cells' pins and rails. M6 is the only
 # horizontal layer over the macros, so it must stay open to signals.
