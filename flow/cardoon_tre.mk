@@ -36,7 +36,7 @@ cardoon_tre-floorplan: $(TOP_DIR)/2_floorplan.odb
 cardoon_tre-place: $(TOP_DIR)/3_place.odb
 cardoon_tre-cts: $(TOP_DIR)/4_cts.odb
 cardoon_tre-route: $(TOP_DIR)/5_2_route.odb
-cardoon_tre-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
+cardoon_tre-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.spef
 
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/cardoon_tre/synth.tcl $(TOP_COMMON)
 	$(call top_stage,1_synth,RTL_FILES="$(TOP_RTL)" yosys -c flow/cardoon_tre/synth.tcl)
@@ -79,8 +79,14 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/cardoon_tre/global_route.tcl
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/cardoon_tre/detail_route.tcl
 	$(call top_stage,5_2_route,openroad -exit -no_init flow/cardoon_tre/detail_route.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/cardoon_tre/eco.tcl
+$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
+	$(call top_stage,5_3_extract,INPUT_DB=$(TOP_DIR)/5_2_route.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.spef flow/cardoon_tre/eco.tcl
 	$(call top_stage,6_1_eco,openroad -exit -no_init flow/cardoon_tre/eco.tcl)
+
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb flow/extract.tcl
+	$(call top_stage,6_2_extract,INPUT_DB=$(TOP_DIR)/6_final.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
 # GDS: the slices as instances of their own GDS, the SRAMs inside them as
 # black boxes, since the kit has no layout of them
@@ -95,16 +101,16 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
 	  -rd tech_file=$(TOP_DIR)/cardoon_tre.lyt -rd layer_map= -rd in_def=$(TOP_DIR)/6_final.def \
 	  -rd design_name=cardoon_tre -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd out_file=$@)
 
-$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/cardoon_tre/image.py
-	$(call top_stage,6_3_image,LEF_FILES="$(TOP_LEF_FILES)" klayout -zz -r flow/cardoon_tre/image.py \
-	  -rd def_file=$(TOP_DIR)/6_final.def -rd image=$@ -rd width=640)
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/image.py
+	$(call top_stage,6_3_image,LEF_FILES="$(TOP_LEF_FILES)" klayout -zz -r flow/image.py \
+	  -rd def_file=$(TOP_DIR)/6_final.def -rd image=$@ -rd width=640 -rd wires="M2 M3 M4 M5 M6")
 
 # Flat timing across both levels, from the final netlists and parasitics
 FLAT_ENV = TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef \
   SLICE_NETLIST=$(SLICE_VIEWS)/port_slice.v SLICE_SPEF_SLOW=$(SLICE_VIEWS)/port_slice_ss.spef \
   SLICE_SPEF_FAST=$(SLICE_VIEWS)/port_slice_ff.spef REPORTS=$(TOP_DIR)/flat
 
-flat-timing: $(TOP_DIR)/6_final.odb $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+flat-timing: $(TOP_DIR)/6_final.spef $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(FLAT_ENV) sta -no_init -exit scripts/flat_timing.tcl
 
 # Full sign-off of the top. Its levels check reads the slice's own run, so

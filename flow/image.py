@@ -1,4 +1,4 @@
-# Picture of a placed database, from its DEF, for the documents
+# Picture of a placed or routed database, from its DEF, for the documents
 import os
 import pya
 
@@ -12,11 +12,15 @@ view.load_layout(def_file, options, True)
 layout = view.cellview(0).layout()
 view.clear_layers()
 
-# Cell outlines, and the macros by their M4 obstruction
+# Cell outlines, the macros by their M4 obstruction and, for a routed
+# database, the wires of the layers asked for
 styles = {
     "OUTLINE": (0x9a9a9a, 0xdcdcdc, 0),
     "M4.OBS": (0x7a2020, 0xc87878, 0),
 }
+wire_colours = [0x3a6ea5, 0x4f9a5a, 0xb07a2a, 0x7a4fa0, 0x2a8a8a]
+for layer, colour in zip(globals().get("wires", "").split(), wire_colours):
+    styles[layer] = (colour, colour, 0)
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name not in styles:

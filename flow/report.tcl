@@ -11,6 +11,10 @@ if {$stage eq "3_place"} {
   set corners {ss tt ff}
   set clock_tree_built 1
   source flow/load.tcl
+
+  # The DEF for the GDS is written first, because extraction drops the
+  # router's patches from the database in memory
+  write_def $results/$stage.def
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/$stage.spef
@@ -102,7 +106,9 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $results/${stage}_endpoints.txt
 
 # Layout for the picture
-write_def $results/$stage.def
+if {$stage eq "3_place"} {
+  write_def $results/$stage.def
+}
 set file [open $results/lef_files.txt w]
 puts $file [join $lef_files " "]
 close $file

@@ -9,14 +9,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 
-proc extract {name} {
-  global rcx_rules results
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $results/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/$name.spef
-  }
-}
 
 proc violations {} {
   set count 0
@@ -31,7 +23,10 @@ proc violations {} {
   return $count
 }
 
-extract 6_1_before
+# Parasitics from the routed database's own extraction session
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_2_route.spef
+}
 report_stage_timing $results/6_1_before_timing.txt
 
 if {[violations]} {
@@ -89,11 +84,6 @@ if {[violations]} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-
-  extract 6_final
-  report_stage_timing $results/6_1_after_timing.txt
-} else {
-  file copy -force $results/6_1_before.spef $results/6_final.spef
 }
 
 write_db $results/6_final.odb

@@ -1,0 +1,96 @@
+# ECO on the routed database: slew, setup and hold from extracted parasitics
+# at SS and FF, repair of what is left, and a reroute of the touched nets only
+
+set input_db 5_2_route.odb
+set corners {ss ff}
+set clock_tree_built 1
+source flow/load.tcl
+
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+
+proc misses {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
+
+# Parasitics from the routed database's report session
+foreach corner $corners {
+  read_spef -corner $corner $results/5_2_route.spef
+}
+puts "before:\n[corner_summary]"
+lassign [misses] setup hold electrical
+puts [format "before: setup %.1f hold %.1f, %d slew or capacitance violations" \
+  [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $electrical]
+
+if {$setup < 0 || $hold < 0 || $electrical} {
+  # Cells as they stand, to find what the repair moved or changed
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+
+  # The new buffers' own wires are still estimates, hence the margins
+  remove_fillers
+  set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+  # Only new and changed cells move in legal placement
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $place_pad -right $place_pad
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net on a new, moved or resized cell are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+
+  global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
+  detailed_route -output_drc $results/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  puts "routing violations [drt::detailed_route_num_drvs]"
+  if {![design_is_routed]} {
+    write_db $results/6_eco_failed.odb
+    error "the ECO route left open nets"
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+
+  write_db $results/6_final.odb
+} else {
+  puts "nothing to repair"
+  file copy -force $results/5_2_route.odb $results/6_final.odb
+}

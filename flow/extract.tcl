@@ -1,0 +1,7 @@
+# Parasitics of a routed database, in a session of its own, because
+# extraction drops the router's patches from the database in memory and
+# nothing may be written from that session afterwards
+read_db $::env(INPUT_DB)
+set_thread_count $::env(THREADS)
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SPEF)
