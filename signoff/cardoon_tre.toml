@@ -25,9 +25,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
 
-# The hardened partition; its views come from the slice flow
+# The hardened port slice, from its own run of make signoff-port_slice
 [[macro]]
 name = "port_slice"
+lef = "build/port_slice/views/port_slice.lef"
+gds = "build/port_slice/6_final.gds"
+lib = { slow = "build/port_slice/views/port_slice_ss.lib", typical = "build/port_slice/views/port_slice_tt.lib", fast = "build/port_slice/views/port_slice_ff.lib" }
 
 # Scan ports in both modes
 [[timing.port]]
