@@ -36,5 +36,5 @@ if {$part ne "netlist"} {
 }
 
 # Netlist and constraints as handed off
-write_verilog $views/port_slice.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/port_slice.v
 file copy -force constraints/port_slice.func.sdc constraints/port_slice.shift.sdc $views
