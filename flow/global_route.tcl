@@ -25,18 +25,21 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
-# Repair. Each round moves cells, so the nets that it touched are routed again.
+# Repair. Incremental routing starts ahead of each round, so that it sees
+# every net that the round changes or moves and routes those again; started
+# after it, the new buffers' nets kept no route and one 4-load net read 89 fF
+# and 528 ps of slew.
 set_placement_padding -global -left $place_pad -right $place_pad
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_timing.rpt
 check_placement -verbose
@@ -44,6 +47,7 @@ global_connect
 
 estimate_parasitics -global_routing
 puts [corner_summary]
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
 write_guides $results/5_1_route.guide
 write_db $results/5_1_grt.odb

@@ -12,17 +12,17 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $results/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Repair on the routed estimate, each round followed by an incremental route
-# of the nets that legal placement moved
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on the routed estimate. Incremental routing starts ahead of each
+# round, so that it routes again every net that the round changes or moves.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_timing.rpt
 check_placement -verbose
