@@ -38,12 +38,72 @@ if {$step eq "tree"} {
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 
+  estimate_parasitics -placement
+  repair_clock_nets
+
   # Behind a clock gate the builder gives the read-path entries no leaf
   # buffers, and each BUFx12 branch then drives a dozen flops over about 90
-  # um, 115 ps at TT against the 60 ps that sign-off allows. Long clock wires
-  # are buffered again here.
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $cts_max_wire
+  # um or sits far from its flops, 115 ps at TT against the 60 ps that
+  # sign-off allows. Those nets are split here into groups of at most
+  # cts_group_span um, each behind a buffer at its centre. Buffering every clock net over 30 um instead cost
+  # 1,270 more hold buffers and crowded the macro channel until a write-data
+  # net detoured through the logic (-178.8 ps at global route).
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($cts_group_span * $dbu)}]
+  set buffer_master [[ord::get_db] findMaster $cts_group_buffer]
+  proc groups {sinks span} {
+    set xs {}; set ys {}
+    foreach sink $sinks { lappend xs [lindex $sink 1]; lappend ys [lindex $sink 2] }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || $width + $height <= $span} {
+      return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [groups [lrange $sorted 0 [expr {$half - 1}]] $span] [groups [lrange $sorted $half end] $span]]
+  }
+  set added 0
+  foreach net [$block getNets] {
+    set matched 0
+    foreach pattern $cts_rebuffer_pattern {
+      if {[string match $pattern [$net getName]]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set sinks {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [list $iterm $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 2 || $driver eq ""} continue
+    set parts [groups $sinks $span]
+    if {[llength $parts] == 1 && [llength [groups [concat $sinks [list $driver]] $span]] == 1} continue
+    foreach part $parts {
+      set x 0; set y 0
+      foreach sink $part { incr x [lindex $sink 1]; incr y [lindex $sink 2] }
+      set name "clk_group_$added"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  global_connect
+  puts "clock group buffers: $added"
 
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement

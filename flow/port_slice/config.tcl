@@ -91,7 +91,9 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set cts_max_wire 30
+set cts_rebuffer_pattern {*u_read_path* *u_rescale*}
+set cts_group_span 20
+set cts_group_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
