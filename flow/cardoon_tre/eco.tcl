@@ -9,7 +9,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 
-
 proc violations {} {
   set count 0
   foreach corner {slow fast} {
@@ -20,7 +19,7 @@ proc violations {} {
       }
     }
   }
-  return $count
+  return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 # Parasitics from the routed database's own extraction session
@@ -40,6 +39,7 @@ if {[violations]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
