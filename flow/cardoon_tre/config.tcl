@@ -100,7 +100,12 @@ set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 50
 
-# Routing
+# Routing. The first detailed route took 71 minutes an iteration on 6
+# threads and left 27,244 markers after the first, so the router stops after
+# three iterations and reports what is left, and the ECO's repair is off
+# until the route converges.
 set route_adjustment 0.15
+set route_iterations 3
+set eco_repair 0
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set rcx_rules $platform/rcx_patterns.rules

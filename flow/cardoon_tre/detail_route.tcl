@@ -5,7 +5,7 @@ set clock_tree_built 1
 source flow/cardoon_tre/open.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $results/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $results/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 filler_placement $fill_cells
 global_connect

@@ -28,7 +28,7 @@ foreach corner {slow fast} {
 }
 report_stage_timing $results/6_1_before_timing.txt
 
-if {[violations]} {
+if {$eco_repair && [violations]} {
   # Cells as they stand, to find what the repair moved or changed
   set before {}
   foreach inst [$block getInsts] {
@@ -80,7 +80,7 @@ if {[violations]} {
   puts "ECO: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $results/6_1_congestion.rpt
-  detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
