@@ -36,9 +36,9 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   remove_fillers
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $eco_max_wire
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # Only new and changed cells move in legal placement
   set locked {}

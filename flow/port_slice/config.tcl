@@ -99,13 +99,6 @@ set setup_margin 5
 set hold_margin 10
 set slew_margin 20
 
-# ECO on the routed database. Repair's own wire limit (151 um) let a
-# 94 um net stand that the router had laid on M2 and M3 at 0.87 ns of slew,
-# so long nets are split at 40 um. Sign-off's port references can differ
-# from the flow's by a few ps, hence the larger hold margin.
-set eco_max_wire 40
-set eco_hold_margin 20
-
 # Routing. M1 carries only the cells' pins and rails. M6 is the only
 # horizontal layer over the macros, so it must stay open to signals.
 set route_signal_layers M2-M6
