@@ -181,6 +181,36 @@ SRAMs rest on their typical-only view and are estimates.
      - not run
      - 75,354
      - 38,564
+   * - 16
+     - slice-route-first
+     - sign-off run 1 on the routed slice
+     - +19.8
+     - 0
+     - -0.3
+     - 0
+     - 12 router markers; sign-off drc and lvs failed
+     - 11,859
+     - 32,205
+   * - 17
+     - slice-clock-groups
+     - global route, grouped read-path leaves
+     - -12.7
+     - -12.7
+     - +7.9
+     - 0
+     - not run
+     - 11,859
+     - 30,679
+   * - 18
+     - slice-clock-groups
+     - sign-off run 2 after the ECO
+     - +24.6
+     - 0
+     - -5.0
+     - 0
+     - 0 router markers; sign-off drc and lvs passed
+     - 11,859
+     - 30,814
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -203,3 +233,9 @@ FF, and the worse hold of the two corners is given. Their overflow is the
 global router's. Runs 14 and 15 have their chains stitched again by leaf
 clock net after the tree, and run 15 has the storage pins within the spine
 and no cell rows beside the slices.
+
+Runs 16 to 18 are of the slice taken through detailed routing on 4 threads
+(run 16) and 8 threads (runs 17 and 18). Their WNS, TNS and hold are
+sign-off's where a sign-off run is named (the worst corner and mode), and
+the flow's own report otherwise. Cells include hold and repair buffers,
+taps and fill aside.
