@@ -48,28 +48,91 @@ set slice_netlist [need SLICE_NETLIST]
 set slice_spef [dict create slow [need SLICE_SPEF_SLOW] fast [need SLICE_SPEF_FAST]]
 set sdc constraints/cardoon_tre.$mode.sdc
 
+# A driver without parasitics means a SPEF that does not match its netlist.
+# Extraction writes no net for a driver with nothing else on its net (clock
+# tree dummy loads, unused outputs), so those are counted apart.
+proc count_annotation {corner} {
+  global unannotated partial floating
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set annotation [sta::redirect_string_end]
+  array unset found
+  array set listed {none 0 partial 0}
+  set unannotated($corner) 0
+  set floating($corner) 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line - count partially]} {
+      set section [expr {$partially eq "" ? "none" : "partial"}]
+      set found($section) $count
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line - name] || $section eq ""} {
+      continue
+    }
+    incr listed($section)
+    if {$section eq "partial"} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set others 0
+    if {$pin ne "NULL" && $pin ne ""} {
+      set iterator [$pin connected_pin_iterator]
+      while {[$iterator has_next]} {
+        if {[$iterator next] ne $pin} { incr others }
+      }
+      $iterator finish
+    }
+    if {$pin ne "NULL" && $pin ne "" && !$others} {
+      incr floating($corner)
+    } else {
+      incr unannotated($corner)
+    }
+  }
+  foreach section {none partial} {
+    if {![info exists found($section)] || $found($section) != $listed($section)} {
+      error "the $corner annotation report could not be read"
+    }
+  }
+  set partial($corner) $found(partial)
+}
+
 if {[catch {
   # Cells of every flavour that either level uses, and the SRAM's typical
   # view at both corners
-  define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
+    set liberty($corner) {}
     foreach vt {LVT RVT SLVT} {
       foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+        lappend liberty($corner) $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
       }
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+    lappend liberty($corner) $platform/lib/NLDM/fakeregfile_128x64.lib
+  }
+  foreach file [concat $liberty(slow) $liberty(fast)] {
+    if {![info exists read($file)]} {
+      read_liberty $file
+      set read($file) 1
+    }
   }
 
   read_verilog $slice_netlist
   read_verilog $top_netlist
   link_design cardoon_tre
 
+  # Every level goes into one named parasitics set per corner, which the
+  # corner's scene then takes. A plain read_spef -corner replaces what the
+  # earlier reads gave the corner, so only the last slice would be seen.
+  # Within a set, a net that crosses a slice port is joined at the port pin.
+  # Each set is counted before the next is read, because a driver missing
+  # from one set is not reported while a set read after it has the driver.
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_spef
+    read_spef -name $corner $top_spef
     foreach slice $slices {
-      read_spef -corner $corner -path $slice [dict get $slice_spef $corner]
+      read_spef -name $corner -path $slice [dict get $slice_spef $corner]
     }
+    count_annotation $corner
+    define_scene $corner -liberty $liberty($corner) -spef $corner
   }
 
   set ::clock_tree_built 1
@@ -82,15 +145,6 @@ if {[catch {
 } message]} {
   puts "flat timing $mode: could not read the design: $message"
   exit 1
-}
-
-# A driver without parasitics means a SPEF that does not match its netlist
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-set unannotated 0
-foreach {- count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-  incr unannotated $count
 }
 
 proc slack_of {side corner pins} {
@@ -111,10 +165,16 @@ set out [open $reports/flat_timing_$mode.txt w]
 puts $out "flat timing, mode $mode"
 puts $out "top $top_netlist, $top_spef"
 puts $out "slice $slice_netlist, [dict values $slice_spef]"
-puts $out "drivers without full parasitics: $unannotated"
+puts $out [format "%-9s %12s %12s %12s" parasitics "no network" "some loads" "alone"]
+foreach corner {slow fast} {
+  puts $out [format "%-9s %12d %12d %12d" $corner $unannotated($corner) $partial($corner) $floating($corner)]
+}
 puts $out ""
-if {$unannotated} {
-  lappend failures "$unannotated drivers without full parasitics"
+foreach corner {slow fast} {
+  set missing [expr {$unannotated($corner) + $partial($corner)}]
+  if {$missing} {
+    lappend failures "$missing drivers without full parasitics at $corner"
+  }
 }
 
 # Worst slack of the whole engine
