@@ -702,6 +702,105 @@ VDD``, failed without a figure::
 
     IR drop, cardoon_tre               unparsed ir item in build/targets_dev/top_unparsed.json: drop/VSS: '0.5 %% of VDD'  FAIL
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` (``make flat-timing``) times the whole engine in
+OpenSTA from the final netlists and extracted parasitics of both levels: the
+top netlist, whose four instances ``u_slice0`` to ``u_slice3`` take the
+slice's own netlist and SPEF. Setup is checked at SS and hold at SS and FF,
+in functional and in shift mode. It reports the worst slack, the slack
+through each group of slice ports, and in functional mode the mean clock
+arrival at each slice's registers against the top's, which must stay within
+5% of the period (42.7 ps).
+
+For each corner the top's SPEF and the slice's SPEF, once per instance
+path, are read into one named parasitics set, and the corner's scene is
+defined on that set. OpenSTA joins a net that crosses a slice port at the
+port pin, so the top's part and the slice's part form one RC network. Note
+that plain ``read_spef -corner`` reads do not add up in OpenSTA 3.1.0: each
+one replaces what the corner had, and the first version of the script timed
+the engine with the last slice's parasitics only. A second hazard is that
+``report_parasitic_annotation`` does not list a driver that is missing from
+one set while a set read after it has the driver, so each set is counted
+before the next one is read.
+
+The script counts drivers from ``report_parasitic_annotation`` at each
+corner. A driver without parasitics, or one whose network misses some of its
+loads, fails the run. Extraction writes no net for a driver that is alone on
+its net (clock-tree dummy loads, unused outputs), so such drivers are listed
+apart and do not fail. A report that cannot be parsed fails.
+
+We ran it on the top after global route (``build/flat_dev/top_grt.v`` with
+the global-route estimate ``top_grt_slow.spef``) and on the routed slice
+(``build/flat_dev/v2``). The annotation counts at SS were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics read
+     - no parasitics
+     - some loads missing
+   * - slice alone, ``port_slice`` linked as the top
+     - 2,468
+     - 0
+   * - top alone, flat netlist
+     - 125,989, of which 1,041 at the top level
+     - 1,649
+   * - both levels in one set
+     - 10,913
+     - 0
+
+The 10,913 are the 1,041 of the top and 2,468 in each slice, all of them
+alone on their nets. The first version counted 135,246 drivers without full
+parasitics on the same inputs.
+
+A net that crosses a slice port shows the join. With the top's SPEF alone,
+the wire delay from ``place3363/Y`` to ``u_slice0/input1430/A`` (the
+slice's ``rst_n``) was 0 ps, because the slice's load is not in the top's
+network. With both levels it is 45.6 ps at SS, close to the 49.5 ps that
+Elmore gives for the joined net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - hold FF
+   * - functional, first version
+     - 5.8 ps
+     - -62.7 ps
+     - -45.0 ps
+   * - functional
+     - -255.2 ps
+     - -9.5 ps
+     - -10.4 ps
+   * - shift
+     - 687.2 ps
+     - 18.8 ps
+     - 1.6 ps
+
+These slacks rest on the top's global-route estimate and say little about
+the final design. The functional setup misses are all on ``cfg_*`` and
+``scan_*`` ports of ``u_slice2`` and ``u_slice3``. The worst one runs from
+``cfg_start[114]$_DFF_P_`` through ``_28106_`` to ``u_slice2/input1259``,
+on a net to which the estimate gives 18.9 kOhm and 76 fF (about 730 ps by
+Elmore), and OpenSTA puts 560.8 ps of wire delay on it. The first version
+dropped the top's parasitics, so this net had none. The slices' mean clock
+arrival was 5.5 to 25.5 ps below the top's.
+
+A slice SPEF from an older slice netlist (``build/flat_dev/slice_views``),
+given for SS only, failed the check at SS::
+
+    parasitics   no network   some loads        alone
+    slow              1164        55729        10913
+    fast                 0            0        10913
+    FAIL 56893 drivers without full parasitics at slow
+
+Before each set was counted on its own, the same input showed no driver
+without parasitics at SS and failed on the 55,729 alone.
+
 Not covered
 -----------
 
@@ -731,3 +830,5 @@ Not covered
   engine is idle.
 * Power and IR drop (R6), which the sign-off tool measures on the workload's
   activity.
+* Flat timing has run on the top's global-route estimate only, not yet on
+  the final top SPEF.
