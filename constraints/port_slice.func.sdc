@@ -29,12 +29,15 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 195 [get_ports rst_n]
 set_input_delay {*}$outside -max 355 [get_ports {in_valid in_data[*] in_last in_abort}]
 set_input_delay {*}$outside -max 455 [get_ports {tb_ns[*]}]
-set_input_delay {*}$outside -max 455 [get_ports {cfg_enable cfg_speed[*] cfg_start[*]}]
-set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+# The configuration and scan ports of the outer slices are the spine's
+# longest wires, so after flat timing they take more of the cycle on the
+# top side (Port slice budget, section Rebudget)
+set_input_delay {*}$outside -max 600 [get_ports {cfg_enable cfg_speed[*] cfg_start[*]}]
+set_input_delay {*}$outside -max 520 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n in_valid in_data[*] in_last in_abort tb_ns[*] cfg_enable cfg_speed[*] cfg_start[*] scan_in[*]}]
 set_output_delay {*}$outside -max 335 [get_ports in_ready]
 set_output_delay {*}$outside -max 410 [get_ports {sts_late sts_discard}]
-set_output_delay {*}$outside -max 360 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 560 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {in_ready sts_late sts_discard scan_out[*]}]
 
 # MAC edge. mac_ready drives the output stage in the same cycle.

@@ -254,9 +254,77 @@ length in the die and the slice's own first and last stages both fit with
 room to spare. The functional ports keep the same 4,000 ps so that no
 register path is left untimed.
 
+Rebudget
+--------
+
+The one rebudget comes from the first flat timing across both levels
+(``scripts/flat_timing.tcl``), run on the routed slice with its extracted
+parasitics and on the top after global route, whose parasitics are the
+router's estimate because the top's detailed route had not finished. The
+misses at the slice pins of every instance were these (SS setup, SS and FF
+hold, ps):
+
+.. list-table:: Flat slack at the slice ports that drove the change
+   :header-rows: 1
+
+   * - instance
+     - ``cfg_*`` setup
+     - ``scan_*`` setup
+     - ``in_*`` hold SS / FF
+   * - ``u_slice0``
+     - +430.4
+     - +90.8
+     - +51.2 / +13.8
+   * - ``u_slice1``
+     - +393.8
+     - +110.3
+     - +112.2 / +41.0
+   * - ``u_slice2``
+     - -255.2
+     - -230.4
+     - -9.5 / -10.4
+   * - ``u_slice3``
+     - -168.2
+     - -222.4
+     - +16.5 / +1.6
+
+The setup misses sit on the configuration inputs and the scan ports of the
+two outer slices, whose nets are the spine's longest. The slice itself had
+161.8 ps of setup slack on ``cfg_*``, 101.1 ps on ``scan_in`` and 294.4 ps on
+``scan_out`` against the first budget (flow report on the final slice), so
+part of that moves to the top side. The hold misses on ``in_*`` of
+``u_slice2`` are the top's to mend, because the slice already meets its
+20 ps hold budget by only a few ps at those pins.
+
+.. list-table:: Budgets before and after (outside share, ps)
+   :header-rows: 1
+
+   * - port group
+     - before
+     - after
+   * - ``cfg_enable``, ``cfg_speed``, ``cfg_start``, input
+     - 455
+     - 600
+   * - ``scan_in``, input
+     - 450
+     - 520
+   * - ``scan_out``, output
+     - 360
+     - 560
+   * - every other port
+     - unchanged
+     - unchanged
+
+``rst_n`` was checked again now that the top drives it from its reset
+synchronizer rather than from a register beside the pin. The flat setup
+slack at ``rst_n`` was +345.1 ps or more at every instance, so its 195 ps
+stays. The set is now frozen, and all four instances must meet it. The
+flat run after the rebudget and its misses are in the verification plan and
+the README.
+
 What is not covered
 -------------------
 
 ``S`` was measured before the clock tree and routing, with an ideal clock.
-The top's ``T`` rests on the planned top floorplan, not on a layout. Both are
-replaced by flat timing with extracted parasitics at the one rebudget.
+The top's ``T`` rested on the planned top floorplan. The rebudget rests on
+the top's global-route estimate, not on its extracted parasitics.

@@ -37,14 +37,19 @@ modes = ["func"]
 input_ns = [0.020, 0.355]
 
 [[timing.port]]
-name = ["tb_ns*", "cfg_*"]
+name = ["tb_ns*"]
 modes = ["func"]
 input_ns = [0.020, 0.455]
 
 [[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.020, 0.600]
+
+[[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.020, 0.450]
+input_ns = [0.020, 0.520]
 
 [[timing.port]]
 name = ["in_ready"]
@@ -59,7 +64,7 @@ output_ns = [0.0, 0.410]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.360]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["mac_ready"]
