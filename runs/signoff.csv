@@ -10,7 +10,7 @@ port_slice,exceptions,2
 port_slice,hold_slack_ns,-0.004996
 port_slice,period_ns,0.853
 port_slice,power_mw,23.7144
-port_slice,setup_slack_ns,0.024593
+port_slice,setup_slack_ns,-0.004612
 port_slice,synth_cells,24743
 port_slice,timed_endpoints,25018
 port_slice,wire_length_um,215792
