@@ -539,10 +539,11 @@ the flow's final netlists, ``build/port_slice/views/port_slice.v`` and
      - pass
      - 425 s
      - 18.3 s
-   * - final netlists
-     - not run, the flow has not written them yet
-     -
-     -
+   * - final slice netlist (``views/port_slice.v``) with the top's routed
+       netlist (written from its global-route database, see below)
+     - pass
+     - 752 s
+     - 21.3 s
 
 To show that it fails, we copied the RTL into ``build/`` and gave the slice
 one more time-base input stage (``TB_INPUT_STAGES`` one higher). The check
@@ -798,6 +799,37 @@ given for SS only, failed the check at SS::
     fast                 0            0        10913
     FAIL 56893 drivers without full parasitics at slow
 
+Final netlists
+--------------
+
+Both checks ran once more on the slice's final netlist view and on the
+top's netlist written from its global-route database without taps and fill.
+The top's ECO repair is off in this pass, so detailed routing adds no cell
+and that netlist holds the same cells as the top's ``6_final.v``. Both
+passed. The slice now has 5,500 scan flops in its four chains, because the
+restitch after the tree puts every flop on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+     - build, run
+   * - scan shift
+     - ``port_slice``: 4 chains of 1,375 flops, all inverting
+     - shifted
+     - 115 s, 0.1 s
+   * - scan shift
+     - ``cardoon_tre``: 20 chains, 34,902 flops, 81 to 4,274 long,
+       18 inverting
+     - shifted
+     - 425 s, 1.2 s
+   * - fixed latencies
+     - both, linked
+     - pass
+     - 752 s, 21.3 s
+
 Before each set was counted on its own, the same input showed no driver
 without parasitics at SS and failed on the 55,729 alone.
 
@@ -805,11 +837,10 @@ Not covered
 -----------
 
 * Scan: ``scan_out`` is not checked in functional mode, where the interface
-  leaves it open. The scan shift simulation checks shift only, not capture,
-  and has run on the placed and clock-tree databases, not yet on the final
-  ones.
-* The latency check has run on the RTL, the synthesized netlists and the
-  netlists after the clock tree, not yet on the final netlists.
+  leaves it open. The scan shift simulation checks shift only, not capture.
+* The final runs of the scan shift and latency checks took the top's netlist
+  from its global-route database, which has the same cells as its final
+  netlist only while the top's ECO repair stays off.
 * The SLVT and IR-drop check has not run on the final databases, and the top
   has no sign-off report with IR drop yet, so the sum over both levels is
   untested on real figures.
