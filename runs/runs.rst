@@ -211,6 +211,26 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers; sign-off drc and lvs passed
      - 11,859
      - 30,814
+   * - 19
+     - top-clock-route
+     - global route on the 79.488 um slice
+     - -174.8
+     - -758.4
+     - +3.3
+     - 0
+     - not run
+     - 75,643
+     - 37,868
+   * - 20
+     - top-clock-route
+     - detailed route, three iterations, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 5,295 router markers
+     - 75,643
+     - 37,868
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -239,3 +259,6 @@ Runs 16 to 18 are of the slice taken through detailed routing on 4 threads
 sign-off's where a sign-off run is named (the worst corner and mode), and
 the flow's own report otherwise. Cells include hold and repair buffers,
 taps and fill aside.
+
+Runs 19 and 20 are of the top on the routed slice's first views (the
+228.096 um die), with the flow's own timing at SS and FF.

@@ -169,3 +169,39 @@ wide metal, which needs 0.072 um, and with M5 closed above the pin there
 was no other way in. The abstract's signal pin holes are now 0.072 um wide
 of the pin, and pin access completes for all 1,275 pins of the floorplan.
 
+
+Capped detailed route
+---------------------
+
+With the pin holes fixed, the top was placed again on the 79.488 um slice
+(228.096 um die), given its tree against the slice's first routed views,
+and globally routed with no overflow. Global route read -174.8 ps at SS
+(TNS -758.4 ps) on the scan outputs of the far slices, whose nets run the
+length of the spine on M2 and M3 (one wire stage of 160.9 ps), and hold
++3.3 ps at FF.
+
+The first detailed route, on 6 threads, took 71 minutes for its first
+iteration and left 27,244 markers, and was stopped. The second, on 11
+threads and capped at three iterations, gave the same first iteration (the
+router repeats exactly at a fixed thread count) and then: ::
+
+   iteration   markers   minutes
+   0            27,244     32
+   1             6,530     50
+   2             5,295     48
+
+The router's cap counts from zero, so a fourth iteration began, and the
+run was stopped there to leave time for the records. The markers sit
+mostly on M3 (1,206 spacing, 601 shorts) and M2 (615 end-of-line
+keep-out), and fall by only a fifth from the second to the third
+iteration, so this route would not converge in a few more iterations.
+
+What failed or went unchecked
+-----------------------------
+
+No routed top database was written, so the top has no GDS, no full
+``signoff run``, no extracted parasitics for flat timing and no ECO. The
+cause of the markers has not been read from the router's report yet; the
+likely candidates are the spine's density and the long scan and
+configuration nets, which a denser spine or M4 to M7 for the long nets
+would relieve.
