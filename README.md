@@ -11,66 +11,100 @@ port, each with 4 streams and 9 `fakeregfile_128x64` macros (36 in all; the
 run record on sizing STREAMS explains why not the 68 that 8 streams would
 give).
 
-![Port slice at 4 streams, placed](doc/images/port_slice_placed.png)
+![Port slice at 4 streams, routed](doc/images/port_slice_routed.png)
 
-The placed port slice (79.056 x 155.52 um): logic to the west, the
-descriptor macro beside the merge and release logic, and one column pair of
-stream macros facing each other across a 14 um channel.
+The routed port slice (79.488 x 155.52 um, M5 in blue and M6 in green over
+the cell outlines): logic to the west, the descriptor macro beside the merge
+and release logic, and one column pair of stream macros facing each other
+across a 14 um channel. M6 carries signals only between the reserved tracks.
 
 ![Top level, placed](doc/images/cardoon_tre_placed.png)
 
-The placed top (flow/cardoon_tre/image.py on a DEF of `3_place.odb`): four
-slices around the spine, with the far row 8.64 um above the near row; the
-M7 to M9 straps cover the slices, and the spine's cells lie under its own
-grid.
+The placed top: four slices around the spine, with the far row 8.64 um above
+the near row; the M7 to M9 straps cover the slices, and the spine's cells lie
+under its own grid.
 
-**The design is not signed off.** Both levels are placed and have clock
-trees and global routes with no overflow; detailed routing of both is the
-next step. No level has
-been through a full `signoff run` yet.
+**The design is not signed off.** The port slice has been through a full
+`signoff run`: SIGNOFF OPEN, with 25 checks passed (DRC and LVS among them)
+and two open items, hold misses of up to 5 ps at some inputs and 39 pins over
+the slew limit. The top's first detailed route stopped after three iterations with 5,295
+markers, so the top has no GDS and no sign-off run yet.
+
+RTL freeze: the RTL was frozen at commit 89703b0, the last commit that
+changed `rtl/`. A later RTL change needs a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
-Figures from the bench come from `signoff run --only lock,design,bench` at
-commit 218d61f (CI layout, clean clone), and again unchanged after e196278. Physical figures come from the
-flow's own reports (SS 0.63 V 100 C with 5% OCV, 10% on the SRAMs, 26 ps setup
-uncertainty); they are not sign-off figures, and those that involve the SRAMs
-rest on their typical-only view and are estimates. The slice's physical run
-used the current RTL (4 streams, registered slice inputs, reset tree inside
-the slice).
+Sign-off figures are from `signoff run` (SS 0.63 V 100 C for setup, SS, TT
+and FF for hold, 5% OCV, 10% on the SRAMs). Flow figures come from the
+flow's own reports on its own extraction. Figures that involve the SRAMs
+rest on their typical-only view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice, after clock tree and global route | 853 ps, setup at SS | +5.4 ps setup; hold +9.5 ps FF; no overflow | slice flow `5_1_grt`, 456d962 |
-| main clock, top's own paths, placed | 853 ps | +2.9 ps (ideal clock, slices as black boxes) | top run 12, `runs/runs.rst` |
-| main clock, top after global route | 853 ps | +8.2 ps setup, hold +14.5 ps SS and -1.1 ps FF (one scan input); no overflow | top flow `5_1_grt`, d5b6642 |
+| main clock, slice | 853 ps | setup +24.6 ps on register paths, -4.6 ps at `scan_out[2]` against its rebudgeted share; hold -5.0 ps (TT), 47 endpoints at FF; open | slice sign-off run 4, f8e6c42 |
+| clock slew, slice | at most 60 ps at TT | 51.5 ps | slice sign-off run 4 |
+| skew at the slice's port registers | at most 42.65 ps | 37.3 ps at SS | slice sign-off run 4 |
+| slew, slice | at most 320 ps | 39 pins over at SS, worst 869 ps, open | slice sign-off run 4 |
+| DRC and LVS, slice | clean | both pass (0 markers beyond the stock classes) | slice sign-off run 4 |
+| static IR drop, slice | at most 1% | 0.50% | slice sign-off run 4 |
+| slice cells | about 24,000 | 24,743 synthesized, 30,814 placed with hold and repair buffers | slice sign-off run 4 |
+| slice utilization | 54% at floorplan | 60.2% routed | slice sign-off run 4 |
+| SLVT share, slice | at most 32% | 12.6% | slice flow report, 6_final |
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` |
 | launches on a 64-byte backlog | at most 6 cycles apart | 4.00 | bench `test=workload` |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126.00 | bench `test=workload` |
 | release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame | bench `test=latency` |
 | next winner | at most 6 cycles | asserted, max(6, beats) | bench `test=latency` |
-| slice cells as placed | about 24,000 | 24,620 (taps left out) | `runs/streams-sizing.rst`, 32a9482 |
-| slice starting utilization | 54% | 54.0% at floorplan | slice flow |
+| coverage, lines and branches | 90% | slice 100% / 100% | slice sign-off run 4 |
+| mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 4 |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| SLVT share, slice | at most 32% | 18.9% placed | slice flow report |
-| coverage, lines and branches | 90% | top 99.8% / 99.6%, slice 100% / 100% | `signoff --only coverage` after e196278 |
-| mutants | 26 of 30, 14 of 20 | top 27 / 19, slice 28 / 18 | `signoff --only mutants` after e196278 |
-| static IR drop | 1% slice, 2% top | not run | |
-| flat timing across both levels | every target | not run | |
-| DRC, LVS | clean | not run | |
+| main clock, top, global route | 853 ps | -174.8 ps at SS on the far slices' scan outputs; hold +3.3 ps at FF; no overflow | top flow `5_1_grt`, run 19 |
+| detailed route, top | no marker | 5,295 markers after three iterations, stopped; no routed database | run 20, `runs/top-clock-route.rst` |
+| flat timing, both levels | every target | setup -255.2 ps (`u_slice2/cfg_*`), hold -10.4 ps at FF (`u_slice2/in_*`), on the top's global-route estimate; shift mode passes | `scripts/flat_timing.tcl`, before the rebudget |
+| slice mean clock arrival against the top's | within 42.65 ps | 5.5 to 25.5 ps earlier | same flat run |
+| fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
+| static IR drop, top | at most 2% | not run | |
+| DRC, LVS, top | clean | not run | |
+
+Slice sign-off run 4 is `signoff run signoff/port_slice.toml --record` on
+the slice built by `make port_slice-final` (final database of 16:50 from the
+flow at 6463884), with the rebudgeted constraints of f8e6c42; its record is
+in `runs/signoff.csv`. Run 3, before the rebudget, differed only in that
+`scan_out[2]` met its old share. Top figures are the flow's own.
 
 ## Open
 
-- Routing, GDS and the full sign-off runs of both levels, flat timing, the
-  one rebudget of the slice constraints and RTL freeze are still to come.
-- The top misses FF hold by 1.1 ps on one scan input after global route.
+- The top: its detailed route does not converge (27,244, 6,530 and 5,295
+  markers after three iterations, mostly M2 and M3), so it has no routed
+  database, GDS, ECO, full `signoff run` or extracted parasitics yet. Its
+  global route misses setup by 174.8 ps on the far slices' scan outputs.
+- Flat timing has run only on the top's global-route estimate. It drove the
+  one rebudget (configuration inputs and scan ports, `doc/budget.rst`,
+  section Rebudget); the set is frozen, and flat timing on the routed top
+  is still to come. It also showed hold misses of up to 10.4 ps at
+  `u_slice2/in_*`, which are the top's to mend.
+- The slice (`signoff/pending`): hold misses of at most 5.0 ps at some inputs,
+  `scan_out[2]` 4.6 ps over its rebudgeted output share, and 39 pins over
+  the slew limit on the write-data nets to the four streams' chunk
+  registers. A second ECO that split long nets at 40 um touched 9,522 nets
+  and grew the wirelength by 20%, so it was stopped.
+- The slice's flow and sign-off disagree by tens of ps on port timing (the
+  flow read 78 ps of hold slack at `tb_ns` where sign-off read -3.5 ps), so
+  the flow's margins do not yet protect the ports.
+- Synthesis output is not byte-stable from run to run (the same cells in a
+  different order), so a rebuild can place differently.
+- `make check-targets` has not run on final databases of both levels, and
+  the top has no sign-off IR-drop figure for the sum over both levels.
 
 ## Use
 
 ```
-make test        # what CI runs (about 30 minutes on 4 threads)
-make signoff     # every level from a clean checkout to GDS, then sign-off (hours)
-make port_slice-place cardoon_tre-place    # the flow through placement
+make test        # what CI runs (about 25 minutes on 4 threads)
+make signoff     # every level from a clean checkout to GDS, then sign-off and the own checks (hours)
+make port_slice-final    # the slice to GDS and its views under build/port_slice/views
+make flat-timing check-latency scan-shift check-floorplan check-targets    # own checks
 ```
 
 `make test` runs the sign-off command's lock, design, bench, coverage and
@@ -93,7 +127,7 @@ Icarus Verilog and KLayout, and OpenROAD-flow-scripts' ASAP7 platform in
 | `model/` | Python reference model and the program generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree and routing |
-| `scripts/` | own checks: floorplan, fixed latencies, scan shift |
+| `scripts/` | own checks: floorplan, fixed latencies, scan shift, flat timing, SLVT share and IR drop over both levels |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, review, budgets, floorplan, verification, integration notes |
 | `runs/` | run table and records |
