@@ -3,5 +3,7 @@
 # nothing may be written from that session afterwards
 read_db $::env(INPUT_DB)
 set_thread_count $::env(THREADS)
+source flow/cut_resistance.tcl
+set_cut_resistance $::env(FLOW_HOME)/platforms/asap7
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(SPEF)

@@ -32,7 +32,19 @@ if {[info exists clock_tree_built]} {
 if {![info exists sdc_file]} {
   set sdc_file $sdc_func
 }
-tee -variable sdc_messages "read_sdc $sdc_file"
+
+# The port budgets count from the register nearest the mean clock arrival
+# at every corner, which the SDC picks as it is read. On a routed database
+# that is only right once the parasitics are in: read without them, the
+# register picked at SS sat 73 ps after the mean at FF, and the flow read
+# +65 ps of hold at an input where sign-off read -4.4 ps. Stages that read
+# a SPEF set parasitics_first, read it, and then call read_constraints.
+proc read_constraints {} {
+  tee -variable ::sdc_messages "read_sdc $::sdc_file"
+}
+if {![info exists parasitics_first] || !$parasitics_first} {
+  read_constraints
+}
 
 # The platform estimates clock wires at 51 ohm/um, and the tree runs on M5
 source $platform/setRC.tcl

@@ -10,17 +10,21 @@ if {$stage eq "3_place"} {
 } else {
   set corners {ss tt ff}
   set clock_tree_built 1
+  set parasitics_first 1
   source flow/load.tcl
 
   # The DEF for the GDS is written first, because extraction drops the
   # router's patches from the database in memory
   write_def $results/$stage.def
-  set_propagated_clock [all_clocks]
+  source flow/cut_resistance.tcl
+  set_cut_resistance $platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/$stage.spef
   foreach corner $corners {
     read_spef -corner $corner $results/$stage.spef
   }
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 set report $results/${stage}_report.txt
 set block [ord::get_db_block]

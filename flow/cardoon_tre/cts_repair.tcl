@@ -2,14 +2,16 @@
 
 set input_db 4_1_scan.odb
 set clock_tree_built 1
+set parasitics_first 1
 source flow/cardoon_tre/open.tcl
 source flow/cardoon_tre/clocking.tcl
+estimate_parasitics -placement
+read_constraints
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -global -left $place_pad -right $place_pad
-estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin

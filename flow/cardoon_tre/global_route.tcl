@@ -2,15 +2,19 @@
 
 set input_db 4_cts.odb
 set clock_tree_built 1
+set parasitics_first 1
 source flow/cardoon_tre/open.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $results/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_constraints
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $synth_dont_use
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $results/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
 
 # Repair on the routed estimate. Incremental routing starts ahead of each
 # round, so that it routes again every net that the round changes or moves.

@@ -18,8 +18,17 @@ read_db $results/$input_db
 
 # With the tree built, the port budgets count from the registers' mean
 # clock arrival, which the SDC finds once the clocks are propagated
+# The register that the budgets count from is picked as the SDC is read,
+# nearest the mean at both corners on the session's parasitics, so stages
+# that have parasitics set parasitics_first, estimate or read them, and call
+# read_constraints (flow/load.tcl has the case that showed it)
 set ::clock_tree_built [expr {[info exists clock_tree_built] && $clock_tree_built}]
-tee -variable sdc_messages "read_sdc $sdc_func"
+proc read_constraints {} {
+  tee -variable ::sdc_messages "read_sdc $::sdc_func"
+}
+if {![info exists parasitics_first] || !$parasitics_first} {
+  read_constraints
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
