@@ -75,8 +75,16 @@ set scan_skip_pattern {*.stage1*}
 set region_channel {g_link* u_time_base.* time_ns* tb_ns*}
 set region_channel_half 24.0
 
+# Power grid: one V1 cut between a row's M1 and M2 rails every
+# rail_cut_pitch, as in the slice
+set rail_cut_pitch 0.54
+set m5_pitch 5.4
+
 # Placement
-set place_density 0.60
+# The first detailed route left 200 to 400 markers in every 10 um square
+# of the spine where placement had reached 60 to 80%, and a tenth of that
+# where it was under 50% (Top detailed route, section Markers)
+set place_density 0.55
 set place_pad 1
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -100,12 +108,13 @@ set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 50
 
-# Routing. The first detailed route took 71 minutes an iteration on 6
-# threads and left 27,244 markers after the first, so the router stops after
-# three iterations and reports what is left, and the ECO's repair is off
-# until the route converges.
-set route_adjustment 0.15
-set route_iterations 3
-set eco_repair 0
+# Routing. The router stops after route_iterations and reports what is
+# left, so that a route that does not converge ends in hours, not days.
+# Capacity held back from global routing on each layer. M2 and M3 carry
+# the pin access; at a flat 0.15 they were filled to where the router left
+# most of its markers on them, so they keep the slice's 0.5 and 0.4.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set route_iterations 12
+set eco_repair 1
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set rcx_rules $platform/rcx_patterns.rules

@@ -3,10 +3,8 @@
 
 set input_db 5_2_route.odb
 set clock_tree_built 1
+set parasitics_first 1
 source flow/cardoon_tre/open.tcl
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 
 proc violations {} {
@@ -26,6 +24,10 @@ proc violations {} {
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_route.spef
 }
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $synth_dont_use
 report_stage_timing $results/6_1_before_timing.txt
 
 if {$eco_repair && [violations]} {
@@ -37,7 +39,9 @@ if {$eco_repair && [violations]} {
 
   remove_fillers
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin

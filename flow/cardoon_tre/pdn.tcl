@@ -69,11 +69,18 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+# M5 at the slice's pitch. At 2.16 um, the M3 and M4 pads of the M2-to-M5
+# stacks were one side of 4,324 markers after the first detailed route's
+# first iteration (Top detailed route, section Markers).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The two rails of a row lie on top of each other. A cut at every site put
+# 2.35 million V1 shapes in the top's router, against 0.14 million in the
+# slice, whose grid has one cut every rail_cut_pitch (Top detailed route,
+# section Markers)
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $rail_cut_pitch
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

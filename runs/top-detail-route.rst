@@ -1,0 +1,61 @@
+Top detailed route
+==================
+
+Run 20 (Top clock tree and routing on the 4-stream slice, section Global
+route) took the top's global route into the detailed router, which left
+27,244, 6,530 and 5,295 markers after its first three iterations, at 32 to
+63 minutes an iteration on 11 threads and about 22 GB. It was stopped without a database. This
+record is of the diagnosis that followed and of the fixes that went into
+the next run.
+
+Markers
+-------
+
+The router's first iteration was run again on the same global route with
+its marker report written (10 threads, 46 minutes, the same 27,244
+markers). By kind and layer::
+
+   4581 Lef58EolKeepOut M2      2134 Short M3
+   2771 Metal Spacing   M3      2133 Short M2
+   2485 Recheck         M2      1989 Recheck M3
+   1667 Lef58EolKeepOut M3      1553 Lef58EolKeepOut M4
+
+4,605 markers have a supply net on one side, and 4,324 of those lie on M3
+and M4. The only supply shapes on those layers in the spine are the pads
+of the M2-to-M5 via stacks, one at each M5 strap on every second rail, and
+the M5 straps stood 2.16 um apart, against the slice's 5.4 um.
+
+Counted in 10 um squares, the markers follow the placement density. Where
+the spine's cells filled 60 to 80% of each 5 um bin (the south half, and
+the band just north of the channel region), each square held 200 to 400
+markers, and up to 966 at the channel region's north edge, where the far
+ports' logic meets the region's. Where the cells filled under 50% (north of
+y = 230 um) a square held 1 to 130.
+
+The router's region query counted 2,353,367 V1 shapes at the top, against
+143,546 in the slice. The top's grid joined each row's M1 and M2 rails with
+a cut at every site, which the slice's grid had given up for the same
+reason (First routed slice and its sign-off run, section Routing): one cut every 0.54 um.
+
+The global route had a flat layer adjustment of 0.15, so that M2 and M3,
+the pin-access layers, were filled to 21% and 36% on average and much more
+in the spine, while M4 to M7 carried 2 to 24%::
+
+   M2   790138  166067  21.02%     M5   727693  173531  23.85%
+   M3   987662  359857  36.44%     M6   368039    5899   1.60%
+   M4   782436  116176  14.85%     M7   516727   52771  10.21%
+
+Fixes for the next run
+----------------------
+
+All from the floorplan on, in one run:
+
+- one V1 cut between a row's rails every 0.54 um (rail_cut_pitch);
+- M5 straps at 5.4 um, the slice's pitch (m5_pitch);
+- global-route adjustments of 0.5 on M2 and 0.4 on M3 as in the slice, 0.2
+  on M4 and M5 and 0.15 on M6 and M7 (route_adjustments);
+- a placement density of 0.55 in place of 0.60 (place_density).
+
+The constraints are now read after the parasitics in every stage that has
+them (Slice port hold and extraction), so the top's repair sees the same
+port budgets as sign-off.
