@@ -98,6 +98,13 @@ set macro_clock_gate ICGx5_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
 set slew_margin 20
+# Long nets over the slew limit after routing are split into groups of loads
+# no wider than split_span (um), or of at most split_fanout loads where all
+# lie within that span, each behind a split_buffer. After the first such ECO
+# the scan enable's branches were still up to 34 ps over the limit.
+set split_fanout 16
+set split_span 30
+set split_buffer BUFx4_ASAP7_75t_R
 
 # Routing. M1 carries only the cells' pins and rails. M6 is the only
 # horizontal layer over the macros, so it must stay open to signals.
