@@ -231,6 +231,36 @@ SRAMs rest on their typical-only view and are estimates.
      - 5,295 router markers
      - 75,643
      - 37,868
+   * - 21
+     - slice-port-hold
+     - ECO with via resistance and constraints after the SPEF
+     - +24.5
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers; 50 pins over the slew limit
+     - 11,859
+     - not kept
+   * - 22
+     - slice-port-hold
+     - sign-off runs 5 and 6 after the ECO that splits slow nets
+     - +25.7
+     - 0
+     - +7.1
+     - 0
+     - 0 router markers; sign-off drc and lvs passed
+     - 11,859
+     - 31,099
+   * - 23
+     - top-detail-route
+     - detailed route, first iteration again with its report
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 27,244 router markers
+     - 75,643
+     - 37,868
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -262,3 +292,9 @@ taps and fill aside.
 
 Runs 19 and 20 are of the top on the routed slice's first views (the
 228.096 um die), with the flow's own timing at SS and FF.
+
+Runs 21 and 22 are of the slice's ECO on its routed database of run 18,
+with the kit's via resistance in the flow's extraction and the constraints
+read after the parasitics. Run 21's figures are the flow's own report, run
+22's are sign-off's (run 6, SIGNOFF PASS). Run 23 repeated run 20's first
+router iteration to write its marker report.

@@ -59,3 +59,46 @@ All from the floorplan on, in one run:
 The constraints are now read after the parasitics in every stage that has
 them (Slice port hold and extraction), so the top's repair sees the same
 port budgets as sign-off.
+
+Second run: global route
+------------------------
+
+With those fixes the placement's 5 um bins held 40 to 55% cells (most
+pins in one bin: 511, against 793), and the tree stage ended at +11.4 ps
+of setup and +0.8 ps of hold at FF with 4,039 hold buffers. The global
+router then spent over an hour in its congestion iterations (1.5 minutes
+each) without clearing its overflow. It printed no overflow figure on the
+way, but it dropped the tree's double-spacing rule from one clock net at
+the end of each round (GRT-0273): of 301 such nets, one a round of 20 to
+100 iterations. Two runs beside it, with M2/M3 adjustments of 0.5/0.4 and
+of 0.25/0.2, behaved alike. The rule is now taken off every tree net before
+the route, and the router stops after 20 iterations and hands what is left
+to the detailed router. That route, in 11 minutes, left::
+
+   M2   461429  122931  26.64%   9 /  1 / 1424
+   M3   724949  307143  42.37%   1 / 22 / 2990
+   M4   727288  163193  22.44%  11 /  1 /  958
+   M5   704080  249718  35.47%   1 / 10 / 1137
+   M6   368039   14089   3.83%   6 /  1 /  293
+   M7   516727   79467  15.38%   0 /  5 /  316
+   Total                         28 / 40 / 7118
+
+All of it lies between y = 170 and 200 um, around the far slices' inner
+lower corners (x = 71 to 83 um and 144 to 154 um) and along the channel
+region's north edge. 5,055 of the 7,009 overflowing tracks are in cells of
+no capacity, where nets from the channel region run over a far slice's
+corner, whose abstract blocks M1 to M5, on their way to its pins or down
+the spine's edge (``cfg_start[163]`` among them).
+
+The repair that followed the route, with incremental routing open, sent
+the router through its congestion iterations again for each buffer that it
+placed (``grt::updateDirtyRoutes`` under ``repairNetWire``), and had not
+finished its first round after 27 minutes. It was stopped; the global-route
+stage now only routes while overflow is left (grt_repair), and timing is
+repaired on the routed database's extraction by the ECO stage.
+
+The route without repair, on its own estimate (flow report ``5_1_grt``):
+setup -45.6 ps at SS (TNS -475.8 ps), on the far link's ``in_valid`` to
+the port FIFO's select registers, launched 110 ps later than captured;
+hold -79.6 ps at SS and -68.7 ps at FF. The far slices' scan outputs no
+longer lead the list.

@@ -114,6 +114,10 @@ set hold_buffer_percent 50
 # the pin access; at a flat 0.15 they were filled to where the router left
 # most of its markers on them, so they keep the slice's 0.5 and 0.4.
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set route_congestion_iterations 20
+# Timing repair on the global route's estimate, off while overflow is left
+# (the global-route script gives the reason)
+set grt_repair 0
 set route_iterations 12
 set eco_repair 1
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

@@ -24,11 +24,10 @@ The placed top: four slices around the spine, with the far row 8.64 um above
 the near row; the M7 to M9 straps cover the slices, and the spine's cells lie
 under its own grid.
 
-**The design is not signed off.** The port slice has been through a full
-`signoff run`: SIGNOFF OPEN, with 25 checks passed (DRC and LVS among them)
-and two open items, hold misses of up to 5 ps at some inputs and 39 pins over
-the slew limit. The top's first detailed route stopped after three iterations with 5,295
-markers, so the top has no GDS and no sign-off run yet.
+**The design is not signed off.** The port slice is: its sign-off run 6
+(`signoff run signoff/port_slice.toml --record`) gave SIGNOFF PASS, 27
+checks passed, DRC and LVS among them. The top has not been through a full
+sign-off run: its detailed route has not yet converged.
 
 RTL freeze: the RTL was frozen at commit 89703b0, the last commit that
 changed `rtl/`. A later RTL change needs a reason from a report, a review or
@@ -43,22 +42,22 @@ rest on their typical-only view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slice | 853 ps | setup +24.6 ps on register paths, -4.6 ps at `scan_out[2]` against its rebudgeted share; hold -5.0 ps (TT), 47 endpoints at FF; open | slice sign-off run 4, f8e6c42 |
-| clock slew, slice | at most 60 ps at TT | 51.5 ps | slice sign-off run 4 |
-| skew at the slice's port registers | at most 42.65 ps | 37.3 ps at SS | slice sign-off run 4 |
-| slew, slice | at most 320 ps | 39 pins over at SS, worst 869 ps, open | slice sign-off run 4 |
-| DRC and LVS, slice | clean | both pass (0 markers beyond the stock classes) | slice sign-off run 4 |
-| static IR drop, slice | at most 1% | 0.50% | slice sign-off run 4 |
-| slice cells | about 24,000 | 24,743 synthesized, 30,814 placed with hold and repair buffers | slice sign-off run 4 |
-| slice utilization | 54% at floorplan | 60.2% routed | slice sign-off run 4 |
-| SLVT share, slice | at most 32% | 12.6% | slice flow report, 6_final |
+| main clock, slice | 853 ps | setup +25.7 ps (SS), hold +7.1 ps (FF), all modes and corners | slice sign-off run 6, flow at 187997b |
+| clock slew, slice | at most 60 ps at TT | 51.7 ps | slice sign-off run 6 |
+| skew at the slice's port registers | at most 42.65 ps | 38.4 ps | slice sign-off run 6 |
+| slew, slice | at most 320 ps | no pin over | slice sign-off run 6 |
+| DRC and LVS, slice | clean | both pass (0 markers beyond the stock classes) | slice sign-off run 6 |
+| static IR drop, slice | at most 1% | 0.50% | slice sign-off run 6 |
+| slice cells | about 24,000 | 24,743 synthesized, 31,099 placed with hold and repair buffers | slice sign-off run 6 |
+| slice utilization | 54% at floorplan | 60.4% routed | slice sign-off run 6 |
+| SLVT share, slice | at most 32% | 12.5% (3,872 of 31,099) | slice flow report, 6_final of run 22 |
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` |
 | launches on a 64-byte backlog | at most 6 cycles apart | 4.00 | bench `test=workload` |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126.00 | bench `test=workload` |
 | release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame | bench `test=latency` |
 | next winner | at most 6 cycles | asserted, max(6, beats) | bench `test=latency` |
-| coverage, lines and branches | 90% | slice 100% / 100% | slice sign-off run 4 |
-| mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 4 |
+| coverage, lines and branches | 90% | slice 100% / 100% | slice sign-off run 6 |
+| mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 6 |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | main clock, top, global route | 853 ps | -174.8 ps at SS on the far slices' scan outputs; hold +3.3 ps at FF; no overflow | top flow `5_1_grt`, run 19 |
 | detailed route, top | no marker | 5,295 markers after three iterations, stopped; no routed database | run 20, `runs/top-clock-route.rst` |
@@ -68,11 +67,13 @@ rest on their typical-only view and are estimates.
 | static IR drop, top | at most 2% | not run | |
 | DRC, LVS, top | clean | not run | |
 
-Slice sign-off run 4 is `signoff run signoff/port_slice.toml --record` on
-the slice built by `make port_slice-final` (final database of 16:50 from the
-flow at 6463884), with the rebudgeted constraints of f8e6c42; its record is
-in `runs/signoff.csv`. Run 3, before the rebudget, differed only in that
-`scan_out[2]` met its old share. Top figures are the flow's own.
+Slice sign-off run 6 is `signoff run signoff/port_slice.toml --record` on
+the slice built by `make port_slice-final` with the flow at 187997b (run 22
+in `runs/runs.rst`); its figures are in `runs/signoff.csv`. Run 4, before
+the flow read its constraints after the parasitics and put the kit's via
+resistance into its extraction, had hold misses of up to 5.0 ps and 39 pins
+over the slew limit (`runs/slice-port-hold.rst`). Top figures are the
+flow's own.
 
 ## Open
 
@@ -85,14 +86,6 @@ in `runs/signoff.csv`. Run 3, before the rebudget, differed only in that
   section Rebudget); the set is frozen, and flat timing on the routed top
   is still to come. It also showed hold misses of up to 10.4 ps at
   `u_slice2/in_*`, which are the top's to mend.
-- The slice (`signoff/pending`): hold misses of at most 5.0 ps at some inputs,
-  `scan_out[2]` 4.6 ps over its rebudgeted output share, and 39 pins over
-  the slew limit on the write-data nets to the four streams' chunk
-  registers. A second ECO that split long nets at 40 um touched 9,522 nets
-  and grew the wirelength by 20%, so it was stopped.
-- The slice's flow and sign-off disagree by tens of ps on port timing (the
-  flow read 78 ps of hold slack at `tb_ns` where sign-off read -3.5 ps), so
-  the flow's margins do not yet protect the ports.
 - Synthesis output is not byte-stable from run to run (the same cells in a
   different order), so a rebuild can place differently.
 - `make check-targets` has not run on final databases of both levels, and
