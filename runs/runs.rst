@@ -261,6 +261,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 27,244 router markers
      - 75,643
      - 37,868
+   * - 24
+     - top-detail-route
+     - detailed route, first iteration, stopped
+     - -45.6
+     - -475.8
+     - -79.6
+     - 7,118
+     - 176,314 router markers
+     - 75,643
+     - 39,165
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -298,3 +308,9 @@ with the kit's via resistance in the flow's extraction and the constraints
 read after the parasitics. Run 21's figures are the flow's own report, run
 22's are sign-off's (run 6, SIGNOFF PASS). Run 23 repeated run 20's first
 router iteration to write its marker report.
+
+Run 24 is of the top with the grid, density and layer adjustments of the
+Top detailed route record, and the tree's spacing rule taken off before
+global routing. Its WNS, TNS and hold are the flow's own on the global
+route's estimate with no repair at that stage, and its cells include the
+tree's 4,039 hold buffers.

@@ -102,3 +102,53 @@ setup -45.6 ps at SS (TNS -475.8 ps), on the far link's ``in_valid`` to
 the port FIFO's select registers, launched 110 ps later than captured;
 hold -79.6 ps at SS and -68.7 ps at FF. The far slices' scan outputs no
 longer lead the list.
+
+Second run: detailed route
+--------------------------
+
+The router's first iteration on that global route (12 threads, 21 minutes,
+its marker report written) ended at 176,314 markers. In the spine they
+fell to 20 to 110 in each 10 um square, from 200 to 400 in the first run,
+but 42,409 of the report's 50,498 entries lay in the two corners where the
+global route had overflowed (y = 170 to 200 um, x = 70 to 90 and 140 to 160
+um), 40,251 of them inside a far slice's outline: mostly M4, M6, V6 and M7,
+on short nets of the channel region's registers (a skid register's QN to
+the next scan input and an inverter 6 um away, for one) that the guides had
+sent over the slice. The route was stopped after that iteration.
+
+Third run: global route
+-----------------------
+
+The same tree database, routed globally twice more beside it with the rule
+off and 20 congestion iterations at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment M2 / M3 / M4 to M7
+     - extra iterations
+     - overflow
+     - runtime
+     - M2 / M3 usage
+   * - 0.5 / 0.4 / 0.2, 0.2, 0.15, 0.15
+     - 20, then stopped
+     - 7,118
+     - 11 min
+     - 26.6% / 42.4%
+   * - 0.3 / 0.25 / 0.15
+     - 12
+     - 0
+     - 4.8 min
+     - 22.2% / 37.1%
+   * - 0.15 flat
+     - 5
+     - 0
+     - 1.8 min
+     - 19.7% / 34.9%
+
+The slice's adjustments held back too much of the spine's edge columns, so
+the router sent the far slices' nets over their corners. The flow now
+holds back 0.3 on M2 and 0.25 on M3, which keeps the most room for pin
+access that routed without overflow. Its estimate, with no repair at that
+stage: setup +6.5 ps at SS, hold +6.8 ps at SS and -12.4 ps at FF. The
+detailed route was started on it (run 25).

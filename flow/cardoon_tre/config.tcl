@@ -111,14 +111,17 @@ set hold_buffer_percent 50
 # Routing. The router stops after route_iterations and reports what is
 # left, so that a route that does not converge ends in hours, not days.
 # Capacity held back from global routing on each layer. M2 and M3 carry
-# the pin access; at a flat 0.15 they were filled to where the router left
-# most of its markers on them, so they keep the slice's 0.5 and 0.4.
-set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+# the pin access, so they keep more than the rest. The slice's 0.5 and 0.4
+# left 7,118 tracks of overflow at the far slices' inner corners, and the
+# detailed router put 84% of its markers there; 0.3 and 0.25 routed with
+# none (Top detailed route, section Third run: global route).
+set route_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 20
 # Timing repair on the global route's estimate, off while overflow is left
 # (the global-route script gives the reason)
 set grt_repair 0
 set route_iterations 12
 set eco_repair 1
+set eco_congestion_iterations 2
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set rcx_rules $platform/rcx_patterns.rules

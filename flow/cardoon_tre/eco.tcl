@@ -42,7 +42,10 @@ if {$eco_repair && [violations]} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
+  # The global route's overflow is left to the detailed router, and each
+  # change in the repair routes its nets again: a few congestion iterations
+  # serve there, as the default sent every buffer through dozens
+  global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
@@ -83,7 +86,8 @@ if {$eco_repair && [violations]} {
   }
   puts "ECO: [dict size $touched] nets to route again"
 
-  global_route -end_incremental -congestion_report_file $results/6_1_congestion.rpt
+  global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
+    -congestion_report_file $results/6_1_congestion.rpt
   detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   filler_placement $fill_cells
   global_connect

@@ -59,8 +59,8 @@ rest on their typical-only view and are estimates.
 | coverage, lines and branches | 90% | slice 100% / 100% | slice sign-off run 6 |
 | mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 6 |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| main clock, top, global route | 853 ps | -174.8 ps at SS on the far slices' scan outputs; hold +3.3 ps at FF; no overflow | top flow `5_1_grt`, run 19 |
-| detailed route, top | no marker | 5,295 markers after three iterations, stopped; no routed database | run 20, `runs/top-clock-route.rst` |
+| main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
+| detailed route, top | no marker | not converged: 5,295 markers after three iterations (run 20), 176,314 after one (run 24); no routed database | `runs/top-detail-route.rst` |
 | flat timing, both levels | every target | setup -255.2 ps (`u_slice2/cfg_*`), hold -10.4 ps at FF (`u_slice2/in_*`), on the top's global-route estimate; shift mode passes | `scripts/flat_timing.tcl`, before the rebudget |
 | slice mean clock arrival against the top's | within 42.65 ps | 5.5 to 25.5 ps earlier | same flat run |
 | fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
@@ -77,10 +77,14 @@ flow's own.
 
 ## Open
 
-- The top: its detailed route does not converge (27,244, 6,530 and 5,295
-  markers after three iterations, mostly M2 and M3), so it has no routed
-  database, GDS, ECO, full `signoff run` or extracted parasitics yet. Its
-  global route misses setup by 174.8 ps on the far slices' scan outputs.
+- The top: no detailed route has converged yet, so it has no routed
+  database, GDS, ECO, full `signoff run` or extracted parasitics. The first
+  route left 5,295 markers after three iterations, in proportion to
+  placement density; the grid, density and layer adjustments were changed
+  for it. The next global route, with the slice's M2/M3 adjustments,
+  overflowed at the far slices' inner corners, and the router's first
+  iteration ended at 176,314 markers, 84% of them there. With 0.3 and 0.25
+  the global route has no overflow (`runs/top-detail-route.rst`).
 - Flat timing has run only on the top's global-route estimate. It drove the
   one rebudget (configuration inputs and scan ports, `doc/budget.rst`,
   section Rebudget); the set is frozen, and flat timing on the routed top
