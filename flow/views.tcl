@@ -21,16 +21,22 @@ if {$part eq "netlist"} {
   set corners [list $part]
   set sdc_file $views/port_slice.model.sdc
   set clock_tree_built 1
+  set parasitics_first 1
 }
 
 set input_db 6_final.odb
 source flow/load.tcl
 
 if {$part ne "netlist"} {
-  set_propagated_clock [all_clocks]
+  # The kit's via resistance, and the constraints once the parasitics are
+  # in, as in every other extraction of the flow
+  source flow/cut_resistance.tcl
+  set_cut_resistance $platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/port_slice_$part.spef
   read_spef -corner $part $views/port_slice_$part.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
   write_timing_model -library_name port_slice_$part -cell_name port_slice $views/port_slice_$part.lib
   exit
 }
