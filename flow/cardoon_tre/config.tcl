@@ -123,5 +123,10 @@ set grt_repair 0
 set route_iterations 12
 set eco_repair 1
 set eco_congestion_iterations 2
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Fill of every flavour in use, since each implant needs its own: with RVT
+# fill alone the fill step stopped (DPL-0050, no fillers for LVTN)
+set fill_cells {}
+foreach flavour {L R} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 set rcx_rules $platform/rcx_patterns.rules
