@@ -271,6 +271,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 176,314 router markers
      - 75,643
      - 39,165
+   * - 25
+     - top-detail-route
+     - detailed route, converged; fill failed, no database
+     - +6.5
+     - 0
+     - -12.4
+     - 0
+     - 0 router markers
+     - 75,643
+     - 39,165
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -313,4 +323,5 @@ Run 24 is of the top with the grid, density and layer adjustments of the
 Top detailed route record, and the tree's spacing rule taken off before
 global routing. Its WNS, TNS and hold are the flow's own on the global
 route's estimate with no repair at that stage, and its cells include the
-tree's 4,039 hold buffers.
+tree's 4,039 hold buffers. Run 25 has M2 and M3 adjustments of 0.3 and
+0.25; its WNS and hold are the global route's estimate, before the ECO.

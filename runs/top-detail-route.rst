@@ -152,3 +152,19 @@ holds back 0.3 on M2 and 0.25 on M3, which keeps the most room for pin
 access that routed without overflow. Its estimate, with no repair at that
 stage: setup +6.5 ps at SS, hold +6.8 ps at SS and -12.4 ps at FF. The
 detailed route was started on it (run 25).
+
+Third run: detailed route
+-------------------------
+
+On that global route the router converged (run 25, 14 threads)::
+
+   iteration   0       1      2     3    4    5    6
+   markers     15,110  2,167  1,294  21   2    2    0
+
+The first iteration took 14 minutes and the whole route 39, against 32 to
+63 minutes an iteration in run 20. The stage then stopped in fill: the top
+offered RVT fill only, and the fill step found none for the LVT cells'
+implant (``[ERROR DPL-0050] No fillers found for LVTN``). The database was
+not written, since the stage wrote it only after fill. The fill now has
+both flavours in use, the stage writes the routed database before it
+fills, and the route was started again (run 26).

@@ -27,7 +27,8 @@ under its own grid.
 **The design is not signed off.** The port slice is: its sign-off run 6
 (`signoff run signoff/port_slice.toml --record`) gave SIGNOFF PASS, 27
 checks passed, DRC and LVS among them. The top has not been through a full
-sign-off run: its detailed route has not yet converged.
+sign-off run: its detailed route has converged once, but that database was
+lost in the fill step that followed.
 
 RTL freeze: the RTL was frozen at commit 89703b0, the last commit that
 changed `rtl/`. A later RTL change needs a reason from a report, a review or
@@ -60,7 +61,7 @@ rest on their typical-only view and are estimates.
 | mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 6 |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
-| detailed route, top | no marker | not converged: 5,295 markers after three iterations (run 20), 176,314 after one (run 24); no routed database | `runs/top-detail-route.rst` |
+| detailed route, top | no marker | 0 markers after seven iterations (run 25; its fill step failed, no database kept); earlier 5,295 after three (run 20) | `runs/top-detail-route.rst` |
 | flat timing, both levels | every target | setup -255.2 ps (`u_slice2/cfg_*`), hold -10.4 ps at FF (`u_slice2/in_*`), on the top's global-route estimate; shift mode passes | `scripts/flat_timing.tcl`, before the rebudget |
 | slice mean clock arrival against the top's | within 42.65 ps | 5.5 to 25.5 ps earlier | same flat run |
 | fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
@@ -77,14 +78,12 @@ flow's own.
 
 ## Open
 
-- The top: no detailed route has converged yet, so it has no routed
-  database, GDS, ECO, full `signoff run` or extracted parasitics. The first
-  route left 5,295 markers after three iterations, in proportion to
-  placement density; the grid, density and layer adjustments were changed
-  for it. The next global route, with the slice's M2/M3 adjustments,
-  overflowed at the far slices' inner corners, and the router's first
-  iteration ended at 176,314 markers, 84% of them there. With 0.3 and 0.25
-  the global route has no overflow (`runs/top-detail-route.rst`).
+- The top: its detailed route converged (0 markers after seven
+  iterations, 39 minutes on 14 threads, run 25), but the stage stopped in
+  fill, which offered no LVT filler, before it wrote the database. With the
+  fill mended the route runs again; until it ends the top has no routed
+  database, ECO, GDS, full `signoff run` or extracted parasitics. The
+  earlier routes and what changed between them: `runs/top-detail-route.rst`.
 - Flat timing has run only on the top's global-route estimate. It drove the
   one rebudget (configuration inputs and scan ports, `doc/budget.rst`,
   section Rebudget); the set is frozen, and flat timing on the routed top
@@ -94,6 +93,13 @@ flow's own.
   different order), so a rebuild can place differently.
 - `make check-targets` has not run on final databases of both levels, and
   the top has no sign-off IR-drop figure for the sum over both levels.
+- The top's clock tree was balanced against the slice's views of run 22
+  before their extraction had via resistance; the views were written again
+  with it, and the top's tree has not been balanced against those.
+- The top's global-route stage does no timing repair while overflow is
+  left, and its routed database's ECO is not yet run.
+- Repeated code (`duplicates`): the lock-and-reroute block of the two ECO
+  scripts, and the flop swap of the two scan scripts.
 
 ## Use
 
