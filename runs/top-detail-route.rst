@@ -168,3 +168,28 @@ implant (``[ERROR DPL-0050] No fillers found for LVTN``). The database was
 not written, since the stage wrote it only after fill. The fill now has
 both flavours in use, the stage writes the routed database before it
 fills, and the route was started again (run 26).
+
+Fourth run: route, fill and ECO
+-------------------------------
+
+Run 26 repeated the route with the fill mended: the same markers
+iteration by iteration, down to 0 after seven iterations in 39 minutes on
+14 threads (beside a CI run), and 447,673 fill cells. On its own
+extraction, with the kit's via resistance, before the ECO (flow report
+``6_1_before``)::
+
+   slow setup 1.1
+   slow hold 2.1
+   fast hold -13.5
+
+The ECO put in 33 buffers for 25 slew violations, resized 3 cells for 4
+setup endpoints and put in 317 hold buffers, and routed 693 nets again.
+Its router stopped in its third iteration on a pin beside a new cell that
+had lost its access point::
+
+   [ERROR DRT-1231] Pin u_ingress.g_port\[3\].u_fifo.bank\[1655\]$_DFF_P_/SI does not have access point
+
+The ECO now also routes again the nets of every cell within 0.5 um of a
+new or changed one, and, should the router still stop on such a pin, it
+routes that pin's net again and starts the router once more, up to three
+times.

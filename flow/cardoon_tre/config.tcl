@@ -123,6 +123,11 @@ set grt_repair 0
 set route_iterations 12
 set eco_repair 1
 set eco_congestion_iterations 2
+# Cells within this distance of a new or changed one have their nets routed
+# again in the ECO, and its router may start again this often after a pin
+# loses its access point
+set eco_neighbour_um 0.5
+set eco_route_attempts 3
 # Fill of every flavour in use, since each implant needs its own: with RVT
 # fill alone the fill step stopped (DPL-0050, no fillers for LVTN)
 set fill_cells {}

@@ -78,17 +78,76 @@ if {$eco_repair && [violations]} {
       }
     }
   }
+  # A new cell can take the access point of a pin beside it whose net was
+  # not touched, and the router then stops (DRT-1231: a pin without access
+  # point). The nets of the cells beside each new or changed cell, within
+  # eco_neighbour_um, are routed again too.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($eco_neighbour_um * $dbu)}]
+  set bin [expr {5 * $dbu}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  set changed [dict size $touched]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} continue
+        foreach other [dict get $bins $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+              dict set touched [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [dict size $touched] nets to route again"
+  puts "ECO: [dict size $touched] nets to route again, $changed on new or changed cells"
 
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
     -congestion_report_file $results/6_1_congestion.rpt
-  detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  # Should a pin still lose its access point, its net's wire goes too and
+  # the router runs again, up to eco_route_attempts times
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO route: no instance $inst_name ($message)"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    puts "ECO route, attempt $attempt: $pin had no access point, [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
