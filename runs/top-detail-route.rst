@@ -193,3 +193,13 @@ The ECO now also routes again the nets of every cell within 0.5 um of a
 new or changed one, and, should the router still stop on such a pin, it
 routes that pin's net again and starts the router once more, up to three
 times.
+
+The second ECO routed 5,786 nets again, 693 of them on new or changed
+cells, and its router went from 15,109 markers after the first iteration
+to 856 after the second, then stopped on another scan input beside a new
+cell (``g_port[2].u_fifo.g_select[3].select[8]``, DRT-1231). The retry did
+not start: the Tcl error carries only the message number, and the pin's
+name is in the router's output. The script now keeps that output with tee
+and reads the pin from it; this was checked on a stand-in command that
+prints the same line and fails, not yet on the router. No ECO'd top
+database exists yet.

@@ -130,10 +130,15 @@ if {$eco_repair && [violations]} {
   # Should a pin still lose its access point, its net's wire goes too and
   # the router runs again, up to eco_route_attempts times
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $results/6_1_route_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+    # The error carries only the message's number; the pin's name is in the
+    # router's output, which tee keeps as well as prints
+    set route_output ""
+    # (tee runs the command in its own scope, so the words are given as a list)
+    if {![catch {tee -variable route_output [list detailed_route -output_drc $results/6_1_route_drc.rpt \
+          -droute_end_iter $route_iterations -verbose 1]} message]} {
       break
     }
-    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $route_output -> pin]} {
       error $message
     }
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
