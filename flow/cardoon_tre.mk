@@ -96,7 +96,8 @@ TOP_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
 	$(call top_stage,6_2_lyt,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/cardoon_tre.lyt --lef-files $(TOP_LEF_FILES))
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/cardoon_tre.lyt \
+	  --reference-dir $(TOP_DIR) --lef-files $(TOP_LEF_FILES))
 	$(call top_stage,6_2_gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
 	  -rd tech_file=$(TOP_DIR)/cardoon_tre.lyt -rd layer_map= -rd in_def=$(TOP_DIR)/6_final.def \
 	  -rd design_name=cardoon_tre -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd out_file=$@)

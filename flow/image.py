@@ -6,6 +6,10 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
+# Only the LEF files named; KLayout would also read every LEF in the DEF's
+# folder, where the top keeps the slice's abstract, and stop on the
+# duplicate macro
+options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)

@@ -203,3 +203,11 @@ name is in the router's output. The script now keeps that output with tee
 and reads the pin from it; this was checked on a stand-in command that
 prints the same line and fails, not yet on the router. No ECO'd top
 database exists yet.
+
+With no ECO'd database, the ECO stage was run once with its repair off, to
+write the routed database as ``6_final`` (setup +1.1 ps at SS, hold -13.5
+ps at FF, unmended), and the GDS and the picture were made from it. Both
+steps had not run at the top before and needed mending: the KLayout
+technology generator now wants a reference folder, and the picture read
+every LEF in the DEF's folder as well as those named, so it met the slice's
+abstract twice. The picture in the README is that database.

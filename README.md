@@ -18,17 +18,19 @@ the cell outlines): logic to the west, the descriptor macro beside the merge
 and release logic, and one column pair of stream macros facing each other
 across a 14 um channel. M6 carries signals only between the reserved tracks.
 
-![Top level, placed](doc/images/cardoon_tre_placed.png)
+![Top level, routed](doc/images/cardoon_tre_routed.png)
 
-The placed top: four slices around the spine, with the far row 8.64 um above
-the near row; the M7 to M9 straps cover the slices, and the spine's cells lie
-under its own grid.
+The routed top of run 26 (0 router markers), before any ECO: the four
+slices by their M4 obstruction (red) around the spine, whose M2 to M6
+wiring fills it; the channel region's registers sit between the two slice
+rows.
 
 **The design is not signed off.** The port slice is: its sign-off run 6
 (`signoff run signoff/port_slice.toml --record`) gave SIGNOFF PASS, 27
 checks passed, DRC and LVS among them. The top has not been through a full
-sign-off run: its detailed route has converged once, but that database was
-lost in the fill step that followed.
+sign-off run: it is routed with no router marker (run 26) and streamed to
+GDS, but its ECO stopped in the router, so its hold misses (-13.5 ps at FF
+on its own extraction) are not mended.
 
 RTL freeze: the RTL was frozen at commit 89703b0, the last commit that
 changed `rtl/`. A later RTL change needs a reason from a report, a review or
@@ -61,7 +63,8 @@ rest on their typical-only view and are estimates.
 | mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 6 |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
-| detailed route, top | no marker | 0 markers after seven iterations (run 25; its fill step failed, no database kept); earlier 5,295 after three (run 20) | `runs/top-detail-route.rst` |
+| detailed route, top | no marker | 0 markers after seven iterations (runs 25 and 26); earlier 5,295 after three (run 20) | `runs/top-detail-route.rst` |
+| main clock, top, routed | 853 ps | setup +1.1 ps at SS, hold -13.5 ps at FF, before the ECO | flow report `6_1_before`, run 26 |
 | flat timing, both levels | every target | setup -255.2 ps (`u_slice2/cfg_*`), hold -10.4 ps at FF (`u_slice2/in_*`), on the top's global-route estimate; shift mode passes | `scripts/flat_timing.tcl`, before the rebudget |
 | slice mean clock arrival against the top's | within 42.65 ps | 5.5 to 25.5 ps earlier | same flat run |
 | fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
@@ -78,12 +81,13 @@ flow's own.
 
 ## Open
 
-- The top: its detailed route converged (0 markers after seven
-  iterations, 39 minutes on 14 threads, run 25), but the stage stopped in
-  fill, which offered no LVT filler, before it wrote the database. With the
-  fill mended the route runs again; until it ends the top has no routed
-  database, ECO, GDS, full `signoff run` or extracted parasitics. The
-  earlier routes and what changed between them: `runs/top-detail-route.rst`.
+- The top: routed with no router marker (run 26: seven iterations, 39
+  minutes on 14 threads), filled and streamed to GDS, but not ECO'd: the ECO
+  stopped twice in its router on a pin beside a new cell (DRT-1231), and
+  the routed database, unrepaired (setup +1.1 ps at SS, hold -13.5 ps at FF
+  on the flow's extraction), stands as `6_final` only from a run with the
+  ECO's repair off. No full top `signoff run`, and no flat timing on its
+  extraction, yet (`runs/top-detail-route.rst`).
 - Flat timing has run only on the top's global-route estimate. It drove the
   one rebudget (configuration inputs and scan ports, `doc/budget.rst`,
   section Rebudget); the set is frozen, and flat timing on the routed top
