@@ -65,8 +65,8 @@ rest on their typical-only view and are estimates.
 | main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
 | detailed route, top | no marker | 0 markers after seven iterations (runs 25 and 26); earlier 5,295 after three (run 20) | `runs/top-detail-route.rst` |
 | main clock, top, routed | 853 ps | setup +1.1 ps at SS, hold -13.5 ps at FF, before the ECO | flow report `6_1_before`, run 26 |
-| flat timing, both levels | every target | setup -255.2 ps (`u_slice2/cfg_*`), hold -10.4 ps at FF (`u_slice2/in_*`), on the top's global-route estimate; shift mode passes | `scripts/flat_timing.tcl`, before the rebudget |
-| slice mean clock arrival against the top's | within 42.65 ps | 5.5 to 25.5 ps earlier | same flat run |
+| flat timing, both levels | every target | func, on both levels' extraction with the top unrepaired (run 26): setup +2.2 ps; hold -16.7 ps at SS and -26.2 ps at FF at `u_slice1/scan_*`, -7.2 ps at FF at `u_slice1/mac_*` | `make flat-timing`, run 26 |
+| slice mean clock arrival against the top's | within 42.65 ps | 29.7 to 42.9 ps earlier; `u_slice0` 0.25 ps over | same flat run |
 | fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
 | static IR drop, top | at most 2% | not run | |
 | DRC, LVS, top | clean | not run | |
@@ -88,11 +88,13 @@ flow's own.
   on the flow's extraction), stands as `6_final` only from a run with the
   ECO's repair off. No full top `signoff run`, and no flat timing on its
   extraction, yet (`runs/top-detail-route.rst`).
-- Flat timing has run only on the top's global-route estimate. It drove the
-  one rebudget (configuration inputs and scan ports, `doc/budget.rst`,
-  section Rebudget); the set is frozen, and flat timing on the routed top
-  is still to come. It also showed hold misses of up to 10.4 ps at
-  `u_slice2/in_*`, which are the top's to mend.
+- Flat timing on both levels' extraction (func mode, the top routed but
+  not ECO'd, run 26) misses hold by up to 26.2 ps at FF on `u_slice1`'s scan
+  inputs and 7.2 ps at its MAC edge, and `u_slice0`'s registers are clocked
+  42.9 ps before the top's, 0.25 ps over the limit; setup passes (+2.2 ps).
+  The shift mode had not finished at this writing. The top's ECO is meant
+  to mend the hold misses; the clock offset needs the top's tree balanced
+  against the slice's current views.
 - Synthesis output is not byte-stable from run to run (the same cells in a
   different order), so a rebuild can place differently.
 - `make check-targets` has not run on final databases of both levels, and
