@@ -65,7 +65,7 @@ rest on their typical-only view and are estimates.
 | main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
 | detailed route, top | no marker | 0 markers after seven iterations (runs 25 and 26); earlier 5,295 after three (run 20) | `runs/top-detail-route.rst` |
 | main clock, top, routed | 853 ps | setup +1.1 ps at SS, hold -13.5 ps at FF, before the ECO | flow report `6_1_before`, run 26 |
-| flat timing, both levels | every target | func, on both levels' extraction with the top unrepaired (run 26): setup +2.2 ps; hold -16.7 ps at SS and -26.2 ps at FF at `u_slice1/scan_*`, -7.2 ps at FF at `u_slice1/mac_*` | `make flat-timing`, run 26 |
+| flat timing, both levels | every target | func, on both levels' extraction with the top unrepaired (run 26): setup +2.2 ps; hold -16.7 ps at SS and -26.2 ps at FF at `u_slice1/scan_*`, -7.2 ps at FF at `u_slice1/mac_*`; shift: setup +629.1 ps, hold -4.6 ps at FF at `u_slice1/mac_*` | `make flat-timing`, run 26 |
 | slice mean clock arrival against the top's | within 42.65 ps | 29.7 to 42.9 ps earlier; `u_slice0` 0.25 ps over | same flat run |
 | fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
 | static IR drop, top | at most 2% | not run | |
@@ -92,7 +92,7 @@ flow's own.
   not ECO'd, run 26) misses hold by up to 26.2 ps at FF on `u_slice1`'s scan
   inputs and 7.2 ps at its MAC edge, and `u_slice0`'s registers are clocked
   42.9 ps before the top's, 0.25 ps over the limit; setup passes (+2.2 ps).
-  The shift mode had not finished at this writing. The top's ECO is meant
+  In shift mode only `u_slice1/mac_*` misses, by 4.6 ps at FF. The top's ECO is meant
   to mend the hold misses; the clock offset needs the top's tree balanced
   against the slice's current views.
 - Synthesis output is not byte-stable from run to run (the same cells in a
