@@ -62,7 +62,8 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_1_global.odb flow/cardoon_tre/scan.py
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb flow/cardoon_tre/detail_place.tcl
 	$(call top_stage,3_3_place,openroad -exit -no_init flow/cardoon_tre/detail_place.tcl)
 
-# Clock tree and repair. The slices' insertion delay comes from their slow
+# Clock tree and repair. The slices' insertion delay (the mean clock
+# arrival at their registers) comes from the file beside their slow
 # timing view; with SLICE_LIB_SLOW and SLICE_LIB_FAST empty, from the setting.
 $(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cardoon_tre/cts.tcl flow/cardoon_tre/clocking.tcl $(TOP_LATE) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,4_1_tree,openroad -exit -no_init flow/cardoon_tre/cts.tcl)
@@ -82,7 +83,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/cardoon_tre/detail_route.t
 $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
 	$(call top_stage,5_3_extract,INPUT_DB=$(TOP_DIR)/5_2_route.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.spef flow/cardoon_tre/eco.tcl
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.spef flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,6_1_eco,openroad -exit -no_init flow/cardoon_tre/eco.tcl)
 
 $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb flow/extract.tcl

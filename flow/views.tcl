@@ -38,6 +38,14 @@ if {$part ne "netlist"} {
   read_constraints
   set_propagated_clock [all_clocks]
   write_timing_model -library_name port_slice_$part -cell_name port_slice $views/port_slice_$part.lib
+  # The mean clock arrival at the slice's registers from its clock port, the
+  # point that the port budgets count from. The Liberty model gives only the
+  # earliest and latest register, so the top balances its slice feeds to
+  # this figure.
+  set clock_file [open $views/port_slice_$part.clock w]
+  puts $clock_file "# Mean clock arrival (ps) at port_slice's registers from its clock port, corner $part, on its extracted parasitics; written by flow/views.tcl"
+  puts $clock_file [format "mean_clock_arrival %.3f" [mean_clock_arrival clk]]
+  close $clock_file
   exit
 }
 

@@ -1,30 +1,26 @@
 # Clock tree helpers: the slice's insertion delay, clock buffers by OpenDB,
 # and clock arrivals at single pins
 
-# Insertion delay of the slice at SS in ps, midway between its earliest and
-# latest register on the rising edge, from the slice's slow timing view, or
-# the setting while there is none
+# Insertion delay of the slice at SS in ps: the mean clock arrival at its
+# registers from its clock pin, which the port budgets of both levels count
+# from. The slice's views give it in a file beside the slow Liberty model
+# (written in the same session); before there are views, the setting.
 proc slice_insertion {} {
   global slice_lib_slow slice_insertion_ps
   if {![llength $slice_lib_slow]} {
     return $slice_insertion_ps
   }
-  set file [open [lindex $slice_lib_slow 0]]
+  set name [file rootname [lindex $slice_lib_slow 0]].clock
+  if {![file exists $name]} {
+    error "no $name beside the slice's slow timing view"
+  }
+  set file [open $name]
   set text [read $file]
   close $file
-  set values {}
-  foreach side {min max} {
-    set pattern [format {timing_type\s*:\s*"?%s_clock_tree_path"?\s*;\s*cell_rise\s*\(\w*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} $side]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${side}_clock_tree_path on the rising edge in [lindex $slice_lib_slow 0]"
-    }
-    lappend values $value
+  if {![regexp -line {^mean_clock_arrival\s+([-0-9.eE+]+)\s*$} $text -> value]} {
+    error "no mean_clock_arrival line in $name"
   }
-  set middle [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
-    set middle [expr {$middle * 1000.0}]
-  }
-  return $middle
+  return $value
 }
 
 proc place_near {inst x y} {

@@ -5,6 +5,7 @@ set input_db 5_2_route.odb
 set clock_tree_built 1
 set parasitics_first 1
 source flow/cardoon_tre/open.tcl
+source flow/cardoon_tre/clocking.tcl
 set block [ord::get_db_block]
 
 proc violations {} {
@@ -30,7 +31,37 @@ set_propagated_clock [all_clocks]
 set_dont_use $synth_dont_use
 report_stage_timing $results/6_1_before_timing.txt
 
-if {$eco_repair && [violations]} {
+# The slices' clock feeds against the routed tree. The tree was balanced on
+# placement estimates, and the routed register tree comes out later than
+# the slices' lines: each slice whose registers would see the clock early by
+# more than the tolerance gets delay buffers at the end of its line, as in
+# the tree stage. A late slice is only reported, since delaying the whole
+# register tree is no ECO.
+set slice_pins {}
+foreach name $slices {
+  lappend slice_pins $name [[$block findInst $name] findITerm $slice_clock_pin]
+}
+set insertion [slice_insertion]
+proc slice_offsets {} {
+  global slice_pins insertion clock_port slice_clock_pin
+  set target [expr {[mean_clock_arrival $clock_port slow] - $insertion}]
+  set offsets {}
+  foreach {name iterm} $slice_pins {
+    dict set offsets $name [expr {[pin_clock_arrival $name/$slice_clock_pin slow] - $target}]
+  }
+  return $offsets
+}
+set early 0
+dict for {name offset} [slice_offsets] {
+  puts [format "ECO clocks: %s registers %+.1f ps from the top's mean at SS" $name $offset]
+  if {$offset < -$slice_balance_tolerance_ps} {
+    incr early
+  } elseif {$offset > $slice_balance_tolerance_ps} {
+    puts "ECO clocks: $name is late, which this stage does not mend"
+  }
+}
+
+if {$eco_repair && ($early || [violations])} {
   # Cells as they stand, to find what the repair moved or changed
   set before {}
   foreach inst [$block getInsts] {
@@ -46,6 +77,33 @@ if {$eco_repair && [violations]} {
   # change in the repair routes its nets again: a few congestion iterations
   # serve there, as the default sent every buffer through dozens
   global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+
+  # Delay buffers for early slices. A new buffer's nets have no extracted
+  # parasitics, so its delay is read with the pin loads alone; the rounds
+  # stop once every slice is within the tolerance or late.
+  set added 0
+  for {set round 0} {$round < 5} {incr round} {
+    set changed 0
+    dict for {name offset} [slice_offsets] {
+      if {$offset < -$slice_balance_tolerance_ps} {
+        set iterm [dict get $slice_pins $name]
+        set count [expr {max(1, round(-$offset / $slice_delay_step_ps))}]
+        for {set index 0} {$index < $count} {incr index} {
+          push_clock_buffer $slice_delay_buffer ${name}_clock_eco_delay[incr added] $iterm
+        }
+        set changed 1
+      }
+    }
+    if {!$changed} break
+  }
+  set clock_report [open $results/6_1_clocks.txt w]
+  puts $clock_report "slice insertion delay at SS (ps), mean at its registers: [format %.1f $insertion]"
+  puts $clock_report "delay buffers added at the slices' clock pins: $added"
+  dict for {name offset} [slice_offsets] {
+    puts $clock_report [format "%s registers from the top's mean at SS (ps): %+.1f" $name $offset]
+  }
+  close $clock_report
+
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
