@@ -128,6 +128,12 @@ set eco_congestion_iterations 2
 # loses its access point
 set eco_neighbour_um 0.5
 set eco_route_attempts 3
+# ECO port buffers, and nets over the slew limit split into groups as in the
+# slice's ECO
+set port_buffer BUFx2_ASAP7_75t_R
+set split_fanout 16
+set split_span 30
+set split_buffer BUFx4_ASAP7_75t_R
 # Fill of every flavour in use, since each implant needs its own: with RVT
 # fill alone the fill step stopped (DPL-0050, no fillers for LVTN)
 set fill_cells {}

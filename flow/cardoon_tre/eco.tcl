@@ -6,7 +6,9 @@ set clock_tree_built 1
 set parasitics_first 1
 source flow/cardoon_tre/open.tcl
 source flow/cardoon_tre/clocking.tcl
+source flow/split_nets.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc violations {} {
   set count 0
@@ -61,7 +63,28 @@ dict for {name offset} [slice_offsets] {
   }
 }
 
-if {$eco_repair && ($early || [violations])} {
+# Inputs whose only loads are slice pins. Port buffering passes over a net
+# that reaches nothing but macro pins, so these ports met the slices with no
+# buffer between.
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  set macro_only 1
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set macro_only 0
+    }
+  }
+  if {$macro_only} {
+    lappend bare_inputs $bterm
+  }
+}
+puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
+
+if {$eco_repair && ($early || [llength $bare_inputs] || [violations])} {
   # Cells as they stand, to find what the repair moved or changed
   set before {}
   foreach inst [$block getInsts] {
@@ -104,7 +127,32 @@ if {$eco_repair && ($early || [violations])} {
   }
   close $clock_report
 
+  # Port buffers beside the pin
+  foreach bterm $bare_inputs {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pins {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins -buffer_name [$bterm getName]_input \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+
+  # Slew on the routed parasitics. repair_design reads a buffered net's new
+  # wire as one straight run, so nets whose loads were over the limit are
+  # split by hand as well.
+  set slow_loads [slew_violators]
   repair_design -slew_margin 10 -cap_margin 10
+  set split {}
+  set ::split_buffers {}
+  foreach pin $slow_loads {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![dict exists $split [$net getName]]} {
+      dict set split [$net getName] [split_long_net $net $split_span $split_fanout $split_buffer]
+    }
+  }
+  puts "ECO: split [llength $slow_loads] slow loads' nets, [dict size $split] nets, [tcl::mathop::+ 0 {*}[dict values $split]] buffers"
+
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
@@ -140,7 +188,6 @@ if {$eco_repair && ($early || [violations])} {
   # not touched, and the router then stops (DRT-1231: a pin without access
   # point). The nets of the cells beside each new or changed cell, within
   # eco_neighbour_um, are routed again too.
-  set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($eco_neighbour_um * $dbu)}]
   set bin [expr {5 * $dbu}]
   set bins {}
