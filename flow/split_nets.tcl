@@ -24,7 +24,24 @@ proc slew_violators {} {
 # repair_design alone left such nets over the limit: its estimate for a net
 # that it buffered counted 100 um of M2 and M3 with their vias as one
 # straight wire, and the routed slew came back at 891 ps.
-proc split_long_net {net span fanout buffer} {
+# Repeaters on the wire from a buffer at from (um) back towards to, so that
+# no stretch is longer than hop; returns the input pin that to must drive
+proc repeat_hop {pin from to hop buffer name} {
+  lassign $from fx fy
+  lassign $to tx ty
+  set count [expr {int(ceil((abs($tx - $fx) + abs($ty - $fy)) / $hop)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set inst [insert_buffer -buffer_cell $buffer -load_pins [list $pin] -buffer_name $name$index \
+      -location [list [expr {$fx + ($tx - $fx) * $fraction}] [expr {$fy + ($ty - $fy) * $fraction}]]]
+    lappend ::split_buffers [get_full_name $inst]
+    incr ::split_repeaters
+    set pin [$inst find_pin A]
+  }
+  return $pin
+}
+
+proc split_long_net {net span fanout buffer {hop 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set driver {}
@@ -114,28 +131,40 @@ proc split_long_net {net span fanout buffer} {
   }
   # From the farthest group in: each buffer takes its group's pins and the
   # input of the buffer beyond it
+  # With hop set, as on clock nets, repeaters also go on every stretch
+  # between buffers, or from the driver, that is longer than hop.
   set beyond {}
+  set beyond_xy {}
   set added 0
   for {set index [expr {[llength $groups] - 1}]} {$index >= $last} {incr index -1} {
     set group [lindex $groups $index]
-    set pins $beyond
     set sx 0.0
     set sy 0.0
     foreach load $group {
-      lappend pins [get_pins [lindex $load 1]]
       set sx [expr {$sx + [lindex $load 2]}]
       set sy [expr {$sy + [lindex $load 3]}]
     }
     set count [llength $group]
+    set centre [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    if {$hop > 0 && [llength $beyond]} {
+      set beyond [repeat_hop $beyond $beyond_xy $centre $hop $buffer [$net getName]_hop${index}_]
+    }
+    set pins $beyond
+    foreach load $group {
+      lappend pins [get_pins [lindex $load 1]]
+    }
     set name [$net getName]_split$index
-    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
-      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name $name]
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre -buffer_name $name]
     lappend ::split_buffers [get_full_name $inst]
     set beyond [$inst find_pin A]
+    set beyond_xy $centre
     if {$beyond eq "NULL"} {
       error "split: buffer [get_full_name $inst] has no pin A"
     }
     incr added
+  }
+  if {$hop > 0 && [llength $beyond]} {
+    repeat_hop $beyond $beyond_xy $driver $hop $buffer [$net getName]_hop_
   }
   return $added
 }

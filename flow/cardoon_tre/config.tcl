@@ -134,6 +134,14 @@ set port_buffer BUFx2_ASAP7_75t_R
 set split_fanout 16
 set split_span 30
 set split_buffer BUFx4_ASAP7_75t_R
+# ECO clock nets over the clock slew limit with loads this far away, split
+# into groups of this span with a repeater every hop (um)
+set clock_slew_limit_ps 60
+set clock_split_min_um 10
+set clock_split_span 25
+set clock_split_fanout 16
+set clock_split_hop 30
+set clock_split_buffer BUFx12_ASAP7_75t_L
 # Fill of every flavour in use, since each implant needs its own: with RVT
 # fill alone the fill step stopped (DPL-0050, no fillers for LVTN)
 set fill_cells {}

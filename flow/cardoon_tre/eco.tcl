@@ -84,7 +84,39 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 
-if {$eco_repair && ($early || [llength $bare_inputs] || [violations])} {
+# Clock nets whose routed wire is too slow. Where the tree stage placed a
+# leaf buffer far from its registers (gated FIFO banks whose registers
+# spread over the spine's height), or a slice feed runs 130 um between
+# buffers, the routed slew reached 188 ps at TT against the 60 ps limit.
+# Such nets are read at SS, which is never faster, and split into groups
+# with a repeater on every long stretch.
+set slow_clocks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found dx dy
+  set worst 0.0
+  set far 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    lassign [$iterm getAvgXY] found x y
+    set far [expr {max($far, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
+  }
+  if {$worst > $clock_slew_limit_ps && $far > $clock_split_min_um} {
+    lappend slow_clocks $net
+    puts [format "ECO clocks: %s %.1f ps at SS, loads up to %.1f um away" [$net getName] $worst $far]
+  }
+}
+
+if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] || [violations])} {
   # Cells as they stand, to find what the repair moved or changed
   set before {}
   foreach inst [$block getInsts] {
@@ -100,6 +132,15 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [violations])} {
   # change in the repair routes its nets again: a few congestion iterations
   # serve there, as the default sent every buffer through dozens
   global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+
+  # Slow clock nets first, so that the slices are balanced on the new tree
+  set ::split_buffers {}
+  set ::split_repeaters 0
+  set clock_buffers 0
+  foreach net $slow_clocks {
+    incr clock_buffers [split_long_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $clock_split_hop]
+  }
+  puts "ECO clocks: [llength $slow_clocks] slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
 
   # Delay buffers for early slices. A new buffer's nets have no extracted
   # parasitics, so its delay is read with the pin loads alone; the rounds
@@ -166,6 +207,10 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [violations])} {
       lappend locked $inst
     }
   }
+  # New cells keep the padding of every earlier stage. Without it, a hold
+  # buffer beside a scan register took the access of its SI pin, and the
+  # router stopped on that pin (DRT-1231) in three ECO runs.
+  set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -1,0 +1,85 @@
+Top ECO and first top sign-off checks
+=====================================
+
+Run 26 (Top detailed route, section Fourth run) left the top routed with
+no router marker but without its ECO. This record is of the sign-off checks
+that were run on that unrepaired database, of what they found, and of the
+ECO runs that followed.
+
+Slice clock balance
+-------------------
+
+Flat timing on run 26 put each slice's registers 29.7 to 42.9 ps before
+the top's mean clock arrival at SS, and the ECO session read 37.4 to 46.1
+ps on the same parasitics. The tree stage had balanced the slice feeds on
+an insertion delay of 322.1 ps, the midpoint of the slice model's earliest
+and latest register (``min_clock_tree_path`` 217.1 ps and
+``max_clock_tree_path`` 427.1 ps). The port budgets of both levels count
+from the mean arrival at the registers instead, and that is 278.6 ps in the
+slice's own slow view session: 43.5 ps less, which is nearly all of the
+offset.
+
+The slice's view step now writes that mean beside each Liberty model
+(``port_slice_ss.clock``), the tree stage balances on it, and the ECO
+stage measures the offsets on the routed parasitics and puts delay buffers
+at the clock pin of any slice that is early by more than 10 ps. On run 26
+that took two delay buffers a slice, after which the ECO session read +1.4
+to +11.9 ps.
+
+Sign-off checks on the unrepaired route
+---------------------------------------
+
+The logic, layout and timing groups of ``signoff run`` were run on the
+unrepaired run-26 database (drc and lvs left out, 2 threads, 52 minutes).
+Passed: size, structure, equiv, rtl, crossings, placement, macros, grid,
+routing, power (108.6 mW), parasitics, corners, constrained, exceptions and
+sdc. Failed::
+
+   slack       hold -13.5 ps at FF, -7.0 ps at TT (87 and 8 endpoints)
+   electrical  7 pins over the slew limit at SS (worst 362 ps)
+               12 inputs with no buffer: mac0..3_tready, scan_in[0..7]
+   clocks      clock slew 187.9 ps at TT against 60 ps; 78 register pins over
+   ir          VDD 3.38%, VSS 2.96% against the top's 2%
+
+The hold and slew misses are what the ECO was written for. The other three
+were new.
+
+Port buffers. The twelve inputs reach nothing but slice pins, and port
+buffering had passed over nets whose only loads are macro pins. The ECO now
+puts a buffer beside each such port.
+
+Clock slew. The worst clock nets were leaf nets of the FIFO banks' gated
+clocks in port 3, whose registers spread over 80 um of the spine's height:
+the tree stage had placed their leaf buffers 65 to 170 um from the
+registers (``clknet_4_12__leaf_..g_entry[2].g_lane[0].bank_clk``: a
+BUFx24 at y = 64 um with an output slew of 10.8 ps, and 187.9 ps at a
+register at y = 210 um, with 35 fF of wire). Register leaves of up to 93 um
+and two slice feeds of 93 and 112 um between buffers (the feed step is 130
+um) were also over at TT. The ECO now reads every clock net's slew at SS
+and splits each one over 60 ps whose loads lie more than 10 um from the
+driver: groups of 25 um, a BUFx12 at each group's centre, and a repeater on
+every stretch longer than 30 um. On run 26 that was 24 nets, 37 group
+buffers and 51 repeaters.
+
+IR drop. 18 of the 23.7 mV at ``u_slice1`` fall in the slice's own M6
+supply pins. Sign-off draws each slice's whole current (23.7 mW) at one
+point of each of its 53 M6 pins, at x = 184.032 um on the right-hand
+slices, and those pins are 32 nm wide between the reserved tracks. The
+nearest M7 straps of the top are 3.7 and 7.1 um away (10.8 um pitch), which
+is about 29 ohm for each pin, and 0.64 mA flows through each. The top's own
+cells see at most 16 mV (2.3%, a clock buffer at the die's south edge) on
+VDD and 11.3 mV (1.6%) on VSS. Denser M7 straps over the slices would
+shorten that stretch, and needs a new power grid and a new route; it is
+open.
+
+Router stops in the ECO
+-----------------------
+
+Three ECO runs stopped in the router on DRT-1231 at the SI pin of a scan
+register beside a new hold buffer (``g_port[3].u_fifo.bank[1655]`` and
+``g_port[2].u_fifo.g_select[3].select[8]``). Routing that pin's net again
+and starting the router once more did not help: the retry ran through its
+first iterations again and stopped on the other pin. The ECO's legal
+placement had run without the one-site padding that every earlier stage
+used, so new buffers could abut the registers. The ECO now sets the same
+padding.
