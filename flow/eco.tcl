@@ -7,6 +7,7 @@ set clock_tree_built 1
 set parasitics_first 1
 source flow/load.tcl
 source flow/split_nets.tcl
+source flow/eco_place.tcl
 
 proc misses {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -29,10 +30,7 @@ puts [format "before: setup %.1f hold %.1f, %d slew or capacitance violations" \
 
 if {$setup < 0 || $hold < 0 || $electrical} {
   # Cells as they stand, to find what the repair moved or changed
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  }
+  set before [cell_states $block]
 
   # The new buffers' own wires are still estimates, hence the margins
   remove_fillers
@@ -53,41 +51,12 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # Only new and changed cells move in legal placement
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left $place_pad -right $place_pad
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  place_changed $block $before $place_pad
   check_placement -verbose
 
   # Wires of every net on a new, moved or resized cell are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set touched [add_cell_nets {} [changed_cells $block $before]]
+  destroy_wires $touched
   puts "ECO: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt

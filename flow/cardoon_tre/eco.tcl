@@ -7,6 +7,7 @@ set parasitics_first 1
 source flow/cardoon_tre/open.tcl
 source flow/cardoon_tre/clocking.tcl
 source flow/split_nets.tcl
+source flow/eco_place.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -118,10 +119,7 @@ foreach net [$block getNets] {
 
 if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] || [violations])} {
   # Cells as they stand, to find what the repair moved or changed
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  }
+  set before [cell_states $block]
 
   remove_fillers
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -197,38 +195,15 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
-  # Only new and changed cells move in legal placement
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # New cells keep the padding of every earlier stage. Without it, a hold
-  # buffer beside a scan register took the access of its SI pin, and the
-  # router stopped on that pin (DRT-1231) in three ECO runs.
-  set_placement_padding -global -left $place_pad -right $place_pad
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  # Only new and changed cells move in legal placement. New cells keep the
+  # padding of every earlier stage: without it, a hold buffer beside a scan
+  # register took the access of its SI pin, and the router stopped on that
+  # pin (DRT-1231) in three ECO runs.
+  place_changed $block $before $place_pad
 
   # Wires of every net on a new, moved or resized cell are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
+  set changed_insts [changed_cells $block $before]
+  set touched [add_cell_nets {} $changed_insts]
   # A new cell can take the access point of a pin beside it whose net was
   # not touched, and the router then stops (DRT-1231: a pin without access
   # point). The nets of the cells beside each new or changed cell, within
@@ -242,10 +217,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
     dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
   }
   set changed [dict size $touched]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach inst $changed_insts {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
@@ -267,12 +239,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
       }
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  destroy_wires $touched
   puts "ECO: [dict size $touched] nets to route again, $changed on new or changed cells"
 
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
