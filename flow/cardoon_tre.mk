@@ -47,7 +47,7 @@ $(SLICE_LEF): $(SLICE_ABSTRACT_DB) flow/cardoon_tre/slice_abstract.tcl $(TOP_CON
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(SLICE_LEF) flow/cardoon_tre/floorplan.tcl constraints/cardoon_tre.func.sdc $(TOP_COMMON)
 	$(call top_stage,2_1_floorplan,openroad -exit -no_init flow/cardoon_tre/floorplan.tcl)
 
-$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/cardoon_tre/scan.py
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/cardoon_tre/scan.py flow/scan_swap.py
 	$(call top_stage,2_2_scan,openroad -python -exit flow/cardoon_tre/scan.py swap)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_2_scan.odb flow/cardoon_tre/pdn.tcl

@@ -44,7 +44,7 @@ $(PORT_SLICE)/2_2_macros.odb: $(PORT_SLICE)/2_1_floorplan.odb flow/macros.py
 $(PORT_SLICE)/2_3_pins.odb: $(PORT_SLICE)/2_2_macros.odb flow/pins.py
 	$(call port_slice_stage,2_3_pins,openroad -python -exit flow/pins.py)
 
-$(PORT_SLICE)/2_4_scan.odb: $(PORT_SLICE)/2_3_pins.odb flow/scan.py
+$(PORT_SLICE)/2_4_scan.odb: $(PORT_SLICE)/2_3_pins.odb flow/scan.py flow/scan_swap.py
 	$(call port_slice_stage,2_4_scan,openroad -python -exit flow/scan.py swap)
 
 $(PORT_SLICE)/2_floorplan.odb: $(PORT_SLICE)/2_4_scan.odb flow/pdn.tcl flow/load.tcl

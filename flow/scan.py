@@ -1,7 +1,6 @@
 # Scan: swap flops for their scan twins, then stitch chains by location
 import fnmatch
 import os
-import re
 import sys
 import odb
 from openroad import Design, Tech
@@ -12,6 +11,8 @@ design.evalTclString(f"source {os.environ['FLOW_CONFIG']}")
 results = os.environ["RESULTS"]
 step = sys.argv[1]
 block = None
+sys.path.insert(0, "flow")
+from scan_swap import swap  # noqa: E402
 
 
 def setting(name):
@@ -20,29 +21,6 @@ def setting(name):
 
 def label(inst):
     return inst.getName().replace("\\", "")
-
-
-# Swap. The kit's scan_replace crashes on ASAP7, so each DFFHQN is rebuilt
-# as the SDFH of the same drive and flavour, under the same name.
-def swap():
-    db = tech.getDB()
-    count = 0
-    for inst in list(block.getInsts()):
-        found = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", inst.getMaster().getName())
-        if not found:
-            continue
-        master = db.findMaster(f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}")
-        if master is None:
-            raise SystemExit(f"no scan twin for {inst.getMaster().getName()}")
-        name = inst.getName()
-        nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
-        odb.dbInst_destroy(inst)
-        twin = odb.dbInst_create(block, master, name)
-        for pin, net in nets.items():
-            if net is not None:
-                twin.findITerm(pin).connect(net)
-        count += 1
-    print(f"swapped {count} flops")
 
 
 # Stitch. Flops are split into bands of equal count by height, one chain a
@@ -187,7 +165,7 @@ def restitch():
 if step == "swap":
     design.readDb(f"{results}/2_3_pins.odb")
     block = design.getBlock()
-    swap()
+    swap(tech, block)
     design.writeDb(f"{results}/2_4_scan.odb")
 elif step == "stitch":
     design.readDb(f"{results}/3_1_global.odb")

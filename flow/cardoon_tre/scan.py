@@ -2,7 +2,6 @@
 # clock, and stitch them again by leaf net once the clock tree is built
 import fnmatch
 import os
-import re
 import sys
 import odb
 from openroad import Design, Tech
@@ -11,6 +10,8 @@ tech = Tech()
 design = Design(tech)
 design.evalTclString(f"source {os.environ['FLOW_CONFIG']}")
 results = os.environ["RESULTS"]
+sys.path.insert(0, "flow")
+from scan_swap import swap  # noqa: E402
 
 
 def setting(name):
@@ -19,27 +20,6 @@ def setting(name):
 
 def label(inst):
     return inst.getName().replace("\\", "")
-
-
-def swap(block):
-    db = tech.getDB()
-    count = 0
-    for inst in list(block.getInsts()):
-        found = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", inst.getMaster().getName())
-        if not found:
-            continue
-        master = db.findMaster(f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}")
-        if master is None:
-            raise SystemExit(f"no scan twin for {inst.getMaster().getName()}")
-        name = inst.getName()
-        nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
-        odb.dbInst_destroy(inst)
-        twin = odb.dbInst_create(block, master, name)
-        for pin, net in nets.items():
-            if net is not None:
-                twin.findITerm(pin).connect(net)
-        count += 1
-    print(f"swapped {count} flops")
 
 
 # The clock port behind a flop, through clock gates and buffers
@@ -201,7 +181,7 @@ def stitch(block, arrange):
 step = sys.argv[1]
 if step == "swap":
     design.readDb(f"{results}/2_1_floorplan.odb")
-    swap(design.getBlock())
+    swap(tech, design.getBlock())
     design.writeDb(f"{results}/2_2_scan.odb")
 elif step == "stitch":
     design.readDb(f"{results}/3_1_global.odb")
