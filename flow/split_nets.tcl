@@ -26,14 +26,14 @@ proc slew_violators {} {
 # straight wire, and the routed slew came back at 891 ps.
 # Repeaters on the wire from a buffer at from (um) back towards to, so that
 # no stretch is longer than hop; returns the input pin that to must drive
-proc repeat_hop {pin from to hop buffer name} {
+proc repeat_hop {pin from to hop buffer name {keep_out {}}} {
   lassign $from fx fy
   lassign $to tx ty
   set count [expr {int(ceil((abs($tx - $fx) + abs($ty - $fy)) / $hop)) - 1}]
   for {set index 1} {$index <= $count} {incr index} {
     set fraction [expr {double($index) / ($count + 1)}]
     set inst [insert_buffer -buffer_cell $buffer -load_pins [list $pin] -buffer_name $name$index \
-      -location [list [expr {$fx + ($tx - $fx) * $fraction}] [expr {$fy + ($ty - $fy) * $fraction}]]]
+      -location [keep_outside [list [expr {$fx + ($tx - $fx) * $fraction}] [expr {$fy + ($ty - $fy) * $fraction}]] $keep_out]]
     lappend ::split_buffers [get_full_name $inst]
     incr ::split_repeaters
     set pin [$inst find_pin A]
@@ -41,7 +41,21 @@ proc repeat_hop {pin from to hop buffer name} {
   return $pin
 }
 
-proc split_long_net {net span fanout buffer {hop 0}} {
+# A point (um) moved out of every box of keep_out that holds it, to the
+# nearest edge
+proc keep_outside {point keep_out} {
+  lassign $point x y
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc split_long_net {net span fanout buffer {hop 0} {keep_out {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set driver {}
@@ -97,7 +111,7 @@ proc split_long_net {net span fanout buffer {hop 0}} {
         lappend pins [get_pins [lindex $load 1]]
       }
       lappend ::split_buffers [get_full_name [insert_buffer -buffer_cell $buffer -load_pins $pins \
-        -location $driver -buffer_name [$net getName]_drive]]
+        -location [keep_outside $driver $keep_out] -buffer_name [$net getName]_drive]]
       return 1
     }
     set groups {}
@@ -124,7 +138,7 @@ proc split_long_net {net span fanout buffer {hop 0}} {
       }
       set count [llength $group]
       lappend ::split_buffers [get_full_name [insert_buffer -buffer_cell $buffer -load_pins $pins \
-        -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name [$net getName]_fanout$added]]
+        -location [keep_outside [list [expr {$sx / $count}] [expr {$sy / $count}]] $keep_out] -buffer_name [$net getName]_fanout$added]]
       incr added
     }
     return $added
@@ -145,9 +159,9 @@ proc split_long_net {net span fanout buffer {hop 0}} {
       set sy [expr {$sy + [lindex $load 3]}]
     }
     set count [llength $group]
-    set centre [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    set centre [keep_outside [list [expr {$sx / $count}] [expr {$sy / $count}]] $keep_out]
     if {$hop > 0 && [llength $beyond]} {
-      set beyond [repeat_hop $beyond $beyond_xy $centre $hop $buffer [$net getName]_hop${index}_]
+      set beyond [repeat_hop $beyond $beyond_xy $centre $hop $buffer [$net getName]_hop${index}_ $keep_out]
     }
     set pins $beyond
     foreach load $group {
@@ -164,7 +178,7 @@ proc split_long_net {net span fanout buffer {hop 0}} {
     incr added
   }
   if {$hop > 0 && [llength $beyond]} {
-    repeat_hop $beyond $beyond_xy $driver $hop $buffer [$net getName]_hop_
+    repeat_hop $beyond $beyond_xy $driver $hop $buffer [$net getName]_hop_ $keep_out
   }
   return $added
 }

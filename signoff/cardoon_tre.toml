@@ -1,5 +1,7 @@
 include = "signoff/cardoon_tre.limits.toml"
 design = "design.json"
+# The top is about four times the slice: its tools get three times the time-outs
+patience = 3
 
 [files]
 synth = "build/cardoon_tre/1_synth.v"

@@ -134,6 +134,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set split_fanout 16
 set split_span 30
 set split_buffer BUFx4_ASAP7_75t_R
+set split_hop 30
 # ECO clock nets over the clock slew limit with loads this far away, split
 # into groups of this span with a repeater every hop (um)
 set clock_slew_limit_ps 60

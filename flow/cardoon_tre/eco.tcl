@@ -131,12 +131,23 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   # serve there, as the default sent every buffer through dozens
   global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
 
+  # New buffers stay out of the slices and their halos. A split buffer
+  # whose group was one slice pin had its centre just inside the slice, and
+  # legal placement put it on the far side, so that its net crossed the
+  # slice below M7 (44 router markers in the ECO of run 27).
+  set keep_out {}
+  foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    lappend keep_out [list [expr {[$box xMin] / double($dbu) - $slice_halo}] [expr {[$box yMin] / double($dbu) - $slice_halo}] \
+      [expr {[$box xMax] / double($dbu) + $slice_halo}] [expr {[$box yMax] / double($dbu) + $slice_halo}]]
+  }
+
   # Slow clock nets first, so that the slices are balanced on the new tree
   set ::split_buffers {}
   set ::split_repeaters 0
   set clock_buffers 0
   foreach net $slow_clocks {
-    incr clock_buffers [split_long_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $clock_split_hop]
+    incr clock_buffers [split_long_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $clock_split_hop $keep_out]
   }
   puts "ECO clocks: [llength $slow_clocks] slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
 
@@ -179,7 +190,9 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
 
   # Slew on the routed parasitics. repair_design reads a buffered net's new
   # wire as one straight run, so nets whose loads were over the limit are
-  # split by hand as well.
+  # split by hand as well, with repeaters on long stretches: a weak driver
+  # 97 um from its one load kept its slow wire when the only buffer went
+  # beside the load.
   set slow_loads [slew_violators]
   repair_design -slew_margin 10 -cap_margin 10
   set split {}
@@ -187,7 +200,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   foreach pin $slow_loads {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && ![dict exists $split [$net getName]]} {
-      dict set split [$net getName] [split_long_net $net $split_span $split_fanout $split_buffer]
+      dict set split [$net getName] [split_long_net $net $split_span $split_fanout $split_buffer $split_hop $keep_out]
     }
   }
   puts "ECO: split [llength $slow_loads] slow loads' nets, [dict size $split] nets, [tcl::mathop::+ 0 {*}[dict values $split]] buffers"
