@@ -83,8 +83,18 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/cardoon_tre/detail_route.t
 $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
 	$(call top_stage,5_3_extract,INPUT_DB=$(TOP_DIR)/5_2_route.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.spef flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/split_nets.tcl $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
-	$(call top_stage,6_1_eco,openroad -exit -no_init flow/cardoon_tre/eco.tcl)
+# ECO in two passes: structure (clock nets, port buffers, slew), then
+# timing (slice clock balance, setup and hold) on the first pass's extraction
+TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/split_nets.tcl flow/eco_place.tcl
+
+$(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/5_2_route.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,6_1_eco,ECO_PASS=structure openroad -exit -no_init flow/cardoon_tre/eco.tcl)
+
+$(TOP_DIR)/6_1_eco.spef: $(TOP_DIR)/6_1_eco.odb flow/extract.tcl
+	$(call top_stage,6_1_extract,INPUT_DB=$(TOP_DIR)/6_1_eco.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_1_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,6_2_eco,ECO_PASS=timing openroad -exit -no_init flow/cardoon_tre/eco.tcl)
 
 $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb flow/extract.tcl
 	$(call top_stage,6_2_extract,INPUT_DB=$(TOP_DIR)/6_final.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)

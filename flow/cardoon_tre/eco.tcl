@@ -1,7 +1,21 @@
-# ECO on the routed database: timing from extracted parasitics at both
-# corners, repair of what is left, and a reroute of the touched nets only
+# ECO on the routed database, in two passes with an extraction between.
+# The structure pass splits slow clock nets, buffers bare ports and mends
+# slew; the timing pass balances the slices' clocks and repairs setup and
+# hold. Both reroute only the nets that they touch. The passes are apart
+# because timing read on nets that had just been split, with no extracted
+# wire, was 43 ps off at a slice's clock and left 173 hold misses (run 27).
 
-set input_db 5_2_route.odb
+set pass $::env(ECO_PASS)
+if {$pass eq "structure"} {
+  set input_db 5_2_route.odb
+  set output 6_1_eco
+} elseif {$pass eq "timing"} {
+  set input_db 6_1_eco.odb
+  set output 6_final
+} else {
+  error "ECO_PASS must be structure or timing, not $pass"
+}
+set input_spef [file rootname $input_db].spef
 set clock_tree_built 1
 set parasitics_first 1
 source flow/cardoon_tre/open.tcl
@@ -26,20 +40,20 @@ proc violations {} {
 
 # Parasitics from the routed database's own extraction session
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_route.spef
+  read_spef -corner $corner $results/$input_spef
 }
 read_constraints
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $synth_dont_use
-report_stage_timing $results/6_1_before_timing.txt
+report_stage_timing $results/${output}_before_timing.txt
 
-# The slices' clock feeds against the routed tree. The tree was balanced on
-# placement estimates, and the routed register tree comes out later than
-# the slices' lines: each slice whose registers would see the clock early by
-# more than the tolerance gets delay buffers at the end of its line, as in
-# the tree stage. A late slice is only reported, since delaying the whole
-# register tree is no ECO.
+# The slices' clock feeds against the routed tree, in the timing pass. The
+# tree was balanced on placement estimates, and the routed register tree
+# comes out later than the slices' lines: each slice whose registers would
+# see the clock early by more than the tolerance gets delay buffers at the
+# end of its line, as in the tree stage. A late slice is only reported,
+# since delaying the whole register tree is no ECO.
 set slice_pins {}
 foreach name $slices {
   lappend slice_pins $name [[$block findInst $name] findITerm $slice_clock_pin]
@@ -57,6 +71,7 @@ proc slice_offsets {} {
 set early 0
 dict for {name offset} [slice_offsets] {
   puts [format "ECO clocks: %s registers %+.1f ps from the top's mean at SS" $name $offset]
+  if {$pass ne "timing"} continue
   if {$offset < -$slice_balance_tolerance_ps} {
     incr early
   } elseif {$offset > $slice_balance_tolerance_ps} {
@@ -117,7 +132,12 @@ foreach net [$block getNets] {
   }
 }
 
-if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] || [violations])} {
+if {$pass eq "structure"} {
+  set needed [expr {[llength $bare_inputs] || [llength $slow_clocks] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+} else {
+  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [violations]}]
+}
+if {$eco_repair && $needed} {
   # Cells as they stand, to find what the repair moved or changed
   set before [cell_states $block]
 
@@ -155,7 +175,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   # parasitics, so its delay is read with the pin loads alone; the rounds
   # stop once every slice is within the tolerance or late.
   set added 0
-  for {set round 0} {$round < 5} {incr round} {
+  for {set round 0} {$pass eq "timing" && $round < 5} {incr round} {
     set changed 0
     dict for {name offset} [slice_offsets] {
       if {$offset < -$slice_balance_tolerance_ps} {
@@ -169,7 +189,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
     }
     if {!$changed} break
   }
-  set clock_report [open $results/6_1_clocks.txt w]
+  set clock_report [open $results/${output}_clocks.txt w]
   puts $clock_report "slice insertion delay at SS (ps), mean at its registers: [format %.1f $insertion]"
   puts $clock_report "delay buffers added at the slices' clock pins: $added"
   dict for {name offset} [slice_offsets] {
@@ -184,7 +204,10 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
     foreach iterm [[$bterm getNet] getITerms] {
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    insert_buffer -buffer_cell $port_buffer -load_pins $pins -buffer_name [$bterm getName]_input \
+    # A bus port's brackets would stand unescaped in the cell's name, which
+    # the netlist and the SPEF then write in two ways, so that sign-off found
+    # both nets of each scan_in buffer without parasitics (run 27)
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins -buffer_name [string trimright [regsub -all {[][]} [$bterm getName] _] _]_input \
       -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
 
@@ -205,8 +228,10 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   }
   puts "ECO: split [llength $slow_loads] slow loads' nets, [dict size $split] nets, [tcl::mathop::+ 0 {*}[dict values $split]] buffers"
 
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$pass eq "timing"} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   # Only new and changed cells move in legal placement. New cells keep the
   # padding of every earlier stage: without it, a hold buffer beside a scan
@@ -256,7 +281,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   puts "ECO: [dict size $touched] nets to route again, $changed on new or changed cells"
 
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
-    -congestion_report_file $results/6_1_congestion.rpt
+    -congestion_report_file $results/${output}_congestion.rpt
   # Should a pin still lose its access point, its net's wire goes too and
   # the router runs again, up to eco_route_attempts times
   for {set attempt 1} {1} {incr attempt} {
@@ -264,7 +289,7 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
     # router's output, which tee keeps as well as prints
     set route_output ""
     # (tee runs the command in its own scope, so the words are given as a list)
-    if {![catch {tee -variable route_output [list detailed_route -output_drc $results/6_1_route_drc.rpt \
+    if {![catch {tee -variable route_output [list detailed_route -output_drc $results/${output}_route_drc.rpt \
           -droute_end_iter $route_iterations -verbose 1]} message]} {
       break
     }
@@ -288,6 +313,8 @@ if {$eco_repair && ($early || [llength $bare_inputs] || [llength $slow_clocks] |
   check_placement -verbose
 }
 
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells] $results/6_final.v
+write_db $results/$output.odb
+if {$output eq "6_final"} {
+  write_def $results/6_final.def
+  write_verilog -remove_cells [concat $tap_cell $fill_cells] $results/6_final.v
+}
