@@ -16,7 +16,7 @@ include tests/checks.mk
 signoff:
 	$(MAKE) --no-print-directory signoff-port_slice
 	$(MAKE) --no-print-directory signoff-cardoon_tre
-	$(MAKE) --no-print-directory flat-timing check-latency scan-shift check-floorplan check-targets
+	$(MAKE) --no-print-directory flat-timing check-latency scan-shift check-floorplan check-targets check-wells
 	bash tests/four_state/run.sh
 
 clean:

@@ -703,6 +703,37 @@ VDD``, failed without a figure::
 
     IR drop, cardoon_tre               unparsed ir item in build/targets_dev/top_unparsed.json: drop/VSS: '0.5 %% of VDD'  FAIL
 
+Well taps
+---------
+
+``scripts/check_wells.py`` (``make check-wells``) reads each level's final
+GDS in KLayout, flattened through the slices' own cells, merges the
+n-well layer and finds every n-well polygon that holds no tap. A tap is
+active area under the n implant inside the n-well, which in this kit only
+the tap cells draw. It stands in for sign-off's ``lvs`` item ``wells`` at
+the top, which does not look inside the slices and there counted 3,248
+n-wells as untapped (run 27) while the slice's own run passed the same item
+on the same slice GDS. The slice has 816 n-wells, four of them 3,264.
+
+Run on the final GDS of run 27 (``make check-wells``)::
+
+    n-wells of port_slice: 816, without a tap: 0
+    n-wells of cardoon_tre: 5124, without a tap: 0
+
+Two bad inputs made from the slice's GDS in KLayout failed. With the n
+implant taken out of the tap cell there was no tap at all::
+
+    n-wells of port_slice: 816, taps: none
+    WELLS FAIL
+
+With the 989 tap cells west of x = 40 um deleted, 71 n-wells had no tap::
+
+    n-wells of port_slice: 821, without a tap: 71
+      no tap: n-well at 1.188,72.495 to 30.132,72.765 um
+    WELLS FAIL
+
+A missing file fails as well.
+
 Flat timing
 -----------
 

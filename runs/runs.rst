@@ -281,6 +281,26 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 75,643
      - 39,165
+   * - 26
+     - top-detail-route
+     - detailed route, fill, GDS; ECO stopped in its router
+     - +1.1
+     - 0
+     - -13.5
+     - 0
+     - 0 router markers
+     - 75,643
+     - 39,165
+   * - 27
+     - top-eco
+     - one-pass ECO of run 26, GDS, full sign-off run
+     - -31.8
+     - -271.3
+     - -38.9
+     - 0
+     - 44 router markers, one net
+     - 75,643
+     - 39,627
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -325,3 +345,9 @@ global routing. Its WNS, TNS and hold are the flow's own on the global
 route's estimate with no repair at that stage, and its cells include the
 tree's 4,039 hold buffers. Run 25 has M2 and M3 adjustments of 0.3 and
 0.25; its WNS and hold are the global route's estimate, before the ECO.
+Run 26 repeats run 25 with the fill mended; its WNS and hold are the flow's
+own report on its extraction before the ECO. Run 27 is the ECO of run 26
+with the slices' clock balance, clock-net splits, port buffers and slew
+splits of the Top ECO record; its WNS, TNS and hold are sign-off's
+(``signoff run signoff/cardoon_tre.toml --record``, the worst corner and
+mode), and its cells are the final netlist's, taps and fill aside.

@@ -75,11 +75,41 @@ open.
 Router stops in the ECO
 -----------------------
 
-Three ECO runs stopped in the router on DRT-1231 at the SI pin of a scan
-register beside a new hold buffer (``g_port[3].u_fifo.bank[1655]`` and
-``g_port[2].u_fifo.g_select[3].select[8]``). Routing that pin's net again
-and starting the router once more did not help: the retry ran through its
-first iterations again and stopped on the other pin. The ECO's legal
-placement had run without the one-site padding that every earlier stage
-used, so new buffers could abut the registers. The ECO now sets the same
-padding.
+The first two ECOs of run 26 stopped in the router on DRT-1231 at the SI
+pin of a scan register beside a new hold buffer
+(``g_port[3].u_fifo.bank[1655]``, then
+``g_port[2].u_fifo.g_select[3].select[8]``). The retry that routes the
+pin's net again and starts the router once more was then run for the first
+time (the ECO with the slice balance alone): it stopped on ``select[8]``,
+ran through its first iterations again and stopped on ``bank[1655]``, and
+was ended. The ECO's legal placement had run without the one-site padding
+that every earlier stage used, so new buffers could abut the registers. The
+ECO now sets the same padding, and the next ECO had no such stop.
+
+Run 27
+------
+
+The ECO with all of the above on run 26's routed database (14 threads)::
+
+   clock nets split              24 (37 group buffers, 51 repeaters)
+   slice delay buffers           15 (+5.4 to +12.8 ps after, pin loads only)
+   port buffers                  12
+   slew: repair_design           33 buffers, 3 cells resized
+   slew: split nets              7 (7 buffers)
+   hold buffers                  307 (284 endpoints)
+   nets routed again             7,683 (839 on new or changed cells)
+   router markers                15,726, 655, 336, 48, then 44 to the end
+   router time                   62 minutes, 11.5 hours of CPU
+
+All 44 markers are on one net, a short against ``u_slice3``'s obstruction
+and supply pins from M2 to M6. A weak inverter in the spine drove
+``u_slice3/tb_ns[42]`` 97 um away, and its slew split put the one buffer
+at the group's centre, which was the slice pin, just inside the slice.
+Legal placement then put the buffer on the slice's east side, so the net
+crossed the slice below M7, where the top has no tracks. The split now
+moves every buffer place out of the slices and their halos, and puts
+repeaters on data nets' long stretches as it does on clock nets, since the
+inverter would still have driven the 97 um. That is run 28.
+
+The full sign-off run on run 27 and flat timing are in the run table and
+the README.

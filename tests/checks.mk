@@ -8,8 +8,9 @@ TARGETS_SLICE_DB ?= $(BUILD)/port_slice/6_final.odb
 TARGETS_TOP_DB ?= $(BUILD)/cardoon_tre/6_final.odb
 TARGETS_SLICE_REPORT ?= $(BUILD)/signoff/port_slice/report.json
 TARGETS_TOP_REPORT ?= $(BUILD)/signoff/cardoon_tre/report.json
+WELLS_GDS ?= $(BUILD)/port_slice/6_final.gds $(BUILD)/cardoon_tre/6_final.gds
 
-.PHONY: check-latency scan-shift check-targets
+.PHONY: check-latency scan-shift check-targets check-wells
 
 check-latency:
 	scripts/check_latency.py --slice $(LATENCY_SLICE) --top $(LATENCY_TOP) --out $(BUILD)/verif/latency --threads $(THREADS)
@@ -20,3 +21,9 @@ scan-shift:
 check-targets:
 	scripts/check_targets.py --slice-db $(TARGETS_SLICE_DB) --top-db $(TARGETS_TOP_DB) \
 	  --slice-report $(TARGETS_SLICE_REPORT) --top-report $(TARGETS_TOP_REPORT)
+
+# N-well taps of each level's GDS, the slices' cells included. Sign-off's
+# own well check does not look inside the slices at the top, and there
+# counted each slice's wells as untapped.
+check-wells:
+	@for gds in $(WELLS_GDS); do scripts/check_wells.py $$gds --threads $(THREADS) || exit 1; done
