@@ -85,7 +85,7 @@ $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
 
 # ECO in two passes: structure (clock nets, port buffers, slew), then
 # timing (slice clock balance, setup and hold) on the first pass's extraction
-TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/split_nets.tcl flow/eco_place.tcl
+TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/split_nets.tcl flow/eco_place.tcl flow/cardoon_tre/strap_ends.tcl
 
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/5_2_route.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,6_1_eco,ECO_PASS=structure openroad -exit -no_init flow/cardoon_tre/eco.tcl)

@@ -22,6 +22,7 @@ source flow/cardoon_tre/open.tcl
 source flow/cardoon_tre/clocking.tcl
 source flow/split_nets.tcl
 source flow/eco_place.tcl
+source flow/cardoon_tre/strap_ends.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -312,6 +313,8 @@ if {$eco_repair && $needed} {
   global_connect
   check_placement -verbose
 }
+
+puts "ECO: [cover_strap_ends] M6 supply strap ends drawn on over their via pads"
 
 write_db $results/$output.odb
 if {$output eq "6_final"} {

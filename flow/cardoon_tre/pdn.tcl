@@ -157,11 +157,20 @@ foreach {name track} {VDD 1 VSS 2} {
       odb::dbSBox_create $swire $m6 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE
       foreach {via cut_offsets straps} [list VIA56 {-36 36} $m5_straps VIA67 {-192 -64 64 192} $m7_straps] {
         set tech_via [$tech findVia $via]
+        # The outer cuts' M6 pads must lie on the strap: where they passed its
+        # end by a few nm, the deck's M6 end spacing failed (run 27)
+        set pad 0
+        foreach via_box [$tech_via getBoxes] {
+          if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq "M6"} {
+            set pad [expr {max($pad, [$via_box xMax], -[$via_box xMin])}]
+          }
+        }
+        set reach [expr {[tcl::mathfunc::max {*}[lmap offset $cut_offsets {expr {abs($offset)}}]] + $pad}]
         foreach strap $straps {
           lassign $strap sx0 sy0 sx1 sy1
           if {$sy0 > $y || $sy1 < $y} continue
           set middle [expr {($sx0 + $sx1) / 2}]
-          if {$middle < $x0 + 100 || $middle > $x1 - 100} continue
+          if {$middle < $x0 + $reach || $middle > $x1 - $reach} continue
           foreach offset $cut_offsets {
             odb::dbSBox_create $swire $tech_via [expr {$middle + $offset}] $y STRIPE
           }
