@@ -1,4 +1,19 @@
 name,figure,value
+cardoon_tre,bench_mac_bits_per_cycle,127.83
+cardoon_tre,bench_release_interval_cycles,4
+cardoon_tre,bench_streamed_bits_per_cycle,126
+cardoon_tre,cell_area_um2,7899.34
+cardoon_tre,core_area_um2,75643.4
+cardoon_tre,die_area_um2,76859.2
+cardoon_tre,excepted_endpoints,1520
+cardoon_tre,exceptions,18
+cardoon_tre,hold_slack_ns,-0.038887
+cardoon_tre,max_delays_ns,4.853
+cardoon_tre,period_ns,0.853
+cardoon_tre,setup_slack_ns,-0.031788
+cardoon_tre,synth_cells,31175
+cardoon_tre,timed_endpoints,55154
+cardoon_tre,wire_length_um,518733
 port_slice,bench_mac_bits_per_cycle,127.83
 port_slice,bench_release_interval_cycles,4
 port_slice,bench_streamed_bits_per_cycle,126
