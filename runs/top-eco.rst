@@ -111,5 +111,50 @@ moves every buffer place out of the slices and their halos, and puts
 repeaters on data nets' long stretches as it does on clock nets, since the
 inverter would still have driven the 97 um. That is run 28.
 
-The full sign-off run on run 27 and flat timing are in the run table and
-the README.
+Sign-off run on run 27
+----------------------
+
+``signoff run signoff/cardoon_tre.toml -j 8 --record`` on run 27 took 56
+minutes (drc on 157 of 782 windows, 56 of them)::
+
+   SIGNOFF FAIL cardoon_tre (not signed off): 21 passed; failed: routing,
+   power, ir, drc, lvs, parasitics, slack, clocks
+
+What the ECO was for now passes: clock slew 58.8 ps at TT (limit 60),
+slew and capacitance with no pin over (worst 301 ps against 320), and a
+buffer on every port. The failures::
+
+   slack       setup -31.8 ps at SS, hold -38.9 ps at FF (173 endpoints)
+   parasitics  16 nets partial: both nets of the eight scan_in port buffers
+   power, ir   stopped: "instance scan_in\[0\]_input10457:A not found"
+   routing     44 markers on net10502 (the split buffer across u_slice3)
+   lvs         shorts on the same net; wells: 3,248 n-wells "reach no tap"
+   drc         M6.S.2, 8 markers at x = 3.24 um
+   clocks      port skew 61.6 ps at SS at s_axis_tready's register
+
+Timing. The ECO read its own result as met, but it had split the clock nets
+in the same session and read every new net with no extracted wire. Flat
+timing on the final extraction put the slices 10.1 to 48.5 ps after the
+top's mean (the ECO had read +5.4 to +12.8 ps), and the top's register mean
+rose from 565 to 640 ps. The ECO now runs in two passes: the structure pass
+(clock splits, port buffers, slew) is routed and extracted before the
+timing pass balances the slices and repairs setup and hold.
+
+Port buffer names. The eight scan_in buffers were named after their bus
+port with bare brackets (``scan_in[0]_input``), which the netlist writes
+as an escaped name and the SPEF with escaped brackets, so sign-off's timer
+joined neither net to its parasitics, and its power step stopped on the
+name. The mac_tready buffers, without brackets, were fine. Port buffers are
+now named with underscores.
+
+M6 strap ends. The grid stage placed the four cuts of an M6-to-M7 crossing
+whenever the M7 strap's middle lay 0.1 um inside the M6 strap's end, but
+the outer cuts sit 0.192 um off the middle with 0.027 um pads, so a pad
+could stand 5 nm past the strap's end. The grid stage now wants the whole
+pad on the strap, and the ECO draws the routed grid's strap ends on over
+such pads (118 of them on run 27's database).
+
+Wells. The slice's own run passed the wells item on the same slice GDS, and
+``make check-wells`` finds every n-well of run 27's GDS tapped, the
+slices' included (Verification plan, section Well taps). The item is a
+tool row.

@@ -20,17 +20,19 @@ across a 14 um channel. M6 carries signals only between the reserved tracks.
 
 ![Top level, routed](doc/images/cardoon_tre_routed.png)
 
-The routed top of run 26 (0 router markers), before any ECO: the four
-slices by their M4 obstruction (red) around the spine, whose M2 to M6
-wiring fills it; the channel region's registers sit between the two slice
-rows.
+The routed top of run 27, after its ECO: the four slices by their M4
+obstruction (red) around the spine, whose M2 to M6 wiring fills it; the
+channel region's registers sit between the two slice rows. The horizontal
+line across the lower right slice is the one misrouted net of that run's
+ECO (Top ECO record).
 
 **The design is not signed off.** The port slice is: its sign-off run 6
 (`signoff run signoff/port_slice.toml --record`) gave SIGNOFF PASS, 27
-checks passed, DRC and LVS among them. The top has not been through a full
-sign-off run: it is routed with no router marker (run 26) and streamed to
-GDS, but its ECO stopped in the router, so its hold misses (-13.5 ps at FF
-on its own extraction) are not mended.
+checks passed, DRC and LVS among them. The top has been through one full
+sign-off run, on run 27 (`signoff run signoff/cardoon_tre.toml --record`):
+SIGNOFF FAIL, 21 checks passed and 8 failed, each listed with its figure
+and cause in `signoff/pending`. The ECO and grid scripts have been changed
+for each cause since, and the next top run (run 28) has not finished.
 
 RTL freeze: the RTL was frozen at commit 89703b0, the last commit that
 changed `rtl/`. A later RTL change needs a reason from a report, a review or
@@ -63,49 +65,55 @@ rest on their typical-only view and are estimates.
 | mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 6 |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
-| detailed route, top | no marker | 0 markers after seven iterations (runs 25 and 26); earlier 5,295 after three (run 20) | `runs/top-detail-route.rst` |
-| main clock, top, routed | 853 ps | setup +1.1 ps at SS, hold -13.5 ps at FF, before the ECO | flow report `6_1_before`, run 26 |
-| flat timing, both levels | every target | func, on both levels' extraction with the top unrepaired (run 26): setup +2.2 ps; hold -16.7 ps at SS and -26.2 ps at FF at `u_slice1/scan_*`, -7.2 ps at FF at `u_slice1/mac_*`; shift: setup +629.1 ps, hold -4.6 ps at FF at `u_slice1/mac_*` | `make flat-timing`, run 26 |
-| slice mean clock arrival against the top's | within 42.65 ps | 29.7 to 42.9 ps earlier; `u_slice0` 0.25 ps over | same flat run |
-| fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist | `doc/verification.rst`, Final netlists |
-| static IR drop, top | at most 2% | not run | |
-| DRC, LVS, top | clean | not run | |
+| main clock, top, routed | 853 ps | setup -31.8 ps at SS (16 endpoints), hold -38.9 ps at FF (173 endpoints) | top sign-off, run 27 |
+| clock slew, top | at most 60 ps at TT | 58.8 ps | top sign-off, run 27 |
+| skew at the top's port registers | at most 42.65 ps | 61.6 ps at SS at `s_axis_tready` (3 of 1,047 over) | top sign-off, run 27 |
+| slew and capacitance, top | at most 320 ps | no pin over (worst 301 ps), port buffers on every port | top sign-off, run 27 |
+| detailed route, top | no marker | 44 router markers, all on one net (run 27); 0 before the ECO (run 26) | top sign-off, run 27 |
+| DRC, LVS, top | clean | DRC 8 markers of M6.S.2 in the sampled windows; LVS shorts on the run's misrouted net, and the wells item (a tool row) | top sign-off, run 27 |
+| n-well taps, both levels | every n-well tapped | 0 of 816 (slice) and 0 of 5,124 (top) without a tap | `make check-wells`, run 27 |
+| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.77%, branches 99.65%; mutants 27 / 19 | top sign-off, run 27 |
+| flat timing, both levels | every target | func, on both levels' extraction (run 27): setup -31.8 ps; hold -21.8 ps at SS and -38.9 ps at FF; misses at `u_slice1` scan, MAC, config and input ports and `u_slice0` status ports | `make flat-timing`, run 27 |
+| slice mean clock arrival against the top's | within 42.65 ps | 10.1 to 48.5 ps later; `u_slice1` 5.8 ps over (run 27); 29.7 to 42.9 ps earlier before the ECO (run 26) | same flat run |
+| fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist of run 26; on run 27 see `doc/verification.rst` | `doc/verification.rst`, Final netlists |
+| static IR drop, top | at most 2% | not computed on run 27 (its power check stopped on a cell name); 3.38% VDD, 2.96% VSS on the unrepaired run 26 | partial sign-off on run 26 |
 
 Slice sign-off run 6 is `signoff run signoff/port_slice.toml --record` on
 the slice built by `make port_slice-final` with the flow at 187997b (run 22
 in `runs/runs.rst`); its figures are in `runs/signoff.csv`. Run 4, before
 the flow read its constraints after the parasitics and put the kit's via
 resistance into its extraction, had hold misses of up to 5.0 ps and 39 pins
-over the slew limit (`runs/slice-port-hold.rst`). Top figures are the
-flow's own.
+over the slew limit (`runs/slice-port-hold.rst`). Top sign-off figures
+are from the full run on run 27, whose ECO ran the scripts of c32a7ea (its
+figures are in `runs/signoff.csv`); other top figures are the flow's own.
 
 ## Open
 
-- The top: routed with no router marker (run 26: seven iterations, 39
-  minutes on 14 threads), filled and streamed to GDS, but not ECO'd: the ECO
-  stopped twice in its router on a pin beside a new cell (DRT-1231), and
-  the routed database, unrepaired (setup +1.1 ps at SS, hold -13.5 ps at FF
-  on the flow's extraction), stands as `6_final` only from a run with the
-  ECO's repair off. No full top `signoff run`, and no flat timing on its
-  extraction, yet (`runs/top-detail-route.rst`).
-- Flat timing on both levels' extraction (func mode, the top routed but
-  not ECO'd, run 26) misses hold by up to 26.2 ps at FF on `u_slice1`'s scan
-  inputs and 7.2 ps at its MAC edge, and `u_slice0`'s registers are clocked
-  42.9 ps before the top's, 0.25 ps over the limit; setup passes (+2.2 ps).
-  In shift mode only `u_slice1/mac_*` misses, by 4.6 ps at FF. The top's ECO is meant
-  to mend the hold misses; the clock offset needs the top's tree balanced
-  against the slice's current views.
+- The top is not signed off. Its full sign-off run on run 27 failed on
+  slack, parasitics, power, ir, routing, drc, lvs and clocks, each with its
+  figure and cause in `signoff/pending` and the Top ECO record. The ECO now
+  runs in two passes with an extraction between, keeps new buffers out of
+  the slices, names port buffers without brackets and mends the grid's M6
+  strap ends; that run (run 28) was started on run 26's route and had not
+  finished at this writing.
+- Port skew at the top: `s_axis_tready`'s register is clocked 61.6 ps after
+  the mean at SS since the ECO's clock splits. No script mends it yet.
+- IR drop at the top: 3.38% on VDD on the unrepaired route, against the
+  top's 2%. Most of it lies in the slices' 32 nm M6 supply pins between the
+  point where sign-off draws each slice's current and the top's M7 straps
+  10.8 um apart. Denser M7 straps over the slices need a new grid and
+  route.
+- Sign-off's wells item counts the slices' n-wells as untapped at the top
+  (a tool row); `make check-wells` stands in.
+- Flat timing on run 27 misses setup and hold, and puts `u_slice1`'s
+  registers 48.5 ps after the top's. The slices' insertion is now taken as
+  their registers' mean arrival (278.6 ps), not the midpoint of the
+  Liberty model's earliest and latest (322.1 ps), for the tree stage too,
+  which has not been run again.
 - Synthesis output is not byte-stable from run to run (the same cells in a
   different order), so a rebuild can place differently.
-- `make check-targets` has not run on final databases of both levels, and
-  the top has no sign-off IR-drop figure for the sum over both levels.
-- The top's clock tree was balanced against the slice's views of run 22
-  before their extraction had via resistance; the views were written again
-  with it, and the top's tree has not been balanced against those.
-- The top's global-route stage does no timing repair while overflow is
-  left, and its routed database's ECO is not yet run.
-- Repeated code (`duplicates`): the lock-and-reroute block of the two ECO
-  scripts, and the flop swap of the two scan scripts.
+- The scan shift simulation and the fixed-latency check have not been run
+  on run 27's netlist.
 
 ## Use
 
@@ -113,7 +121,7 @@ flow's own.
 make test        # what CI runs (about 25 minutes on 4 threads)
 make signoff     # every level from a clean checkout to GDS, then sign-off and the own checks (hours)
 make port_slice-final    # the slice to GDS and its views under build/port_slice/views
-make flat-timing check-latency scan-shift check-floorplan check-targets    # own checks
+make flat-timing check-latency scan-shift check-floorplan check-targets check-wells    # own checks
 ```
 
 `make test` runs the sign-off command's lock, design, bench, coverage and
@@ -136,7 +144,7 @@ Icarus Verilog and KLayout, and OpenROAD-flow-scripts' ASAP7 platform in
 | `model/` | Python reference model and the program generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree and routing |
-| `scripts/` | own checks: floorplan, fixed latencies, scan shift, flat timing, SLVT share and IR drop over both levels |
+| `scripts/` | own checks: floorplan, fixed latencies, scan shift, flat timing, SLVT share and IR drop over both levels, n-well taps |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, review, budgets, floorplan, verification, integration notes |
 | `runs/` | run table and records |
