@@ -114,8 +114,9 @@ inverter would still have driven the 97 um. That is run 28.
 Sign-off run on run 27
 ----------------------
 
-``signoff run signoff/cardoon_tre.toml -j 8 --record`` on run 27 took 56
-minutes (drc on 157 of 782 windows, 56 of them)::
+``signoff run signoff/cardoon_tre.toml -j 8 --record`` on run 27 took
+about an hour, 56 minutes of it in drc, which ran on 157 of the die's 782
+windows::
 
    SIGNOFF FAIL cardoon_tre (not signed off): 21 passed; failed: routing,
    power, ir, drc, lvs, parasitics, slack, clocks
