@@ -861,6 +861,12 @@ restitch after the tree puts every flop on a chain.
      - pass
      - 752 s, 21.3 s
 
+Both ran again on run 27's ECO'd top netlist (``make scan-shift
+check-latency``), which holds the ECO's clock, port, slew and hold buffers:
+the top's 20 chains of 34,902 flops shifted (build 471 s, run 1.4 s), and
+the fixed latencies passed on the RTL and on both netlists linked (build
+765 s, run 21.1 s).
+
 Before each set was counted on its own, the same input showed no driver
 without parasitics at SS and failed on the 55,729 alone.
 

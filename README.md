@@ -75,7 +75,7 @@ rest on their typical-only view and are estimates.
 | coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.77%, branches 99.65%; mutants 27 / 19 | top sign-off, run 27 |
 | flat timing, both levels | every target | func, on both levels' extraction (run 27): setup -31.8 ps; hold -21.8 ps at SS and -38.9 ps at FF; misses at `u_slice1` scan, MAC, config and input ports and `u_slice0` status ports | `make flat-timing`, run 27 |
 | slice mean clock arrival against the top's | within 42.65 ps | 10.1 to 48.5 ps later; `u_slice1` 5.8 ps over (run 27); 29.7 to 42.9 ps earlier before the ECO (run 26) | same flat run |
-| fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's routed netlist of run 26; on run 27 see `doc/verification.rst` | `doc/verification.rst`, Final netlists |
+| fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's ECO'd netlist of run 27 | `make scan-shift check-latency`, run 27 |
 | static IR drop, top | at most 2% | not computed on run 27 (its power check stopped on a cell name); 3.38% VDD, 2.96% VSS on the unrepaired run 26 | partial sign-off on run 26 |
 
 Slice sign-off run 6 is `signoff run signoff/port_slice.toml --record` on
@@ -112,8 +112,6 @@ figures are in `runs/signoff.csv`); other top figures are the flow's own.
   which has not been run again.
 - Synthesis output is not byte-stable from run to run (the same cells in a
   different order), so a rebuild can place differently.
-- The scan shift simulation and the fixed-latency check have not been run
-  on run 27's netlist.
 
 ## Use
 
