@@ -301,6 +301,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 44 router markers, one net
      - 75,643
      - 39,627
+   * - 28
+     - top-eco
+     - ECO structure pass of run 26 only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 75 router markers, two nets
+     - 75,643
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -351,3 +361,5 @@ with the slices' clock balance, clock-net splits, port buffers and slew
 splits of the Top ECO record; its WNS, TNS and hold are sign-off's
 (``signoff run signoff/cardoon_tre.toml --record``, the worst corner and
 mode), and its cells are the final netlist's, taps and fill aside.
+Run 28 is the structure pass of the two-pass ECO on run 26's route; its
+timing pass was not run.

@@ -159,3 +159,37 @@ Wells. The slice's own run passed the wells item on the same slice GDS, and
 ``make check-wells`` finds every n-well of run 27's GDS tapped, the
 slices' included (Verification plan, section Well taps). The item is a
 tool row.
+
+Run 28
+------
+
+The structure pass alone (clock splits, port buffers, slew), with buffers
+kept out of the slices, on run 26's routed database (6 threads, beside the
+sign-off run of run 27). It split the same 24 clock nets (37 group buffers,
+51 repeaters), buffered the 12 ports, split 7 slow nets and rerouted 3,107
+nets, 220 of them on new or changed cells. The router went from 9,417
+markers to 420, 309, 129, 83 and 81, and ended on 75 after 12 iterations
+in about 110 minutes.
+
+All 75 are on two nets, shorts against ``u_slice2``'s obstruction and
+supply pins, the same fault as in run 27 on the other side of the die. The
+split buffers of ``tb_ns[134]`` and ``tb_ns[138]``, whose one load each is
+a pin on the slice's spine side (x = 83.7 um), were set down at the halo's
+edge as meant, and legal placement then moved them to the margin rows at
+x = 2.6 um, on the slice's far side and 82 um away. The ECO now stops
+before routing on any new cell that legal placement moves more than 20 um.
+Run again to the route on run 26, it stopped there on 22 cells, most of
+them repeaters of the same two nets set along the slice's edge, where the
+spine's rows are full (21 to 57 um)::
+
+   ECO: 22 new cells moved over 20 um in legal placement:
+   net10477_hop_110521 21.4 um, tb_ns\[186\]_hop_310519 26.8 um,
+   tb_ns\[138\]_hop_610515 32.0 um, tb_ns\[138\]_hop_510514 44.8 um, ...
+
+Where such buffers should go instead is open.
+
+The stage then stopped with an error after writing its database: its
+script had been edited while it ran, and OpenROAD reads a script as it
+goes, so it read a broken command past its old end. Runs are now started
+from scripts that are not edited until they end. The timing pass was not
+run.

@@ -238,7 +238,31 @@ if {$eco_repair && $needed} {
   # padding of every earlier stage: without it, a hold buffer beside a scan
   # register took the access of its SI pin, and the router stopped on that
   # pin (DRT-1231) in three ECO runs.
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set targets [$inst getName] [$inst getLocation]
+    }
+  }
   place_changed $block $before $place_pad
+
+  # A new cell that legal placement moved far from where it was put has lost
+  # its point. In run 28 two split buffers set down beside u_slice2's
+  # spine-side pins went to the margin rows on the slice's far side, 82 um
+  # away, and their nets crossed the slice below M7. The stage stops before
+  # routing on such a cell.
+  set strays {}
+  dict for {name target} $targets {
+    lassign $target tx ty
+    lassign [[$block findInst $name] getLocation] x y
+    set moved [expr {(abs($x - $tx) + abs($y - $ty)) / double($dbu)}]
+    if {$moved > $eco_max_move_um} {
+      lappend strays [format "%s %.1f um" $name $moved]
+    }
+  }
+  if {[llength $strays]} {
+    error "ECO: [llength $strays] new cells moved over $eco_max_move_um um in legal placement: [join [lrange $strays 0 9] {, }]"
+  }
 
   # Wires of every net on a new, moved or resized cell are routed again
   set changed_insts [changed_cells $block $before]
