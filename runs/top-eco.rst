@@ -186,7 +186,12 @@ spine's rows are full (21 to 57 um)::
    net10477_hop_110521 21.4 um, tb_ns\[186\]_hop_310519 26.8 um,
    tb_ns\[138\]_hop_610515 32.0 um, tb_ns\[138\]_hop_510514 44.8 um, ...
 
-Where such buffers should go instead is open.
+A slow net whose loads are all slice pins now gets one buffer beside its
+driver instead, and the limit is 30 um, which no move within the spine
+reaches while a move across a slice must. Run again to the route on run 26,
+the stage then passed its placement, with 3,035 nets to route again, 205 on
+new or changed cells. That route, the extraction and the timing pass are
+the next run.
 
 The stage then stopped with an error after writing its database: its
 script had been edited while it ran, and OpenROAD reads a script as it

@@ -129,7 +129,8 @@ set eco_congestion_iterations 2
 set eco_neighbour_um 0.5
 set eco_route_attempts 3
 # The ECO stops on a new cell that legal placement moves further than this
-set eco_max_move_um 20
+# (a slice is 79.5 um wide)
+set eco_max_move_um 30
 # ECO port buffers, and nets over the slew limit split into groups as in the
 # slice's ECO
 set port_buffer BUFx2_ASAP7_75t_R

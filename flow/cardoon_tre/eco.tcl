@@ -223,9 +223,33 @@ if {$eco_repair && $needed} {
   set ::split_buffers {}
   foreach pin $slow_loads {
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && ![dict exists $split [$net getName]]} {
-      dict set split [$net getName] [split_long_net $net $split_span $split_fanout $split_buffer $split_hop $keep_out]
+    if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
+    # A net whose loads are all slice pins gets one buffer beside its
+    # driver. Buffers set down at the pins, at a slice's edge where the
+    # spine's rows are full, were legalized up to 82 um away (run 28).
+    set driver {}
+    set slice_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        set slice_only 0
+      }
     }
+    if {$slice_only && $driver ne "" && ![[[$driver getInst] getMaster] isBlock] && ![llength [$net getBTerms]]} {
+      lassign [$driver getAvgXY] found dx dy
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      insert_buffer -buffer_cell $split_buffer -load_pins $pins -buffer_name [$net getName]_drive \
+        -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+      dict set split [$net getName] 1
+      continue
+    }
+    dict set split [$net getName] [split_long_net $net $split_span $split_fanout $split_buffer $split_hop $keep_out]
   }
   puts "ECO: split [llength $slow_loads] slow loads' nets, [dict size $split] nets, [tcl::mathop::+ 0 {*}[dict values $split]] buffers"
 

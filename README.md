@@ -96,9 +96,10 @@ figures are in `runs/signoff.csv`); other top figures are the flow's own.
   the slices, names port buffers without brackets and mends the grid's M6
   strap ends. Its structure pass on run 26's route (run 28) ended on 75
   router markers on two nets, whose split buffers legal placement had moved
-  82 um across a slice; the ECO now stops before routing on such a move,
-  and did so on 22 cells when run again. Where those buffers should go is
-  the next ECO work, and the timing pass has not been run.
+  82 um across a slice. The ECO now buffers such nets beside their driver
+  and stops before routing on any new cell moved over 30 um; run to its
+  route on run 26, it passed that point. The route, extraction and timing
+  pass of that ECO have not been run.
 - Port skew at the top: `s_axis_tready`'s register is clocked 61.6 ps after
   the mean at SS since the ECO's clock splits. No script mends it yet.
 - IR drop at the top: 3.38% on VDD on the unrepaired route, against the
