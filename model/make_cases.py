@@ -736,7 +736,7 @@ def rescale():
                     far += case.rng.randrange(1 << 20, 1 << 40)
                     case.record(port, stream, 16, timestamp_gap(far, speed))
         case.send()
-        case.wait(3600)
+        case.wait(int((1500 + 400 * STREAMS) / NS_PER_CYCLE) + 400)
         for port in range(PORTS):
             case.check_timed(port, STREAMS - 1)
 

@@ -2,7 +2,7 @@ package tre_pkg;
 
   // Sizing
   localparam int PORTS = 4;
-  localparam int STREAMS = 4;
+  localparam int STREAMS = 8;
   localparam int STREAM_BITS = $clog2(STREAMS);
   localparam int CHUNK_BITS = 128;
   localparam int BEAT_CHUNKS = 4;
