@@ -46,6 +46,11 @@ abc -D $clock_period -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr 
 
 # Clean-up and ties
 splitnets
+
+# splitnets adds the bit wires in the order of the bus wires' addresses in
+# memory, which changes from run to run, and opt_clean and insbuf follow that
+# order. Sorting the design by name keeps the netlist byte for byte the same.
+sort
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
