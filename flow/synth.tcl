@@ -32,29 +32,7 @@ renames -wire
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
-# Logic mapping for delay
-set constraints [open $results/abc.constr w]
-puts $constraints "set_driving_cell $synth_driver"
-puts $constraints "set_load $synth_load_ff"
-close $constraints
-set lib_args {}
-foreach lib $lib_slow {
-  lappend lib_args -liberty $lib
-}
-setundef -zero
-abc -D $clock_period -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $results/abc.constr {*}$lib_args {*}$dont_use_args
-
-# Clean-up and ties
-splitnets
-
-# splitnets adds the bit wires in the order of the bus wires' addresses in
-# memory, which changes from run to run, and opt_clean and insbuf follow that
-# order. Sorting the design by name keeps the netlist byte for byte the same.
-sort
-opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-insbuf -buf BUFx2_ASAP7_75t_L A Y
-check -assert -mapped
+source flow/synth_map.tcl
 
 tee -o $results/1_synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_lib 0]
 write_verilog -noattr -noexpr -nohex -nodec $results/1_synth.v
