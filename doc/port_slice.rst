@@ -257,7 +257,7 @@ For a frame of n beats launched in d, the sequencer issues its last read in
 d + n, and the next frame is launched in max(d + 5, d + n) with its first
 read in the next cycle. With first beats in a and a', a' - a is 5 for
 frames of up to 5 beats and n for longer ones, so frames of 6 beats or more
-leave no idle cycle. At 4 streams the loop is 4 cycles and at 16 streams 6.
+leave no idle cycle. At 8 streams the loop is 5 cycles and at 16 streams 6.
 
 Late frames
 -----------

@@ -92,13 +92,20 @@ Sizing
 ------
 
 STREAMS is the number of streams a port keeps. It is a power of two, so that
-the descriptor ring of 128 / STREAMS entries divides evenly, and it is set
-once from the first synthesis to the value whose slice cell count as placed
-comes nearest 24,000. The SRAM count is 4 x (2 x STREAMS + 1). The plan
-started from 8 streams (68 macros), but at 8 streams the slice synthesized to
-32,842 cells and placed at 32,571, while at 4 it synthesized to 24,583. So
-STREAMS is 4, with 9 macros a slice and 36 in all, and a descriptor ring of
-32 entries a stream. The run record on sizing STREAMS gives the counts.
+the descriptor ring of 128 / STREAMS entries divides evenly. STREAMS is 8.
+The engine is specified as 68 SRAMs as placed, and the SRAM count is
+4 x (2 x STREAMS + 1), so only 8 streams gives it. Each slice then holds 17
+macros, sixteen of them data macros whose 128-bit read path must reach the
+MAC edge under the reserved M6 tracks, and the descriptor ring holds 16
+entries a stream.
+
+The cell counts of the plan were estimates. Synthesis at 8 streams gives
+about 32,800 cells a slice and 31,000 at the top, and those are the planned
+counts now. The design is neither padded nor cut to meet an estimate. An
+earlier sizing chose STREAMS on the slice cell count alone and gave 4
+streams and 36 macros, which left the data-macro read path untried and a
+third of the SRAM area out. The run record on sizing STREAMS gives both
+trials.
 
 Time base and the two fixed latencies
 -------------------------------------
@@ -119,8 +126,8 @@ counter reaching a release time to the first beat on ``macN_tdata`` is 6
 cycles in every instance.
 
 Next-winner latency. After a launch, the stream's next descriptor moves to
-the head (1 cycle), the tree settles (log2 STREAMS cycles, 2 at 4 streams)
-and the comparator decides (1 cycle), 4 cycles in all. While the pop moves
+the head (1 cycle), the tree settles (log2 STREAMS cycles, 3 at 8 streams)
+and the comparator decides (1 cycle), 5 cycles in all. While the pop moves
 through the tree the comparator ignores it, so the launched frame is never
 taken twice. In a backlog the read sequencer issues the next frame's first
 read right after the last read of the current one, so frames of 6 beats or
@@ -169,9 +176,9 @@ column pairs, then the output buffer. In each pair the west column is MY
 about 14 um between them. Stream s keeps its low and high macros face to
 face in one row of a pair, and the channel at that row holds its write
 register, read-address register and first read multiplexer. A pair holds
-four streams in its four rows, so 4 streams need one pair and 8 would need
-two, the west pair's read data then crossing the east pair on M5 and M6
-above the macro obstruction.
+four streams in its four rows, so the 8 streams take two pairs, streams 0 to
+3 the west pair and 4 to 7 the east pair. Read data from the west pair
+crosses the east pair on M5 and M6 above the macro obstruction.
 
 .. list-table:: Slice pins
    :header-rows: 1
@@ -192,7 +199,7 @@ macro rows of 33.6 um with three gaps of 4 um take 146.4 um. The slice is
 155.52 um tall (18 x 8.64), and the plain channel between the rows is 8.64
 um, below the 12 um limit.
 
-Width. The macros take 9 x 280.9 = 2,528 um2 at 4 streams. The cell area
+Width. The macros take 17 x 280.9 = 4,775 um2. The cell area
 from synthesis and the 54% starting utilization give the core area, and the
 width follows from the fixed height. The figures are in the run records and
 the Port budget document.

@@ -31,11 +31,32 @@ gates.
      - not placed
      - over 17,000
 
-At 8 streams the count as placed is already 36% above the target before
-hold repair adds its buffers, and 16 streams is further still, so STREAMS is
-4. The slice then holds 9 macros and the engine 36, against the 68 that the
-plan's figure of 8 streams implied. The next-winner loop gets one cycle
-shorter (4 cycles), and the descriptor ring holds 32 entries a stream.
+At 8 streams the count as placed was 36% above the target before hold
+repair added its buffers, and 16 streams further still, so STREAMS was first
+set to 4. The slice then held 9 macros and the engine 36, against the 68
+that the plan's figure of 8 streams implied.
+
+That choice read the size wrongly. The engine is specified at about 110,000
+cells and 68 SRAMs as placed, and of those figures only the macro count is
+exact: 4 x (2 x STREAMS + 1) is 68 at 8 streams alone. The cell counts were
+estimates. At 4 streams the known risk of the read path from sixteen data
+macros to the MAC edge was never met, and a third of the SRAM area was
+missing. STREAMS is therefore 8, and the planned cell counts are corrected
+to what synthesis gives at 8 streams (about 32,800 a slice and 31,000 at
+the top) rather than the design being cut to them. The 4-stream figures
+above stay as the trial that they were.
+
+Back at 8 streams (commit 78ec9de) the slice synthesized to the cell count
+given in the run table and placed its 17 macros in two column pairs, the
+outline being 123.984 x 155.52 um (19,282 um2, under the limit of 20,300).
+The slice testbench passes all 14 items at 8 streams, with
+``mac_bits_per_cycle`` 127.83, ``release_interval_cycles`` 5 and
+``streamed_bits_per_cycle`` 126 (``signoff run signoff/port_slice.toml
+--only lock,design,bench``). The only change that the programs needed was
+in the rescale run, whose check after its carry segments waited 3,600
+cycles, enough for the last release at 4 streams (2,700 ns after the
+enable) but not at 8 (4,300 ns); it now waits for the last stream's
+release.
 
 The 8-stream count was taken by ``make port_slice-place`` on the committed
 RTL at 8 streams. The 4-stream synthesis was taken by the same flow with the
