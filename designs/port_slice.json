@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -64,7 +64,8 @@
       "+test=shared",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=crossing",
-      "+test=registers"
+      "+test=registers",
+      "+test=contention"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,6 +43,8 @@ CMD_EXPECT_STALL = 18
 CMD_READ_TIME = 19
 CMD_NOTE = 20
 CMD_EPOCH = 21
+CMD_READ_WINDOW = 22
+CMD_PRESET = 23
 
 PARAMS_VALUE = PORTS << 8 | STREAMS
 REG_ID = 0x00
@@ -62,6 +64,7 @@ MAC_HOLD = 1
 MAC_RANDOM = 2
 MAC_BURSTS = 3
 MAC_STALL_LAST = 4
+MAC_SLOW = 5
 
 FULL_FRAME = 1518
 MASK48 = (1 << 48) - 1
@@ -88,6 +91,7 @@ class Case:
         self.rng = random.Random(seed)
         self.words = [OP_HEADER | PROGRAM_MAGIC << 8 | watchdog_us << 40]
         self.next_tag = 1
+        self.count_origin = 0
         self._reset_model()
 
     def _reset_model(self):
@@ -143,10 +147,10 @@ class Case:
                     self._frame(record, offset, alternative, offset is None)
 
     def dropped(self):
-        return sum(parser.dropped for parser in self.parsers)
+        return (self.count_origin + sum(parser.dropped for parser in self.parsers)) & model.MASK32
 
     def framing(self):
-        return sum(parser.framing for parser in self.parsers)
+        return (self.count_origin + sum(parser.framing for parser in self.parsers)) & model.MASK32
 
     # Commands
 
@@ -211,6 +215,7 @@ class Case:
         self.command(CMD_DMA_MODE, flags=int(not credit), a=idle_percent)
 
     def _main_reset_model(self):
+        self.count_origin = 0
         self._reset_model()
 
     def reset_main(self, length=16, trigger=None, write_after=None, identify=False):
@@ -243,8 +248,27 @@ class Case:
         if main:
             self._main_reset_model()
 
-    def check_timed(self, port, releases=0, winners=0):
-        self.command(CMD_CHECK_TIMED, port, a=releases, b=winners)
+    def check_timed(self, port, releases=0, winners=0, stalled_releases=0, stalled_winners=0):
+        """Least numbers of checked release latencies and next winners, in all
+        and with macN_tready low while they ran."""
+        self.command(CMD_CHECK_TIMED, port, a=releases, b=winners, c=stalled_releases, d=stalled_winners)
+
+    def read_window(self, port, reads, writes=False, rising=0):
+        """Reads of DISCARDED while the port discards, each followed by a write
+        to it when writes is set. At least rising of them must land while the
+        count rises."""
+        self.command(CMD_READ_WINDOW, port, int(writes), reads, rising)
+
+    def preset(self, counts, before_wrap_ns):
+        """State bench only: every event count moves up by counts, and the time
+        base to before_wrap_ns before its wrap at 2^48 ns."""
+        self.command(CMD_PRESET, a=counts, c=before_wrap_ns)
+        self.count_origin = (self.count_origin + counts) & model.MASK32
+
+    def preset_check(self, least):
+        """State bench only: at least least count reads sampled in a cycle in
+        which that count rose."""
+        self.command(CMD_PRESET, flags=1, a=least)
 
     def measure(self, kind):
         self.command(CMD_MEASURE, flags=1, a=kind)
@@ -567,11 +591,13 @@ def latency(name="latency", seed=2, stalls=False):
         case.wait_idle()
         for port in range(PORTS):
             groups, ties = counts[port]
-            if stalls:
-                case.check_timed(port)
-            else:
+            if not stalls:
                 case.check_timed(port, groups // 2, ties // 2)
     if stalls:
+        # Both fixed latencies hold with the link stalled, so they are counted
+        # over the five segments
+        for port in range(PORTS):
+            case.check_timed(port, 15, 30, 10, 20)
         for segment, stalls_by_port in enumerate(((1, 2, 3, 4), (5, 6, 7, 8))):
             case.note(segments + segment + 1)
             disable_all(case)
@@ -1208,6 +1234,196 @@ def registers():
     return case
 
 
+def held_record(case, port, stream, timestamp):
+    """A record whose last beat stays in the DMA until the next send, so
+    that the port is inside it for as long as the program waits."""
+    case.room(port, 120)
+    capture = case.captures[port]
+    if not capture.block:
+        capture.pad()
+    position = len(capture.block)
+    chunks = 90 + (2 - position - 90) % model.BEAT_CHUNKS
+    case.record(port, stream, 16 * (chunks - 1), timestamp)
+    assert len(capture.block) % model.BEAT_CHUNKS == 2
+
+
+def slow_traffic(case, port, count, base):
+    """Isolated frames and pairs due at once, spaced for a MAC that takes a
+    beat every eight cycles."""
+    rng = case.rng
+    stamp = base
+    for index in range(count):
+        streams = rng.sample(range(STREAMS), 2)
+        case.record(port, streams[0], rng.choice(SHORT_LENGTHS), stamp)
+        if index % 2:
+            case.record(port, streams[1], rng.choice(SHORT_LENGTHS), stamp)
+        stamp += 700
+
+
+def contention():
+    case = Case("contention", 11, 600)
+
+    def stamps(port):
+        clock = [100_000]
+
+        def stamp():
+            clock[0] += 160
+            return clock[0]
+
+        def normal(count=2, length=200):
+            for _ in range(count):
+                case.record(port, case.rng.randrange(STREAMS), length, stamp())
+
+        return normal, stamp
+
+    # Framing errors and dropped records on disabled ports 1 and 3, beside
+    # enabled ports 0 and 2; then ports 1 and 3 enabled, realigned
+    case.note(1)
+    enable_all(case, 2200, ports=(0, 2))
+    groups = {0: [format_drops], 1: [format_cuts, format_drops], 2: [format_layout],
+              3: [format_headers, format_layout]}
+    for port in range(PORTS):
+        normal, stamp = stamps(port)
+        for group in groups[port]:
+            group(case, port, normal, stamp)
+    case.send()
+    case.wait_idle()
+    case.check_counts()
+    disable_all(case, (0, 2))
+    enable_all(case, 1500)
+    for port in range(PORTS):
+        for index in range(4):
+            case.record(port, index, 200, 1000 + 100 * (index // 2))
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 1, 2)
+    case.check_counts()
+
+    # ENABLE set while a record is being discarded: the port is held inside
+    # the record, so the enable waits for its end and the record is counted
+    case.note(2)
+    disable_all(case)
+    for port in range(PORTS):
+        held_record(case, port, port, 0)
+    case.send(align=False)
+    case.wait(300)
+    for port in range(PORTS):
+        case.enable(port, SPEED_ONE, 4000, pending=True)
+    case.wait(300)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.enable_takes_effect(port)
+        for index in range(3):
+            case.record(port, index + 1, 300, 10_000 + 200 * index)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 2)
+    case.check_counts()
+
+    # A disable while the port is inside a record: the stored frames are
+    # flushed without a count, the record is cut and counted once
+    case.note(3)
+    for port in range(PORTS):
+        for index in range(3):
+            case.record(port, index, 300, 50_000_000 + index)
+    case.send()
+    case.wait(300)
+    for port in range(PORTS):
+        held_record(case, port, 4, 50_000_100)
+    case.send(align=False)
+    case.wait(300)
+    disable_all(case)
+    case.send()
+    case.wait_idle()
+    case.check_counts()
+
+    # DISCARDED read and written while port 2 discards a record every two
+    # cycles, beside port 0 replaying
+    case.note(4)
+    case.enable(0, SPEED_ONE, 1500)
+    line_rate(case, (0,), [FULL_FRAME] * 8, 20_000)
+    for index in range(600):
+        case.record(2, index % STREAMS, 16, index)
+    case.send([0, 2])
+    case.read_window(2, 16, writes=True, rising=8)
+    case.wait_idle()
+    case.check_timed(0, 6)
+    case.check_counts(registers=True)
+    case.disable(0)
+
+    # Both fixed latencies while the MACs take a beat every 2, 3, 5 and 8 cycles
+    case.note(5)
+    for port, period in enumerate((2, 3, 5, 8)):
+        case.mac_mode(port, MAC_SLOW, period)
+    enable_all(case, 1800)
+    for port in range(PORTS):
+        slow_traffic(case, port, 14, 30_000)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 8, 4, 6, 4)
+        case.mac_mode(port, MAC_READY)
+    case.check_counts(registers=True)
+    return case
+
+
+def wrap():
+    """State bench only: the time base wraps at 2^48 ns in mid-replay and
+    every event count wraps at 2^32."""
+    case = Case("wrap", 13, 200)
+    case.preset((1 << 32) - 5, 3500)
+    case.wait(50)
+    case.read_time()
+
+    # Ports 0 and 1 on time across the wrap, with drops on port 0 and framing
+    # errors on port 1; port 2 late throughout; port 3 discarding
+    case.note(1)
+    enable_all(case, 1500, ports=(0, 1))
+    case.enable(2, SPEED_ONE, -400)
+    for port in (0, 1):
+        for index in range(40):
+            stream = index % STREAMS
+            case.record(port, stream, case.rng.choice(SHORT_LENGTHS), 5000 + 100 * index)
+            if index % 4 == 3:
+                case.record(port, (stream + 3) % STREAMS, case.rng.choice(SHORT_LENGTHS), 5000 + 100 * index)
+            if port == 0 and index % 5 == 0:
+                case.record(port, 1, 100, 5000 + 100 * index, header_stream=STREAMS + index % 3)
+            if port == 1 and index % 5 == 0:
+                case.cut_record(port, 2, 300, 5000 + 100 * index)
+    for index in range(12):
+        case.record(2, index % STREAMS, 64, 7000 + 10 * index)
+    for index in range(300):
+        case.record(3, index % STREAMS, 16, index)
+    case.send()
+    case.read_window(3, 12, rising=4)
+    case.wait_idle()
+    for port in (0, 1):
+        case.check_timed(port, 10, 5)
+    case.read_time()
+    case.check_counts(registers=True)
+    case.preset_check(2)
+
+    # The time base just past 2^j for every bit that the other runs never
+    # set. Frames released just before it are due only through the compare's
+    # carry out of bit j, so each one is launched late at once.
+    for bit in range(17, 48):
+        case.note(100 + bit)
+        disable_all(case)
+        case.preset(0, (1 << 48) - (1 << bit) + 40)
+        case.wait(20)
+        enable_all(case, -20)
+        for port in range(PORTS):
+            case.record(port, port, 64, 1000)
+            case.record(port, port + 4, 64, 1010)
+        case.send()
+        case.wait_idle()
+    case.check_counts(registers=True)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -1220,6 +1436,8 @@ RUNS = {
     "resets": resets,
     "crossing": crossing,
     "registers": registers,
+    "contention": contention,
+    "wrap": wrap,
 }
 
 

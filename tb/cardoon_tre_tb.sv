@@ -11,6 +11,7 @@ module cardoon_tre_tb;
   localparam int DMA_SLOTS = 1 << 13;
   localparam int BEAT_SLOTS = 1 << 16;
   localparam int MEASURE_SLOTS = 1024;
+  localparam int DISCARD_SLOTS = 4096;
   localparam int MAX_ERRORS = 10;
   localparam int WAKE_LIMIT = 400;
   localparam int ACK_LIMIT = 400;
@@ -171,8 +172,12 @@ module cardoon_tre_tb;
   logic [31:0] shadow_start_lo [PORTS];
   logic [31:0] shadow_start_hi [PORTS];
   int late_count [PORTS];
-  longint discard_low [PORTS];
-  longint discard_high [PORTS];
+  logic [31:0] discard_low [PORTS];
+  logic [31:0] discard_high [PORTS];
+  logic [31:0] discard_base [PORTS];
+  int discard_events [PORTS];
+  int discard_checked [PORTS];
+  int discard_beat [PORTS][DISCARD_SLOTS];
 
   // MAC model and monitor
   int mac_mode [PORTS];
@@ -184,11 +189,15 @@ module cardoon_tre_tb;
   int monitor_beat [PORTS];
   longint expect_cycle [PORTS];
   int expect_tag [PORTS];
-  bit expect_ok [PORTS];
+  bit expect_stalled [PORTS];
+  bit winner_armed [PORTS];
+  longint winner_start [PORTS];
   longint winner_deadline [PORTS];
-  bit winner_ok [PORTS];
+  bit winner_stalled [PORTS];
   int timed_count [PORTS];
   int winner_count [PORTS];
+  int stalled_timed_count [PORTS];
+  int stalled_winner_count [PORTS];
   bit trigger_armed;
   int trigger_port;
   int trigger_beat;
@@ -214,6 +223,18 @@ module cardoon_tre_tb;
   int mgmt_reset_edges;
   bit mgmt_judged;
   bit ack_before;
+
+  // Counts of reads made while DISCARDED rose
+  int window_reads;
+  int window_inside;
+
+  // State bench hook
+  bit preset_hook;
+  bit preset_request;
+  bit preset_taken;
+  logic [7:0] preset_flags;
+  logic [31:0] preset_counts;
+  logic [47:0] preset_time;
 
   // Failure reporting
 
@@ -284,12 +305,16 @@ module cardoon_tre_tb;
       monitor_tag[port] = 0;
       monitor_beat[port] = 0;
       expect_cycle[port] = -1;
+      winner_armed[port] = 1'b0;
       winner_deadline[port] = -1;
       port_enabled[port] = 1'b0;
       port_quiet[port] = 1'b1;
       late_count[port] = 0;
       discard_low[port] = 0;
       discard_high[port] = 0;
+      discard_base[port] = 0;
+      discard_events[port] = 0;
+      discard_checked[port] = 0;
       shadow_enable[port] = 32'h0;
       shadow_speed[port] = {8'h0, SPEED_RESET};
       shadow_start_lo[port] = 32'h0;
@@ -375,14 +400,17 @@ module cardoon_tre_tb;
     // Release latency and next winner
     if (expect_cycle[port] == cycle) begin
       if (tag == expect_tag[port]) begin
-        if (expect_ok[port]) timed_count[port]++;
-      end else if (expect_ok[port]) begin
+        timed_count[port]++;
+        if (expect_stalled[port]) stalled_timed_count[port]++;
+      end else begin
         fail($sformatf("mac%0d tag %0d sent where tag %0d was due", port, tag, expect_tag[port]));
       end
       expect_cycle[port] = -1;
     end
-    if (winner_deadline[port] >= 0) begin
-      if (winner_ok[port]) winner_count[port]++;
+    if (winner_armed[port]) begin
+      winner_count[port]++;
+      if (winner_stalled[port]) stalled_winner_count[port]++;
+      winner_armed[port] = 1'b0;
       winner_deadline[port] = -1;
     end
 
@@ -401,9 +429,12 @@ module cardoon_tre_tb;
       other = head_of(port, s);
       if (other != 0 && frame_reach[other] <= cycle && eligible(other, cycle)) waiting = 1'b1;
     end
+    // The deadline is set when the last beat of this frame is taken
     if (waiting && !port_quiet[port]) begin
-      winner_deadline[port] = cycle + (beats > RELEASE_LATENCY ? beats : RELEASE_LATENCY);
-      winner_ok[port] = mac_tready[port];
+      winner_armed[port] = 1'b1;
+      winner_start[port] = cycle;
+      winner_deadline[port] = -1;
+      winner_stalled[port] = 1'b0;
     end
 
     if (measuring && measure_count[port] < MEASURE_SLOTS) begin
@@ -454,6 +485,11 @@ module cardoon_tre_tb;
     if (monitor_beat[port] == beats) begin
       frame_state[tag] = FRAME_SENT;
       monitor_tag[port] = 0;
+      if (winner_armed[port]) begin
+        winner_deadline[port] = cycle + 1;
+        if (winner_deadline[port] < winner_start[port] + RELEASE_LATENCY)
+          winner_deadline[port] = winner_start[port] + RELEASE_LATENCY;
+      end
       if (measuring) begin
         for (int slot = measure_count[port] - 1; slot >= 0; slot--) begin
           if (measure_end[port][slot] < 0) begin
@@ -485,7 +521,7 @@ module cardoon_tre_tb;
     if (earliest != cycle || !eligible(winner, cycle)) return;
     expect_cycle[port] = cycle + RELEASE_LATENCY;
     expect_tag[port] = winner;
-    expect_ok[port] = mac_tready[port];
+    expect_stalled[port] = 1'b0;
   endtask
 
   task automatic run_edge();
@@ -522,17 +558,21 @@ module cardoon_tre_tb;
 
     // MAC links
     for (port = 0; port < PORTS; port++) begin
-      if (expect_cycle[port] >= 0 && !mac_tready[port]) expect_ok[port] = 1'b0;
-      if (winner_deadline[port] >= 0 && !mac_tready[port]) winner_ok[port] = 1'b0;
+      // The fixed latencies hold whatever macN_tready does, and are counted
+      // apart when it was low while they ran
+      if (expect_cycle[port] >= 0 && !mac_tready[port]) expect_stalled[port] = 1'b1;
+      if (winner_armed[port] && !mac_tready[port]) winner_stalled[port] = 1'b1;
       watch_mac(port);
       if (expect_cycle[port] >= 0 && expect_cycle[port] <= cycle) begin
-        if (expect_ok[port] && !port_quiet[port])
+        if (!port_quiet[port])
           fail($sformatf("mac%0d tag %0d not sent 6 cycles after its release", port, expect_tag[port]));
         expect_cycle[port] = -1;
       end
       if (winner_deadline[port] >= 0 && winner_deadline[port] <= cycle) begin
-        if (winner_ok[port] && !port_quiet[port])
-          fail($sformatf("mac%0d next winner later than cycle %0d", port, winner_deadline[port]));
+        if (!port_quiet[port])
+          fail($sformatf("mac%0d next winner later than cycle %0d (launch %0d)", port, winner_deadline[port],
+                         winner_start[port]));
+        winner_armed[port] = 1'b0;
         winner_deadline[port] = -1;
       end
       plan_release(port);
@@ -553,6 +593,11 @@ module cardoon_tre_tb;
         0: mac_ready_next[p] = 1'b1;
         1: mac_ready_next[p] = 1'b0;
         2: mac_ready_next[p] = (random_state % 100) < mac_pct[p];
+        5: begin
+          // Slow MAC: ready in one cycle of every mac_pct
+          mac_burst[p] = mac_burst[p] == 0 ? mac_pct[p] - 1 : mac_burst[p] - 1;
+          mac_ready_next[p] = mac_burst[p] == 0;
+        end
         4: begin
           // Hold one beat near the end of each frame for a fixed number of cycles
           if (mac_burst[p] > 0) begin
@@ -851,6 +896,8 @@ module cardoon_tre_tb;
         if (word[12]) begin
           discard_low[port]++;
           discard_high[port]++;
+          discard_beat[port][discard_events[port] % DISCARD_SLOTS] = pushed[port] - 1;
+          discard_events[port]++;
         end else begin
           if (clk_phase != PHASE_RUN) fail("program expects a frame during reset");
           if (tag >= FRAME_SLOTS || frame_state[tag] != FRAME_NONE) fail($sformatf("program reuses tag %0d", tag));
@@ -983,6 +1030,7 @@ module cardoon_tre_tb;
     end
     port_quiet[port] = 1'b1;
     expect_cycle[port] = -1;
+    winner_armed[port] = 1'b0;
     winner_deadline[port] = -1;
     write_register(port_reg(port, REG_ENABLE), 32'h0);
     @(negedge clk);
@@ -1001,6 +1049,32 @@ module cardoon_tre_tb;
     port_enabled[port] = 1'b0;
   endtask
 
+  // A read of DISCARDED while the port discards records. It must count every
+  // record whose last beat was accepted DISCARD_LAG cycles before the
+  // request, and none accepted after the acknowledge.
+  task automatic read_window(int port);
+    logic [31:0] value;
+    longint accepted_at;
+    int least;
+    int most;
+    read_register(port_reg(port, REG_DISCARDED), value);
+    least = 0;
+    most = 0;
+    for (int event_index = discard_checked[port]; event_index < discard_events[port]; event_index++) begin
+      if (discard_beat[port][event_index % DISCARD_SLOTS] >= accepted[port]) continue;
+      accepted_at = accept_cycle[port][discard_beat[port][event_index % DISCARD_SLOTS] % BEAT_SLOTS];
+      if (accepted_at <= req_cycle_ack) most++;
+      if (accepted_at + DISCARD_LAG <= req_cycle_start) least++;
+    end
+    if (value - discard_base[port] < least || value - discard_base[port] > most)
+      fail($sformatf("port %0d DISCARDED %0d read while counting, expected %0d plus %0d to %0d", port, value,
+                     discard_base[port], least, most));
+    if (verbose) $display("window c=%0d port %0d DISCARDED +%0d within %0d to %0d", cycle, port,
+                          value - discard_base[port], least, most);
+    window_reads++;
+    if (most > least) window_inside++;
+  endtask
+
   task automatic check_counts(logic [31:0] dropped, logic [31:0] framing, bit registers);
     logic [31:0] value;
     check_register(REG_DROPPED, dropped, 32'hFFFF_FFFF);
@@ -1008,10 +1082,13 @@ module cardoon_tre_tb;
     for (int port = 0; port < PORTS; port++) begin
       check_register(port_reg(port, REG_LATE), late_count[port], 32'hFFFF_FFFF);
       read_register(port_reg(port, REG_DISCARDED), value);
-      if (value < discard_low[port] || value > discard_high[port])
+      // Counts wrap at 2^32, so the range is taken modulo 2^32
+      if (value - discard_low[port] > discard_high[port] - discard_low[port])
         fail($sformatf("port %0d DISCARDED %0d, expected %0d to %0d", port, value, discard_low[port], discard_high[port]));
       discard_low[port] = value;
       discard_high[port] = value;
+      discard_base[port] = value;
+      discard_checked[port] = discard_events[port];
       if (registers) begin
         for (int offset = 0; offset < 4; offset++)
           check_register(port_reg(port, 4'(offset)), shadow_value(port_reg(port, 4'(offset))), 32'hFFFF_FFFF);
@@ -1027,7 +1104,7 @@ module cardoon_tre_tb;
     read_register(REG_TIME_LO, low);
     earliest = time_base(req_cycle_start - 1);
     latest = time_base(req_cycle_ack + 1);
-    if (low < earliest[31:0] || low > latest[31:0])
+    if (low - earliest[31:0] > latest[31:0] - earliest[31:0])
       fail($sformatf("TIME_LO %0d outside %0d to %0d", low, earliest[31:0], latest[31:0]));
     read_register(REG_TIME_HI, high);
     if (high != {16'h0, latest[47:32]}) fail($sformatf("TIME_HI %h", high));
@@ -1208,8 +1285,18 @@ module cardoon_tre_tb;
           fail($sformatf("mac%0d: %0d frames checked at the release latency, expected %0d", port, timed_count[port], a));
         if (winner_count[port] < int'(b))
           fail($sformatf("mac%0d: %0d next winners checked, expected %0d", port, winner_count[port], b));
+        if (stalled_timed_count[port] < int'(c))
+          fail($sformatf("mac%0d: %0d releases checked with tready low, expected %0d", port,
+                         stalled_timed_count[port], c));
+        if (stalled_winner_count[port] < int'(d))
+          fail($sformatf("mac%0d: %0d next winners checked with tready low, expected %0d", port,
+                         stalled_winner_count[port], d));
+        $display("checked mac%0d: %0d releases, %0d with tready low; %0d next winners, %0d with tready low", port,
+                 timed_count[port], stalled_timed_count[port], winner_count[port], stalled_winner_count[port]);
         timed_count[port] = 0;
         winner_count[port] = 0;
+        stalled_timed_count[port] = 0;
+        stalled_winner_count[port] = 0;
       end
       CMD_MEASURE: begin
         @(negedge clk);
@@ -1227,6 +1314,40 @@ module cardoon_tre_tb;
       end
       CMD_READ_TIME: read_time();
       CMD_NOTE: $display("phase %0d", a);
+      CMD_READ_WINDOW: begin
+        for (int count = 0; count < int'(a); count++) begin
+          read_window(port);
+          if (flags[0]) write_register(port_reg(port, REG_DISCARDED), count[0] ? 32'hFFFF_FFFF : 32'h0);
+        end
+        if (window_inside < int'(b))
+          fail($sformatf("%0d of %0d reads of DISCARDED fell while it counted, expected %0d", window_inside,
+                         window_reads, b));
+        window_reads = 0;
+        window_inside = 0;
+      end
+      CMD_PRESET: begin
+        // Only the state bench, which wraps this one, can move the design's state
+        if (!preset_hook) begin
+          fail("this run needs the state bench");
+          $finish;
+        end
+        @(negedge clk);
+        preset_flags = flags;
+        preset_counts = a;
+        preset_time = c;
+        preset_taken = 1'b0;
+        preset_request = 1'b1;
+        wait (preset_taken);
+        preset_request = 1'b0;
+        if (!flags[0]) begin
+          for (int p = 0; p < PORTS; p++) begin
+            late_count[p] = late_count[p] + int'(a);
+            discard_low[p] = discard_low[p] + a;
+            discard_high[p] = discard_high[p] + a;
+            discard_base[p] = discard_base[p] + a;
+          end
+        end
+      end
       CMD_EPOCH: begin
         @(negedge clk);
         epoch_time = time_base(cycle);
@@ -1261,6 +1382,10 @@ module cardoon_tre_tb;
     trigger_beat = 0;
     measuring = 1'b0;
     measure_kind = 0;
+    window_reads = 0;
+    window_inside = 0;
+    preset_request = 1'b0;
+    preset_taken = 1'b0;
     req_state = REQ_IDLE;
     req_write_q = 1'b0;
     req_addr_q = '0;
@@ -1286,6 +1411,8 @@ module cardoon_tre_tb;
       mac_offset[port] = 0;
       timed_count[port] = 0;
       winner_count[port] = 0;
+      stalled_timed_count[port] = 0;
+      stalled_winner_count[port] = 0;
       port_start[port] = '0;
       port_alternative[port] = 1'b0;
       measure_count[port] = 0;

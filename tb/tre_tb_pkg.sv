@@ -13,6 +13,7 @@ package tre_tb_pkg;
   localparam longint unsigned TB_INC = 64'd14316558;
   localparam logic [47:0] HALF48 = 48'h8000_0000_0000;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int DISCARD_LAG = 64;
 
   // Program words
   localparam int WORD_BITS = 192;
@@ -46,6 +47,8 @@ package tre_tb_pkg;
   localparam logic [7:0] CMD_READ_TIME = 8'd19;
   localparam logic [7:0] CMD_NOTE = 8'd20;
   localparam logic [7:0] CMD_EPOCH = 8'd21;
+  localparam logic [7:0] CMD_READ_WINDOW = 8'd22;
+  localparam logic [7:0] CMD_PRESET = 8'd23;
 
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -68,11 +71,18 @@ package tre_tb_pkg;
     return 8'((port + 1) * 16) | {4'h0, offset};
   endfunction
 
+  // Whole nanoseconds that the state bench has added to the time base
+  logic [47:0] time_shift = '0;
+
   // Time base: whole nanoseconds in cycle k
-  function automatic logic [47:0] time_base(longint cycle);
+  function automatic logic [47:0] raw_time(longint cycle);
     longint unsigned scaled;
     scaled = longint'(cycle) * TB_INC;
     return 48'(scaled >> 24);
+  endfunction
+
+  function automatic logic [47:0] time_base(longint cycle);
+    return raw_time(cycle) + time_shift;
   endfunction
 
   function automatic logic earlier(logic [47:0] a, logic [47:0] b);
@@ -87,13 +97,13 @@ package tre_tb_pkg;
     logic [47:0] ahead;
     logic [47:0] behind;
     longint target;
-    current = time_base(now);
-    ahead = release_time - current;
+    current = raw_time(now);
+    ahead = release_time - time_shift - current;
     if (!ahead[47]) begin
       if (ahead > 48'h10_0000_0000) return NEVER;
       target = longint'(current) + longint'(ahead);
     end else begin
-      behind = current - release_time;
+      behind = current - (release_time - time_shift);
       target = longint'(current) - longint'(behind);
       if (target <= 0) return -1;
     end
