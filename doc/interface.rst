@@ -149,7 +149,7 @@ same port, skipping that block's header chunk.
    * - 127:96
      - reserved, zero
 
-A record takes ``1 + ceil(length / 16)`` chunks. STREAMS is 4. The tail of a
+A record takes ``1 + ceil(length / 16)`` chunks. STREAMS is 8. The tail of a
 capture is filled with pads.
 
 Records that are dropped
@@ -178,6 +178,13 @@ using its offset.
 
 Because every block header is checked, a corrupted length can misplace at
 most the records up to the next block header of that port.
+
+The parser works the same whether its port is enabled or not. On a disabled
+port every framing error counts in ``FRAMING`` and every dropped record in
+``DROPPED``, and the port realigns as above. A record that a framing error
+cancels is never counted in ``DISCARDED``, on an enabled or a disabled port,
+because it does not end. The records after it are discarded and counted as
+usual.
 
 MAC links
 ---------
@@ -283,7 +290,7 @@ is ignored. Both are acknowledged.
    * - 0x01
      - ``PARAMS``
      - RO
-     - 0x00000404
+     - 0x00000408
      - bits 7:0 STREAMS, bits 15:8 number of ports
    * - 0x02
      - ``TIME_LO``
@@ -350,11 +357,25 @@ at 0x40.
      - 0
      - records discarded while the port was disabled
 
-Counts are 32 bits and wrap. They are cleared only by ``rst_n``.
+Counts are 32 bits and wrap from 0xFFFFFFFF to 0. They are cleared only by
+``rst_n``. A write to a count is acknowledged and ignored, and the count
+loses no event through it.
+
 Every register except ``ID``, ``PARAMS`` and the unlisted addresses lives in
 the ``clk`` domain, and an access to it is completed through a handshake
 between the clocks. It takes about 4 ``mgmt_clk`` cycles and 4 ``clk``
 cycles. Read-back always returns what the hardware holds.
+
+A read of a count returns the count as it stood at one ``clk`` edge, the
+read's sample edge, which falls after ``reg_req`` rises and before
+``reg_ack``. An event that the count takes at the sample edge itself is not
+in the value read. It is in the next read. The value is never torn, and
+successive reads never go back except across the wrap. A discarded record is
+in ``DISCARDED`` at most 64 ``clk`` cycles after its last beat is accepted on
+``s_axis``, while the DMA keeps to its credits. For example, a read whose
+``reg_req`` rises in cycle 1,000 and whose ``reg_ack`` comes in cycle 1,025
+counts every discarded record whose last beat was accepted by cycle 936, and
+none accepted after cycle 1,025.
 
 Replay
 ------
@@ -407,21 +428,28 @@ it is stored.
 
 Release latency. Let ``k`` be the first cycle in which a frame's release
 time ``R`` has been reached. If the frame's record was accepted on
-``s_axis`` at least 100 cycles before ``k``, no other frame of the port is
-being sent or waiting with a release time reached before ``k``, and
-``macN_tready`` is high from cycle ``k`` on, then the frame's first beat is on
-``macN_tdata`` with ``macN_tvalid`` high in cycle ``k + 6`` exactly. This is
-the same in all four ports. Software calibrates this one offset.
+``s_axis`` at least 100 cycles before ``k``, and no other frame of the port
+is being sent or waiting with a release time reached before ``k``, then the
+frame's first beat is on ``macN_tdata`` with ``macN_tvalid`` high in cycle
+``k + 6`` exactly. This is the same in all four ports, and it does not depend
+on ``macN_tready``: with ``macN_tready`` low the first beat still appears in
+cycle ``k + 6`` and stays on the link until it is taken. Software calibrates
+this one offset.
 
 Next winner. When a frame is launched with its first beat in cycle ``a``
-and another frame of the same port has been reached and is whole, and
-``macN_tready`` stays high, the second frame's first beat comes no later
-than cycle ``a + max(6, n)``, where ``n`` is the first frame's number of
-beats. Frames of 6 beats or more therefore leave no idle cycle on the link.
+and another frame of the same port has been reached and is whole, the second
+frame's first beat comes no later than cycle ``max(a + 6, l + 1)``, where
+``l`` is the cycle in which the last beat of the first frame is taken. With
+``macN_tready`` high throughout, ``l`` is ``a + n - 1`` for a frame of ``n``
+beats and the bound is ``a + max(6, n)``, so frames of 6 beats or more leave
+no idle cycle on the link. Every cycle in which ``macN_tready`` holds a beat
+of the first frame moves ``l``, and the bound, one cycle later. For example,
+a 10-beat frame that starts in cycle 100 and is held for 3 cycles has its
+last beat taken in cycle 112, and the next frame must start by cycle 113.
 
 Late frames. A launched frame counts in ``LATE`` when ``T(f - 6)`` has passed
-its release time by at least 1 ns, where ``f`` is the cycle of its first
-beat.
+its release time by at least 1 ns, where ``f`` is the first cycle in which
+its first beat is on the link, taken or not.
 
 Speed factor and start time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,6 +467,15 @@ dropped along with the rest of its chunks, every stored frame that has not
 been launched is flushed, and a frame whose first beat has been sent is
 completed beat by beat as ``macN_tready`` allows.
 
+The disable takes effect at one ``clk`` edge between the rise of ``reg_req``
+for the write and its ``reg_ack``. A record whose last chunk reached the slice
+before that edge is stored, then flushed, and not counted. Every later record
+is discarded and counted. Seen from the ports, a record whose last beat is
+accepted after ``reg_ack`` is always counted, and a record that is whole
+(accepted at least 100 cycles before ``reg_req`` rises, as under Launch) is
+always flushed. A record between the two is either flushed or counted, never
+both, and which one is free.
+
 While a port is disabled it accepts its records at full rate and discards
 them. Each record that ends while the port is disabled, including one cut
 short by the disable, adds one to ``DISCARDED``. Flushed frames are not
@@ -446,7 +483,9 @@ counted.
 
 Setting ``ENABLE`` takes effect at the next record boundary of the port, and
 not before a frame still being sent has been completed and the flush has
-ended. The record being discarded when the bit is set is still discarded.
+ended. The record being discarded when the bit is set is still discarded and
+counted, however long its last beats take to arrive, and the first record
+after it is the port's first record, which sets the base.
 
 One shared stream
 ~~~~~~~~~~~~~~~~~
@@ -473,8 +512,30 @@ Where requests meet
      - the set takes effect once the flush and any frame being sent are done,
        at a record boundary
    * - a read of a count in the cycle in which it rises
-     - the order is free: the read returns the value before or after that
-       event, never a torn one
+     - the read returns the value before that event, and the next read
+       includes it
+   * - a read of ``DISCARDED`` while records of that port are discarded
+     - the value at the read's sample edge: every record accepted 64 cycles
+       before ``reg_req`` rises, none accepted after ``reg_ack``
+   * - a write to a count
+     - acknowledged and ignored, and no event is lost
+   * - a disable with records of the port in flight
+     - a stored record is flushed, a later one counted, and a record between
+       the two is one or the other, exactly once
+   * - a framing error on a disabled port
+     - counted in ``FRAMING`` as on an enabled port, and the port realigns
+       the same way. The cancelled record is not counted in ``DISCARDED``.
+   * - ``ENABLE`` set while a record is being discarded
+     - that record is discarded and counted, and the enable takes effect at
+       its end
+   * - a release time reached while ``macN_tready`` is low
+     - the first beat still appears in cycle ``k + 6`` and waits to be taken
+   * - a launch while ``macN_tready`` holds the first frame
+     - the next first beat by ``max(a + 6, l + 1)``
+   * - a count at 0xFFFFFFFF and an event
+     - the count wraps to 0
+   * - a release time on the other side of the 2^48 ns wrap
+     - compared modulo 2^48 like any other
    * - a read of ``TIME_LO``
      - the snapshot is taken at one ``clk`` edge while the read crosses
    * - records for a disabled port on ``s_axis``

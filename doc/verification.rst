@@ -7,7 +7,9 @@ looking inside the RTL. It stands in for the storage DMA, the four MACs and
 the management software, and it checks every output of ``cardoon_tre`` in
 every cycle in which the interface defines it. The port slice is tested in
 place through ``u_slice0`` to ``u_slice3``, so the same bench serves both
-sign-off levels.
+sign-off levels. A second top, the state bench, wraps the same bench and
+moves the time base and the counts near their wrap, which no port can do
+(section State bench). It is the only part that reaches inside the design.
 
 The stimulus and the expected results come from a reference model in
 Python. For each run a generator writes a program into ``tests/cases``, and
@@ -63,7 +65,8 @@ Programs
        whether timing and order checks may rest on it
    * - command
      - enable or disable a port, register access, wait, reset, MAC or DMA
-       mode, count and timing checks, throughput measurement
+       mode, count and timing checks, window reads, throughput
+       measurement, and moves of the time base and counts (state bench only)
 
 After every enable the generator counts the port's timestamps from a random
 64-bit origin, so that every bit of the stored timestamps takes both values
@@ -93,9 +96,9 @@ outputs at the edge, in the RTL and in netlists alike.
        low. One command switches credits off, another inserts idle cycles.
    * - MACs
      - ``macN_tready`` always high, held low, random with a given share of
-       high cycles, in random bursts, or held for a set number of cycles on
-       one beat a set distance before the end of every frame. Each MAC is
-       reset with ``rst_n``.
+       high cycles, in random bursts, high in one cycle of every ``N`` (a slow
+       MAC), or held for a set number of cycles on one beat a set distance
+       before the end of every frame. Each MAC is reset with ``rst_n``.
    * - register master
      - one request at a time, the next one in the cycle after ``reg_ack``
        when the program has one, random ``reg_addr`` and ``reg_wdata`` while
@@ -165,13 +168,22 @@ no storage depth, so a program marks the frames that follow a deliberate
 overfill of a stream as untimed, and no timing or order check rests on them.
 
 The release latency is checked exactly. When a whole frame is first reached
-in cycle ``k``, no other frame of the port is being sent or has been reached
-before ``k``, and ``macN_tready`` stays high, its first beat must be on the
-link in cycle ``k + 6``, not earlier and not later. For the next winner,
-when a frame starts in cycle ``a`` with ``n`` beats and another whole frame
-has been reached by then, the next first beat must come by ``a + max(6,
-n)``. Runs state how many of each check they expect, so that a design which
-never meets the conditions fails instead of passing vacuously.
+in cycle ``k`` and no other frame of the port is being sent or has been
+reached before ``k``, its first beat must be on the link in cycle ``k + 6``,
+not earlier and not later, whatever ``macN_tready`` does. For the next
+winner, when a frame starts in cycle ``a`` and another whole frame has been
+reached by then, the next first beat must come by ``max(a + 6, l + 1)``,
+where ``l`` is the cycle in which the first frame's last beat is taken. Both
+checks run with the link stalled or not, and the bench counts apart those in
+which ``macN_tready`` was low at some cycle while they ran. Runs state how
+many of each kind they expect, so that a design which never meets the
+conditions fails instead of passing vacuously.
+
+Counts are compared modulo 2^32. A read of ``DISCARDED`` made while the port
+discards records (the window read) must count every discarded record whose
+last beat was accepted 64 cycles before the request and none accepted after
+the acknowledge, and the run states how many such reads must fall while the
+count rises.
 
 Runs
 ----
@@ -198,7 +210,7 @@ thread.
      - the three figures below; release latency and next winner on every
        port; no late frame at line rate
      - R1, C3, m3, R6 activity
-     - 0.4 s
+     - 0.6 s
    * - ``test=latency``
      - three segments of random traffic per port at speeds 1.0, 1.0, 2.0 and
        0.5: isolated frames of 1 to 1,536 bytes, ties across streams, bursts
@@ -208,7 +220,7 @@ thread.
      - release latency and next winner, with a minimum count per port;
        order, early launch, ``LATE``
      - both fixed latencies, m7
-     - 0.3 s
+     - 0.5 s
    * - ``test=stalls``
      - five segments of the latency traffic with the DMA idle 20% of the
        time and ``macN_tready`` random: high 50% and 85% of the time on ports
@@ -219,9 +231,12 @@ thread.
        with the link held 1 to 5 cycles six beats before the first frame's
        end, so that the output buffer is full when the second frame is
        launched and its first read waits
-     - data held while ``macN_tready`` is low, order, ``LATE``
-     - m6
-     - 1.4 s
+     - data held while ``macN_tready`` is low, order, ``LATE``; both fixed
+       latencies under back-pressure, at least 15 release latencies and 30
+       next winners a port over the random segments, 10 and 20 of them with
+       ``macN_tready`` low while they ran
+     - m6, both fixed latencies stalled
+     - 2.0 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
@@ -240,7 +255,7 @@ thread.
      - every release time from the model, exactly; the last frame of every
        stream at the release latency
      - R2, R5, time-base wrap
-     - 1.1 s
+     - 2.2 s
    * - ``test=format``
      - four segments in which each port takes a different group of cases,
        so that every port's parser sees all of them: records with a wrong
@@ -256,7 +271,7 @@ thread.
        of a cancelled record launched, release times unchanged by a
        cancelled record
      - m1, C4
-     - 1.3 s
+     - 1.9 s
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
@@ -269,7 +284,7 @@ thread.
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
-     - 1.0 s
+     - 1.4 s
    * - ``test=disable``
      - on each port in turn, a disable that lands while a full-size frame is
        being sent with three more stored behind it (started at beats 5 to 78
@@ -279,7 +294,7 @@ thread.
        ``DISCARDED`` in range, the new records released from the new start
        with every stream forgotten
      - C2, enable and disable
-     - 0.2 s
+     - 1.1 s
    * - ``test=shared``
      - credits ignored while MAC 2 holds ``tready`` low, then released
      - ``s_axis`` stops for at least 500 cycles, everything delivered after
@@ -303,22 +318,45 @@ thread.
      - read-back is the old or the new value, never a torn one; a replay of
        two frames shows that the port uses what reads back
      - R4
-     - 1.0 s
+     - 1.7 s
    * - ``test=registers``
      - every register and unlisted addresses, writes of all ones to read-only
        and unlisted addresses, a distinct speed and start on each port
      - reset values, field widths, ignored writes, ``TIME_LO`` within the
        read's window, each port using its own speed
      - register map
-     - 0.2 s
+     - 0.3 s
+   * - ``test=contention``
+     - framing errors (early and missing ``s_axis_tlast``, bad block headers,
+       a record header with reserved bits) and dropped records on disabled
+       ports 1 and 3 beside enabled ports 0 and 2, then 1 and 3 enabled; on
+       every port a record whose last beat the DMA holds back while
+       ``ENABLE`` is set, and then sends; on every port three stored frames
+       and a held-back record when the port is disabled; 16 reads of
+       ``DISCARDED``, each followed by a write of all ones or zero to it,
+       while port 2 discards 600 records of 16 bytes (one every two cycles)
+       beside port 0 replaying; isolated frames and pairs due at once on
+       MACs that take a beat every 2, 3, 5 and 8 cycles
+     - ``FRAMING``, ``DROPPED`` and ``DISCARDED`` exact; the cancelled
+       records not counted; realignment; the held record discarded and
+       counted and the records after it released from the new start; the
+       stored frames flushed uncounted and the cut record counted once;
+       every window read, and at least 8 of them while the count rises; the
+       total after the writes; both fixed latencies on the slow MACs, at
+       least 8 release latencies and 4 next winners a port, of which 6 and
+       4 with ``macN_tready`` low
+     - the outcomes of Where requests meet, both fixed latencies stalled
+     - 1.5 s
 
-Together the runs take about 8 s here, and about 9 s under the sign-off
-tool.
+Together the runs take about 14.5 s here. Under the sign-off tool
+(``signoff run signoff/port_slice.toml --only lock,design,bench``) they
+took 20.9 s of simulation, and the bench check 86 s with its build.
 
 Figures
 -------
 
-The workload run prints three figures for the sign-off goals.
+The workload run prints three figures for the sign-off goals. The results
+are from ``test=workload`` on the RTL at 8 streams.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +374,7 @@ The workload run prints three figures for the sign-off goals.
      - highest over the ports of the mean cycles between launches of the
        64-byte backlog
      - at most 6
-     - 4.00
+     - 5.00
    * - ``streamed_bits_per_cycle``
      - lowest over the ports of frame bits per cycle between the third and
        the last first beat of the streamed frames
@@ -345,7 +383,9 @@ The workload run prints three figures for the sign-off goals.
 
 A backlog of full-size frames sent back to back gives 1,518 x 8 bits in 95
 cycles each, which is 127.83, so the first figure has no room for a single
-idle cycle.
+idle cycle. The 64-byte backlog launches every 5 cycles at 8 streams, the
+length of the merge loop (head shift, three tree levels and the compare),
+where 4 streams gave 4.
 
 Coverage and mutants
 --------------------
@@ -440,8 +480,10 @@ or only one that no short run reaches.
        catch other faults at the top of the adder, not this one.
    * - slice
      - ``slice_time_compare.sv:50``, bit 37 of the due compare
-     - left. It needs bit 36 of the time base set, which takes 2^36 ns (69 s)
-       of simulated time.
+     - left here. It needs bit 36 of the time base set, which takes 2^36 ns
+       (69 s) of simulated time. The state bench moves the time base to
+       2^36 and fails on a fault of this kind (section State bench), but
+       the mutant run does not use it.
    * - top
      - ``slice_release.sv:137``, the launch shadow ending on 0 instead of 1
      - left. The shadow lasts 5 cycles instead of 4, so the next winner
@@ -483,6 +525,47 @@ stored. The program now enables 900 ns ahead, so the four frames are stored
 before the first launches, which is what the run means to test, and the run
 passes on the same RTL.
 
+Checks on faulty copies
+-----------------------
+
+Each new check was run on a copy of the RTL with one planted fault, built
+with the bench in Verilator, and failed there. The copies lived in the build
+folder and were never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failures
+   * - the output register moves only with ``mac_ready``, so a first beat
+       waits for ``macN_tready``
+     - ``test=contention``, ``test=stalls``
+     - ``mac1 tag 1407 not sent 6 cycles after its release`` at cycle
+       25,802 (slow MACs), and at cycle 2,137 in ``test=stalls``
+   * - a write to ``DISCARDED`` clears it
+     - ``test=contention``
+     - ``port 2 DISCARDED 13 read while counting, expected 2 plus 28 to
+       74`` at cycle 20,182
+   * - an enable takes effect inside a record
+     - ``test=contention``
+     - ``port 0 DISCARDED 0, expected 1 to 1``: the held-back record was not
+       counted
+   * - a record cancelled by a framing error counts as discarded
+     - ``test=contention``
+     - ``port 1 DISCARDED 235, expected 223 to 223`` on the disabled ports
+       with framing errors
+   * - the next frame's first beat held back one cycle when the link was
+       stalled in the cycle before the last beat was taken
+     - ``test=contention``, ``test=stalls``
+     - ``mac3 next winner later than cycle 26671 (launch 26622)``, and at
+       cycle 2,147 in ``test=stalls``. ``test=latency``, ``test=workload``
+       and ``test=ports`` pass on this copy.
+
+Fewer reads ahead in the sequencer (5, 4 or 3 instead of 6) drops
+``macN_tvalid`` inside a frame under back-pressure, which the data checks
+catch first in both runs.
+
 Four-state simulation
 ---------------------
 
@@ -498,6 +581,66 @@ of the RTL in which one register of the management unit had lost its reset
 (``RTL=path`` selects the copy), it failed with ``reg_ack`` unknown from the
 first request on.
 
+State bench
+-----------
+
+The sign-off bench may not reach inside the design, and the time base and
+the counts only leave reset at zero. A run covers about 100 us, so the time
+base never sets a bit above bit 17 and no count comes near 2^32. The state
+bench, ``tb/tre_state_tb.sv``, wraps ``cardoon_tre_tb`` unchanged and moves
+that state when its program asks. It adds a number of nanoseconds to the
+whole part of the time base counter (``whole_low``, ``whole_high`` and
+``low_full`` of ``u_time_base``) and a number to every event count, each by
+a force that is released at once, so the register keeps the value until its
+next edge. The bench's time model and its expected counts move with them.
+The slices' time-base stages refill within a few cycles, and every port is
+disabled and idle while the state moves.
+
+It runs one program, ``test=wrap``, which the sign-off bench does not list
+because only the state bench can play it. ``tb/state_bench.py`` builds the
+RTL with both benches in Verilator and runs it (``--rtl`` selects a copy of
+the RTL, ``--out`` the build folder), and ends with ``STATE PASS`` or
+``STATE FAIL``. A failed build or run, or a program command that the plain
+bench cannot serve, fails it.
+
+The program starts every count 5 below 2^32 and the time base 3,500 ns
+before its wrap at 2^48 ns. Ports 0 and 1 then replay 50 frames each, some
+in pairs due at once, whose release times run from 2^48 - 2,915 ns through
+the wrap to 1,985 ns. Port 0 also gets 8 records that the parser drops,
+port 1 8 records cut by an early ``s_axis_tlast``, port 2 12 frames that are
+late on arrival, and port 3 300 records that it discards while 12 window
+reads of ``DISCARDED`` are made. ``DROPPED``, ``FRAMING``, port 3's
+``DISCARDED`` and, by the end of the run, every ``LATE`` wrap through 0, and
+``TIME_HI`` reads 0xFFFF before the wrap and 0 after it.
+
+Then, for every bit ``j`` from 17 to 47, the time base is moved to 40 ns
+before 2^j and each port gets two frames released just before 2^j, which
+reach the slice after the time base has passed it. They are due only
+through the compare's carry out of bit ``j`` (for ``j`` = 47, through its
+sign), and each must be launched at once and counted in ``LATE``.
+
+The state bench also checks every read of a count at its sample edge. The
+value that the crossing takes must be the count before that edge, and the
+count after it must be the count before plus that edge's step, so that an
+event in the cycle of a read is neither lost nor returned early. The run
+fails unless at least 2 reads fall in a cycle in which their count rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - as committed
+     - pass in 1.1 s after a 78 s build. By the end of the wrap segment 22
+       count reads were sampled, 7 of them as the count rose.
+   * - the carry into ``whole_high`` removed
+     - fail: the frames after the wrap are never sent, first ``mac0 tag 30
+       not sent 6 cycles after its release`` at cycle 4,224
+   * - the term that carries a generate at bit 36 through bit 37 cut from
+       the compare's first tree level
+     - fail: at the crossing of 2^36 the frames released at 2^36 - 43 ns are
+       never sent
+
 Fixed latencies
 ---------------
 
@@ -506,8 +649,10 @@ latencies hold in every instance (``make check-latency``). It runs
 ``test=latency`` once on the RTL and once on the gate-level netlists of the
 slice and the top, linked together with the slice as a black box in the
 top's netlist. The run asserts the first beat exactly 6 cycles after the
-release time and the next winner within max(6, n) on all four ports, and it
-fails when a port gives fewer checked frames than its program states.
+release time and the next winner by max(a + 6, l + 1) on all four ports,
+and it fails when a port gives fewer checked frames than its program states.
+``test=latency`` keeps every MAC ready, and the same checks under
+back-pressure run in ``test=stalls`` and ``test=contention``, on the RTL.
 
 Both builds use Verilator. The kit's combinational cell models are used as
 they are, renamed for the L and SL libraries. Its flop and clock-gate models
@@ -881,21 +1026,22 @@ Not covered
 * The SLVT and IR-drop check has not run on the final databases, and the top
   has no sign-off report with IR drop yet, so the sum over both levels is
   untested on real figures.
-* Counts wrapping at 2^32, ``TIME_HI`` above zero and the time base itself
-  wrapping at 2^48 ns all need far longer runs. Release times wrap through a
-  start time near 2^48 instead. A run covers about 100 us, so the time base
-  never sets a bit above bit 17, and faults in the due compare that need a
-  higher bit of the time base stay unseen.
-* The exact ``DISCARDED`` count when a port is disabled with records in
-  flight: the interface does not say which stored records are whole, so the
-  bench checks a range.
-* A framing error on a disabled port, and ``ENABLE`` set while a record is
-  being discarded: the interface leaves the outcome open or the case was
-  not built.
-* The release latency and next winner under MAC back-pressure, where only
-  order, data and ``LATE`` are checked.
-* Reads of a count in the cycle in which it rises: reads are made when the
-  engine is idle.
+* Counts wrapping at 2^32, ``TIME_HI`` above zero, the time base wrapping at
+  2^48 ns and the due compare with the high bits of the time base are
+  checked only by the state bench. Sign-off's bench, coverage and mutant
+  runs do not include it, so the lines of the time base's wrap stay
+  uncovered there and a mutant of the compare's high bits still survives
+  there. It is not yet part of ``make signoff`` or CI, and it was run by
+  hand on the RTL only, not on netlists.
+* A record in flight when its port is disabled is either flushed or
+  counted, and the interface leaves which one free, so for such records the
+  bench checks a range. Records held back in the DMA and records stored
+  well before the disable are checked exactly.
+* The exact sample edge of a count read is checked only by the state bench.
+  The sign-off bench checks the window that the interface gives.
+* ``DROPPED``, ``FRAMING`` and ``LATE`` are read while they rise only in the
+  state bench's wrap run, and the window read is made for ``DISCARDED``
+  alone.
 * Power and IR drop (R6), which the sign-off tool measures on the workload's
   activity.
 * Flat timing has run on the top's global-route estimate only, not yet on
