@@ -468,13 +468,15 @@ been launched is flushed, and a frame whose first beat has been sent is
 completed beat by beat as ``macN_tready`` allows.
 
 The disable takes effect at one ``clk`` edge between the rise of ``reg_req``
-for the write and its ``reg_ack``. A record whose last chunk reached the slice
-before that edge is stored, then flushed, and not counted. Every later record
-is discarded and counted. Seen from the ports, a record whose last beat is
-accepted after ``reg_ack`` is always counted, and a record that is whole
-(accepted at least 100 cycles before ``reg_req`` rises, as under Launch) is
-always flushed. A record between the two is either flushed or counted, never
-both, and which one is free.
+for the write and its ``reg_ack``. A record that the slice had stored whole
+before that edge is flushed and not counted. Every record that ends after
+it, one cut short included, is discarded and counted, even when its last
+chunk was waiting in the slice for room in its stream. Seen from the ports,
+a record whose last beat is accepted after ``reg_ack`` is always counted,
+and a record that is whole (accepted at least 100 cycles before ``reg_req``
+rises, as under Launch, and not held back by a full stream) is always
+flushed. A record between the two is either flushed or counted, never both,
+and which one is free.
 
 While a port is disabled it accepts its records at full rate and discards
 them. Each record that ends while the port is disabled, including one cut
