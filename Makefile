@@ -11,6 +11,7 @@ all: signoff
 include flow/port_slice.mk
 include flow/cardoon_tre.mk
 include tests/checks.mk
+include flow/handoff.mk
 
 # Every level to GDS, sign-off at both levels, then the project's own checks
 signoff:
