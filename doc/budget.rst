@@ -2,10 +2,13 @@ Port slice budget
 =================
 
 The port slice is hardened once and placed four times, so one set of
-constraints has to serve every copy. This is the first budget, derived from
-the slice floorplan and the planned top floorplan before anything is routed.
-It is rebudgeted once from flat timing across both levels and then frozen.
-Figures that rest on the SRAM's typical-only view are estimates.
+constraints has to serve every copy. The set was derived from the slice
+floorplan and the planned top floorplan before anything was routed,
+rebudgeted once from flat timing across both levels, and then frozen. Both
+steps were taken while the slice had 4 streams, a sizing that was later
+found wrong (run record on sizing STREAMS). The frozen set stands unchanged
+at the full size of 8 streams, and the release run must meet it in all four
+instances. Figures that rest on the SRAM's typical-only view are estimates.
 
 Outline
 -------
@@ -17,75 +20,84 @@ which is 18 times 8.64 um. That keeps the far row on the reserved M6 track
 grid (8.64 um is the least common multiple of the 0.27 um row and the
 0.192 um track period). The width follows from the area.
 
-.. list-table:: Outline from the synthesized netlist at 4 streams
+.. list-table:: Outline at 8 streams, slice floorplan at 78ec9de
    :header-rows: 1
 
    * - item
      - value
-   * - synthesized cells (flops, clock gates)
-     - 24,743 (5,500, 66)
+   * - synthesized cells (flops)
+     - 33,081 (7,955)
    * - cell area with scan twins
-     - 3,861.8 um2
-   * - 9 SRAM macros, 8.36 x 33.6 um each
-     - 2,528.1 um2
+     - 5,294.1 um2
+   * - 17 SRAM macros, 8.36 x 33.6 um each
+     - 4,775.2 um2
    * - core area at 54%
-     - (3,861.8 + 2,528.1) / 0.54 = 11,833 um2
+     - (5,294.1 + 4,775.2) / 0.54 = 18,647 um2
    * - core height, die height less 1.08 um a side
      - 155.52 - 2 x 1.08 = 153.36 um
    * - core width
-     - 11,833 / 153.36 = 77.16 um
+     - 18,647 / 153.36 = 121.59 um
    * - die width, core plus 1.08 um a side, rounded up to 0.432 um
-     - 79.488 um (core 77.328 um)
-   * - utilization at the floorplan, and placed with taps and repair buffers
-     - 53.9%, 55.0%
+     - 123.984 um (core 121.824 um)
+   * - utilization at the floorplan
+     - 53.9%
 
 The width step of 0.432 um is the least common multiple of the 0.054 um site
 and the 0.048 um M5 pitch, so the mirrored copies keep their vertical tracks
-and sites aligned. The plan estimated 103 um for 8 streams and 17 macros.
-At 4 streams the slice holds 9 macros and is 79.49 um wide, so the top's die
-is about 47 um narrower than with the plan's slice. The width moves in steps
-of 0.432 um with the synthesized area, so an RTL change of about 40 cells
-can move it by one step.
+and sites aligned. The width moves in steps of 0.432 um with the synthesized
+area, and synthesis is not byte-stable from run to run, so the release run
+gives the final outline. At 4 streams, where the budget below was derived,
+the slice was 79.488 um wide with 9 macros.
 
 Macros
 ------
 
 From west to east the slice holds the logic region, the descriptor macro,
-one column pair of stream macros and a 6 um strip for the output buffer at
-the MAC edge. A pair holds four streams, one to a macro row, so the macro
+two column pairs of stream macros and a strip for the output buffer at the
+MAC edge. A pair holds four streams, one to a macro row, so the macro
 script places one pair for every four streams and finds the count from the
 netlist.
 
-.. list-table:: Macro columns at 4 streams (lower left corner, um)
+.. list-table:: Macro columns at 8 streams, slice floorplan at 78ec9de (um)
    :header-rows: 1
 
    * - column
-     - x
+     - x of the lower left corner
      - orientation
      - contents
    * - descriptor
-     - 31.266
+     - 42.984
      - R0, pins west
      - ``u_desc``, at mid-height beside the merge and release logic
-   * - pair, low
-     - 41.634
+   * - west pair, low
+     - 53.352
      - MY, pins east
      - low halves of streams 0 to 3
-   * - pair, high
-     - 64.044
+   * - west pair, high
+     - 75.762
      - R0, pins west
      - high halves of streams 0 to 3
+   * - east pair, low
+     - 86.130
+     - MY, pins east
+     - low halves of streams 4 to 7
+   * - east pair, high
+     - 108.540
+     - R0, pins west
+     - high halves of streams 4 to 7
 
-The pair leaves a 14.05 um channel between its columns, where each stream's
+Each pair leaves a 14.05 um channel between its columns, where each stream's
 write register, read address and first read multiplexer sit in the macro row
-of that stream. Rows are 33.6 um tall with 4.032 um gaps (a multiple of the
-0.048 um M4 pitch, so every macro pin lands on an M4 track), at y = 4.560,
-42.144, 79.728 and 117.312 um, stream 0 at the bottom. The west logic region
-is 30.2 um wide.
+of that stream. The pairs stand 2 um apart, and the west pair's read data
+crosses the east pair on M5 and M6 above the macro obstruction. Rows are
+33.6 um tall with 4.032 um gaps (a multiple of the 0.048 um M4 pitch, so
+every macro pin lands on an M4 track), at y = 4.560, 42.144, 79.728 and
+117.312 um, streams 0 and 4 at the bottom. The west logic region is 41.9 um
+wide.
 
 A halo of 1 um cuts the rows round every macro, so the 2 um gap west of the
 descriptor macro and the gaps between macro rows hold no cells and keep
-their M2 to M4 tracks for wires into the channel.
+their M2 to M4 tracks for wires into the channels.
 
 Clock
 -----
@@ -132,9 +144,13 @@ flop's setup (35 ps). A buffered M4 or M5 wire costs about 0.5 ps/um at SS:
 with the kit's 20 ohm/um and 0.19 fF/um and a ``BUFx4`` every 60 um, a
 segment takes about 7 ps of wire, 6 ps of driver and 15 ps of buffer.
 
-``S`` is measured on the placed slice at SS (ideal clock, placement
-parasitics) as 827 ps less the port's input or output delay and its worst
-slack.
+``S`` was measured on the placed 4-stream slice at SS (ideal clock,
+placement parasitics) as 827 ps less the port's input or output delay and
+its worst slack. Every port but ``rst_n`` and ``mac_ready`` is registered
+beside its pin, so we expect about the same ``S`` at 8 streams, and the
+release run's flat slack below is the check. The top's wire lengths do not
+depend on the slice's width, because the pins lie on its spine and MAC
+edges.
 
 Wire lengths at the top use this outline, a spine 30 um wide and 8.64 um
 between the rows. The spine-side pins are placed in three zones of the west
@@ -153,7 +169,7 @@ mid-height, and ``cfg_*``, ``sts_*`` and ``scan_*`` in the upper 40%.
 * ``rst_n``: from the last top reset stage, placed beside the pin, 20 um.
 * ``mac_*``: the die pins sit beside the MAC edge, 10 um.
 
-.. list-table:: Port budgets, functional mode (ps)
+.. list-table:: First port budgets, functional mode (ps)
    :header-rows: 1
 
    * - ports
@@ -248,23 +264,23 @@ Shift mode
 ----------
 
 In shift mode the chains run from ``scan_in`` through four chains of about
-1,950 flops each to ``scan_out``. Every port gets 4,000 ps in each
-direction, 40% of the 10 ns shift period, so a top chain segment of any
-length in the die and the slice's own first and last stages both fit with
-room to spare. The functional ports keep the same 4,000 ps so that no
+2,000 flops each at 8 streams to ``scan_out``. Every port gets 4,000 ps in
+each direction, 40% of the 10 ns shift period, so a top chain segment of
+any length in the die and the slice's own first and last stages both fit
+with room to spare. The functional ports keep the same 4,000 ps so that no
 register path is left untimed.
 
-Rebudget
---------
+The 4-stream rebudget that froze the set
+----------------------------------------
 
 The one rebudget comes from the first flat timing across both levels
-(``scripts/flat_timing.tcl``), run on the routed slice with its extracted
-parasitics and on the top after global route, whose parasitics are the
+(``scripts/flat_timing.tcl``), run on the routed 4-stream slice with its
+extracted parasitics and on the top after global route, whose parasitics are the
 router's estimate because the top's detailed route had not finished. The
 misses at the slice pins of every instance were these (SS setup, SS and FF
 hold, ps):
 
-.. list-table:: Flat slack at the slice ports that drove the change
+.. list-table:: Flat slack at the slice ports that drove the change (4 streams)
    :header-rows: 1
 
    * - instance
@@ -318,13 +334,153 @@ part of that moves to the top side. The hold misses on ``in_*`` of
 ``rst_n`` was checked again now that the top drives it from its reset
 synchronizer rather than from a register beside the pin. The flat setup
 slack at ``rst_n`` was +345.1 ps or more at every instance, so its 195 ps
-stays. The set is now frozen, and all four instances must meet it. The
-flat run after the rebudget and its misses are in the verification plan and
-the README.
+stays. The set was then frozen, and all four instances must meet it at
+every size. The flat run after the rebudget and its misses are in the
+verification plan and the README.
+
+Frozen set
+----------
+
+The frozen constraint set, ``constraints/port_slice.func.sdc`` and
+``constraints/port_slice.shift.sdc``, gives these outside shares. Each
+counts from the mean clock arrival at the slice's registers. The hand-off
+copies write that arrival in as a number at each corner (Integration notes,
+section Hand-off constraints).
+
+.. list-table:: Frozen port delays (ps)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - func, max
+     - func, min
+     - shift, max and min
+   * - ``rst_n``
+     - in
+     - 195
+     - 20
+     - 4,000 and 20
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_abort``
+     - in
+     - 355
+     - 20
+     - 4,000 and 20
+   * - ``tb_ns``
+     - in
+     - 455
+     - 20
+     - 4,000 and 20
+   * - ``cfg_enable``, ``cfg_speed``, ``cfg_start``
+     - in
+     - 600
+     - 20
+     - 4,000 and 20
+   * - ``scan_in``
+     - in
+     - 520
+     - 20
+     - 4,000 and 20
+   * - ``mac_ready``
+     - in
+     - 370
+     - 20
+     - 4,000 and 20
+   * - ``in_ready``
+     - out
+     - 335
+     - 0
+     - 4,000 and 0
+   * - ``sts_late``, ``sts_discard``
+     - out
+     - 410
+     - 0
+     - 4,000 and 0
+   * - ``scan_out``
+     - out
+     - 560
+     - 0
+     - 4,000 and 0
+   * - ``mac_valid``, ``mac_data``, ``mac_last``, ``mac_keep``
+     - out
+     - 370
+     - 0
+     - 4,000 and 0
+
+Final flat slack
+----------------
+
+The release run at 8 streams gives the flat slack at every slice port of
+every instance, from ``make flat-timing`` on the final netlists and
+extracted parasitics of both levels. Each cell holds setup at SS, hold at
+SS and hold at FF in ``func``, worst over the group's ports.
+
+.. list-table:: Final flat slack per instance port, func (ps)
+   :header-rows: 1
+
+   * - ports
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - ``rst_n``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``in_*``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``tb_ns``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``cfg_*``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``scan_in``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``mac_ready``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``in_ready``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``sts_*``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``scan_out``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``mac_*``
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+
+The worst flat slack at any slice port in ``shift`` mode, setup and hold,
+is a figure from the release run.
 
 What is not covered
 -------------------
 
-``S`` was measured before the clock tree and routing, with an ideal clock.
-The top's ``T`` rested on the planned top floorplan. The rebudget rests on
-the top's global-route estimate, not on its extracted parasitics.
+``S`` was measured before the clock tree and routing, with an ideal clock,
+on the 4-stream slice. The top's ``T`` rested on the planned top floorplan.
+The rebudget rests on the top's global-route estimate, not on its extracted
+parasitics, and on the 4-stream slice. No flat timing has been run at 8
+streams yet.
