@@ -19,6 +19,8 @@ CI_DIR := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 SLICE_SIGNOFF ?= signoff/port_slice.toml
 TOP_SIGNOFF ?= signoff/cardoon_tre.toml
+CI_SLICE_BENCH_THREADS ?= 2
+CI_TOP_BENCH_THREADS ?= 4
 
 # Runs a stage with its log in the build folder, and shows the log's tail if it fails
 define top_stage
@@ -134,20 +136,49 @@ signoff-cardoon_tre: $(TOP_DIR)/6_final.gds
 check-floorplan: $(SLICE_PLACED_DB) $(TOP_DIR)/2_floorplan.odb
 	scripts/check_floorplan.py --slice $(SLICE_PLACED_DB) --top $(if $(wildcard $(TOP_DIR)/3_place.odb),$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb)
 
-# CI: each part is timed and the first failure stops the run
+# CI: each part is timed, and a sign-off part prints its output when it ends
 define timed
 	@start=$$(date +%s); echo "test: $(1)"; if $(2); then status=0; else status=1; fi; \
 	echo "test: $(1) $$( [ $$status = 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
+# The parts go side by side on 8 threads at most: the two bench runs on 2 and
+# 4, and the flow parts on one each, two at a time, since make runs four jobs.
+# A failure stops every part that has not started.
+CI_PARTS := ci-slice-bench ci-top-bench ci-slice-early ci-top-early ci-floorplan-check
+
+.PHONY: $(CI_PARTS) ci-slice-floorplan ci-slice-flow ci-top-synth ci-top-floorplan
+
 test:
 	@mkdir -p $(CI_DIR)
-	$(call timed,slice design and bench,signoff run $(SLICE_SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/port_slice)
-	$(call timed,top design and bench,signoff run $(TOP_SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/cardoon_tre)
-	$(call timed,slice flow to global placement,$(MAKE) --no-print-directory $(SLICE_CI_TARGET) $(SLICE_PLACED_DB))
-	$(call timed,slice early sign-off,signoff run $(SLICE_SIGNOFF) -j $(THREADS) --early $(SLICE_PLACED_DB) --out $(CI_DIR)/port_slice.early)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_PARTS) && \
+	echo "test: 9 parts passed in $$(( $$(date +%s) - start )) s"
+
+ci-slice-bench:
+	$(call timed,slice design and bench,signoff run $(SLICE_SIGNOFF) -j $(CI_SLICE_BENCH_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/port_slice)
+
+ci-top-bench:
+	$(call timed,top design and bench,signoff run $(TOP_SIGNOFF) -j $(CI_TOP_BENCH_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/cardoon_tre)
+
+ci-slice-floorplan:
+	$(call timed,slice synthesis and floorplan,$(MAKE) --no-print-directory THREADS=1 port_slice-floorplan)
+
+ci-slice-flow: ci-slice-floorplan
+	$(call timed,slice flow to global placement,$(MAKE) --no-print-directory THREADS=1 $(SLICE_CI_TARGET) $(SLICE_PLACED_DB))
+
+ci-slice-early: ci-slice-flow
+	$(call timed,slice early sign-off,signoff run $(SLICE_SIGNOFF) -j 1 --early $(SLICE_PLACED_DB) --out $(CI_DIR)/port_slice.early)
+
+ci-top-synth:
 	$(call timed,top synthesis,$(MAKE) --no-print-directory cardoon_tre-synth)
-	$(call timed,top early sign-off,signoff run $(TOP_SIGNOFF) -j $(THREADS) --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/cardoon_tre.early)
-	$(call timed,top floorplan,$(MAKE) --no-print-directory cardoon_tre-floorplan)
+
+ci-top-early: ci-top-synth
+	$(call timed,top early sign-off,signoff run $(TOP_SIGNOFF) -j 1 --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/cardoon_tre.early)
+
+# The top floorplan reads the slice's floorplan for its abstract
+ci-top-floorplan: ci-top-synth ci-slice-floorplan
+	$(call timed,top floorplan,$(MAKE) --no-print-directory THREADS=1 cardoon_tre-floorplan)
+
+ci-floorplan-check: ci-top-floorplan ci-slice-flow
 	$(call timed,floorplan check,scripts/check_floorplan.py --slice $(SLICE_PLACED_DB) --top $(TOP_DIR)/2_floorplan.odb)
-	@echo "8 passed, 0 failed"
