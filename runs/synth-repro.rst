@@ -3,14 +3,17 @@ Synthesis from run to run
 
 Two syntheses of one commit must give the same netlist, or a clean rebuild
 places differently from the recorded runs. We synthesized each level twice
-from commit 78ec9de into separate folders and compared the netlists. The
-first run used the normal home folder and the second ``HOME=/nonexistent``::
+from commit 78ec9de into separate folders and compared the netlists::
 
    make BUILD=build/synth_repro/a port_slice-synth
-   HOME=/nonexistent make BUILD=build/synth_repro/b port_slice-synth
+   make BUILD=build/synth_repro/b port_slice-synth
    make BUILD=build/synth_repro/a cardoon_tre-synth
-   HOME=/nonexistent make BUILD=build/synth_repro/b cardoon_tre-synth
+   make BUILD=build/synth_repro/b cardoon_tre-synth
    sha256sum build/synth_repro/{a,b}/*/1_synth.v
+
+After the fix the same commands were run again, the ``b`` runs with
+``HOME=/nonexistent``, and once more for each level into
+``build/synth_repro/tidy_check``.
 
 What differed
 -------------
@@ -59,7 +62,7 @@ hashes as they were.
 
    * - level
      - run
-     - script
+     - commit
      - SHA-256 of 1_synth.v
    * - slice
      - before, a
@@ -71,15 +74,15 @@ hashes as they were.
      - 4af39f84d3d556b12ae2adfb6003935e48da6a5583984804c00be8e174ca2067
    * - slice
      - after, a
-     - with ``sort``
+     - 9d09fe3
      - cb2e28d60ba45a0ae1cbcded0b580ff0ae1a421cb9933c75b381fa01540aed97
    * - slice
      - after, b
-     - with ``sort``
+     - 9d09fe3
      - cb2e28d60ba45a0ae1cbcded0b580ff0ae1a421cb9933c75b381fa01540aed97
    * - slice
      - tidy_check
-     - shared ``synth_map.tcl``
+     - 64ac1df
      - cb2e28d60ba45a0ae1cbcded0b580ff0ae1a421cb9933c75b381fa01540aed97
    * - top
      - before, a and b
@@ -87,11 +90,11 @@ hashes as they were.
      - 33b04c6b9d0cdb9dccf222f756a7adda21c33d4ad0cb615ebb87ac3357bf75f8
    * - top
      - after, a and b
-     - with ``sort``
+     - 9d09fe3
      - 33b04c6b9d0cdb9dccf222f756a7adda21c33d4ad0cb615ebb87ac3357bf75f8
    * - top
      - tidy_check
-     - shared ``synth_map.tcl``
+     - 64ac1df
      - 33b04c6b9d0cdb9dccf222f756a7adda21c33d4ad0cb615ebb87ac3357bf75f8
 
 The netlist does not depend on the build folder or on ``HOME``. The runs in
