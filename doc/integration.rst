@@ -396,8 +396,11 @@ its arrivals and the mean arrival are given in a comment where the frozen
 set sourced the helper. Each file is then read in plain OpenSTA on the
 hand-off netlist and must give no warning. The figures differ by corner
 and also by mode. On the top of run 27 the mean arrival of ``clk`` at SS
-was 598.7 ps in ``func`` and 624.6 ps in ``shift``. We have not traced that
-difference, and each file carries the figures of its own mode.
+was 598.7 ps in ``func`` and 624.6 ps in ``shift``, because in ``shift``
+OpenSTA carries no clock through the kit's ICG cells once ``scan_en`` is 1
+by case analysis. The ``shift`` figure is then the mean over the 955
+registers without a clock gate, against 12,821 registers in ``func``. Each
+file carries the figures of its own mode.
 
 For example, on the 4-stream slice of run 22, in ``func`` at SS, the
 reference register was ``head_release[162]$_DFF_P_``, whose ``clk``
@@ -464,4 +467,7 @@ been built at 8 streams, and no view has been read by a chip flow.
 
 The abstracts carry no antenna data, and there is no Liberty model of the
 shift mode. For the shift mode the chip can time the hand-off netlist with
-its SPEF and the ``shift`` SDC.
+its SPEF and the ``shift`` SDC. Note that in OpenSTA, as said above, the
+registers behind clock gates then have no clock, so their shift paths are
+not timed, and ``check_setup -no_clock`` does not report them. A tool that
+carries the clock through an ICG whose test enable is 1 will time them.
