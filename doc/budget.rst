@@ -484,3 +484,8 @@ on the 4-stream slice. The top's ``T`` rested on the planned top floorplan.
 The rebudget rests on the top's global-route estimate, not on its extracted
 parasitics, and on the 4-stream slice. No flat timing has been run at 8
 streams yet.
+
+In ``shift`` the timer carries no clock through the kit's ICG cells once
+``scan_en`` is 1 by case analysis. On the 4-stream slice of run 22 only 656
+of its 5,500 registers have a clock arrival in ``shift``, so the shift
+budgets above are timed only at the registers without a clock gate.
