@@ -40,7 +40,7 @@ cardoon_tre-cts: $(TOP_DIR)/4_cts.odb
 cardoon_tre-route: $(TOP_DIR)/5_2_route.odb
 cardoon_tre-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.spef
 
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/cardoon_tre/synth.tcl $(TOP_COMMON)
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/cardoon_tre/synth.tcl flow/synth_map.tcl $(TOP_COMMON)
 	$(call top_stage,1_synth,RTL_FILES="$(TOP_RTL)" yosys -c flow/cardoon_tre/synth.tcl)
 
 $(SLICE_LEF): $(SLICE_ABSTRACT_DB) flow/cardoon_tre/slice_abstract.tcl $(TOP_CONFIG)

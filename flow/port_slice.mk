@@ -32,7 +32,7 @@ port_slice-final: $(PORT_SLICE)/6_final.gds $(PORT_SLICE)/6_final_report.txt por
 # CI: through global placement, then the checks on that database
 port_slice-ci: $(PORT_SLICE)/3_2_scan_check.txt
 
-$(PORT_SLICE)/1_synth.v: $(PORT_SLICE_RTL) flow/synth.tcl $(PORT_SLICE_SETTINGS)
+$(PORT_SLICE)/1_synth.v: $(PORT_SLICE_RTL) flow/synth.tcl flow/synth_map.tcl $(PORT_SLICE_SETTINGS)
 	$(call port_slice_stage,1_synth,RTL_FILES="$(PORT_SLICE_RTL)" yosys -c flow/synth.tcl)
 
 $(PORT_SLICE)/2_1_floorplan.odb: $(PORT_SLICE)/1_synth.v flow/floorplan.tcl constraints/port_slice.func.sdc

@@ -54,15 +54,24 @@ proc push_clock_buffer {master name iterm} {
   $iterm connect [add_clock_buffer $master $name $net $x $y]
 }
 
-# A buffer between the clock pin and the root of the register tree
-proc delay_register_tree {master name x y} {
+# A buffer between the clock pin and the root of the register tree, placed
+# at the root's pins. Placed at the clock pin, it drove the root 166 um
+# away at 184 ps.
+proc delay_register_tree {master name} {
   global clock_net split_buffer
   set roots {}
+  set sum_x 0.0
+  set sum_y 0.0
   foreach iterm [$clock_net getITerms] {
     if {[$iterm getInst] ne $split_buffer} {
       lappend roots $iterm
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
   }
+  set x [expr {$sum_x / [llength $roots]}]
+  set y [expr {$sum_y / [llength $roots]}]
   set output [add_clock_buffer $master $name $clock_net $x $y]
   foreach iterm $roots {
     $iterm disconnect
@@ -97,3 +106,53 @@ proc report_slice_clocks {slice_pins insertion file} {
   close $report
 }
 
+
+# Clock nets with a load pin over limit_ps at SS and a load more than
+# min_um from the driver, on the session's parasitics
+proc slow_clock_nets {limit_ps min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] placed dx dy
+    set worst 0.0
+    set far 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      lassign [$iterm getAvgXY] placed x y
+      set far [expr {max($far, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
+    }
+    if {$worst > $limit_ps && $far > $min_um} {
+      lappend found $net
+      puts [format "slow clock net %s: %.1f ps at SS, loads up to %.1f um away" [$net getName] $worst $far]
+    }
+  }
+  return $found
+}
+
+# The slices and their halos (um), where no new buffer may go. A split
+# buffer whose group was one slice pin had its centre just inside the slice,
+# and legal placement put it on the far side, so that its net crossed the
+# slice below M7 (44 router markers in the ECO of run 27).
+proc slice_keep_out {} {
+  global slices slice_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu) - $slice_halo}] [expr {[$box yMin] / double($dbu) - $slice_halo}] \
+      [expr {[$box xMax] / double($dbu) + $slice_halo}] [expr {[$box yMax] / double($dbu) + $slice_halo}]]
+  }
+  return $boxes
+}

@@ -78,7 +78,22 @@ set region_channel_half 24.0
 # Power grid: one V1 cut between a row's M1 and M2 rails every
 # rail_cut_pitch, as in the slice
 set rail_cut_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
 set m5_pitch 5.4
+set m7_width 0.288
+set m7_spacing 0.25
+set m7_pitch 10.8
+set strip_clearance 0.3
+# A slice's current reaches the top grid through its 32 nm M6 supply pins
+# (about 12 ohm/um), so the M7 straps over the slices are 1.08 um apart,
+# and M8 and M9 every 10.8 um carry it on to the sources
+set slice_m7_width 0.288
+set slice_m7_spacing 0.25
+set slice_m7_pitch 1.08
+set slice_m7_offset 0.3
+set m8_pitch 10.8
+set m9_pitch 10.8
 
 # Placement
 # The first detailed route left 200 to 400 markers in every 10 um square
@@ -101,9 +116,23 @@ set slice_clock_pin clk
 set slice_insertion_ps 326
 set slice_feed_buffer BUFx12_ASAP7_75t_L
 set slice_delay_buffer BUFx4_ASAP7_75t_L
-set slice_feed_step 130.0
+# A buffer every slice_feed_step um along a slice's feed. Feeds of 93 and
+# 112 um between buffers routed over the clock slew limit (run 26).
+set slice_feed_step 60.0
 set slice_balance_tolerance_ps 10
 set slice_delay_step_ps 24
+# Clock nets with loads further than clock_split_min_um from the driver are
+# split into groups of clock_split_span with a repeater every
+# clock_split_hop (um): at the tree stage those over clock_slew_target_ps
+# on the placement estimate, which leaves room for detours in the routed
+# wire, and in the ECO those still over the limit once routed
+set clock_slew_limit_ps 60
+set clock_slew_target_ps 45
+set clock_split_min_um 10
+set clock_split_span 25
+set clock_split_fanout 16
+set clock_split_hop 30
+set clock_split_buffer BUFx12_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 50
@@ -138,14 +167,6 @@ set split_fanout 16
 set split_span 30
 set split_buffer BUFx4_ASAP7_75t_R
 set split_hop 30
-# ECO clock nets over the clock slew limit with loads this far away, split
-# into groups of this span with a repeater every hop (um)
-set clock_slew_limit_ps 60
-set clock_split_min_um 10
-set clock_split_span 25
-set clock_split_fanout 16
-set clock_split_hop 30
-set clock_split_buffer BUFx12_ASAP7_75t_L
 # Fill of every flavour in use, since each implant needs its own: with RVT
 # fill alone the fill step stopped (DPL-0050, no fillers for LVTN)
 set fill_cells {}

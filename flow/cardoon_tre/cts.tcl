@@ -71,46 +71,85 @@ foreach {name iterm} $slice_pins {
   dict set feeds $name 0
 }
 
+# Slow clock nets. The tree builder left leaf buffers of gated banks up to
+# 170 um from their registers, and those nets routed at 188 ps at TT (run
+# 26). Each net over the target on the placement estimate is split into
+# groups with a repeater on every long stretch, here rather than after
+# routing. The slices are then balanced on the split tree, and the
+# balance's own buffers are checked in a second pass.
+source flow/split_nets.tcl
+set keep_out [slice_keep_out]
+set ::split_buffers {}
+set ::split_repeaters 0
+set clock_buffers 0
+set slow_count 0
+set root_delays 0
+proc split_slow_clocks {} {
+  global clock_slew_target_ps clock_split_min_um clock_split_span clock_split_fanout clock_split_buffer clock_split_hop
+  global keep_out clock_buffers slow_count
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set slow [slow_clock_nets $clock_slew_target_ps $clock_split_min_um]
+    if {![llength $slow]} break
+    incr slow_count [llength $slow]
+    foreach net $slow {
+      incr clock_buffers [split_long_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $clock_split_hop $keep_out]
+    }
+  }
+}
+
 # Balance: a slice that is early gets delay buffers at the end of its
 # line. A slice that is late on its bare line delays the whole register tree
 # at its root instead. A line that has delay buffers may overshoot by up to
 # one buffer's delay.
-set root_delays 0
-for {set round 0} {$round < 20} {incr round} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival $clock_port slow]
-  set target [expr {$mean - $insertion}]
-  set changed 0
-  set late 0
-  foreach {name iterm} $slice_pins {
-    set arrival [pin_clock_arrival $name/$slice_clock_pin slow]
-    set offset [expr {$arrival - $target}]
-    set added [dict get $feeds $name]
-    puts [format "round %d: %s pin %.1f ps, target %.1f ps, %d delay buffers" $round $name $arrival $target $added]
-    if {$offset < -$slice_balance_tolerance_ps} {
-      set count [expr {max(1, round(-$offset / $slice_delay_step_ps))}]
-      for {set index 0} {$index < $count} {incr index} {
-        push_clock_buffer $slice_delay_buffer ${name}_clock_delay[incr added] $iterm
+proc balance_slices {} {
+  global clock_port insertion slice_pins feeds slice_balance_tolerance_ps slice_delay_step_ps slice_delay_buffer root_delays
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock_port slow]
+    set target [expr {$mean - $insertion}]
+    set changed 0
+    set late 0
+    foreach {name iterm} $slice_pins {
+      set arrival [pin_clock_arrival $name/$::slice_clock_pin slow]
+      set offset [expr {$arrival - $target}]
+      set added [dict get $feeds $name]
+      puts [format "round %d: %s pin %.1f ps, target %.1f ps, %d delay buffers" $round $name $arrival $target $added]
+      if {$offset < -$slice_balance_tolerance_ps} {
+        set count [expr {max(1, round(-$offset / $slice_delay_step_ps))}]
+        for {set index 0} {$index < $count} {incr index} {
+          push_clock_buffer $slice_delay_buffer ${name}_clock_delay[incr added] $iterm
+        }
+        dict set feeds $name $added
+        set changed 1
+      } elseif {$offset > $slice_balance_tolerance_ps && $added == 0} {
+        set late 1
       }
-      dict set feeds $name $added
+    }
+    if {$late} {
+      delay_register_tree $slice_delay_buffer clock_root_delay[incr root_delays]
       set changed 1
-    } elseif {$offset > $slice_balance_tolerance_ps && $added == 0} {
-      set late 1
+    }
+    if {!$changed} {
+      return
     }
   }
-  if {$late} {
-    delay_register_tree $slice_delay_buffer clock_root_delay[incr root_delays] $start_x $start_y
-    set changed 1
-  }
-  if {!$changed} break
-}
-if {$changed} {
   error "slice clock pins not balanced after $round rounds"
 }
+
+foreach pass {1 2} {
+  split_slow_clocks
+  balance_slices
+}
+puts "tree: $slow_count slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
 
 global_connect
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 estimate_parasitics -placement
 report_slice_clocks $slice_pins $insertion $results/4_1_tree_clocks.txt
+set report [open $results/4_1_tree_clocks.txt a]
+puts $report "slow clock nets split: $slow_count, group buffers $clock_buffers, repeaters $::split_repeaters"
+puts $report "clock nets over $clock_slew_target_ps ps at SS after legal placement: [llength [slow_clock_nets $clock_slew_target_ps 0]]"
+close $report
 write_db $results/4_1_tree.odb

@@ -101,37 +101,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 
-# Clock nets whose routed wire is too slow. Where the tree stage placed a
-# leaf buffer far from its registers (gated FIFO banks whose registers
-# spread over the spine's height), or a slice feed runs 130 um between
-# buffers, the routed slew reached 188 ps at TT against the 60 ps limit.
-# Such nets are read at SS, which is never faster, and split into groups
-# with a repeater on every long stretch.
-set slow_clocks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found dx dy
-  set worst 0.0
-  set far 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    set worst [expr {max($worst, $slew)}]
-    lassign [$iterm getAvgXY] found x y
-    set far [expr {max($far, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
-  }
-  if {$worst > $clock_slew_limit_ps && $far > $clock_split_min_um} {
-    lappend slow_clocks $net
-    puts [format "ECO clocks: %s %.1f ps at SS, loads up to %.1f um away" [$net getName] $worst $far]
-  }
-}
+# Clock nets whose routed wire is too slow. The tree stage splits those
+# that its estimate finds, and the routed slew can still come out above the
+# limit where a wire detours, so they are read again here at SS, which is
+# never faster.
+set slow_clocks [slow_clock_nets $clock_slew_limit_ps $clock_split_min_um]
 
 if {$pass eq "structure"} {
   set needed [expr {[llength $bare_inputs] || [llength $slow_clocks] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
@@ -152,16 +126,7 @@ if {$eco_repair && $needed} {
   # serve there, as the default sent every buffer through dozens
   global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
 
-  # New buffers stay out of the slices and their halos. A split buffer
-  # whose group was one slice pin had its centre just inside the slice, and
-  # legal placement put it on the far side, so that its net crossed the
-  # slice below M7 (44 router markers in the ECO of run 27).
-  set keep_out {}
-  foreach name $slices {
-    set box [[$block findInst $name] getBBox]
-    lappend keep_out [list [expr {[$box xMin] / double($dbu) - $slice_halo}] [expr {[$box yMin] / double($dbu) - $slice_halo}] \
-      [expr {[$box xMax] / double($dbu) + $slice_halo}] [expr {[$box yMax] / double($dbu) + $slice_halo}]]
-  }
+  set keep_out [slice_keep_out]
 
   # Slow clock nets first, so that the slices are balanced on the new tree
   set ::split_buffers {}

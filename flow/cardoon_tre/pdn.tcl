@@ -72,10 +72,48 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 at the slice's pitch. At 2.16 um, the M3 and M4 pads of the M2-to-M5
 # stacks were one side of 4,324 markers after the first detailed route's
 # first iteration (Top detailed route, section Markers).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The row strips at the MAC edges are narrower than the M5 and M7 pitches,
+# and their rails reach the rest of the grid only through straps inside
+# them, so each layer's offset is the first that puts a whole strap pair
+# inside every such strip, clear of its ends. Without M7 there, cells at
+# the MAC edge hung on 80 um of M5 and dropped 460 mV.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set narrow {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < round($m5_pitch * $dbu)} {
+    lappend narrow [list [$box xMin] [$box xMax]]
+  }
+}
+set narrow [lsort -unique $narrow]
+proc strip_offset {layer width spacing pitch} {
+  global narrow core dbu grid_x strip_clearance
+  set step [expr {round($pitch * $dbu)}]
+  set pair [expr {round((2 * $width + $spacing) * $dbu)}]
+  set clearance [expr {round($strip_clearance * $dbu)}]
+  for {set offset 0} {$offset < $step} {incr offset [expr {round($grid_x / 8 * $dbu)}]} {
+    set fits 1
+    foreach strip $narrow {
+      lassign $strip x0 x1
+      set k [expr {int(ceil(double($x0 + $clearance - [$core xMin] - $offset) / $step))}]
+      set left [expr {[$core xMin] + $offset + $k * $step}]
+      if {$left + $pair > $x1 - $clearance} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      return [expr {double($offset) / $dbu}]
+    }
+  }
+  error "no $layer offset puts a strap pair inside every narrow row strip"
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [strip_offset M5 $m5_width $m5_spacing $m5_pitch]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [strip_offset M7 $m7_width $m7_spacing $m7_pitch]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset 4.0
 # The two rails of a row lie on top of each other. A cut at every site put
 # 2.35 million V1 shapes in the top's router, against 0.14 million in the
 # slice, whose grid has one cut every rail_cut_pitch (Top detailed route,
@@ -85,9 +123,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: the M7 straps land on their M6 supply pins
+# Slices: dense M7 straps over each slice land on its M6 supply pins
 define_pdn_grid -name slices -macro -cells $macro_masters -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_stripe -grid slices -layer M7 -width $slice_m7_width -spacing $slice_m7_spacing -pitch $slice_m7_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
