@@ -418,6 +418,18 @@ and ``mutants``) with four threads.
      - 18 of 20
      - 342 s
 
+At 8 streams, with ``test=contention`` and the latency checks under
+back-pressure, the slice was measured again with two threads
+(``signoff run signoff/port_slice.toml --only coverage,mutants``): lines 100%
+(549 of 549), branches 100% (155 of 155), 27 of 30 mutants caught over all
+modules and 19 of 20 in control logic, in 150 s and 692 s. The survivors
+were an SRAM read gate's enable stuck at 1, a generate term of the
+rescaler's product adder (``slice_adder.sv:35``), ``mac_last`` stuck at 1 in
+the stop handling (``slice_read_path.sv:187``) and ``in_propagate[37]``
+stuck at 1 in the due compare (``slice_time_compare.sv:50``). The state
+bench catches the last one (section State bench). The top level was not
+measured again.
+
 The bars are 26 of 30 and 14 of 20. Before the stimulus described below was
 added, both levels caught exactly 26 of 30, with 18 and 17 of 20 in control
 logic. The mutant run takes most of the time (589 s and 339 s), the bench
@@ -482,8 +494,8 @@ or only one that no short run reaches.
      - ``slice_time_compare.sv:50``, bit 37 of the due compare
      - left here. It needs bit 36 of the time base set, which takes 2^36 ns
        (69 s) of simulated time. The state bench moves the time base to
-       2^36 and fails on a fault of this kind (section State bench), but
-       the mutant run does not use it.
+       2^36 and fails on this mutant (section State bench), but the mutant
+       run does not use it.
    * - top
      - ``slice_release.sv:137``, the launch shadow ending on 0 instead of 1
      - left. The shadow lasts 5 cycles instead of 4, so the next winner
@@ -617,7 +629,11 @@ Then, for every bit ``j`` from 17 to 47, the time base is moved to 40 ns
 before 2^j and each port gets two frames released just before 2^j, which
 reach the slice after the time base has passed it. They are due only
 through the compare's carry out of bit ``j`` (for ``j`` = 47, through its
-sign), and each must be launched at once and counted in ``LATE``.
+sign), and each must be launched at once and counted in ``LATE``. Once they
+are sent, each port gets one more frame released at about 2^(j+1) + 57 ns.
+Its bit ``j`` is clear and bit ``j + 1`` set, so only the kill of the carry
+at bit ``j + 1`` keeps it from going out early. It is never due in the run
+and the next disable flushes it.
 
 The state bench also checks every read of a count at its sample edge. The
 value that the crossing takes must be the count before that edge, and the
@@ -631,7 +647,7 @@ fails unless at least 2 reads fall in a cycle in which their count rises.
    * - RTL
      - result
    * - as committed
-     - pass in 1.1 s after a 78 s build. By the end of the wrap segment 22
+     - pass in 1.6 s after a 75 s build. By the end of the wrap segment 22
        count reads were sampled, 7 of them as the count rose.
    * - the carry into ``whole_high`` removed
      - fail: the frames after the wrap are never sent, first ``mac0 tag 30
@@ -639,7 +655,12 @@ fails unless at least 2 reads fall in a cycle in which their count rises.
    * - the term that carries a generate at bit 36 through bit 37 cut from
        the compare's first tree level
      - fail: at the crossing of 2^36 the frames released at 2^36 - 43 ns are
-       never sent
+       never sent (``not idle in time`` at cycle 50,414)
+   * - ``in_propagate[37]`` stuck at 1 in that term, the mutant that
+       survives sign-off's mutant run
+     - fail: ``mac1 tag 666 early: release 137438953529, time
+       68719477024`` at cycle 20,560, the frame at 2^37 + 57 ns sent at the
+       crossing of 2^36
 
 Fixed latencies
 ---------------

@@ -1408,7 +1408,10 @@ def wrap():
 
     # The time base just past 2^j for every bit that the other runs never
     # set. Frames released just before it are due only through the compare's
-    # carry out of bit j, so each one is launched late at once.
+    # carry out of bit j, so each one is launched late at once. A third frame
+    # at about 2^(j+1) has bit j clear and bit j+1 set, so only a carry that
+    # bit j+1 kills keeps it from going out early. It is never due in the
+    # run and the next disable flushes it.
     for bit in range(17, 48):
         case.note(100 + bit)
         disable_all(case)
@@ -1420,6 +1423,12 @@ def wrap():
             case.record(port, port + 4, 64, 1010)
         case.send()
         case.wait_idle()
+        if bit < 47:
+            for port in range(PORTS):
+                case.record(port, (port + 1) % 4, 64, 1000 + (1 << bit) + 100)
+            case.send()
+            case.wait(200)
+    disable_all(case)
     case.check_counts(registers=True)
     return case
 
