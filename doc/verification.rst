@@ -351,6 +351,11 @@ thread.
 Together the runs take about 14.5 s here. Under the sign-off tool
 (``signoff run signoff/port_slice.toml --only lock,design,bench``) they
 took 20.9 s of simulation, and the bench check 86 s with its build.
+``test=contention`` and ``test=stalls`` also passed on the synthesized
+netlists of both levels at 8 streams (``1_synth.v`` of the slice and of the
+top, linked as in Fixed latencies), from a zero start and from a random one
+(``+verilator+rand+reset+2``), with the same numbers of checks under
+back-pressure within two per port.
 
 Figures
 -------
@@ -540,9 +545,10 @@ passes on the same RTL.
 Checks on faulty copies
 -----------------------
 
-Each new check was run on a copy of the RTL with one planted fault, built
-with the bench in Verilator, and failed there. The copies lived in the build
-folder and were never committed.
+On the committed RTL every new check passes, so none of them has found a
+fault in the design. Each was also run on a copy of the RTL with one planted
+fault, built with the bench in Verilator, and failed there. The copies lived
+in the build folder and were never committed.
 
 .. list-table::
    :header-rows: 1
