@@ -354,8 +354,9 @@ took 20.9 s of simulation, and the bench check 86 s with its build.
 ``test=contention`` and ``test=stalls`` also passed on the synthesized
 netlists of both levels at 8 streams (``1_synth.v`` of the slice and of the
 top, linked as in Fixed latencies), from a zero start and from a random one
-(``+verilator+rand+reset+2``), with the same numbers of checks under
-back-pressure within two per port.
+(``+verilator+rand+reset+2``). From the random start ``test=stalls``
+checked 13 to 24 release latencies and 32 to 46 next winners a port with
+``macN_tready`` low, against its minimums of 10 and 20.
 
 Figures
 -------
