@@ -17,8 +17,9 @@ include flow/handoff.mk
 signoff:
 	$(MAKE) --no-print-directory signoff-port_slice
 	$(MAKE) --no-print-directory signoff-cardoon_tre
-	$(MAKE) --no-print-directory flat-timing check-latency scan-shift check-floorplan check-targets check-wells
+	$(MAKE) --no-print-directory flat-timing check-latency scan-shift check-floorplan check-targets check-wells state-bench
 	bash tests/four_state/run.sh
+	$(MAKE) --no-print-directory handoff
 
 clean:
-	rm -rf $(BUILD)/port_slice $(BUILD)/cardoon_tre
+	rm -rf $(BUILD)/port_slice $(BUILD)/cardoon_tre $(BUILD)/handoff

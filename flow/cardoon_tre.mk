@@ -145,7 +145,7 @@ endef
 # The parts go side by side on 8 threads at most: the two bench runs on 2 and
 # 4, and the flow parts on one each, two at a time, since make runs four jobs.
 # A failure stops every part that has not started.
-CI_PARTS := ci-slice-bench ci-top-bench ci-slice-early ci-top-early ci-floorplan-check
+CI_PARTS := ci-slice-bench ci-top-bench ci-slice-early ci-top-early ci-floorplan-check ci-state-bench
 
 .PHONY: $(CI_PARTS) ci-slice-floorplan ci-slice-flow ci-top-synth ci-top-floorplan
 
@@ -153,10 +153,13 @@ test:
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_PARTS) && \
-	echo "test: 9 parts passed in $$(( $$(date +%s) - start )) s"
+	echo "test: 10 parts passed in $$(( $$(date +%s) - start )) s"
 
 ci-slice-bench:
 	$(call timed,slice design and bench,signoff run $(SLICE_SIGNOFF) -j $(CI_SLICE_BENCH_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/port_slice)
+
+ci-state-bench:
+	$(call timed,state bench,$(MAKE) --no-print-directory THREADS=1 state-bench)
 
 ci-top-bench:
 	$(call timed,top design and bench,signoff run $(TOP_SIGNOFF) -j $(CI_TOP_BENCH_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/cardoon_tre)

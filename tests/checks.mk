@@ -10,7 +10,7 @@ TARGETS_SLICE_REPORT ?= $(BUILD)/signoff/port_slice/report.json
 TARGETS_TOP_REPORT ?= $(BUILD)/signoff/cardoon_tre/report.json
 WELLS_GDS ?= $(BUILD)/port_slice/6_final.gds $(BUILD)/cardoon_tre/6_final.gds
 
-.PHONY: check-latency scan-shift check-targets check-wells
+.PHONY: check-latency scan-shift check-targets check-wells state-bench
 
 check-latency:
 	scripts/check_latency.py --slice $(LATENCY_SLICE) --top $(LATENCY_TOP) --out $(BUILD)/verif/latency --threads $(THREADS)
@@ -27,3 +27,8 @@ check-targets:
 # counted each slice's wells as untapped.
 check-wells:
 	@for gds in $(WELLS_GDS); do scripts/check_wells.py $$gds --threads $(THREADS) || exit 1; done
+
+# The top-level bench's wrap program with the time base and the event
+# counts started near their wrap, which the sign-off bench cannot reach
+state-bench:
+	tb/state_bench.py --out $(BUILD)/verif/state --threads $(THREADS)
