@@ -144,3 +144,36 @@ added cases C1 to C4, which changed the interface (credits, block headers,
        keeps every per-stream and per-port value as it was before the record
        began and writes no descriptor.
      - bench format run, early ``s_axis_tlast`` in mid-record
+   * - F1
+     - The first sizing set STREAMS to 4 on the slice cell count alone. The
+       engine then placed 36 macros against the 68 that its size states, 8
+       data macros a slice, so the read path from sixteen data macros to the
+       MAC edge, a known risk, was never built, and a third of the SRAM area
+       was missing.
+     - serious
+     - STREAMS is 8 again. The macro count is the exact part of the size,
+       and the planned cell counts are corrected to synthesis (about 32,800
+       a slice, 31,000 at the top).
+     - run record on sizing STREAMS; the slice flow at 8 streams and its
+       sign-off run
+   * - F2
+     - The top's clock tree met the 60 ps clock slew only after routing, by
+       splitting 24 clock nets in the ECO. Those splits put the
+       ``s_axis_tready`` register 61.6 ps after the mean at SS (limit 42.65)
+       and ``u_slice1`` 48.5 ps after the top's registers.
+     - serious
+     - The tree stage splits every clock net over 45 ps at SS on the
+       placement estimate, with slice feeds buffered every 60 um, and then
+       balances the slices on the finished tree. The ECO splits only what
+       routing still leaves over the limit.
+     - top tree stage report, the top sign-off run's clocks check
+   * - F3
+     - Sign-off draws a slice's current at one point of each of its 32 nm M6
+       supply pins (about 12 ohm/um), and the top's M7 straps lay 10.8 um
+       apart, so 18 of the 23.7 mV of drop at a slice lay in its own pins
+       (3.38% against the top's 2%).
+     - serious
+     - The top grid puts M7 straps 1.08 um apart over every slice and M8
+       and M9 straps 10.8 um apart. A PSM estimate on the placed 8-stream
+       top, with 45 mW a slice, gave 8.5 mV at a slice.
+     - the top sign-off run's ir check
