@@ -32,3 +32,11 @@ check-wells:
 # counts started near their wrap, which the sign-off bench cannot reach
 state-bench:
 	tb/state_bench.py --out $(BUILD)/verif/state --threads $(THREADS)
+
+# Hold buffers on each database, and how many serve only the scan shift
+HOLD_BUFFERS_DB ?= $(BUILD)/port_slice/6_final.odb $(BUILD)/cardoon_tre/6_final.odb
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	@for db in $(HOLD_BUFFERS_DB); do HOLD_DB=$$db openroad -no_splash -exit scripts/hold_buffers.tcl || exit 1; done
