@@ -67,6 +67,7 @@ MAC_STALL_LAST = 4
 MAC_SLOW = 5
 
 FULL_FRAME = 1518
+PRODUCT_BITS = 72
 MASK48 = (1 << 48) - 1
 
 
@@ -421,6 +422,42 @@ def random_groups(case, port, count, base, speed):
         groups += 1
         made += size
     return groups, ties
+
+
+def multiplier_rows(gap, speed):
+    """The two rows that the rescaler's carry-save tree leaves for its final
+    adder, with the tree's own grouping of three rows at each layer."""
+    mask = (1 << PRODUCT_BITS) - 1
+
+    def layer(rows, groups, passed):
+        out = []
+        for group in range(groups):
+            a, b, c = rows[3 * group:3 * group + 3]
+            out += [a ^ b ^ c, ((a & b | a & c | b & c) << 1) & mask]
+        return out + [rows[index] for index in passed]
+
+    rows = [(gap << bit) & mask if speed >> bit & 1 else 0 for bit in range(24)]
+    rows = layer(rows, 8, [])
+    rows = layer(rows, 5, [15])
+    rows = layer(rows, 3, [9, 10])
+    rows = layer(rows, 2, [6, 7])
+    rows = layer(rows, 2, [])
+    rows = layer(rows, 1, [3])
+    rows = layer(rows, 1, [])
+    assert sum(rows) & mask == gap * speed
+    return rows
+
+
+def carry_start(gap, speed, bit):
+    """Bit of the rows at which the carry into bit starts, or None when no
+    carry reaches it from the rows' upper half."""
+    a, b = multiplier_rows(gap, speed)
+    for below in range(bit - 1, PRODUCT_BITS // 2 - 1, -1):
+        if a >> below & b >> below & 1:
+            return below
+        if not (a ^ b) >> below & 1:
+            return None
+    return None
 
 
 def split_gap(rng, total, pieces):
@@ -784,6 +821,38 @@ def rescale():
         case.wait_idle()
         for port in range(PORTS):
             case.check_timed(port, 1)
+
+    # Products of 2^70 plus less than 2^63, which saturate only through the
+    # carry into bit 70. Above, that carry comes up from the low half of the
+    # sum. Here it starts inside the upper half of the multiplier's rows, and
+    # each port's speed is picked so that it starts at a bit that no earlier
+    # port covered.
+    case.note(11)
+    disable_all(case)
+    case.epoch()
+    started = set()
+    for port in range(PORTS):
+        while True:
+            speed = case.rng.randrange((1 << 23) + 1, 1 << 24)
+            lowest = -(-(1 << 70) // speed)
+            gaps = {}
+            for _ in range(200):
+                gap = lowest + case.rng.randrange((1 << 63) // speed)
+                gaps.setdefault(carry_start(gap, speed, 70), gap)
+            gaps.pop(None, None)
+            if set(gaps) - started:
+                break
+        started |= set(gaps)
+        case.enable(port, speed, 1500, (1 << 47) - 1, epoch=True)
+        case.record(port, 0, 64, 0)
+        picked = [gaps[bit] for bit in sorted(gaps, reverse=True)]
+        for stream in range(1, STREAMS):
+            gap = picked[stream - 1] if stream <= len(picked) else lowest + case.rng.randrange((1 << 63) // speed)
+            case.record(port, stream, 64, gap)
+    case.send()
+    case.wait_idle()
+    for port in range(PORTS):
+        case.check_timed(port, 1)
     disable_all(case)
     case.check_counts(registers=True)
     return case
@@ -1064,6 +1133,27 @@ def disable_mid_frame():
         case.send([port])
         case.wait_idle()
         case.check_timed(port, 2)
+
+    # The MAC holds the beat three before the end, and the disable lands while
+    # the next frame's first beats already wait in the output buffer behind it
+    full_beats = model.frame_chunks(FULL_FRAME)
+    for port in range(PORTS):
+        case.note(9 + port)
+        case.mac_mode(port, MAC_STALL_LAST, 60, 3)
+        case.disable(port)
+        case.enable(port, SPEED_ONE, 900)
+        for stream in range(4):
+            case.record(port, (stream + 3 * port + 1) % STREAMS, FULL_FRAME, 70_000)
+        case.send([port])
+        case.disable(port, exact=False, at_beat=full_beats - 5)
+        case.enable(port, SPEED_ONE, 1500)
+        case.wait(300)
+        for stream in range(3):
+            case.record(port, (stream + 5 * port) % STREAMS, 300, 80_000 + 100 * stream)
+        case.send([port])
+        case.wait_idle()
+        case.check_timed(port, 2)
+        case.mac_mode(port, MAC_READY)
     case.check_counts(registers=True)
     return case
 

@@ -1,6 +1,47 @@
 `timescale 1ns / 1ps
 
 // State bench: the top-level bench with the time base and the counts moved near their wrap
+
+package tre_state_pkg;
+  longint read_edges;
+  longint write_edges;
+  int clock_faults;
+endpackage
+
+// Every macro clock may rise only in a cycle that reads or writes that
+// macro. The enable is sampled at the gated edge, as the macro samples it.
+module tre_macro_clock_check (
+  input logic read_clk,
+  input logic write_clk,
+  input logic read_enable,
+  input logic write_enable
+);
+
+  always @(posedge read_clk) begin
+    tre_state_pkg::read_edges++;
+    if (read_enable !== 1'b1) begin
+      tre_state_pkg::clock_faults++;
+      if (tre_state_pkg::clock_faults <= 10) $display("BENCH FAIL t=%0t %m: read clock rose without a read", $time);
+    end
+  end
+
+  always @(posedge write_clk) begin
+    tre_state_pkg::write_edges++;
+    if (write_enable !== 1'b1) begin
+      tre_state_pkg::clock_faults++;
+      if (tre_state_pkg::clock_faults <= 10) $display("BENCH FAIL t=%0t %m: write clock rose without a write", $time);
+    end
+  end
+
+endmodule
+
+bind tre_sram_128x64 tre_macro_clock_check u_clock_check (
+  .read_clk(read_clk),
+  .write_clk(write_clk),
+  .read_enable(read_enable),
+  .write_enable(write_enable)
+);
+
 module tre_state_tb;
 
   localparam int PORTS = tre_pkg::PORTS;
@@ -156,6 +197,14 @@ module tre_state_tb;
                              count_before, count_after, count_step));
       count_read = 1'b0;
     end
+  end
+
+  // Macro clock edges, which a passing run must have seen
+  final begin
+    $display("state: %0d read and %0d write edges of the macro clocks, %0d without their enable",
+             tre_state_pkg::read_edges, tre_state_pkg::write_edges, tre_state_pkg::clock_faults);
+    if (tre_state_pkg::read_edges == 0 || tre_state_pkg::write_edges == 0)
+      $display("BENCH FAIL no read or no write edge of a macro clock seen");
   end
 
 endmodule
