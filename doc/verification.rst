@@ -8,8 +8,9 @@ the management software, and it checks every output of ``cardoon_tre`` in
 every cycle in which the interface defines it. The port slice is tested in
 place through ``u_slice0`` to ``u_slice3``, so the same bench serves both
 sign-off levels. A second top, the state bench, wraps the same bench and
-moves the time base and the counts near their wrap, which no port can do
-(section State bench). It is the only part that reaches inside the design.
+moves the time base and the counts near their wrap, which no port can do,
+and checks the clock gating of the SRAM macros, which no port shows (section
+State bench). It is the only part that reaches inside the design.
 
 The stimulus and the expected results come from a reference model in
 Python. For each run a generator writes a program into ``tests/cases``, and
@@ -190,7 +191,8 @@ Runs
 
 The bench is built by Verilator with ``--binary --timing`` and runs once for
 each entry below. Times are wall-clock seconds of one run at ``-O2`` on one
-thread.
+thread, measured at commit bf2724c in the state bench's build, which adds
+the macro clock check, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +212,7 @@ thread.
      - the three figures below; release latency and next winner on every
        port; no late frame at line rate
      - R1, C3, m3, R6 activity
-     - 0.6 s
+     - 0.7 s
    * - ``test=latency``
      - three segments of random traffic per port at speeds 1.0, 1.0, 2.0 and
        0.5: isolated frames of 1 to 1,536 bytes, ties across streams, bursts
@@ -220,7 +222,7 @@ thread.
      - release latency and next winner, with a minimum count per port;
        order, early launch, ``LATE``
      - both fixed latencies, m7
-     - 0.5 s
+     - 0.6 s
    * - ``test=stalls``
      - five segments of the latency traffic with the DMA idle 20% of the
        time and ``macN_tready`` random: high 50% and 85% of the time on ports
@@ -236,7 +238,7 @@ thread.
        next winners a port over the random segments, 10 and 20 of them with
        ``macN_tready`` low while they ran
      - m6, both fixed latencies stalled
-     - 2.0 s
+     - 2.8 s
    * - ``test=rescale``
      - the interface example at speed 1.5 and a run of half nanoseconds; a
        stream first seen 10 s after the base, a 6 s pause and a backward
@@ -251,11 +253,14 @@ thread.
        2^k / 3, so the multiplier's sum carries through every bit below
        2^(k+j); a frame 2^30 to 2^46 ns in the future behind each stream that
        must never be sent and is flushed by the next disable; two segments of
-       products just above 2^63 to 2^71, which saturate
+       products just above 2^63 to 2^71, which saturate; a segment of
+       products of 2^70 plus less than 2^63, in which the carry into bit 70
+       starts inside the upper half of the multiplier's rows (see Coverage
+       and mutants)
      - every release time from the model, exactly; the last frame of every
        stream at the release latency
      - R2, R5, time-base wrap
-     - 2.2 s
+     - 3.2 s
    * - ``test=format``
      - four segments in which each port takes a different group of cases,
        so that every port's parser sees all of them: records with a wrong
@@ -271,7 +276,7 @@ thread.
        of a cancelled record launched, release times unchanged by a
        cancelled record
      - m1, C4
-     - 1.9 s
+     - 2.5 s
    * - ``test=ports``
      - port 2 disabled from reset with its records in the stream; port 0 at
        speed 2.0 beside ports at 1.0; a port disabled while its MAC holds
@@ -284,23 +289,27 @@ thread.
        on time with no late frame; flushed frames never appear; records
        before the enable takes effect are discarded
      - R3, C1, C2
-     - 1.4 s
+     - 2.1 s
    * - ``test=disable``
      - on each port in turn, a disable that lands while a full-size frame is
        being sent with three more stored behind it (started at beats 5 to 78
        of the frame), an enable written right after, and new records in
-       three streams 300 cycles later
+       three streams 300 cycles later; then the same once more on each port
+       with the MAC holding the beat three before the frame's end for 60
+       cycles and the disable started one beat before that hold, so that it
+       lands while the next frame's first beats already wait in the output
+       buffer
      - the frame on the link completes, the stored frames never appear,
        ``DISCARDED`` in range, the new records released from the new start
        with every stream forgotten
      - C2, enable and disable
-     - 1.1 s
+     - 2.5 s
    * - ``test=shared``
      - credits ignored while MAC 2 holds ``tready`` low, then released
      - ``s_axis`` stops for at least 500 cycles, everything delivered after
        the release, then credit mode again
      - R3 (one shared stream)
-     - 0.4 s
+     - 0.5 s
    * - ``test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5``
      - random start state; ``rst_n`` alone at beats 0, 1, 47, 93 and 94 of a
        frame, with a beat offered and a register write in the first cycle
@@ -311,21 +320,21 @@ thread.
        reset values, later frames correct, replay undisturbed by
        ``mgmt_rst_n``
      - m2, each reset alone and together
-     - 0.7 s
+     - 0.8 s
    * - ``test=crossing``
      - ``mgmt_rst_n`` at each of 12 ``mgmt_clk`` cycles and ``rst_n`` at each
        of 32 ``clk`` cycles of a ``SPEED`` write and of a ``SPEED`` read
      - read-back is the old or the new value, never a torn one; a replay of
        two frames shows that the port uses what reads back
      - R4
-     - 1.7 s
+     - 2.2 s
    * - ``test=registers``
      - every register and unlisted addresses, writes of all ones to read-only
        and unlisted addresses, a distinct speed and start on each port
      - reset values, field widths, ignored writes, ``TIME_LO`` within the
        read's window, each port using its own speed
      - register map
-     - 0.3 s
+     - 0.4 s
    * - ``test=contention``
      - framing errors (early and missing ``s_axis_tlast``, bad block headers,
        a record header with reserved bits) and dropped records on disabled
@@ -346,11 +355,13 @@ thread.
        least 8 release latencies and 4 next winners a port, of which 6 and
        4 with ``macN_tready`` low
      - the outcomes of Where requests meet, both fixed latencies stalled
-     - 1.5 s
+     - 2.1 s
 
-Together the runs take about 14.5 s here. Under the sign-off tool
-(``signoff run signoff/port_slice.toml --only lock,design,bench``) they
-took 20.9 s of simulation, and the bench check 86 s with its build.
+Together the runs take about 20 s here. The new parts of ``test=disable``
+and ``test=rescale`` take their simulated time from 23 to 34 us and from 46
+to 48 us. Under the sign-off tool with three threads the bench check took
+163 s for the slice and 134 s for the top, with its build (section Coverage
+and mutants).
 ``test=contention`` and ``test=stalls`` also passed on the synthesized
 netlists of both levels at 8 streams (``1_synth.v`` of the slice and of the
 top, linked as in Fixed latencies), from a zero start and from a random one
@@ -396,55 +407,155 @@ where 4 streams gave 4.
 Coverage and mutants
 --------------------
 
-Measured with the sign-off tool on the RTL at 4 streams. A mutant run needs
-every run to pass with no mutant on, so until the open fault below is fixed
-both checks run without ``test=disable``. Times are wall-clock for the
-function checks that CI runs (``lock``, ``design``, ``bench``, ``coverage``
-and ``mutants``) with four threads.
+Coverage and mutants are measured by the sign-off tool on the RTL, with the
+function checks that CI runs and three threads::
+
+    signoff run signoff/port_slice.toml -j 3 --only lock,design,bench,coverage,mutants --out build/mutants/slice
+    signoff run signoff/cardoon_tre.toml -j 3 --only lock,design,bench,coverage,mutants --out build/mutants/top
+
+The bars are 90% of lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. The slice's mutants sit in all four
+instances at once. At 8 streams, with the twelve runs of section Runs:
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - programs
      - lines
      - branches
      - mutants, all modules
      - mutants, control
-     - time
-   * - ``cardoon_tre``
-     - 99.8% (854 of 856)
-     - 99.6% (280 of 281)
+     - bench, coverage, mutants
+   * - ``port_slice``
+     - as of commit 1a5949c
+     - 100% (549 of 549)
+     - 100% (155 of 155)
      - 27 of 30
      - 19 of 20
-     - 592 s
+     - 154 s, 152 s, 537 s
    * - ``port_slice``
-     - 100%
-     - 100%
-     - 28 of 30
-     - 18 of 20
-     - 342 s
+     - commit bf2724c, with the new segments of ``test=disable`` and
+       ``test=rescale``
+     - 100% (549 of 549)
+     - 100% (155 of 155)
+     - 29 of 30
+     - 19 of 20
+     - 163 s, 172 s, 532 s
+   * - ``cardoon_tre``
+     - commit bf2724c
+     - 99.8% (867 of 869)
+     - 99.6% (283 of 284)
+     - 27 of 30
+     - 19 of 20
+     - 134 s, 139 s, 737 s
 
-At 8 streams, with ``test=contention`` and the latency checks under
-back-pressure, the slice was measured again with two threads
-(``signoff run signoff/port_slice.toml --only coverage,mutants``): lines 100%
-(549 of 549), branches 100% (155 of 155), 27 of 30 mutants caught over all
-modules and 19 of 20 in control logic, in 150 s and 692 s. The survivors
-were an SRAM read gate's enable stuck at 1, a generate term of the
-rescaler's product adder (``slice_adder.sv:35``), ``mac_last`` stuck at 1 in
-the stop handling (``slice_read_path.sv:187``) and ``in_propagate[37]``
-stuck at 1 in the due compare (``slice_time_compare.sv:50``). The state
-bench catches the last one (section State bench). The top level was not
-measured again.
+The draw is the same in both slice runs, since the RTL did not change. Two
+mutants of the draw over all modules and one in control logic were proved
+equivalent and replaced. The survivors of the first slice run, and what
+answers them:
 
-The bars are 26 of 30 and 14 of 20. Before the stimulus described below was
-added, both levels caught exactly 26 of 30, with 18 and 17 of 20 in control
-logic. The mutant run takes most of the time (589 s and 339 s), the bench
-83 s and 116 s including its build, and coverage 89 s and 121 s. The lines
-that no run reaches are the wrap of the 48-bit time base.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
 
-Each survivor of the first runs was answered with a sharper run where a
-test can see it. The others change no output that the interface defines,
-or only one that no short run reaches.
+   * - number
+     - mutant
+     - answer
+   * - 14
+     - ``slice_adder.sv:35``, the generate term of bit 33 at the second
+       prefix level of ``u_high_sum`` stuck at 0, which loses a carry that
+       starts at bit 66 or 67 of the product's two rows and runs through
+       bits 68 and 69
+     - caught by ``test=rescale`` (``mac2 tag 2714 early: release 47270,
+       time 46087``). A product between 2^70 and 2^70 + 2^63 then comes out
+       below 2^63 and no longer saturates. The products just above 2^70
+       carry into bit 70 from the low half of the sum and never start the
+       carry there, so the new segment takes products of 2^70 plus less than
+       2^63 instead. The generator holds a copy of the rescaler's carry-save
+       tree (``multiplier_rows`` in ``model/make_cases.py``) and picks each
+       port's speed and gaps so that the carry into bit 70 starts at bits 56
+       to 67 of the rows, 66 on port 3 and 67 on port 2. Random speeds do not
+       serve, because 6 of 12 that we tried never start it at 66 or 67.
+   * - 28
+     - ``slice_read_path.sv:187``, ``mac_last`` stuck at 1 in ``finishing
+       <= mac_valid && !mac_last``, so a disable in mid-frame sets neither
+       ``finishing`` nor ``dropping``
+     - caught by ``test=disable`` on every port (``mac0 unexpected frame``
+       at cycle 27,425). The frame on the link ends as it should, but beats
+       of the next frame that are already in the output buffer are then
+       sent. That buffer holds them only in the last few beats of a frame,
+       and the disables of the first part of the run land earlier. The new
+       part holds the MAC for 60 cycles three beats before the end, and the
+       disable lands in that hold.
+   * - 10
+     - ``tre_clock_gate.sv:10``, the read enable stuck at 1 at the ICG of
+       ``g_stream[4].u_fifo.u_sram_low``
+     - left in the sign-off run. The macro's read clock then rises in every
+       cycle, but the macro still takes ``ren_in`` from the enable, so reads
+       return the same data and only the power changes. The sign-off bench
+       may not reach inside the design, so the state bench checks every
+       macro's read and write clock instead (section State bench), and it
+       fails on this fault.
+   * - 106
+     - ``slice_time_compare.sv:50``, ``in_propagate[37]`` stuck at 1 in the
+       due compare
+     - left in the sign-off run. It needs bit 36 of the time base set,
+       which takes 2^36 ns (69 s) of simulated time. The state bench moves
+       the time base to 2^36 and fails on it (section State bench).
+
+Both new segments pass on the RTL. Each was first run on the mutant build
+that the first sign-off run left behind, with and without its mutant, before
+the sign-off run was repeated.
+
+At the top the two lines and the branch that no run reaches are the wrap of
+the 48-bit time base (``tre_time_base.sv:60`` and 61), which the state bench
+covers. Three mutants of the draw over all modules and one in control logic
+were proved equivalent. The top's survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - number
+     - mutant
+     - answer
+   * - 2
+     - ``slice_read_path.sv:147``, the set condition of ``held`` stuck at 1
+       in ``u_slice0``
+     - equivalent, as at 4 streams, but not proved within the tool's time.
+       ``held`` only stops the wait count of an empty entry, and the count
+       is loaded again when the entry is written.
+   * - 19
+     - ``tre_clock_gate.sv:10``, the test pin of the read gate of
+       ``u_slice2.g_stream[6].u_fifo.u_sram_high`` inverted, which opens the
+       gate in every cycle
+     - left in the sign-off run, as mutant 10 of the slice. The state bench
+       fails on a copy of the RTL with every read gate's test pin inverted
+       (``read clock rose without a read``).
+   * - 21
+     - ``tre_mgmt.sv:52``, ``reg_addr[0]`` stuck at 1 in ``reg_addr[3:0] >=
+       2``
+     - equivalent. It only turns 0 into 1, and both are below 2.
+   * - 98
+     - ``slice_release.sv:137``, the constant of ``shadow_q == 3'd1`` in
+       ``u_slice1`` turned to 0
+     - left. The launch shadow lasts one cycle longer, so in a backlog of
+       short frames the next winner launches 6 cycles after a launch instead
+       of 5. ``test=workload`` on the mutant build prints
+       ``release_interval_cycles 6.00`` instead of 5.00 and passes, because
+       the interface's bound is ``max(a + 6, l + 1)`` and the goal is at
+       most 6.
+
+At 4 streams the top caught 27 of 30 and 19 of 20 with 99.8% of lines (854
+of 856) and 99.6% of branches (280 of 281), and the slice 28 of 30 and 18 of
+20 with 100% of both, while ``test=disable`` was still left out. Before the
+stimulus in the table below was added, both levels caught exactly 26 of 30,
+with 18 and 17 of 20 in control logic.
+
+The survivors at 4 streams were answered in the same way where a test can
+see them. The others change no output that the interface defines, or only
+one that no short run reaches.
 
 .. list-table::
    :header-rows: 1
@@ -482,26 +593,6 @@ or only one that no short run reaches.
        ``output_idle``
      - caught by ``test=ports``: an enable set while the MAC holds only the
        last beat of a frame must wait for that beat
-   * - slice
-     - ``slice_read_path.sv:187``, a disable in mid-frame taken as one at a
-       frame's end
-     - shows only when the next frame's beats are already in the output
-       buffer as the disable lands. ``test=disable`` lands disables there and
-       will catch it once it passes. It is not counted above.
-   * - slice
-     - ``slice_adder.sv:35``, a generate term stuck at 0 at bits 66 to 69 of
-       the product
-     - left. The lost carry into bit 70 shows only for a product between
-       2^70 and 2^70 + 2^63 whose bits 63 to 69 are clear, which saturates
-       without the fault. About one random product of that size in 2,000
-       does so. The run's two segments of products just above 2^63 to 2^71
-       catch other faults at the top of the adder, not this one.
-   * - slice
-     - ``slice_time_compare.sv:50``, bit 37 of the due compare
-     - left here. It needs bit 36 of the time base set, which takes 2^36 ns
-       (69 s) of simulated time. The state bench moves the time base to
-       2^36 and fails on this mutant (section State bench), but the mutant
-       run does not use it.
    * - top
      - ``slice_release.sv:137``, the launch shadow ending on 0 instead of 1
      - left. The shadow lasts 5 cycles instead of 4, so the next winner
@@ -642,6 +733,21 @@ Its bit ``j`` is clear and bit ``j + 1`` set, so only the kill of the carry
 at bit ``j + 1`` keeps it from going out early. It is never due in the run
 and the next disable flushes it.
 
+The state bench also checks the clock gates of the SRAM macros, which no
+port shows. It binds a small checker into every ``tre_sram_128x64`` (68 at
+the top), which fails the run when the gated read or write clock rises while
+the macro's read or write enable is low. The enable is sampled at that
+edge, as the macro samples it. At the end the bench prints how many edges it
+saw, and it fails if it saw no read edge or no write edge. The wrap run
+gives::
+
+    state: 4738 read and 5778 write edges of the macro clocks, 0 without their enable
+
+We also played the twelve sign-off programs on the state bench's build. All
+passed, and none of their macro clock edges came without its enable. The
+fewest were in ``test=registers`` (360 read and 360 write edges) and the
+most in ``test=ports`` (46,690 and 48,172). That is not part of CI.
+
 The state bench also checks every read of a count at its sample edge. The
 value that the crossing takes must be the count before that edge, and the
 count after it must be the count before plus that edge's step, so that an
@@ -654,8 +760,9 @@ fails unless at least 2 reads fall in a cycle in which their count rises.
    * - RTL
      - result
    * - as committed
-     - pass in 1.6 s after a 75 s build. By the end of the wrap segment 22
-       count reads were sampled, 7 of them as the count rose.
+     - pass in 1.8 s after a 57 s build on three threads, with the macro
+       clock check. By the end of the wrap segment 22 count reads were
+       sampled, 7 of them as the count rose.
    * - the carry into ``whole_high`` removed
      - fail: the frames after the wrap are never sent, first ``mac0 tag 30
        not sent 6 cycles after its release`` at cycle 4,224
@@ -668,6 +775,13 @@ fails unless at least 2 reads fall in a cycle in which their count rises.
      - fail: ``mac1 tag 666 early: release 137438953529, time
        68719477024`` at cycle 20,560, the frame at 2^37 + 57 ns sent at the
        crossing of 2^36
+   * - the read gates' enable tied high in ``tre_sram_128x64``, which
+       includes mutant 10 of the slice's mutant run
+     - fail: ``read clock rose without a read`` in
+       ``u_slice0.u_desc.u_sram`` and every other macro at the first edge
+   * - the write gates' enable tied high in ``tre_sram_128x64``
+     - fail: ``write clock rose without a write`` in every macro at the
+       first edge
 
 Fixed latencies
 ---------------
@@ -1059,8 +1173,12 @@ Not covered
   checked only by the state bench. Sign-off's bench, coverage and mutant
   runs do not include it, so the lines of the time base's wrap stay
   uncovered there and a mutant of the compare's high bits still survives
-  there. It is not yet part of ``make signoff`` or CI, and it was run by
-  hand on the RTL only, not on netlists.
+  there. The state bench runs in CI and in ``make signoff``, on the RTL
+  only, not on netlists.
+* The clock gating of the SRAM macros is checked only by the state bench,
+  and only in its wrap run, so a mutant that keeps a macro's clock running
+  survives sign-off's mutant run. The check looks for clock edges without
+  their enable, not for missing edges, which the data checks find instead.
 * A record in flight when its port is disabled is either flushed or
   counted, and the interface leaves which one free, so for such records the
   bench checks a range. Records held back in the DMA and records stored
