@@ -327,7 +327,9 @@ What was not checked
 --------------------
 
 The flow's restitch is unchanged, and these orders ran only from copies
-of it. Nothing here was routed or extracted, and sign-off was not run on
+of it. The floorplan and scan check (``scripts/check_floorplan.py``)
+passed on the slice's two restitched databases and on the top's grouped
+one. Nothing here was routed or extracted, and sign-off was not run on
 a restitched database. The routed ECO repairs hold again with the same
 margin, so its count on these chains is still to be seen. The scan shift
 simulation was not run on the new chain order. The slice's shift-mode
