@@ -101,4 +101,36 @@ for stream in range(stream_count):
     place(streams[(stream, 1)], high_x, y, "R0")
 place(descriptor, descriptor_x, snap_y(core.yMin() + (core.dy() - height) // 2), "R0")
 
+# The gaps between the rows of a stream column, and above and below it, get
+# no cell rows. A clock gate placed in such a gap of the east pair was
+# reached only over the macros, by a 304 um global route at 324 ps of slew,
+# which put its read-path registers 190 ps late (hold -132 ps at FF).
+halo = dbu(setting("macro_halo"))
+spans_out = sorted((x - halo, x + width + halo) for pair in columns for x in pair)
+for row in list(block.getRows()):
+    box = row.getBBox()
+    site = row.getSite()
+    step = site.getWidth()
+    spans = [(box.xMin(), box.xMax())]
+    for west, east in spans_out:
+        kept = []
+        for x0, x1 in spans:
+            if east <= x0 or west >= x1:
+                kept.append((x0, x1))
+                continue
+            if west > x0:
+                kept.append((x0, west))
+            if east < x1:
+                kept.append((east, x1))
+        spans = kept
+    if spans == [(box.xMin(), box.xMax())]:
+        continue
+    name, orient, origin = row.getName(), row.getOrient(), box.xMin()
+    odb.dbRow_destroy(row)
+    for index, (x0, x1) in enumerate(spans):
+        start = origin + -(-(x0 - origin) // step) * step
+        count = (x1 - start) // step
+        if count > 0:
+            odb.dbRow_create(block, f"{name}_{index}", site, start, box.yMin(), orient, "HORIZONTAL", count, step)
+
 design.writeDb(f"{results}/2_2_macros.odb")

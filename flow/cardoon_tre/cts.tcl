@@ -143,6 +143,10 @@ foreach pass {1 2} {
 }
 puts "tree: $slow_count slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
 
+# Port registers near the mean, each moved at most once
+estimate_parasitics -placement
+set port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um]
+
 global_connect
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
@@ -150,6 +154,7 @@ estimate_parasitics -placement
 report_slice_clocks $slice_pins $insertion $results/4_1_tree_clocks.txt
 set report [open $results/4_1_tree_clocks.txt a]
 puts $report "slow clock nets split: $slow_count, group buffers $clock_buffers, repeaters $::split_repeaters"
+puts $report "port registers moved to a leaf nearer the mean: $port_moves"
 puts $report "clock nets over $clock_slew_target_ps ps at SS after legal placement: [llength [slow_clock_nets $clock_slew_target_ps 0]]"
 close $report
 write_db $results/4_1_tree.odb
