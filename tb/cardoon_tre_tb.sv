@@ -1136,6 +1136,13 @@ module cardoon_tre_tb;
           span = measure_launch[port][count - 1] - measure_launch[port][0];
           value = real'(span) / (count - 1);
           if (value > worst) worst = value;
+          // Short frames in a backlog launch once per merge loop, as the
+          // port slice document gives, which is tighter than the interface
+          for (int slot = 1; slot < count; slot++) begin
+            if (measure_launch[port][slot] - measure_launch[port][slot - 1] > MERGE_LOOP)
+              fail($sformatf("port %0d launches at cycles %0d and %0d, more than the merge loop of %0d apart", port,
+                             measure_launch[port][slot - 1], measure_launch[port][slot], MERGE_LOOP));
+          end
         end
         default: begin
           first = 2;

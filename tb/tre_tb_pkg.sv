@@ -4,6 +4,7 @@ package tre_tb_pkg;
   localparam int PORTS = tre_pkg::PORTS;
   localparam int STREAMS = tre_pkg::STREAMS;
   localparam int RELEASE_LATENCY = 6;
+  localparam int MERGE_LOOP = $clog2(STREAMS) + 2;
   localparam int WHOLE_AFTER = 100;
   localparam int CLK_RESET_MIN = 16;
   localparam int MGMT_RESET_MIN = 8;
