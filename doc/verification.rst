@@ -180,6 +180,13 @@ which ``macN_tready`` was low at some cycle while they ran. Runs state how
 many of each kind they expect, so that a design which never meets the
 conditions fails instead of passing vacuously.
 
+One check comes from the port slice document rather than the interface. In
+the workload's backlog of 64-byte frames, with every MAC ready, each launch
+must come at most log2(STREAMS) + 2 cycles after the one before (5 at 8
+streams), which is the merge loop of head shift, tree levels and compare.
+The interface allows 6, so a slice whose loop grew by one cycle would still
+meet it, and only this check sees that.
+
 Counts are compared modulo 2^32. A read of ``DISCARDED`` made while the port
 discards records (the window read) must count every discarded record whose
 last beat was accepted 64 cycles before the request and none accepted after
@@ -210,7 +217,8 @@ the macro clock check, on a shared machine.
        port streamed through ``s_axis`` in rotation, all due; alternating
        1,518- and 1,024-byte frames at line rate, continuing across blocks
      - the three figures below; release latency and next winner on every
-       port; no late frame at line rate
+       port; launches of the 64-byte backlog at most 5 cycles apart; no
+       late frame at line rate
      - R1, C3, m3, R6 activity
      - 0.7 s
    * - ``test=latency``
@@ -449,6 +457,13 @@ instances at once. At 8 streams, with the twelve runs of section Runs:
      - 27 of 30
      - 19 of 20
      - 134 s, 139 s, 737 s
+   * - ``cardoon_tre``
+     - commit 0a0fefb, with the launch spacing check of ``test=workload``
+     - 99.8% (867 of 869)
+     - 99.6% (283 of 284)
+     - 27 of 30
+     - 20 of 20
+     - 154 s, 150 s, 737 s
 
 The draw is the same in both slice runs, since the RTL did not change. Two
 mutants of the draw over all modules and one in control logic were proved
@@ -511,7 +526,7 @@ the sign-off run was repeated.
 At the top the two lines and the branch that no run reaches are the wrap of
 the 48-bit time base (``tre_time_base.sv:60`` and 61), which the state bench
 covers. Three mutants of the draw over all modules and one in control logic
-were proved equivalent. The top's survivors:
+were proved equivalent. The survivors of the top's first run:
 
 .. list-table::
    :header-rows: 1
@@ -540,12 +555,16 @@ were proved equivalent. The top's survivors:
    * - 98
      - ``slice_release.sv:137``, the constant of ``shadow_q == 3'd1`` in
        ``u_slice1`` turned to 0
-     - left. The launch shadow lasts one cycle longer, so in a backlog of
-       short frames the next winner launches 6 cycles after a launch instead
-       of 5. ``test=workload`` on the mutant build prints
-       ``release_interval_cycles 6.00`` instead of 5.00 and passes, because
+     - caught by ``test=workload`` in the second run. The launch shadow
+       lasts one cycle longer, so in a backlog of short frames the next
+       winner launches 6 cycles after a launch instead of 5. Before the new
+       check, ``test=workload`` on the mutant build printed
+       ``release_interval_cycles 6.00`` instead of 5.00 and passed, because
        the interface's bound is ``max(a + 6, l + 1)`` and the goal is at
-       most 6.
+       most 6. The launch spacing check (section Checks) holds the backlog
+       to the merge loop of the port slice document, and a copy of the RTL
+       with this fault in every slice failed it (``port 0 launches at
+       cycles 5511 and 5517, more than the merge loop of 5 apart``).
 
 At 4 streams the top caught 27 of 30 and 19 of 20 with 99.8% of lines (854
 of 856) and 99.6% of branches (280 of 281), and the slice 28 of 30 and 18 of
@@ -595,10 +614,10 @@ one that no short run reaches.
        last beat of a frame must wait for that beat
    * - top
      - ``slice_release.sv:137``, the launch shadow ending on 0 instead of 1
-     - left. The shadow lasts 5 cycles instead of 4, so the next winner
-       comes 5 cycles after a launch instead of 4. Both are within the
-       interface's bound of max(6, n), so no check written from the
-       interface can see it.
+     - left at 4 streams, where the next winner then came 5 cycles after a
+       launch instead of 4, within the interface's bound. At 8 streams the
+       launch spacing check of ``test=workload`` catches it (mutant 98
+       above).
    * - top
      - ``tre_clock_gate.sv:10``, the clock of an SRAM write gate inverted
      - left. The write lands half a cycle early, which no read can see
