@@ -450,6 +450,13 @@ instances at once. At 8 streams, with the twelve runs of section Runs:
      - 29 of 30
      - 19 of 20
      - 163 s, 172 s, 532 s
+   * - ``port_slice``
+     - commit 0a0fefb
+     - 100% (549 of 549)
+     - 100% (155 of 155)
+     - 29 of 30
+     - 19 of 20
+     - 150 s, 155 s, 485 s
    * - ``cardoon_tre``
      - commit bf2724c
      - 99.8% (867 of 869)
@@ -465,7 +472,8 @@ instances at once. At 8 streams, with the twelve runs of section Runs:
      - 20 of 20
      - 154 s, 150 s, 737 s
 
-The draw is the same in both slice runs, since the RTL did not change. Two
+The draw is the same in every slice run, since the RTL did not change, and
+the last run left the same two survivors as the second. Two
 mutants of the draw over all modules and one in control logic were proved
 equivalent and replaced. The survivors of the first slice run, and what
 answers them:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the state bench: the top-level bench's wrap program with the time base and the event counts moved near their wrap."""
+"""Runs the state bench: the top-level bench's wrap program with the time base and the event counts moved near their wrap,
+and every SRAM macro's clock edges checked against its enables."""
 import argparse
 import json
 import os
