@@ -131,8 +131,8 @@ and the comparator decides (1 cycle), 5 cycles in all. While the pop moves
 through the tree the comparator ignores it, so the launched frame is never
 taken twice. In a backlog the read sequencer issues the next frame's first
 read right after the last read of the current one, so frames of 6 beats or
-more leave no idle cycle, and 64-byte frames leave one launch every 6
-cycles.
+more leave no idle cycle, and 64-byte frames leave one launch every 5
+cycles, within the bound of 6.
 
 Resets
 ------
