@@ -24,7 +24,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - far (north)
      - east
      - R0
-     - 144.288, 172.800
+     - 188.784, 172.800
    * - ``u_slice2``
      - near (south)
      - west
@@ -34,7 +34,7 @@ the near row takes ports 2 and 3 and the far row ports 0 and 1.
      - near (south)
      - east
      - R0
-     - 144.288, 8.640
+     - 188.784, 8.640
 
 The flow finds the slices by instance name, sets their orientation and
 origin through OpenDB and fixes them before any cell is placed.
@@ -43,10 +43,10 @@ Sizes
 -----
 
 Every size below follows from the slice outline, which the slice floorplan
-sets to 79.488 by 155.52 um at 4 streams (9 macros, one column pair). The
+sets to 123.984 by 155.52 um at 8 streams (17 macros, two column pairs). The
 flow derives the same figures from the slice abstract, so a new slice outline
-moves the die without an edit. The first top floorplans used the 8-stream
-outline of 124.416 um.
+moves the die without an edit. The 4-stream trial had a 79.488 um slice and
+a 228.096 um die.
 
 Row step. Cell rows are 0.27 um high and the reserved M6 tracks repeat every
 0.192 um. Their least common multiple is 8.64 um. Every slice origin sits on
@@ -95,7 +95,7 @@ Edge margin. The die edge lies 4.32 um outside each MAC edge. After the core
 inset and the slice halo of 1.08 um each, that leaves 2.16 um of rows for the
 146 port buffers of each MAC link.
 
-Die. The die is 2 x (4.32 + 79.488) + 60.48 = 228.096 um wide and
+Die. The die is 2 x (4.32 + 123.984) + 60.48 = 317.088 um wide and
 8.64 + 164.16 + 155.52 + 8.64 = 336.96 um tall. The 8.64 um band at the
 south end is the first row step above the die origin. The band at the north
 end is kept equal to it and gives the management logic room beside the far
@@ -107,9 +107,9 @@ row.
    * - figure
      - value
    * - slice outline
-     - 79.488 x 155.52 um
+     - 123.984 x 155.52 um
    * - die
-     - 228.096 x 336.96 um
+     - 317.088 x 336.96 um (106,846 um2, limit 112,500)
    * - spine
      - 60.48 um
    * - channel between the rows
@@ -173,7 +173,19 @@ Power grid
 
 The grid runs from the M1 and M2 rails to M9. Over the slices only M7, M8
 and M9 are drawn, and each M7 strap drops onto the slice's M6 supply pins
-where it crosses them.
+where it crosses them. Those pins are 32 nm wide (about 12 ohm/um), so the
+M7 straps over a slice stand 1.08 um apart, and M8 and M9 every 10.8 um
+carry the current on to the supply pins. With M7 every 10.8 um, as in the
+4-stream trial, 18 of the 23.7 mV of drop at a slice lay in its own pins.
+An estimate with OpenROAD's PSM on the placed 8-stream top (45 mW a slice,
+sign-off's layer resistances) gave 8.5 mV at a slice with this grid, against
+39.3 mV with the old one.
+
+The MAC-edge row strips are 2.16 um wide, narrower than the M5 and M7
+pitches, and their rails reach the grid only through straps inside them.
+The grid stage therefore takes the first M5 and M7 offsets that put a whole
+strap pair inside every such strip. Without M7 there, the estimate put the
+strips' cells 460 mV down.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -191,7 +203,7 @@ where it crosses them.
    * - M5
      - vertical
      - 0.12
-     - 2.16
+     - 5.4
      - outside the slices
    * - M6
      - horizontal
@@ -200,18 +212,23 @@ where it crosses them.
      - outside the slices
    * - M7
      - vertical
-     - 0.544
+     - 0.288
      - 10.8
-     - everywhere
+     - outside the slices
+   * - M7
+     - vertical
+     - 0.288
+     - 1.08
+     - over the slices
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - everywhere
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 10.8
      - everywhere, block pins
 
 M6 can carry power only on the two free tracks between reserved ones, at

@@ -219,7 +219,8 @@ proc clock_source {net} {
 
 # A port register clocked more than tolerance_ps from its clock's mean at SS
 # is moved to the leaf net of the same clock source within reach_um whose
-# registers are clocked nearest the mean. Splits at the tree stage put the
+# registers are clocked nearest the mean, if that is within tolerance_ps and
+# half of it nearer than before. Splits at the tree stage put the
 # register of s_axis_credit[3] 107 ps late at the end of a chain of group
 # buffers.
 proc rebalance_port_registers {tolerance_ps reach_um} {
@@ -269,13 +270,13 @@ proc rebalance_port_registers {tolerance_ps reach_um} {
         set best_offset $candidate
       }
     }
-    if {$best ne ""} {
+    if {$best ne "" && abs($best_offset) <= $tolerance_ps && abs($offset) - abs($best_offset) >= $tolerance_ps / 2.0} {
       puts [format "port register %s: %+.1f ps from the mean, moved to %s at %+.1f ps" $name $offset [$best getName] $best_offset]
       $clock_pin disconnect
       $clock_pin connect $best
       incr moved
     } else {
-      puts [format "port register %s: %+.1f ps from the mean, no leaf within reach is nearer" $name $offset]
+      puts [format "port register %s: %+.1f ps from the mean, no leaf within reach is within the tolerance" $name $offset]
     }
   }
   return $moved

@@ -134,9 +134,10 @@ set clock_split_fanout 16
 set clock_split_hop 30
 set clock_split_buffer BUFx12_ASAP7_75t_L
 # A port register clocked further than this from the mean at SS moves to a
-# leaf of the same clock source within reach (sign-off allows 42.65 ps)
+# leaf of the same clock source within reach (sign-off allows 42.65 ps).
+# Within 30 um, s_axis_credit[3] at +107 ps found none.
 set port_register_tolerance_ps 25
-set port_register_reach_um 30
+set port_register_reach_um 80
 set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 50

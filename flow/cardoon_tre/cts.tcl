@@ -89,7 +89,15 @@ proc split_slow_clocks {} {
   global keep_out clock_buffers slow_count
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set slow [slow_clock_nets $clock_slew_target_ps $clock_split_min_um]
+    # The slice feeds and their delay buffers are lines of their own, with a
+    # buffer every slice_feed_step: split as well, the far slices' feeds
+    # took 540 ps and the register tree had to wait 860 ps for them
+    set slow {}
+    foreach net [slow_clock_nets $clock_slew_target_ps $clock_split_min_um] {
+      if {![string match *_clock_* [$net getName]]} {
+        lappend slow $net
+      }
+    }
     if {![llength $slow]} break
     incr slow_count [llength $slow]
     foreach net $slow {

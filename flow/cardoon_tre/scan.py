@@ -25,7 +25,7 @@ def label(inst):
 # The clock port behind a flop, through clock gates and buffers
 def clock_source(inst):
     net = inst.findITerm("CLK").getNet()
-    for _ in range(32):
+    for _ in range(256):
         if net is None:
             return None
         ports = list(net.getBTerms())
