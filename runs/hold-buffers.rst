@@ -330,8 +330,12 @@ The flow's restitch is unchanged, and these orders ran only from copies
 of it. The floorplan and scan check (``scripts/check_floorplan.py``)
 passed on the slice's two restitched databases and on the top's grouped
 one. Nothing here was routed or extracted, and sign-off was not run on
-a restitched database. The routed ECO repairs hold again with the same
-margin, so its count on these chains is still to be seen. The scan shift
+a restitched database. Global routing repairs hold again with the same margin,
+and so does the routed ECO. On placement B the global-route stage found
+1,364 hold endpoints, the worst at a scan input
+(``u_read_path.entry[846]``, -157.6 ps), and added 1,458 hold buffers.
+Its database was not finished in time to be counted, so how many of
+those serve the shift is still to be seen. The scan shift
 simulation was not run on the new chain order. The slice's shift-mode
 figures cover only the flops without a clock gate, and the top's shift
 mode was not timed on its own. The top's trials used the slice views at
