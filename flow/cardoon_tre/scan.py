@@ -58,26 +58,65 @@ def by_place(strip):
     return order
 
 
-# Once the tree is built, the flops on one leaf net of the tree follow each
-# other, so that a chain changes leaf only once per group. Flops on one leaf
-# see nearly the same clock, and their hops need no hold buffer.
-def by_leaf(strip):
-    groups = {}
-    for inst in strip:
-        groups.setdefault(inst.findITerm("CLK").getNet().getName(), []).append(inst)
-    groups = list(groups.values())
+# Clock nets from a leaf up to the clock port, through buffers and gates
+def ancestry(net):
+    nets = [net.getName()]
+    while not net.getBTerms():
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        gate = drivers[0].getInst()
+        inputs = [gate.findITerm(pin) for pin in ("CLK", "A") if gate.findITerm(pin) is not None]
+        if not inputs or inputs[0].getNet() is None:
+            break
+        net = inputs[0].getNet()
+        nets.append(net.getName())
+    return nets
 
+
+# Once the tree is built, the flops on one leaf net of the tree follow each
+# other, and so do the leaves of one parent buffer. A hop between leaves
+# whose clock paths split higher up needs hold buffers for the derate on
+# the unshared path. The families are placed as the leaf groups were: the
+# western half runs south and the eastern half back north.
+def by_leaf(strip):
     def middle(group):
         points = [centre(inst) for inst in group]
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    groups.sort(key=lambda group: middle(group)[0])
-    half = len(groups) // 2
+    def flops_under(node):
+        found = []
+        for key, child in node.items():
+            found += child if key is None else flops_under(child)
+        return found
+
+    def walk(node, sign):
+        order = sorted(node.get(None, []), key=lambda inst: sign * centre(inst)[1])
+        children = [child for key, child in node.items() if key is not None]
+        for child in sorted(children, key=lambda child: sign * middle(flops_under(child))[1]):
+            order += walk(child, sign)
+        return order
+
+    def tree_of(group):
+        root = {}
+        for inst in group:
+            node = root
+            for net in reversed(ancestry(inst.findITerm("CLK").getNet())):
+                node = node.setdefault(net, {})
+            node.setdefault(None, []).append(inst)
+        return root
+
+    families = {}
+    for inst in strip:
+        nets = ancestry(inst.findITerm("CLK").getNet())
+        families.setdefault(nets[min(1, len(nets) - 1)], []).append(inst)
+    families = sorted(families.values(), key=lambda group: middle(group)[0])
+    half = len(families) // 2
     order = []
-    for group in sorted(groups[:half], key=lambda group: -middle(group)[1]):
-        order += sorted(group, key=lambda inst: -centre(inst)[1])
-    for group in sorted(groups[half:], key=lambda group: middle(group)[1]):
-        order += sorted(group, key=lambda inst: centre(inst)[1])
+    for group in sorted(families[:half], key=lambda group: -middle(group)[1]):
+        order += walk(tree_of(group), -1)
+    for group in sorted(families[half:], key=lambda group: middle(group)[1]):
+        order += walk(tree_of(group), 1)
     return order
 
 
