@@ -388,9 +388,9 @@ parsing with records across blocks, every framing error and drop, credits
 and full rate on four ports, the pin values against ``T(k + P - 6)`` in
 every cycle, register accesses, and each reset alone and both together at
 every clk cycle of a write and a read crossing, on two-state Verilator from
-random start states. At 4 streams the project testbench passes every run
-on the whole design except ``test=disable``, which expects a record that
-starts after the enable has taken effect to be discarded (Port slice
-design, section Disable, flush and enable). Neither covers the 2^48 ns wrap
-of the counter (about 3.3 days of operation), X propagation beyond the
+random start states. At 8 streams the project testbench passes all its 12
+runs on the whole design (``signoff run signoff/cardoon_tre.toml --only
+lock,design,bench``). The 2^48 ns wrap of the counter (about 3.3 days of
+operation) is covered by the state bench, which starts the counter near the
+wrap (Verification plan). Neither bench covers X propagation beyond the
 four-state reset check, scan or the gate netlist.
