@@ -39,7 +39,10 @@ global_route -end_incremental -congestion_report_file $results/5_1_congestion_de
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold waits for the routed ECO. At 8 streams the estimate here read -157.6
+# ps at the read path's entry registers (1,364 endpoints), the repair put in
+# 1,458 buffers, and the incremental route after their legalization had not
+# ended an hour later (Read path record).
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_timing.rpt
 check_placement -verbose

@@ -1,0 +1,107 @@
+Read path from sixteen data macros (run 29)
+===========================================
+
+Run 29 is the first port slice at full size: 8 streams, 17 macros, the
+128-bit read path from sixteen data macros to the MAC edge, with every
+third M6 track reserved. It was built by ``make port_slice-final`` on 8
+threads from the RTL of 78ec9de and the synthesis that sorts its wires
+(9d09fe3).
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 54% utilization as before:
+123.984 x 155.52 um (19,282 um2, against the limit of 20,300). The macro
+script places two column pairs, streams 0 to 3 in the west pair and 4 to 7
+in the east pair, with the descriptor macro west of them.
+
+.. list-table:: Macro columns (lower left, um)
+   :header-rows: 1
+
+   * - column
+     - orientation
+     - x
+   * - west pair, low halves
+     - MY
+     - 53.352
+   * - west pair, high halves
+     - R0
+     - 75.762
+   * - east pair, low halves
+     - MY
+     - 86.130
+   * - east pair, high halves
+     - R0
+     - 108.540
+
+The macro rows start at y = 4.560, 42.144, 79.728 and 117.312 um, and the
+descriptor macro stands at 42.984, 60.960. Placement gave 32,821 cells at
+54.9% with +12.0 ps of setup slack at SS on an ideal clock.
+
+Clock gates between macro rows
+------------------------------
+
+The first clock tree failed at global route. Before repair the global
+route's estimate read -299.7 ps of hold at FF, at
+``u_read_path.entry[289]``. The path showed a branch of the tree arriving
+at a leaf buffer with 324 ps of slew::
+
+   clknet_1_0__leaf_clk global route wire length: 303.81um
+     M2 25.08  M3 45.60  M4 41.61  M5 125.97  M6 65.55
+   clkbuf_leaf_15_clk  A ^ -> Y ^  input_net_transition = 324.31
+
+The leaf buffer and the read-path clock gates that it drives stood in the
+4 um gap between two macro rows of the east pair's R0 column, where the
+floorplan had left short cell rows. The net from the branch 50 um away
+could reach that gap only over the macros, on M5 and on the free two thirds
+of M6, so it took 304 um where the placement estimate had counted a direct
+wire. The macro script now cuts the cell rows inside every stream column,
+so nothing is placed between or beside the macros of a column.
+
+Read-path entry clocks
+----------------------
+
+With the columns free of cells, the global route's estimate still read
+-157.6 ps of hold before repair (``u_read_path.entry[846]``, at its scan
+input), 1,364 endpoints in all. The output buffer's 888 entry registers
+spread over x = 98.7 to 121.2 um and the whole height, on both sides of the
+east pair's R0 column, and each entry's gated clock tree crosses that column
+several times. One group buffer's input net read 138.5 ps of delay at FF.
+The repair at global route put in 1,458 hold buffers (457 at 4 streams) in
+about 40 minutes. Legal placement then moved cells up to 20.5 um (7% more
+wire), and the incremental route that followed had not ended an hour later,
+so the stage was stopped. Hold repair now waits for the routed ECO, as at
+the top, and run 29 is the route without it.
+
+The clock tree itself was not changed for this in run 29. One remedy was tried on the
+tree stage alone and not kept: moving every tree buffer whose loads are all
+tree buffers or gates to their centre (73 buffers moved). Its global route,
+before the chains were stitched again and before any repair, still read
+-168.2 ps of hold at SS on an entry register's scan input, with the entry
+trees' stages at 50 to 84 ps each. That figure is not directly comparable
+with the one above, which was taken after the tree stage's repair, and the
+trial went no further. The remedy that the figures point to is a placement
+region for the output buffer's entry registers east of the last macro
+column, with the MAC-edge strip widened from 6 um to about 12 um within the
+area limit; it has not been tried.
+
+Global route
+------------
+
+The global route of run 29 has no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage
+   * - M2
+     - 41.4%
+   * - M3
+     - 52.6%
+   * - M4
+     - 25.5%
+   * - M5
+     - 29.9%
+   * - M6
+     - 14.7%
