@@ -7,130 +7,120 @@ DMA on a 512-bit AXI4-Stream input and launches every frame on one of four
 speed factor. The top level `cardoon_tre` (the spine) holds the record parser,
 the per-port input FIFOs with their credits, the time base and the register
 port. Around it sit four copies of the hardened partition `port_slice`, one per
-port, each with 4 streams and 9 `fakeregfile_128x64` macros (36 in all; the
-run record on sizing STREAMS explains why not the 68 that 8 streams would
-give).
+port, each with 8 streams and 17 `fakeregfile_128x64` macros, 68 in all.
 
-![Port slice at 4 streams, routed](doc/images/port_slice_routed.png)
+![Top level at 8 streams, after its clock tree](doc/images/cardoon_tre_placed.png)
 
-The routed port slice (79.488 x 155.52 um, M5 in blue and M6 in green over
-the cell outlines): logic to the west, the descriptor macro beside the merge
-and release logic, and one column pair of stream macros facing each other
-across a 14 um channel. M6 carries signals only between the reserved tracks.
+The top of run 30 after its clock tree stage (317.088 x 336.96 um), drawn by
+`flow/image.py` from that stage's database: the four slices by their M4
+obstruction (red) around the 60.48 um spine, whose cells fill it. The
+lighter band across the spine between the rows is the region of the
+far-row link slices and the time base.
 
-![Top level, routed](doc/images/cardoon_tre_routed.png)
+**The design is not signed off, and release 1.0 has not been made.** The
+engine was taken back to full size (8 streams, 68 macros) in this round; the
+earlier sign-off figures are of a 4-stream trial and are kept below as such.
+At 8 streams the slice has been routed (run 29) and the top taken through
+its clock tree to detailed routing on the slice's tree-stage views (run 30).
+Neither level has had a sign-off run at 8 streams yet. The items that
+failed at 4 streams stand in `signoff/pending`, each with its cause and what
+has been done about it.
 
-The routed top of run 27, after its ECO: the four slices by their M4
-obstruction (red) around the spine, whose M2 to M6 wiring fills it; the
-channel region's registers sit between the two slice rows. The horizontal
-line across the lower right slice is the one misrouted net of that run's
-ECO (Top ECO record).
-
-**The design is not signed off.** The port slice is: its sign-off run 6
-(`signoff run signoff/port_slice.toml --record`) gave SIGNOFF PASS, 27
-checks passed, DRC and LVS among them. The top has been through one full
-sign-off run, on run 27 (`signoff run signoff/cardoon_tre.toml --record`):
-SIGNOFF FAIL, 21 checks passed and 8 failed, each listed with its figure
-and cause in `signoff/pending`. The ECO and grid scripts have been changed
-for each cause since, and the next top run (run 28) has not finished.
-
-RTL freeze: the RTL was frozen at commit 89703b0, the last commit that
-changed `rtl/`. A later RTL change needs a reason from a report, a review or
+RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
+(the run record on sizing STREAMS gives the reason). No later commit
+changes `rtl/`. A later RTL change needs a reason from a report, a review or
 a failing test.
 
 ## Targets and results
 
 Sign-off figures are from `signoff run` (SS 0.63 V 100 C for setup, SS, TT
 and FF for hold, 5% OCV, 10% on the SRAMs). Flow figures come from the
-flow's own reports on its own extraction. Figures that involve the SRAMs
-rest on their typical-only view and are estimates.
+flow's own reports. Figures that involve the SRAMs rest on their
+typical-only view and are estimates.
 
-| target | specification | measured | run |
+| target | specification | measured at 8 streams | run and commit |
 |---|---|---|---|
-| main clock, slice | 853 ps | setup +25.7 ps (SS), hold +7.1 ps (FF), all modes and corners | slice sign-off run 6, flow at 187997b |
-| clock slew, slice | at most 60 ps at TT | 51.7 ps | slice sign-off run 6 |
-| skew at the slice's port registers | at most 42.65 ps | 38.4 ps | slice sign-off run 6 |
-| slew, slice | at most 320 ps | no pin over | slice sign-off run 6 |
-| DRC and LVS, slice | clean | both pass (0 markers beyond the stock classes) | slice sign-off run 6 |
-| static IR drop, slice | at most 1% | 0.50% | slice sign-off run 6 |
-| slice cells | about 24,000 | 24,743 synthesized, 31,099 placed with hold and repair buffers | slice sign-off run 6 |
-| slice utilization | 54% at floorplan | 60.4% routed | slice sign-off run 6 |
-| SLVT share, slice | at most 32% | 12.5% (3,872 of 31,099) | slice flow report, 6_final of run 22 |
-| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` |
-| launches on a 64-byte backlog | at most 6 cycles apart | 4.00 | bench `test=workload` |
-| streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126.00 | bench `test=workload` |
-| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame | bench `test=latency` |
-| next winner | at most 6 cycles | asserted, max(6, beats) | bench `test=latency` |
-| coverage, lines and branches | 90% | slice 100% / 100% | slice sign-off run 6 |
-| mutants | 26 of 30, 14 of 20 | slice 28 / 18 | slice sign-off run 6 |
-| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
-| main clock, top, global route | 853 ps | setup +6.5 ps at SS, hold -12.4 ps at FF, without repair at that stage; no overflow | top flow `5_1_grt`, third run of `runs/top-detail-route.rst` |
-| main clock, top, routed | 853 ps | setup -31.8 ps at SS (16 endpoints), hold -38.9 ps at FF (173 endpoints) | top sign-off, run 27 |
-| clock slew, top | at most 60 ps at TT | 58.8 ps | top sign-off, run 27 |
-| skew at the top's port registers | at most 42.65 ps | 61.6 ps at SS at `s_axis_tready` (3 of 1,047 over) | top sign-off, run 27 |
-| slew and capacitance, top | at most 320 ps | no pin over (worst 301 ps), port buffers on every port | top sign-off, run 27 |
-| detailed route, top | no marker | 44 router markers, all on one net (run 27); 0 before the ECO (run 26) | top sign-off, run 27 |
-| DRC, LVS, top | clean | DRC 8 markers of M6.S.2 in the sampled windows; LVS shorts on the run's misrouted net, and the wells item (a tool row) | top sign-off, run 27 |
-| n-well taps, both levels | every n-well tapped | 0 of 816 (slice) and 0 of 5,124 (top) without a tap | `make check-wells`, run 27 |
-| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.77%, branches 99.65%; mutants 27 / 19 | top sign-off, run 27 |
-| flat timing, both levels | every target | func, on both levels' extraction (run 27): setup -31.8 ps; hold -21.8 ps at SS and -38.9 ps at FF; misses at `u_slice1` scan, MAC, config and input ports and `u_slice0` status ports | `make flat-timing`, run 27 |
-| slice mean clock arrival against the top's | within 42.65 ps | 10.1 to 48.5 ps later; `u_slice1` 5.8 ps over (run 27); 29.7 to 42.9 ps earlier before the ECO (run 26) | same flat run |
-| fixed latencies and scan shift, final netlists | pass | pass on the slice's final view and the top's ECO'd netlist of run 27 | `make scan-shift check-latency`, run 27 |
-| static IR drop, top | at most 2% | not computed on run 27 (its power check stopped on a cell name); 3.38% VDD, 2.96% VSS on the unrepaired run 26 | partial sign-off on run 26 |
+| SRAM macros | 68 as placed | 68 (17 a slice) | slice floorplan, run 29 at 7daec52 |
+| slice outline | at most 20,300 um2 | 123.984 x 155.52 um, 19,282 um2 | slice floorplan, run 29 |
+| top die | at most 112,500 um2 | 317.088 x 336.96 um, 106,846 um2 | top floorplan, run 30 at cb20370 |
+| slice cells | about 32,800 (corrected from the estimate of 24,000) | 33,098 synthesized, 32,821 placed | slice flow, run 29 |
+| top cells | about 31,000 | 30,783 synthesized | top flow, run 30 |
+| synthesis | same netlist from the same commit | slice cb2e28d6 and top 33b04c6b in three runs each | Synthesis repeatability record, 9d09fe3 |
+| slice utilization | 54% at floorplan | 54.9% placed | slice flow, run 29 |
+| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload`, 78ec9de |
+| launches on a 64-byte backlog | at most 6 cycles apart | 5 | bench `test=workload`, 78ec9de |
+| streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | bench `test=workload`, 78ec9de |
+| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
+| next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
+| time base wrap and counts near 2^32 | as specified | pass | `make state-bench`, 0a0fefb |
+| coverage, slice | 90% | lines 100%, branches 100% | `signoff run --only ...,coverage,mutants`, 0a0fefb |
+| mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
+| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | same run at the top |
+| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py`, CI at 6fd67ce |
+| skew at the top's port registers | at most 42.65 ps | +29.8 ps at SS on the tree stage's estimate (0 of 1,117 over) | run 30 tree stage; sign-off not run |
+| static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
+| main clock, top, global route | 853 ps | setup -31.8 ps at SS, hold -8.2 ps at FF, before the ECO; 201 gcells over by 1 or 2 tracks | run 30, on the slice's tree-stage views |
 
-Slice sign-off run 6 is `signoff run signoff/port_slice.toml --record` on
-the slice built by `make port_slice-final` with the flow at 187997b (run 22
-in `runs/runs.rst`); its figures are in `runs/signoff.csv`. Run 4, before
-the flow read its constraints after the parasitics and put the kit's via
-resistance into its extraction, had hold misses of up to 5.0 ps and 39 pins
-over the slew limit (`runs/slice-port-hold.rst`). Top sign-off figures
-are from the full run on run 27, whose ECO ran the scripts of c32a7ea (its
-figures are in `runs/signoff.csv`); other top figures are the flow's own.
+The last full sign-off figures are of the 4-stream trial. The slice's run 6
+(`signoff run signoff/port_slice.toml --record`, flow at 187997b) gave
+SIGNOFF PASS. The top's run 27 gave SIGNOFF FAIL with 21 checks passed:
+setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6 ps, 44 router
+markers on one net, 8 DRC markers, and power and IR not computed. Their
+figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
+
+## Closed in this round
+
+- Full size restored: STREAMS is 8, the specification's cell counts are
+  corrected to synthesis, and the bench, coverage and mutants pass at 8
+  streams.
+- Synthesis gives the same netlist from the same commit at both levels
+  (the splitnets wire order was the cause).
+- The top grid puts M7 every 1.08 um over the slices and M8 and M9 every
+  10.8 um, and reaches the MAC-edge row strips; the estimate fell from 39.3
+  to 8.5 mV at a slice.
+- The top's tree stage splits slow clock nets before routing and keeps the
+  port registers near the mean; the top's scan chains follow the tree, which
+  cut the hold buffers on run 27's tree from 4,039 to 3,267.
+- The bench settles where requests meet on one resource, checks both
+  latencies under MAC back-pressure, and the state bench covers the time
+  base's wrap and the counts near 2^32.
+- `make handoff` writes GDS, LEF, Liberty at three corners, netlist, SPEF
+  and an SDC per mode and corner for both levels; the integration notes and
+  the budget table are written at full size.
+- CI runs its ten parts side by side in about 12 minutes.
 
 ## Open
 
-- The top is not signed off. Its full sign-off run on run 27 failed on
-  slack, parasitics, power, ir, routing, drc, lvs and clocks, each with its
-  figure and cause in `signoff/pending` and the Top ECO record. The ECO now
-  runs in two passes with an extraction between, keeps new buffers out of
-  the slices, names port buffers without brackets and mends the grid's M6
-  strap ends. Its structure pass on run 26's route (run 28) ended on 75
-  router markers on two nets, whose split buffers legal placement had moved
-  82 um across a slice. The ECO now buffers such nets beside their driver
-  and stops before routing on any new cell moved over 30 um; run to its
-  route on run 26, it passed that point. The route, extraction and timing
-  pass of that ECO have not been run.
-- Port skew at the top: `s_axis_tready`'s register is clocked 61.6 ps after
-  the mean at SS since the ECO's clock splits. No script mends it yet.
-- IR drop at the top: 3.38% on VDD on the unrepaired route, against the
-  top's 2%. Most of it lies in the slices' 32 nm M6 supply pins between the
-  point where sign-off draws each slice's current and the top's M7 straps
-  10.8 um apart. Denser M7 straps over the slices need a new grid and
-  route.
-- Sign-off's wells item counts the slices' n-wells as untapped at the top
-  (a tool row); `make check-wells` stands in.
-- Flat timing on run 27 misses setup and hold, and puts `u_slice1`'s
-  registers 48.5 ps after the top's. The slices' insertion is now taken as
-  their registers' mean arrival (278.6 ps), not the midpoint of the
-  Liberty model's earliest and latest (322.1 ps), for the tree stage too,
-  which has not been run again.
-- Synthesis output is not byte-stable from run to run (the same cells in a
-  different order), so a rebuild can place differently.
+- Sign-off at 8 streams, both levels, and flat timing across them.
+- The slice's read path: the output buffer's entry registers spread over
+  both sides of the east macro pair, so their gated clock trees cross it,
+  and global route read -157.6 ps of hold there before repair (Read path
+  record). Hold waits for the routed ECO.
+- The top's ECO on the slice's final views, and its sign-off run.
+- The slice's scan restitch in tree order, measured to cut its shift-only
+  hold buffers from 706 to 86 (Hold buffers record), is not yet in the
+  slice flow.
+- Sign-off's wells item at the top is a tool row from the 4-stream run, not
+  tried again at 8 streams; `make check-wells` stands in.
+- Release 1.0: the release run (`make signoff` on a clean checkout) has not
+  been made.
 
 ## Use
 
 ```
-make test        # what CI runs (about 25 minutes on 4 threads)
-make signoff     # every level from a clean checkout to GDS, then sign-off and the own checks (hours)
+make test        # what CI runs (about 12 minutes, up to 8 threads)
+make signoff     # every level from a clean checkout to GDS, sign-off, the own checks and the hand-off views (hours)
 make port_slice-final    # the slice to GDS and its views under build/port_slice/views
-make flat-timing check-latency scan-shift check-floorplan check-targets check-wells    # own checks
+make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+make flat-timing check-latency scan-shift check-floorplan check-targets check-wells state-bench hold-buffers    # own checks
 ```
 
 `make test` runs the sign-off command's lock, design, bench, coverage and
-mutant checks at both levels, the slice flow through global placement with its own checks,
-`signoff run --early` on the placed slice and the top's synthesized netlist,
-the top floorplan and `scripts/check_floorplan.py`. `.ci/run` installs what
-it needs and calls it.
+mutant checks at both levels, the state bench, the slice flow through global
+placement with its own checks, `signoff run --early` on the placed slice and
+the top's synthesized netlist, the top floorplan and
+`scripts/check_floorplan.py`, side by side. `.ci/run` installs what it needs
+and calls it.
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 this machine), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator,
