@@ -311,6 +311,26 @@ SRAMs rest on their typical-only view and are estimates.
      - 75 router markers, two nets
      - 75,643
      - not counted
+   * - 29
+     - slice-read-path
+     - slice at 8 streams, global route (hold left to the ECO)
+     - +7.0
+     - 0
+     - -157.6
+     - 0
+     - not run
+     - 18,683
+     - 32,821 placed
+   * - 30
+     - slice-read-path
+     - top at 8 streams, global route on the slice's tree-stage views
+     - -31.8
+     - -77.6
+     - -8.2
+     - 201 gcells
+     - not run
+     - 106,846 (die)
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -363,3 +383,13 @@ splits of the Top ECO record; its WNS, TNS and hold are sign-off's
 mode), and its cells are the final netlist's, taps and fill aside.
 Run 28 is the structure pass of the two-pass ECO on run 26's route; its
 timing pass was not run.
+
+Runs 29 and 30 are at full size, 8 streams and 68 macros. Run 29 is the
+slice built by ``make port_slice-final`` on 8 threads (flow at 7daec52), its
+WNS and hold the global route's estimate before any hold repair, its core
+area the core's and its cells those placed, taps aside. Run 30 is the top
+on its new grid and tree stage (flow at cb20370), with the slice's views
+written from run 29's tree-stage database on its placement estimate (mean
+register arrival 288.5 ps at SS), since the routed slice was not ready. Its
+WNS, TNS and hold are the flow's own on the global route's estimate, before
+the ECO, and its area is the die's.
