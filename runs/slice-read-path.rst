@@ -105,3 +105,44 @@ The global route of run 29 has no overflow.
      - 29.9%
    * - M6
      - 14.7%
+
+Detailed route
+--------------
+
+The detailed route (6 threads) ended with no violation after four
+iterations (8,312, 4,171, 639, 18, 0) in 41 minutes. On the flow's own
+extraction, before the ECO, the read path has room at SS: the worst path
+from a data macro to its read register has +440.9 ps, the worst through the
+read path +4.0 ps (at the output gate's enable, from ``mac_ready``) and
++42.5 ps at a register, and the worst ``mac_data`` output +93.8 ps.
+
+.. list-table:: Routed slice, flow report before the ECO
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells (taps and fill aside)
+     - 40,542, of them 10,377 buffers
+   * - utilization
+     - 59.3%
+   * - setup at SS
+     - -0.1 ps (one endpoint, ``mac_ready`` to the output gate)
+   * - hold at SS, TT, FF
+     - -124.7, -132.8, -136.7 ps
+   * - register clock latency at SS
+     - 139.3 to 557.8 ps
+   * - SLVT share
+     - 12.6%
+
+The spread of the clock latency is the read path's gated trees again: the
+``mac_*`` registers are clocked up to 557.8 ps after the clock pin and the
+rescaler's as early as 139.3 ps, where the 4-stream slice stayed within its
+38.4 ps of port-register skew. That is the next work on the slice, ahead of
+its sign-off run.
+
+.. figure:: ../doc/images/port_slice_routed.png
+
+   The routed slice of run 29, drawn by ``flow/image.py`` from its DEF: M5
+   in blue and M6 in green over the cell outlines, the four stream columns
+   and the descriptor macro by their M4 obstruction. The read data crosses
+   the east pair on M5 and M6 to the MAC edge on the right.
