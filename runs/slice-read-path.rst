@@ -140,6 +140,12 @@ rescaler's as early as 139.3 ps, where the 4-stream slice stayed within its
 38.4 ps of port-register skew. That is the next work on the slice, ahead of
 its sign-off run.
 
+One remedy was tried and not kept. Each clock gate was moved to the centre
+of the registers that it clocks before the tree was built (54 gates moved
+more than 15 um). Its global route read -158.8 ps of hold at SS and -159.8
+ps at FF before repair, against -128.6 and -157.6 ps without the move, so
+the gates' places are not the cause.
+
 .. figure:: ../doc/images/port_slice_routed.png
 
    The routed slice of run 29, drawn by ``flow/image.py`` from its DEF: M5
