@@ -322,7 +322,7 @@ SRAMs rest on their typical-only view and are estimates.
      - 18,683
      - 32,821 placed
    * - 30
-     - slice-read-path
+     - top-full-size
      - top at 8 streams, global route on the slice's tree-stage views
      - -31.8
      - -77.6
@@ -331,6 +331,16 @@ SRAMs rest on their typical-only view and are estimates.
      - not run
      - 106,846 (die)
      - not counted
+   * - 30
+     - top-full-size
+     - detailed route of the same, before the ECO
+     - -64.9
+     - -782.9
+     - -13.4
+     - 0
+     - 0 router markers
+     - 106,846 (die)
+     - 40,538 (taps aside)
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -391,5 +401,6 @@ area the core's and its cells those placed, taps aside. Run 30 is the top
 on its new grid and tree stage (flow at cb20370), with the slice's views
 written from run 29's tree-stage database on its placement estimate (mean
 register arrival 288.5 ps at SS), since the routed slice was not ready. Its
-WNS, TNS and hold are the flow's own on the global route's estimate, before
-the ECO, and its area is the die's.
+WNS, TNS and hold are the flow's own on the global route's estimate and
+then on its extraction after detailed routing, before the ECO, and its area
+is the die's.

@@ -1,0 +1,116 @@
+Top at full size (run 30)
+=========================
+
+Run 30 is the top on the 8-stream slice: a 317.088 x 336.96 um die with the
+new grid and a tree stage that builds the clock tree to the slew and skew
+targets before routing. The slice's routed views were not ready, so the
+tree and the repairs ran on views written from run 29's tree-stage
+database on its placement estimate (mean register arrival 288.5 ps at SS,
+171.7 ps at FF). The flow was at cb20370 and the top's scan restitch at
+the commit after it. It was built by ``make cardoon_tre-route`` on 6
+threads.
+
+Grid
+----
+
+The slice's supply pins are single M6 tracks, 32 nm wide, and sign-off
+draws a slice's current at one point of each. With M7 every 10.8 um the
+path along those pins held most of the drop (Top ECO record, section IR
+drop). The grid stage now lays M7 every 1.08 um over the slices and M8 and
+M9 every 10.8 um. We judged the grid with OpenROAD's PSM on the placed
+database before routing, with sign-off's layer resistances, 45 mW drawn by
+each slice (an estimate: the 4-stream slice drew 23.7 mW, 18.7 of it in its
+9 macros) and 0.5 uW by each top cell.
+
+.. list-table:: PSM estimate, worst node
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M7 10.8 um, M8 and M9 21.6 um (4-stream grid)
+     - 39.3 mV at a slice
+     - 28.6 mV at a slice
+   * - M7 2.16 um over the slices
+     - 12.6 mV
+     - 19.1 mV
+   * - M7 2.16 um over the slices, M8 10.8 um
+     - 7.1 mV
+     - 13.5 mV
+   * - M7 1.08 um over the slices, M8 and M9 10.8 um (kept)
+     - 8.5 mV
+     - 5.3 mV
+   * - same, top cells
+     - 5.0 mV
+     - 3.5 mV
+
+The first placement on the new grid put the cells of the MAC-edge row
+strips 458 mV down. Those strips are 2.16 um wide, no M7 strap fell inside
+them, and their rails reached the grid only through 80 um of M5. The grid
+stage now takes the first M5 and M7 offsets that put a whole strap pair in
+every narrow strip, and the old script's connectivity check (PSM-0069) on
+the new die passes. Sign-off's ir check has not been run on this grid.
+
+Tree stage
+----------
+
+The tree stage now splits every clock net over 45 ps at SS on the placement
+estimate, as the ECO used to after routing, and then balances the slices on
+the split tree. Two faults showed in the first trials. Splitting the slice
+feeds as well put repeaters every 30 um along them, the far slices' pins
+were clocked 540 ps after the clock pin, and the register tree had to wait
+860 ps for them; the feeds are now left out of the split. With the splits
+the register of ``s_axis_credit[3]`` sat at the end of a chain of group
+buffers, 107 ps after the mean; the stage now moves a port register that
+is over 25 ps from the mean to a leaf of the same clock source within 80
+um, if that leaf is within 25 ps and nearer by half of it.
+
+.. list-table:: Tree stage of run 30, SS
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock nets split, group buffers, repeaters
+     - 182, 142, 206
+   * - port registers moved to a nearer leaf
+     - 19
+   * - top registers' mean arrival
+     - 597.7 ps
+   * - slice clock pins (target 309.2 ps)
+     - 302.6 to 322.5 ps
+   * - clock nets over 45 ps after legal placement
+     - 61, none over 60
+   * - hold buffers of the repair step
+     - 6,256
+
+Route
+-----
+
+Global route left 201 gcells over by one or two tracks (M3, M5 and M7 in
+the spine above the far link slices), and the detailed route cleared them:
+18,744, 2,856, 2,214, 98, 5, 5 and 0 violations in 90 minutes.
+
+.. list-table:: Routed top before the ECO, flow extraction
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS
+     - -64.9 ps (TNS -782.9 ps)
+   * - hold at SS, FF
+     - -7.0, -13.4 ps
+   * - slew or capacitance violations
+     - 44
+   * - worst port register from the mean
+     - +32.4 ps at SS, +20.8 ps at FF (none over 42.65)
+   * - clock nets over 60 ps at SS
+     - 7, worst 99.2 ps
+
+The port register figure was read with OpenSTA on the routed database and
+its extraction, at each port register's clock pin against the mean of the
+clock's registers; it is not sign-off's reading. Four of the seven slow
+clock nets are leaves that took moved port registers, and their loads now
+lie 63 to 95 um from their drivers, so the 80 um reach made them long. The ECO splits nets over the limit after
+routing, which can move those registers again; a shorter reach with a
+buffer of its own for a far register would avoid it. The ECO, on the
+slice's routed views, and the sign-off run have not been run.
