@@ -20,8 +20,8 @@ far-row link slices and the time base.
 **The design is not signed off, and release 1.0 has not been made.** The
 engine was taken back to full size (8 streams, 68 macros) in this round; the
 earlier sign-off figures are of a 4-stream trial and are kept below as such.
-At 8 streams the slice has been routed (run 29) and the top taken through
-its clock tree to detailed routing on the slice's tree-stage views (run 30).
+At 8 streams the slice has been routed (run 29) and the top routed with no
+router marker on the slice's tree-stage views (run 30).
 Neither level has had a sign-off run at 8 streams yet. The items that
 failed at 4 streams stand in `signoff/pending`, each with its cause and what
 has been done about it.
@@ -57,9 +57,11 @@ typical-only view and are estimates.
 | mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
 | coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | same run at the top |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py`, CI at 6fd67ce |
-| skew at the top's port registers | at most 42.65 ps | +29.8 ps at SS on the tree stage's estimate (0 of 1,117 over) | run 30 tree stage; sign-off not run |
+| skew at the top's port registers | at most 42.65 ps | +32.4 ps at SS on the routed top's extraction, read with OpenSTA (none over) | run 30 before its ECO; sign-off not run |
 | static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
-| main clock, top, global route | 853 ps | setup -31.8 ps at SS, hold -8.2 ps at FF, before the ECO; 201 gcells over by 1 or 2 tracks | run 30, on the slice's tree-stage views |
+| main clock, top, routed | 853 ps | setup -64.9 ps at SS, hold -13.4 ps at FF, 44 slew violations, before the ECO | run 30 on the slice's tree-stage views, flow extraction |
+| detailed route, top | no marker | 0 router markers after 7 iterations | run 30 |
+| clock slew, top | at most 60 ps at TT | 7 clock nets over 60 ps at SS before the ECO (worst 99.2 ps) | run 30; the ECO splits what is over |
 
 The last full sign-off figures are of the 4-stream trial. The slice's run 6
 (`signoff run signoff/port_slice.toml --record`, flow at 187997b) gave
