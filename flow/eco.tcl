@@ -60,7 +60,7 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   puts "ECO: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-  detailed_route -output_drc $results/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  route_eco $results/6_eco_drc.rpt $route_iterations $eco_route_attempts
   puts "routing violations [drt::detailed_route_num_drvs]"
   if {![design_is_routed]} {
     write_db $results/6_eco_failed.odb

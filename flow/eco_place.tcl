@@ -60,3 +60,38 @@ proc destroy_wires {nets} {
     }
   }
 }
+
+# Detailed route of an ECO. A new cell can take the access point of a pin
+# beside it whose net was not touched, and the router then stops (DRT-1231:
+# a pin without access point). The nets of the pins that it names lose
+# their wires and the router runs again, up to attempts times.
+proc route_eco {drc_file iterations attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # The error carries only the message's number; the pins' names are in
+    # the router's output, which tee keeps as well as prints (tee runs the
+    # command in its own scope, so the words are given as a list)
+    set route_output ""
+    if {![catch {tee -variable route_output [list detailed_route -output_drc $drc_file \
+          -droute_end_iter $iterations -verbose 1]} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+    if {$attempt >= $attempts || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "ECO route: no instance $inst_name ($message)"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      puts "ECO route, attempt $attempt: $pin had no access point, [$net getName] is routed again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}

@@ -89,7 +89,7 @@ $(PORT_SLICE)/5_2_route.odb: $(PORT_SLICE)/5_1_grt.odb flow/detail_route.tcl
 $(PORT_SLICE)/5_2_route_report.txt: $(PORT_SLICE)/5_2_route.odb flow/report.tcl
 	$(call port_slice_stage,5_3_report,STAGE=5_2_route openroad -exit flow/report.tcl)
 
-$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/5_2_route_report.txt flow/eco.tcl flow/split_nets.tcl
+$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/5_2_route_report.txt flow/eco.tcl flow/split_nets.tcl flow/eco_place.tcl
 	$(call port_slice_stage,6_1_eco,openroad -exit flow/eco.tcl)
 
 $(PORT_SLICE)/6_final_report.txt: $(PORT_SLICE)/6_final.odb flow/report.tcl

@@ -162,9 +162,11 @@ set eco_congestion_iterations 2
 # loses its access point
 set eco_neighbour_um 0.5
 set eco_route_attempts 3
-# The ECO stops on a new cell that legal placement moves further than this
-# (a slice is 79.5 um wide)
-set eco_max_move_um 30
+# The ECO stops on a new cell that legal placement moves further than this.
+# A split buffer moved 82 um across a slice (run 28); at 8 streams a
+# repair buffer in the crowded spine moved 42.8 um, which is harmless
+# there, and a slice is 124 um wide.
+set eco_max_move_um 50
 # ECO port buffers, and nets over the slew limit split into groups as in the
 # slice's ECO
 set port_buffer BUFx2_ASAP7_75t_R

@@ -296,32 +296,7 @@ if {$eco_repair && $needed} {
 
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
     -congestion_report_file $results/${output}_congestion.rpt
-  # Should a pin still lose its access point, its net's wire goes too and
-  # the router runs again, up to eco_route_attempts times
-  for {set attempt 1} {1} {incr attempt} {
-    # The error carries only the message's number; the pin's name is in the
-    # router's output, which tee keeps as well as prints
-    set route_output ""
-    # (tee runs the command in its own scope, so the words are given as a list)
-    if {![catch {tee -variable route_output [list detailed_route -output_drc $results/${output}_route_drc.rpt \
-          -droute_end_iter $route_iterations -verbose 1]} message]} {
-      break
-    }
-    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $route_output -> pin]} {
-      error $message
-    }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "ECO route: no instance $inst_name ($message)"
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    puts "ECO route, attempt $attempt: $pin had no access point, [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  route_eco $results/${output}_route_drc.rpt $route_iterations $eco_route_attempts
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

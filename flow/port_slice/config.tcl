@@ -112,6 +112,9 @@ set route_signal_layers M2-M6
 set route_clock_layers M4-M6
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
 set route_iterations 10
+# The ECO's router may start again this often after pins lose their access
+# points (two scan inputs beside new hold buffers at 8 streams, run 29)
+set eco_route_attempts 3
 
 # Fill after routing. Decap cells are left out, since their metal can break
 # spacing to wires that are already routed.
