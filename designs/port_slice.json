@@ -48,7 +48,9 @@
       "tb/tre_tb_pkg.sv",
       "tb/cardoon_tre_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -13,6 +13,7 @@ SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 PHYSICAL = ["TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
 THRESHOLDS = ["R", "L", "SL"]
 SRAM_MODEL = "rtl/sim/fakeregfile_128x64.sv"
+BENCH_INCLUDE = "tb"
 
 
 class CheckFailed(Exception):
@@ -105,7 +106,7 @@ def verilate(sources, top, folder, threads):
             fail(f"{path} not found")
     command = ["verilator", "--binary", "--timing", "--top-module", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale-override", "1ns/1ps", "-O2", "--build-jobs", str(threads),
-               "-Mdir", os.path.join(folder, "obj"), "-o", "bench", *sources]
+               "-Mdir", os.path.join(folder, "obj"), "-o", "bench", "-I" + os.path.join(ROOT, BENCH_INCLUDE), *sources]
     log = os.path.join(folder, "build.log")
     started = time.time()
     if run_logged(command, log, 3600) != 0:

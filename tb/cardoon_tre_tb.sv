@@ -65,47 +65,7 @@ module cardoon_tre_tb;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
 
-  cardoon_tre dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .mgmt_clk(mgmt_clk),
-    .mgmt_rst_n(mgmt_rst_n),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tdest(s_axis_tdest),
-    .s_axis_tlast(s_axis_tlast),
-    .s_axis_credit(s_axis_credit),
-    .mac0_tvalid(mac_tvalid[0]),
-    .mac0_tready(mac_tready[0]),
-    .mac0_tdata(mac_tdata[0]),
-    .mac0_tlast(mac_tlast[0]),
-    .mac0_tkeep(mac_tkeep[0]),
-    .mac1_tvalid(mac_tvalid[1]),
-    .mac1_tready(mac_tready[1]),
-    .mac1_tdata(mac_tdata[1]),
-    .mac1_tlast(mac_tlast[1]),
-    .mac1_tkeep(mac_tkeep[1]),
-    .mac2_tvalid(mac_tvalid[2]),
-    .mac2_tready(mac_tready[2]),
-    .mac2_tdata(mac_tdata[2]),
-    .mac2_tlast(mac_tlast[2]),
-    .mac2_tkeep(mac_tkeep[2]),
-    .mac3_tvalid(mac_tvalid[3]),
-    .mac3_tready(mac_tready[3]),
-    .mac3_tdata(mac_tdata[3]),
-    .mac3_tlast(mac_tlast[3]),
-    .mac3_tkeep(mac_tkeep[3]),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "cardoon_tre_dut.svh"
 
   // Program
   logic [WORD_BITS-1:0] program_words [PROGRAM_WORDS];

@@ -33,7 +33,7 @@ yosys -q -l "$out/yosys.log" -p "read_verilog -lib $out/black_boxes.v; \
 awk '/^primitive altos_latch/ {keep = !done} keep {print} /^endprimitive/ && keep {keep = 0; done = 1}' "$cells" > "$out/clock_gate.v"
 awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$cells" >> "$out/clock_gate.v"
 
-iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
+iverilog -g2012 -I tb -o "$out/four_state.vvp" -s four_state_tb \
   "$out/cardoon_tre.v" "$out/clock_gate.v" rtl/sim/fakeregfile_128x64.sv tests/four_state/four_state_tb.sv \
   > "$out/iverilog.log" 2>&1 || { tail -20 "$out/iverilog.log"; echo "FOUR-STATE FAIL: build"; exit 1; }
 vvp -n "$out/four_state.vvp" | grep -v '\$finish called' | tee "$out/run.log"
