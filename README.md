@@ -89,7 +89,8 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
 - `make handoff` writes GDS, LEF, Liberty at three corners, netlist, SPEF
   and an SDC per mode and corner for both levels; the integration notes and
   the budget table are written at full size.
-- CI runs its ten parts side by side in about 12 minutes.
+- CI runs its ten parts side by side in 12 to 17 minutes (clean clones at
+  6fd67ce and 957e232).
 
 ## Open
 
@@ -110,7 +111,7 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
 ## Use
 
 ```
-make test        # what CI runs (about 12 minutes, up to 8 threads)
+make test        # what CI runs (12 to 17 minutes, up to 8 threads)
 make signoff     # every level from a clean checkout to GDS, sign-off, the own checks and the hand-off views (hours)
 make port_slice-final    # the slice to GDS and its views under build/port_slice/views
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
