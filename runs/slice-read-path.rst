@@ -152,3 +152,15 @@ the gates' places are not the cause.
    in blue and M6 in green over the cell outlines, the four stream columns
    and the descriptor macro by their M4 obstruction. The read data crosses
    the east pair on M5 and M6 to the MAC edge on the right.
+
+ECO
+---
+
+The ECO on run 29's route read setup -0.1 ps at SS, hold -136.7 ps at FF
+and 106 slew or capacitance misses on the flow's extraction. Its hold
+repair put in 3,000 buffers (hold +10.0 ps on its estimate), and 5,133 nets
+were routed again. The first route stopped on DRT-1231 at two scan inputs
+beside new buffers (``u_desc.entry1[334]/SI``, ``u_read_path.entry[434]/SI``).
+The ECO now routes those nets again and retries, and its second attempt was
+still routing when this record was written, so the slice's final database,
+views and sign-off run are not yet there.

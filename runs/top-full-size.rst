@@ -114,3 +114,16 @@ lie 63 to 95 um from their drivers, so the 80 um reach made them long. The ECO s
 routing, which can move those registers again; a shorter reach with a
 buffer of its own for a far register would avoid it. The ECO, on the
 slice's routed views, and the sign-off run have not been run.
+
+ECO structure pass
+------------------
+
+The structure pass ran on the slice's tree-stage views. It put a buffer at
+each of the 8 inputs that reach only slice pins, split the 5 clock nets
+over 60 ps at SS (7 group buffers, 10 repeaters) and 28 nets of slow loads
+(27 buffers), and routed 2,557 nets again, 195 of them on new or changed
+cells. Its first route reached 576 violations after two iterations and then
+stopped on DRT-1231 at a scan enable pin (``u_ingress.u_input.skid_data[506]/SE``);
+the retry was routing when this record was written. The extraction, the
+timing pass on the slice's routed views and the sign-off run have not been
+run.
