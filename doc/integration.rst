@@ -376,11 +376,11 @@ Hand-off constraints
 
 The frozen constraint sets in ``constraints/`` count every port budget from
 the mean clock arrival at the level's registers. When the flow or sign-off
-reads them, sign-off's helper picks the register whose clock arrival lies
+reads them, sign-off's SDC procedure picks the register whose clock arrival lies
 nearest that mean and names its clock pin as ``-reference_pin`` on each
 port delay. The timer then counts a ``-max`` delay from that pin's late
 clock arrival and a ``-min`` delay from its early one. An STA tool on
-another machine has no such helper, and a Liberty model has no internal
+another machine has no such procedure, and a Liberty model has no internal
 pins, so the hand-off copies write these arrivals in as numbers. The late
 arrival is added to every ``-max`` input delay and taken from every
 ``-max`` output delay, and the early arrival is used in the same way for
@@ -393,7 +393,7 @@ register. It reads the frozen SDC on the final database with its extracted
 parasitics, takes the reference register from the constraints as the
 timer holds them, and reads that register's clock arrival. The register,
 its arrivals and the mean arrival are given in a comment where the frozen
-set sourced the helper. Each file is then read in plain OpenSTA on the
+set sourced the procedure. Each file is then read in plain OpenSTA on the
 hand-off netlist and must give no warning. The figures differ by corner
 and also by mode. On the top of run 27 the mean arrival of ``clk`` at SS
 was 598.7 ps in ``func`` and 624.6 ps in ``shift``, because in ``shift``

@@ -44,7 +44,7 @@ Units
      - ``slice_read_path``
      - final read multiplexer, output buffer, MAC link, late count
 
-Two small helpers hold the wide arithmetic. ``slice_adder`` is a
+Two small modules hold the wide arithmetic. ``slice_adder`` is a
 Han-Carlson adder and ``slice_time_compare`` forms only the carry into the
 top bit of ``a - b`` with a balanced tree, which gives the modulo-2^48
 "earlier" test. Both mark their prefix levels with ``keep``. Without it ABC

@@ -1,4 +1,4 @@
-// Constants and helpers of the Cardoon-TRE testbench
+// Constants and functions of the Cardoon-TRE testbench
 package tre_tb_pkg;
 
   localparam int PORTS = tre_pkg::PORTS;
