@@ -161,6 +161,10 @@ and 106 slew or capacitance misses on the flow's extraction. Its hold
 repair put in 3,000 buffers (hold +10.0 ps on its estimate), and 5,133 nets
 were routed again. The first route stopped on DRT-1231 at two scan inputs
 beside new buffers (``u_desc.entry1[334]/SI``, ``u_read_path.entry[434]/SI``).
-The ECO now routes those nets again and retries, and its second attempt was
-still routing when this record was written, so the slice's final database,
-views and sign-off run are not yet there.
+The ECO now routes those nets again and retries. The second attempt
+converged slowly around the new buffers: 15,100, 4,086, 3,572, 3,168 and
+3,126 violations in its first five iterations, and it was still routing
+when this record was written, so the slice's final database, views and
+sign-off run are not yet there. Three thousand hold buffers in the read
+path's channels are more than the route absorbs; the entry clocks above are
+their cause, and mending those comes before another ECO.
