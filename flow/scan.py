@@ -12,7 +12,7 @@ results = os.environ["RESULTS"]
 step = sys.argv[1]
 block = None
 sys.path.insert(0, "flow")
-from scan_swap import swap  # noqa: E402
+from scan_swap import ancestry, swap  # noqa: E402
 
 
 def setting(name):
@@ -87,8 +87,9 @@ def stitch():
 # Restitch once the clock tree is built. The bands are the same, but within
 # a band the flops on one leaf net of the tree follow each other, so that a
 # chain changes leaf only once per group: flops on one leaf see nearly the
-# same clock, and their hops need no hold buffer. Groups in the lower half of
-# the band run east and those in the upper half back west, as before.
+# same clock, and their hops need no hold buffer. The groups follow the
+# tree, since a hop between leaves whose clock paths split high up needs
+# hold buffers for the derate on the unshared path.
 def restitch():
     chains = int(setting("scan_chains"))
     skip = setting("scan_skip_pattern").split()
@@ -138,13 +139,42 @@ def restitch():
             return (sum(centre(inst)[0] for inst in group) / len(group),
                     sum(centre(inst)[1] for inst in group) / len(group))
 
-        groups = sorted(groups.values(), key=lambda group: middle(group)[1])
-        half = len(groups) // 2
-        order = []
-        for group in sorted(groups[:half], key=lambda group: middle(group)[0]):
-            order += sorted(group, key=lambda inst: centre(inst)[0])
-        for group in sorted(groups[half:], key=lambda group: -middle(group)[0]):
-            order += sorted(group, key=lambda inst: -centre(inst)[0])
+        # Leaves in the tree's own order: every branch's leaves follow each
+        # other, so that most hops change leaf below a common buffer and the
+        # pessimism removal covers nearly all of their clock paths. Below the
+        # tree's first fork the lower branches run east and the upper ones
+        # back west, so the chain still ends near its ports.
+        branches = {}
+        for group in groups.values():
+            node = branches
+            for net in reversed(ancestry(group[0].findITerm("CLK").getNet())):
+                node = node.setdefault(net, {})
+            node[None] = group
+
+        def flops_under(node):
+            found = []
+            for key, child in node.items():
+                found += child if key is None else flops_under(child)
+            return found
+
+        def walk(node, sign):
+            order = sorted(node.get(None, []), key=lambda inst: sign * centre(inst)[0])
+            children = [child for key, child in node.items() if key is not None]
+            for child in sorted(children, key=lambda child: sign * middle(flops_under(child))[0]):
+                order += walk(child, sign)
+            return order
+
+        fork = branches
+        while len(fork) == 1 and None not in fork:
+            fork = next(iter(fork.values()))
+        children = sorted((child for key, child in fork.items() if key is not None),
+                          key=lambda child: middle(flops_under(child))[1])
+        half = len(children) // 2
+        order = sorted(fork.get(None, []), key=lambda inst: centre(inst)[0])
+        for child in sorted(children[:half], key=lambda child: middle(flops_under(child))[0]):
+            order += walk(child, 1)
+        for child in sorted(children[half:], key=lambda child: -middle(flops_under(child))[0]):
+            order += walk(child, -1)
 
         # A chain must not end on the first stage of a synchronizer
         while any(fnmatch.fnmatchcase(label(order[-1]), pattern) for pattern in skip):

@@ -1,4 +1,4 @@
-# Scan flop swap for the scan scripts of both levels
+# Scan flop swap and clock ancestry for the scan scripts of both levels
 import re
 import odb
 
@@ -24,3 +24,19 @@ def swap(tech, block):
                 twin.findITerm(pin).connect(net)
         count += 1
     print(f"swapped {count} flops")
+
+
+# Clock nets from a leaf up to the clock port, through buffers and gates
+def ancestry(net):
+    nets = [net.getName()]
+    while not net.getBTerms():
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        gate = drivers[0].getInst()
+        inputs = [gate.findITerm(pin) for pin in ("CLK", "A") if gate.findITerm(pin) is not None]
+        if not inputs or inputs[0].getNet() is None:
+            break
+        net = inputs[0].getNet()
+        nets.append(net.getName())
+    return nets

@@ -11,7 +11,7 @@ design = Design(tech)
 design.evalTclString(f"source {os.environ['FLOW_CONFIG']}")
 results = os.environ["RESULTS"]
 sys.path.insert(0, "flow")
-from scan_swap import swap  # noqa: E402
+from scan_swap import ancestry, swap  # noqa: E402
 
 
 def setting(name):
@@ -56,22 +56,6 @@ def by_place(strip):
     order = sorted(strip[:half], key=lambda inst: -centre(inst)[1])
     order += sorted(strip[half:], key=lambda inst: centre(inst)[1])
     return order
-
-
-# Clock nets from a leaf up to the clock port, through buffers and gates
-def ancestry(net):
-    nets = [net.getName()]
-    while not net.getBTerms():
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            break
-        gate = drivers[0].getInst()
-        inputs = [gate.findITerm(pin) for pin in ("CLK", "A") if gate.findITerm(pin) is not None]
-        if not inputs or inputs[0].getNet() is None:
-            break
-        net = inputs[0].getNet()
-        nets.append(net.getName())
-    return nets
 
 
 # Once the tree is built, the flops on one leaf net of the tree follow each
