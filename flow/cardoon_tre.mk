@@ -43,7 +43,7 @@ cardoon_tre-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_fi
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/cardoon_tre/synth.tcl flow/synth_map.tcl $(TOP_COMMON)
 	$(call top_stage,1_synth,RTL_FILES="$(TOP_RTL)" yosys -c flow/cardoon_tre/synth.tcl)
 
-$(SLICE_LEF): $(SLICE_ABSTRACT_DB) flow/cardoon_tre/slice_abstract.tcl $(TOP_CONFIG)
+$(SLICE_LEF): $(SLICE_ABSTRACT_DB) flow/cardoon_tre/slice_abstract.tcl flow/abstract.tcl $(TOP_CONFIG)
 	$(call top_stage,port_slice_abstract,SLICE_ODB=$(SLICE_ABSTRACT_DB) OUT=$@ openroad -exit -no_init flow/cardoon_tre/slice_abstract.tcl)
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(SLICE_LEF) flow/cardoon_tre/floorplan.tcl constraints/cardoon_tre.func.sdc $(TOP_COMMON)

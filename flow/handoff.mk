@@ -64,7 +64,7 @@ $(HANDOFF_TOP)/cardoon_tre.spef: $(HANDOFF_TOP_DIR)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/cardoon_tre.lef: $(HANDOFF_TOP_DIR)/6_final.odb flow/handoff/top_abstract.tcl flow/cardoon_tre/config.tcl
+$(HANDOFF_TOP)/cardoon_tre.lef: $(HANDOFF_TOP_DIR)/6_final.odb flow/handoff/top_abstract.tcl flow/abstract.tcl flow/cardoon_tre/config.tcl
 	$(call handoff_step,cardoon_tre_abstract,$(TOP_HANDOFF_ENV) OUT=$@ openroad -exit -no_init flow/handoff/top_abstract.tcl)
 
 $(HANDOFF_TOP)/cardoon_tre.v: $(HANDOFF_TOP_DIR)/6_final.odb flow/handoff/top_views.tcl constraints/cardoon_tre.func.sdc

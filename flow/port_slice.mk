@@ -109,7 +109,7 @@ $(PORT_SLICE)/6_final.gds: $(PORT_SLICE)/6_final_report.txt flow/stream.py
 # Views: abstract, netlist and SDC first, then one session a corner
 # The abstract is the one that the top's floorplan reads, here from the
 # routed database; its settings are the top's, since they serve integration
-$(PORT_SLICE)/views/port_slice.lef: $(PORT_SLICE)/6_final.odb flow/cardoon_tre/slice_abstract.tcl
+$(PORT_SLICE)/views/port_slice.lef: $(PORT_SLICE)/6_final.odb flow/cardoon_tre/slice_abstract.tcl flow/abstract.tcl
 	@mkdir -p $(PORT_SLICE)/views
 	$(call port_slice_stage,6_4_abstract,FLOW_CONFIG=flow/cardoon_tre/config.tcl SLICE_ODB=$(PORT_SLICE)/6_final.odb OUT=$@ SLICE_LEF=$@ \
 	  SLICE_LIB_SLOW= SLICE_LIB_FAST= \
