@@ -35,7 +35,9 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   # The new buffers' own wires are still estimates, hence the margins
   remove_fillers
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-  global_route -start_incremental
+  if {!$eco_full_route} {
+    global_route -start_incremental
+  }
   set slow_loads [slew_violators]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   set split {}
@@ -54,13 +56,21 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   place_changed $block $before $place_pad
   check_placement -verbose
 
-  # Wires of every net on a new, moved or resized cell are routed again
-  set touched [add_cell_nets {} [changed_cells $block $before]]
-  destroy_wires $touched
-  puts "ECO: [dict size $touched] nets to route again"
+  # Wires of every net on a new, moved or resized cell are routed again,
+  # or, with eco_full_route, every wire
+  if {$eco_full_route} {
+    foreach {layer adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    reroute_all $results/6_eco_drc.rpt $route_iterations 100 $results/6_eco_congestion.rpt
+  } else {
+    set touched [add_cell_nets {} [changed_cells $block $before]]
+    destroy_wires $touched
+    puts "ECO: [dict size $touched] nets to route again"
 
-  global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-  route_eco $results/6_eco_drc.rpt $route_iterations $eco_route_attempts
+    global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
+    route_eco $results/6_eco_drc.rpt $route_iterations $eco_route_attempts
+  }
   puts "routing violations [drt::detailed_route_num_drvs]"
   if {![design_is_routed]} {
     write_db $results/6_eco_failed.odb

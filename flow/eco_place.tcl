@@ -95,3 +95,27 @@ proc route_eco {drc_file iterations attempts} {
     }
   }
 }
+
+# Route the whole design again after an ECO: every signal and clock wire is
+# destroyed, the global router starts afresh and the detailed router from
+# its guides. At the top the incremental route of 2,557 touched nets took 33
+# and 31 minutes for its first two iterations (10,277 and 576 violations)
+# and then stopped on a pin without access point (DRT-1231), and its
+# restart began again at 10,668 violations (run 30); the first route of the
+# whole top took 92 minutes to no violation.
+proc reroute_all {drc_file iterations congestion_iterations congestion_file} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "ECO: all $count routed nets are routed again"
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $congestion_file
+  detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1
+}

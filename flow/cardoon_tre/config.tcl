@@ -162,6 +162,9 @@ set eco_congestion_iterations 2
 # loses its access point
 set eco_neighbour_um 0.5
 set eco_route_attempts 3
+# Route the whole design again after the ECO's edits instead of only the
+# touched nets (the reason stands at reroute_all in the ECO procedures)
+set eco_full_route 1
 # The ECO stops on a new cell that legal placement moves further than this.
 # A split buffer moved 82 um across a slice (run 28); at 8 streams a
 # repair buffer in the crowded spine moved 42.8 um, which is harmless

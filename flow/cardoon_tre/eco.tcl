@@ -124,7 +124,9 @@ if {$eco_repair && $needed} {
   # The global route's overflow is left to the detailed router, and each
   # change in the repair routes its nets again: a few congestion iterations
   # serve there, as the default sent every buffer through dozens
-  global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+  if {!$eco_full_route} {
+    global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+  }
 
   set keep_out [slice_keep_out]
 
@@ -253,20 +255,26 @@ if {$eco_repair && $needed} {
     error "ECO: [llength $strays] new cells moved over $eco_max_move_um um in legal placement: [join [lrange $strays 0 9] {, }]"
   }
 
-  # Wires of every net on a new, moved or resized cell are routed again
+  # Wires of every net on a new, moved or resized cell are routed again,
+  # or, with eco_full_route, every wire
   set changed_insts [changed_cells $block $before]
-  set touched [add_cell_nets {} $changed_insts]
-  # A new cell can take the access point of a pin beside it whose net was
-  # not touched, and the router then stops (DRT-1231: a pin without access
-  # point). The nets of the cells beside each new or changed cell, within
-  # eco_neighbour_um, are routed again too.
-  set reach [expr {round($eco_neighbour_um * $dbu)}]
-  set bin [expr {5 * $dbu}]
-  set bins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  if {$eco_full_route} {
+    puts "ECO: [llength $changed_insts] new or changed cells"
+    reroute_all $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
+      $results/${output}_congestion.rpt
+  } else {
+    set touched [add_cell_nets {} $changed_insts]
+    # A new cell can take the access point of a pin beside it whose net was
+    # not touched, and the router then stops (DRT-1231: a pin without access
+    # point). The nets of the cells beside each new or changed cell, within
+    # eco_neighbour_um, are routed again too.
+    set reach [expr {round($eco_neighbour_um * $dbu)}]
+    set bin [expr {5 * $dbu}]
+    set bins {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
   }
   set changed [dict size $touched]
   foreach inst $changed_insts {
@@ -297,6 +305,7 @@ if {$eco_repair && $needed} {
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
     -congestion_report_file $results/${output}_congestion.rpt
   route_eco $results/${output}_route_drc.rpt $route_iterations $eco_route_attempts
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
