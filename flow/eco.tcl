@@ -36,7 +36,7 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   remove_fillers
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   if {!$eco_full_route} {
-    global_route -start_incremental
+    global_route -start_incremental -critical_nets_percentage 0
   }
   set slow_loads [slew_violators]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin

@@ -115,7 +115,11 @@ proc reroute_all {drc_file iterations congestion_iterations congestion_file} {
     }
   }
   puts "ECO: all $count routed nets are routed again"
+  # No timing-driven routing: with parasitics loaded, the router's slack
+  # estimate for its critical nets ran the timing engine in every maze round
+  # (FastRouteCore::CalculatePartialSlack), and a route that takes four
+  # minutes in a session without timing had not ended after fifteen
   global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $congestion_file
+    -congestion_report_file $congestion_file -critical_nets_percentage 0
   detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1
 }

@@ -23,7 +23,12 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose
+# The router is not timing-driven (-critical_nets_percentage 0, kept for
+# the whole session): with parasitics loaded, its slack estimate for the
+# critical nets ran the timing engine in every maze round
+# (FastRouteCore::CalculatePartialSlack, ECO procedures at reroute_all).
+global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose \
+  -critical_nets_percentage 0
 
 # Repair. Incremental routing starts ahead of each round, so that it sees
 # every net that the round changes or moves and routes those again; started

@@ -125,7 +125,8 @@ if {$eco_repair && $needed} {
   # change in the repair routes its nets again: a few congestion iterations
   # serve there, as the default sent every buffer through dozens
   if {!$eco_full_route} {
-    global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+    global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
+      -critical_nets_percentage 0
   }
 
   set keep_out [slice_keep_out]

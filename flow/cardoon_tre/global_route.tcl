@@ -26,7 +26,11 @@ foreach {layer adjustment} $route_adjustments {
 # The router's extra iterations took 1.5 minutes each here and had not
 # cleared the overflow after 40, so after route_congestion_iterations the
 # overflow that is left is reported and handed to the detailed router
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+# The router is not timing-driven (-critical_nets_percentage 0, kept for
+# the whole session): with parasitics loaded, its slack estimate for the
+# critical nets ran the timing engine in every maze round
+# (FastRouteCore::CalculatePartialSlack, ECO procedures at reroute_all).
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $results/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints

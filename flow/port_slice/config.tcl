@@ -42,12 +42,16 @@ set macro_pair_channel 14.0
 set macro_row_gap 4.0
 set macro_pair_gap 2.0
 # The strip between the last macro column and the MAC edge holds the output
-# registers and the read path's gated clock trees. At 6 um (run 29) it was
-# full, and the tree builder's branch buffers for the output registers'
-# gated clock were legalized 45 um west into the other pair's channel: 65 and
-# 146 ps on two buffers at FF, latencies of 319 to 558 ps at SS behind one
-# gate, and -136.7 ps of hold at the MAC data registers (Read path record).
-set macro_east_margin 12.0
+# registers and the read path's gated clock trees. At 6 um (run 29) the
+# tree builder's branch buffers for the output registers' gated clock were
+# legalized 45 um west into the other pair's channel: 65 and 146 ps on two
+# buffers at FF, latencies of 319 to 558 ps at SS behind one gate, and
+# -136.7 ps of hold at the MAC data registers (Read path record). At 12 um
+# (run 31) that tree stayed in the strip, but the tree above the clock gates
+# came out with nets of 150 um between its buffers, and the global route's
+# estimate read -240.4 ps of setup at SS before repair; the strip stays at 6
+# um and the routed ECO repairs the hold.
+set macro_east_margin 6.0
 set descriptor_gap 2.0
 set logic_west_min 10.0
 
@@ -103,8 +107,6 @@ set cts_group_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
-# Hold margin at the global route's estimate (Global route stage)
-set grt_hold_margin 0
 set slew_margin 20
 # Long nets over the slew limit after routing are split into groups of loads
 # no wider than split_span (um), or of at most split_fanout loads where all
@@ -123,9 +125,10 @@ set route_iterations 10
 # The ECO's router may start again this often after pins lose their access
 # points (two scan inputs beside new hold buffers at 8 streams, run 29)
 set eco_route_attempts 3
-# The ECO routes only the nets that it touched; set, it routes the whole
-# design again (the reason stands at reroute_all in the ECO procedures)
-set eco_full_route 0
+# The ECO routes the whole design again after its edits: at 8 streams its
+# 3,000 hold buffers touched 5,133 nets, and the route of those alone was
+# still at 3,126 violations after five iterations (Read path record)
+set eco_full_route 1
 
 # Fill after routing. Decap cells are left out, since their metal can break
 # spacing to wires that are already routed.
