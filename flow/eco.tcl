@@ -62,7 +62,8 @@ if {$setup < 0 || $hold < 0 || $electrical} {
     foreach {layer adjustment} $route_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
     }
-    reroute_all $results/6_eco_drc.rpt $route_iterations 100 $results/6_eco_congestion.rpt
+    reroute_all [add_cell_nets {} [changed_cells $block $before]] $results/6_eco_drc.rpt \
+      $route_iterations $eco_congestion_iterations $results/6_eco_congestion.rpt
   } else {
     set touched [add_cell_nets {} [changed_cells $block $before]]
     destroy_wires $touched

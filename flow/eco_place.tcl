@@ -96,29 +96,36 @@ proc route_eco {drc_file iterations attempts} {
   }
 }
 
-# Route the whole design again after an ECO: every signal and clock wire is
+# Route the whole design again after an ECO: every signal wire is
 # destroyed, the global router starts afresh and the detailed router from
-# its guides. At the top the incremental route of 2,557 touched nets took 33
-# and 31 minutes for its first two iterations (10,277 and 576 violations)
-# and then stopped on a pin without access point (DRT-1231), and its
-# restart began again at 10,668 violations (run 30); the first route of the
-# whole top took 92 minutes to no violation.
-proc reroute_all {drc_file iterations congestion_iterations congestion_file} {
+# its guides. Clock nets keep their wires, so that the tree's parasitics,
+# which the ECO's hold repair read, stay as they were, unless they are among
+# the touched nets (those of new, moved or resized cells). At the top the
+# incremental route of 2,557 touched nets took 33 and 31 minutes for its
+# first two iterations (10,277 and 576 violations) and then stopped on a pin
+# without access point (DRT-1231), and its restart began again at 10,668
+# violations (run 30); the route of the whole top took 71 minutes to no
+# violation (run 32).
+proc reroute_all {touched drc_file iterations congestion_iterations congestion_file} {
   set block [ord::get_db_block]
   set count 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+    if {$wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
     }
+    odb::dbWire_destroy $wire
+    incr count
   }
-  puts "ECO: all $count routed nets are routed again"
+  puts "ECO: $count routed nets are routed again, $kept clock nets keep their wires"
   # No timing-driven routing: with parasitics loaded, the router's slack
   # estimate for its critical nets ran the timing engine in every maze round
-  # (FastRouteCore::CalculatePartialSlack), and a route that takes four
-  # minutes in a session without timing had not ended after fifteen
+  # (FastRouteCore::CalculatePartialSlack), and the slice's route of all nets
+  # had not ended after 17 minutes
   global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $congestion_file -critical_nets_percentage 0
   detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1

@@ -23,20 +23,23 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-# The router is not timing-driven (-critical_nets_percentage 0, kept for
-# the whole session): with parasitics loaded, its slack estimate for the
-# critical nets ran the timing engine in every maze round
-# (FastRouteCore::CalculatePartialSlack, ECO procedures at reroute_all).
-global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose \
-  -critical_nets_percentage 0
+global_route -congestion_report_file $results/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
 # Repair. Incremental routing starts ahead of each round, so that it sees
 # every net that the round changes or moves and routes those again; started
 # after it, the new buffers' nets kept no route and one 4-load net read 89 fF
 # and 528 ps of slew.
+# The incremental routes are not timing-driven (-critical_nets_percentage
+# 0, kept for the rest of the session): with parasitics loaded, the
+# router's slack estimate for its critical nets ran the timing engine in
+# every maze round (FastRouteCore::CalculatePartialSlack). On run 29's
+# tree-stage database the stage then took 713 s instead of 58 minutes, with
+# the same slack at its end (setup +7.0 ps at SS, hold -128.6 ps at SS and
+# -157.6 ps at FF). The first route stays timing-driven: without, it read
+# hold -264.8 ps at SS at the stage's end.
 set_placement_padding -global -left $place_pad -right $place_pad
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -critical_nets_percentage 0
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt

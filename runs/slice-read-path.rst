@@ -168,3 +168,51 @@ when this record was written, so the slice's final database, views and
 sign-off run are not yet there. Three thousand hold buffers in the read
 path's channels are more than the route absorbs; the entry clocks above are
 their cause, and mending those comes before another ECO.
+
+Wider MAC-edge strip (run 31)
+-----------------------------
+
+Run 31 took the remedy above: the strip between the east pair's R0 column
+and the MAC edge went from 6 to 12 um, the macros 6 um west, the outline
+unchanged. It also stitched the scan chains again in the tree's order
+(flow/scan.py, the hold-buffer record's cause). Placement, tree stage and
+repair ran from run 29's synthesis in a build folder of their own on 6
+threads.
+
+At the tree stage the output registers' gated tree stayed in the strip:
+all 32 of its buffers stood at x = 116.6 to 122.1 um, where run 29's route
+had four of them at x = 71.8 to 95.7 um. Before the tree stage's repair,
+hold read -37.9 ps at SS and -39.8 ps at FF on the placement estimate (run
+29: -71.5 and -46.0 ps), and the repair put in 4,919 hold buffers (5,137).
+
+The global route then read far worse than the placement estimate: setup
+-240.4 ps at SS (TNS -5,677.4) and hold -114.2 ps at SS and -118.5 ps at FF
+before any repair, against -53.4 and -156.8 ps on run 29's tree-stage
+database routed the same way. The worst path starts at an ingress register
+whose clock reaches its gate through ``clknet_1_0__leaf_clk``: a net of the
+tree above the clock gates with 8 loads over 149 um (x = 21.6 to 118.0 um),
+75.1 fF at SS and 271.8 ps from its driver to the next buffer's output. On
+M4 and M5 at about 20 ohm a micron, a clock net of that length costs that
+much whatever the route, and the tree builder made it so on run 31's
+placement and not on run 29's. A trial of the builder's
+``-distance_between_buffers`` (50 and 100 um) barely changed the tree (127
+and 123 buffers in the first four nets' trees, against 131) and was stopped
+before its route. The strip went back to 6 um, and run 31
+ended at global route.
+
+Two findings of run 31 stay in the flow. The repair at global route is
+slow because the global router was timing-driven: with parasitics loaded,
+its slack estimate ran the timing engine in every maze round
+(``FastRouteCore::CalculatePartialSlack`` under ``mazeRouteMSMD``, read
+from the running process). The incremental route of 613 slew buffers had
+not ended after 35 minutes, and run 29's global-route stage took 58
+minutes. The stage's incremental routes are no longer timing-driven
+(``-critical_nets_percentage 0``), while its first route still is. Run
+again on run 29's tree-stage database, the stage then took 713 seconds and
+ended on the same figures as run 29 (setup +7.0 ps at SS, hold -128.6 ps at
+SS and -157.6 ps at FF). With the first route not timing-driven either, the
+stage took 682 seconds but ended at -264.8 ps of hold at SS, so that route
+keeps the default. The ECO's route is not timing-driven: with the
+extraction loaded, its route of the whole slice was still in the router's
+slack estimate after 17 minutes. And the slice's chains now follow the
+tree.

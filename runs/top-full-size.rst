@@ -124,6 +124,13 @@ over 60 ps at SS (7 group buffers, 10 repeaters) and 28 nets of slow loads
 (27 buffers), and routed 2,557 nets again, 195 of them on new or changed
 cells. Its first route reached 576 violations after two iterations and then
 stopped on DRT-1231 at a scan enable pin (``u_ingress.u_input.skid_data[506]/SE``);
-the retry was routing when this record was written. The extraction, the
-timing pass on the slice's routed views and the sign-off run have not been
-run.
+the retry was routing when this record was written, and it was stopped.
+Its first iterations had taken 33 and 31 minutes each, as long as those of
+the first route of the whole top.
+
+Run 32 repeated the structure pass with the same edits and routed the whole
+top again (``eco_full_route``): all 42,021 routed nets lost their wires, the
+global router started afresh, and the detailed router went from its guides
+on 8 threads to 19,663, 2,734, 2,260, 119 and 0 violations in five
+iterations and 71 minutes. Its extraction followed. The timing pass waits
+for the slice's final views (the Read path record, runs 31 and 33).

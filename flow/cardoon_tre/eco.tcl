@@ -261,7 +261,7 @@ if {$eco_repair && $needed} {
   set changed_insts [changed_cells $block $before]
   if {$eco_full_route} {
     puts "ECO: [llength $changed_insts] new or changed cells"
-    reroute_all $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
+    reroute_all [add_cell_nets {} $changed_insts] $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
       $results/${output}_congestion.rpt
   } else {
     set touched [add_cell_nets {} $changed_insts]

@@ -26,11 +26,7 @@ foreach {layer adjustment} $route_adjustments {
 # The router's extra iterations took 1.5 minutes each here and had not
 # cleared the overflow after 40, so after route_congestion_iterations the
 # overflow that is left is reported and handed to the detailed router
-# The router is not timing-driven (-critical_nets_percentage 0, kept for
-# the whole session): with parasitics loaded, its slack estimate for the
-# critical nets ran the timing engine in every maze round
-# (FastRouteCore::CalculatePartialSlack, ECO procedures at reroute_all).
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion -critical_nets_percentage 0 \
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $results/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints
@@ -45,7 +41,9 @@ set_dont_use $synth_dont_use
 # repairNetWire), and the first round had not ended after 27 minutes; the
 # repair then waits for the routed database's ECO (grt_repair).
 if {$grt_repair} {
-  global_route -start_incremental
+  # Not timing-driven from here on (the slice's global-route stage gives
+  # the reason)
+  global_route -start_incremental -critical_nets_percentage 0
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $results/5_1_congestion_design.rpt
