@@ -341,6 +341,26 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 106,846 (die)
      - 40,538 (taps aside)
+   * - 31
+     - slice-read-path
+     - slice with a 12 um MAC-edge strip, global route before repair (stopped there)
+     - -240.4
+     - -5,677.4
+     - -118.5
+     - 0
+     - not run
+     - 19,282 (die)
+     - not counted
+   * - 32
+     - top-full-size
+     - ECO structure pass on run 30's route, the whole top routed again
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router markers
+     - 106,846 (die)
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -404,3 +424,8 @@ register arrival 288.5 ps at SS), since the routed slice was not ready. Its
 WNS, TNS and hold are the flow's own on the global route's estimate and
 then on its extraction after detailed routing, before the ECO, and its area
 is the die's.
+
+Run 31 is the slice with its MAC-edge strip at 12 um, taken from run 29's
+synthesis to global route, whose estimate before any repair it shows. Run
+32 is the top's ECO structure pass on run 30's route with the whole design
+routed again; its timing was not read before the timing pass.

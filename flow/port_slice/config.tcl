@@ -129,10 +129,12 @@ set eco_route_attempts 3
 # 3,000 hold buffers touched 5,133 nets, and the route of those alone was
 # still at 3,126 violations after five iterations (Read path record)
 set eco_full_route 1
-# Congestion rounds of the ECO's global route, whose overflow is left to the
-# detailed router: with 100, the route of the slice after its 3,000 hold
-# buffers was still in them after 10 minutes (run 33)
-set eco_congestion_iterations 20
+# Congestion rounds of the ECO's global route. With 20, the route of the
+# slice after its 3,000 hold buffers left 1,313 gcells over capacity across
+# the east macro pair, where only M6 runs horizontally, and the detailed
+# router stalled at about 700 violations, most of them M6 shorts and V5
+# spacing (run 33)
+set eco_congestion_iterations 100
 
 # Fill after routing. Decap cells are left out, since their metal can break
 # spacing to wires that are already routed.
