@@ -216,3 +216,38 @@ keeps the default. The ECO's route is not timing-driven: with the
 extraction loaded, its route of the whole slice was still in the router's
 slack estimate after 17 minutes. And the slice's chains now follow the
 tree.
+
+ECO with the whole slice routed again (runs 33 and 34)
+------------------------------------------------------
+
+Run 33 is the ECO on run 29's route with ``eco_full_route``, on 6 threads.
+As before, it read setup -0.1 ps at SS, hold -136.7 ps at FF and 106 slew
+or capacitance misses on the flow's extraction, repaired slew with 38
+buffers and 25 split buffers, and put in 3,000 hold buffers. It then
+destroyed the wires of 37,571 nets and kept those of 1,490 clock nets, and
+routed globally with 20 congestion rounds, the top's number. That left
+1,313 gcells over capacity, all at x = 50 to 124 um and most across the
+east macro pair (x = 80 to 120 um), horizontal congestion where only M6 runs
+horizontally over the macros. Of the nets named there, 4,775 are repair
+and hold buffers' nets and 5,090 unnamed logic nets; of the named ones,
+stream 5's macro data (``high_data``, ``chunk_data``, ``low_data``: 765)
+lead. The detailed router ran its
+10 iterations after the first: 13,312, 1,547, 1,003, 747, 730, 722, 717,
+711, 701, 647 and 329 violations (141 of the last M6 shorts), in 97
+minutes for the whole ECO.
+
+The flow's report on run 33's final database read setup -908.6 ps at SS
+(TNS -37,259.4) and hold -31.4 ps at SS, and slews up to 2,153.5 ps. The
+router had sent nets round the overflow: ``g_stream[5].u_fifo.chunk_data[90]``
+runs 17 um between its two pins and carries 79.2 fF of wire, about 400 um.
+Run 33 was discarded, and the ECO's global route has 100 congestion rounds
+again (the stage's own number). Run 34 repeats run 33 with them; it was
+routing when this record was written.
+
+The cause under both is the number of hold buffers. The tree stage's
+repair puts about 5,000 into the slice, most of them on SRAM write data
+(Hold buffers record), and the ECO 3,000 more where the read path's clock
+arrives up to 558 ps late. Until the read path's gated trees are built
+short, on the 6 um strip, those buffers crowd the channel between the east
+pair's columns.
+
