@@ -361,6 +361,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 106,846 (die)
      - not counted
+   * - 33
+     - slice-read-path
+     - ECO on run 29's route, the whole slice routed again (20 congestion rounds), discarded
+     - -908.6
+     - -37,259.4
+     - -31.4
+     - 1,313 gcells
+     - 329 router violations
+     - 18,682.9
+     - 43,605 (taps and fill aside)
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -428,4 +438,7 @@ is the die's.
 Run 31 is the slice with its MAC-edge strip at 12 um, taken from run 29's
 synthesis to global route, whose estimate before any repair it shows. Run
 32 is the top's ECO structure pass on run 30's route with the whole design
-routed again; its timing was not read before the timing pass.
+routed again; its timing was not read before the timing pass. Run 33 is
+the slice's ECO on run 29's route with the whole slice routed again; its
+WNS, TNS and hold are the flow's own report on its final database (SS), its
+overflow the ECO's global route's, and its core area the core's.

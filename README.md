@@ -21,8 +21,13 @@ far-row link slices and the time base.
 engine was taken back to full size (8 streams, 68 macros) in this round; the
 earlier sign-off figures are of a 4-stream trial and are kept below as such.
 At 8 streams the slice has been routed (run 29) and the top routed with no
-router marker on the slice's tree-stage views (run 30).
-Neither level has had a sign-off run at 8 streams yet. The items that
+router marker on the slice's tree-stage views (run 30), and again after its
+ECO structure pass (run 32). The slice's ECO does not yet give a clean
+database: its hold repair adds 3,000 buffers where the read path's clock
+arrives late, and the route around them either converged slowly (run 29's
+ECO) or detoured nets round the overflow (run 33); run 34 repeats it with
+more congestion rounds. Neither level has had a sign-off run at 8 streams
+yet. The items that
 failed at 4 streams stand in `signoff/pending`, each with its cause and what
 has been done about it.
 
@@ -60,7 +65,7 @@ typical-only view and are estimates.
 | skew at the top's port registers | at most 42.65 ps | +32.4 ps at SS on the routed top's extraction, read with OpenSTA (none over) | run 30 before its ECO; sign-off not run |
 | static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
 | main clock, top, routed | 853 ps | setup -64.9 ps at SS, hold -13.4 ps at FF, 44 slew violations, before the ECO | run 30 on the slice's tree-stage views, flow extraction |
-| detailed route, top | no marker | 0 router markers after 7 iterations | run 30 |
+| detailed route, top | no marker | 0 router markers after 7 iterations; after the ECO structure pass, 0 after 5 iterations of a route of the whole top | runs 30 and 32 (flow at c89ddaa) |
 | clock slew, top | at most 60 ps at TT | 7 clock nets over 60 ps at SS before the ECO (worst 99.2 ps) | run 30; the ECO splits what is over |
 
 The last full sign-off figures are of the 4-stream trial. The slice's run 6
@@ -90,19 +95,32 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
   and an SDC per mode and corner for both levels; the integration notes and
   the budget table are written at full size.
 - CI runs its ten parts side by side in 12 to 17 minutes (clean clones at
-  6fd67ce and 957e232).
+  6fd67ce and 957e232, and at 57d82a1 in 817 s).
+- The global router's repair rounds are no longer timing-driven: the
+  slice's global-route stage took 713 s instead of 58 minutes on run 29's
+  tree-stage database and ended on the same slack (Read path record).
+- The ECOs can route the whole design again (`eco_full_route`): the top's
+  structure pass routed to no marker in 71 minutes, where its incremental
+  route had stopped on a pin without access point (run 32).
+- The slice's and the top's abstract writers share `flow/abstract.tcl`,
+  and both levels' scan scripts share the clock ancestry walk.
 
 ## Open
 
 - Sign-off at 8 streams, both levels, and flat timing across them.
-- The slice's read path: the output buffer's entry registers spread over
-  both sides of the east macro pair, so their gated clock trees cross it,
-  and global route read -157.6 ps of hold there before repair (Read path
-  record). Hold waits for the routed ECO.
-- The top's ECO on the slice's final views, and its sign-off run.
-- The slice's scan restitch in tree order, measured to cut its shift-only
-  hold buffers from 706 to 86 (Hold buffers record), is not yet in the
-  slice flow.
+- The slice's read path: with the 6 um MAC-edge strip the output
+  registers' gated tree has buffers legalized 45 um away and latencies up
+  to 558 ps, so the routed ECO needs 3,000 hold buffers in the east pair's
+  channel (Read path record). A 12 um strip mended that tree but gave the
+  tree above the clock gates 150 um nets and -240.4 ps of setup at global
+  route (run 31); repeaters on those nets are the next try.
+- The slice's ECO with the whole design routed again: run 33 left 1,313
+  gcells over and 329 router violations and was discarded; run 34, with
+  100 congestion rounds, was routing when this round ended.
+- The top's ECO timing pass on the slice's final views, and its sign-off
+  run. Its structure pass is routed (run 32).
+- The slice's scan restitch in tree order is in the slice flow since
+  a88e9ca; no slice has been routed with it yet.
 - Sign-off's wells item at the top is a tool row from the 4-stream run, not
   tried again at 8 streams; `make check-wells` stands in.
 - Release 1.0: the release run (`make signoff` on a clean checkout) has not
