@@ -354,9 +354,9 @@ SRAMs rest on their typical-only view and are estimates.
    * - 32
      - top-full-size
      - ECO structure pass on run 30's route, the whole top routed again
-     - not read
-     - not read
-     - not read
+     - -85.9
+     - -1,803.6
+     - -40.2
      - not read
      - 0 router markers
      - 106,846 (die)
@@ -438,7 +438,8 @@ is the die's.
 Run 31 is the slice with its MAC-edge strip at 12 um, taken from run 29's
 synthesis to global route, whose estimate before any repair it shows. Run
 32 is the top's ECO structure pass on run 30's route with the whole design
-routed again; its timing was not read before the timing pass. Run 33 is
+routed again; its WNS, TNS and hold are the flow's own on its extraction
+with the slice's tree-stage views, as the timing pass reads them. Run 33 is
 the slice's ECO on run 29's route with the whole slice routed again; its
 WNS, TNS and hold are the flow's own report on its final database (SS), its
 overflow the ECO's global route's, and its core area the core's.

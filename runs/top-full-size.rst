@@ -132,5 +132,14 @@ Run 32 repeated the structure pass with the same edits and routed the whole
 top again (``eco_full_route``): all 42,021 routed nets lost their wires, the
 global router started afresh, and the detailed router went from its guides
 on 8 threads to 19,663, 2,734, 2,260, 119 and 0 violations in five
-iterations and 71 minutes. Its extraction followed. The timing pass waits
-for the slice's final views (the Read path record, runs 31 and 33).
+iterations and 71 minutes. Its extraction followed. On that extraction,
+with the slice's tree-stage views, the flow reads setup -85.9 ps at SS (TNS
+-1,803.6 ps) and hold -11.4 ps at SS and -40.2 ps at FF, against -64.9,
+-782.9, -7.0 and -13.4 ps on run 30's route: the new route is worse on both
+sides, with the worst setup paths in the spine's ingress FIFOs (from
+``u_ingress.g_port[1].u_fifo.g_select[0].select[0]`` to
+``u_ingress.g_port[1].chunk_data[25]``). That route was timing-driven and
+destroyed the clock wires as well; the ECO's whole route now keeps the
+clock wires that it did not touch and is not timing-driven. The timing
+pass, which repairs setup and hold, waits for the slice's final views (the
+Read path record, runs 31 to 34).
