@@ -371,6 +371,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 329 router violations
      - 18,682.9
      - 43,605 (taps and fill aside)
+   * - 35
+     - slice-read-path
+     - trial: run 31's placement, repeaters on the tree's upper nets, one global route before repair
+     - -162.1
+     - -16,650.6
+     - -64.4
+     - not read
+     - not run
+     - 19,282 (die)
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -442,4 +452,7 @@ routed again; its WNS, TNS and hold are the flow's own on its extraction
 with the slice's tree-stage views, as the timing pass reads them. Run 33 is
 the slice's ECO on run 29's route with the whole slice routed again; its
 WNS, TNS and hold are the flow's own report on its final database (SS), its
-overflow the ECO's global route's, and its core area the core's.
+overflow the ECO's global route's, and its core area the core's. Run 34,
+the same ECO with 100 congestion rounds, was routing when this table was
+written. Run 35 is a trial at the tree stage (Read path record), its
+figures the global route's estimate before any repair.

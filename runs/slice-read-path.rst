@@ -251,3 +251,46 @@ arrives up to 558 ps late. Until the read path's gated trees are built
 short, on the 6 um strip, those buffers crowd the channel between the east
 pair's columns.
 
+Repeaters above the clock gates (run 35, a trial)
+-------------------------------------------------
+
+Run 35 went back to run 31's placement (12 um strip) and added one step to
+the tree stage, in a build folder of its own: every clock net whose loads
+are all tree buffers or clock gates got repeaters (BUFx8) towards each load
+more than 40 um from its driver, so that no stretch is longer than 40 um.
+That put 34 repeaters on the 504 such nets. The tree stage's repair then
+put in 4,895 hold buffers (run 31: 4,919).
+
+Routed globally the same way as run 31's tree-stage database (one route,
+no repair), it read:
+
+.. list-table:: Global route on the tree-stage database, before repair
+   :header-rows: 1
+
+   * - run
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold at SS, FF (ps)
+   * - 29 (6 um strip)
+     - -53.4
+     - -151.3
+     - -156.8, -169.6
+   * - 31 (12 um strip)
+     - -340.0
+     - -14,927.7
+     - -304.9, -282.5
+   * - 35 (12 um strip, repeaters)
+     - -162.1
+     - -16,650.6
+     - -70.8, -64.4
+
+The repeaters cut run 31's hold misses to under half of run 29's, and the
+worst hold is now at stream 0's chunk registers (-64.4 ps at FF) rather
+than in the read path. Setup is worse than run 29's: the worst paths end at
+the descriptor's clock gates (``u_desc.g_head[4].u_entry1_gate.u_icg/ENA``),
+whose clock pin sees the edge at 263 ps while the launching register's
+comes at 441 ps behind the register tree's five delay buffers, and the
+descriptor's ``head_release`` registers carry most of the TNS. The trial
+stopped there; the clock gates' enable paths and the register tree's delay
+chain are the next things to read.
+
