@@ -105,6 +105,63 @@ if {$step eq "tree"} {
   global_connect
   puts "clock group buffers: $added"
 
+  # Repeaters on the long nets of the tree above the leaves, when the
+  # settings give cts_hop_um and cts_hop_buffer: each load of such a net
+  # more than cts_hop_um from its driver gets a chain of repeaters, so that
+  # no stretch is longer. A trial on the 12 um MAC-edge strip (run 35, Read
+  # path record) put 34 on 504 nets; the slice's settings leave it off.
+  if {[info exists cts_hop_um]} {
+    source flow/split_nets.tcl
+    set keep_out {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin]/double($dbu)}] [expr {[$box yMin]/double($dbu)}] [expr {[$box xMax]/double($dbu)}] [expr {[$box yMax]/double($dbu)}]]
+      }
+    }
+    set ::split_buffers {}
+    set ::split_repeaters 0
+    set upper_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set loads {}
+      set upper 1
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver $it
+        } elseif {[$it isInputSignal]} {
+          set m [[$it getInst] getMaster]
+          if {[$m isBlock] || [string match *DFF* [$m getName]] || [string match SDF* [$m getName]]} { set upper 0 }
+          lappend loads $it
+        }
+      }
+      if {$driver eq "" || !$upper} continue
+      lappend upper_nets [list $net $driver $loads]
+    }
+    set hops 0
+    foreach item $upper_nets {
+      lassign $item net driver loads
+      lassign [$driver getAvgXY] - dx dy
+      foreach it $loads {
+        lassign [$it getAvgXY] - lx ly
+        set d [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+        if {$d <= $cts_hop_um} continue
+        set pin [get_pins "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+        repeat_hop $pin [list [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] \
+          [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] $cts_hop_um $cts_hop_buffer clk_hop_[incr hops]_ $keep_out
+      }
+    }
+    foreach name $::split_buffers {
+      set inst [$block findInst $name]
+      foreach it [$inst getITerms] {
+        set n [$it getNet]
+        if {$n ne "NULL" && ![$n isSpecial]} { $n setSigType CLOCK }
+      }
+    }
+    puts "clock hop repeaters: $::split_repeaters on [llength $upper_nets] upper nets"
+  }
+
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
   check_placement -verbose

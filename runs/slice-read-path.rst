@@ -284,9 +284,11 @@ no repair), it read:
      - -16,650.6
      - -70.8, -64.4
 
-The repeaters cut run 31's hold misses to under half of run 29's, and the
-worst hold is now at stream 0's chunk registers (-64.4 ps at FF) rather
-than in the read path. Setup is worse than run 29's: the worst paths end at
+With the repeaters, hold before repair is less than half of run 29's, and
+the worst hold is at stream 0's chunk registers (-64.4 ps at FF) rather than
+in the read path. The step is in ``flow/clock_tree.tcl`` behind the
+settings ``cts_hop_um`` (40) and ``cts_hop_buffer`` (BUFx8), which the
+slice's settings do not set, with the strip at 12 um. Setup is worse than run 29's: the worst paths end at
 the descriptor's clock gates (``u_desc.g_head[4].u_entry1_gate.u_icg/ENA``),
 whose clock pin sees the edge at 263 ps while the launching register's
 comes at 441 ps behind the register tree's five delay buffers, and the
