@@ -113,7 +113,9 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
   to 558 ps, so the routed ECO needs 3,000 hold buffers in the east pair's
   channel (Read path record). A 12 um strip mended that tree but gave the
   tree above the clock gates 150 um nets and -240.4 ps of setup at global
-  route (run 31); repeaters on those nets are the next try.
+  route (run 31). Repeaters on those nets (run 35, a trial) brought hold
+  at global route to -70.8 ps at SS, under half of run 29's, with setup
+  at -162.1 ps on the clock gates' enables; that trial went no further.
 - The slice's ECO with the whole design routed again: run 33 left 1,313
   gcells over and 329 router violations and was discarded; run 34, with
   100 congestion rounds, was routing when this round ended.
