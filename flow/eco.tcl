@@ -50,7 +50,22 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   }
   puts "split [llength $slow_loads] slow loads' nets: [dict size $split] nets, [tcl::mathop::+ 0 {*}[dict values $split]] buffers"
   repair_timing -setup -setup_margin 0 -repair_tns 100
+  if {[info exists eco_hold_cells]} {
+    set delay_cells {}
+    foreach pattern $eco_hold_cells {
+      set found [get_lib_cells -quiet */$pattern]
+      if {[llength $found] == 0} {
+        error "no library cell matches the hold cell pattern $pattern"
+      }
+      lappend delay_cells {*}$found
+    }
+    unset_dont_use $delay_cells
+    puts "hold repair may use [llength $delay_cells] delay cells"
+  }
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  if {[info exists eco_hold_cells]} {
+    set_dont_use $delay_cells
+  }
 
   # Only new and changed cells move in legal placement
   place_changed $block $before $place_pad

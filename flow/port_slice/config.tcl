@@ -107,6 +107,11 @@ set cts_group_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx5_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
+# The ECO's hold repair may also use the kit's delay cells, which the
+# platform's *xp* pattern bars everywhere else: with buffers alone the
+# routed slice took 3,000 of them, most beside the MAC edge's registers,
+# and crowded the east macro pair's channel (run 33)
+set eco_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set slew_margin 20
 # Long nets over the slew limit after routing are split into groups of loads
 # no wider than split_span (um), or of at most split_fanout loads where all
