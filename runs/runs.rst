@@ -381,6 +381,16 @@ SRAMs rest on their typical-only view and are estimates.
      - not run
      - 19,282 (die)
      - not counted
+   * - 35
+     - slice-read-path
+     - the same trial through the global-route stage and detailed route, discarded
+     - -167.7
+     - -267.9
+     - -420.0
+     - 0 (first route, after 21 rounds)
+     - 0 router violations
+     - 18,682.9
+     - 40,728 (taps and fill aside)
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -453,6 +463,8 @@ with the slice's tree-stage views, as the timing pass reads them. Run 33 is
 the slice's ECO on run 29's route with the whole slice routed again; its
 WNS, TNS and hold are the flow's own report on its final database (SS), its
 overflow the ECO's global route's, and its core area the core's. Run 34,
-the same ECO with 100 congestion rounds, was routing when this table was
-written. Run 35 is a trial at the tree stage (Read path record), its
-figures the global route's estimate before any repair.
+the same ECO with 100 congestion rounds, was still in its global route when
+the session that ran it ended, and has no figure. Run 35 is a trial at the
+tree stage (Read path record); its first row gives the global route's
+estimate before any repair, its second the flow's report (SS) on its
+extraction after the global-route stage and detailed route.

@@ -292,7 +292,27 @@ slice's settings do not set, with the strip at 12 um. Setup is worse than run 29
 the descriptor's clock gates (``u_desc.g_head[4].u_entry1_gate.u_icg/ENA``),
 whose clock pin sees the edge at 263 ps while the launching register's
 comes at 441 ps behind the register tree's five delay buffers, and the
-descriptor's ``head_release`` registers carry most of the TNS. The trial
-stopped there; the clock gates' enable paths and the register tree's delay
-chain are the next things to read.
+descriptor's ``head_release`` registers carry most of the TNS.
+
+The trial then went on through the global-route stage and detailed route
+(4 threads for the tree stage, 6 for the routing stages). The first route needed 21
+congestion rounds to clear its overflow (8 minutes), and repair_design put
+742 buffers on 290 nets (run 29: 516 on 213). After that repair's
+incremental route, setup repair began at -927.9 ps at SS
+(``u_ingress.room_q``) and ended at -269.5 ps; the stage closed at setup
+-293.6 ps at SS (TNS -869.2), hold -532.4 ps at SS and -513.7 ps at FF, and
+320 slew violations, in 1,814 s. The detailed route ended with no violation
+(2,969 s). The flow's report on its extraction read:
+
+- setup -167.7 ps at SS (TNS -267.9), hold -420.0 ps at SS and -389.3 ps
+  at FF;
+- clock latency from 157.4 to 815.9 ps: stream 1's chunk tree root
+  (``clkbuf_0_g_stream[1].u_fifo.chunk_clk``) drives 77.7 fF of routed
+  wire, and its net to one branch takes 400.7 ps at SS;
+- slews up to 1,548.7 ps (stream 4's ``chunk_data[120]``).
+
+The 12 um strip leaves the logic too little room: the router detours even
+clock nets, and the tree that the repeaters built at the tree stage is lost
+at routing. Run 35 was discarded; the strip stays at 6 um and the
+repeaters off.
 
