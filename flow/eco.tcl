@@ -1,13 +1,31 @@
 # ECO on the routed database: slew, setup and hold from extracted parasitics
-# at SS and FF, repair of what is left, and a reroute of the touched nets only
+# at SS, TT and FF, repair of what is left, and a reroute.
+# ECO_ROUND 1 reads the routed database and, with eco_full_route, routes
+# the whole slice again; ECO_ROUND 2 reads round 1's database with its own
+# extraction and routes again only the nets that it touches. After round 1
+# on run 29's route, the full route had sent a few nets round the east
+# macro pair (a read-data register's output at 58.8 fF, 777.9 ps of slew)
+# and setup was -278.2 ps at SS with hold met at SS (run 36, Read path
+# record): round 2 buffers and resizes those alone.
 
-set input_db 5_2_route.odb
+set round $::env(ECO_ROUND)
+if {$round eq "1"} {
+  set input 5_2_route
+  set output 6_1_eco
+} elseif {$round eq "2"} {
+  set input 6_1_eco
+  set output 6_final
+} else {
+  error "ECO_ROUND must be 1 or 2, not $round"
+}
+set input_db $input.odb
 set corners {ss tt ff}
 set clock_tree_built 1
 set parasitics_first 1
 source flow/load.tcl
 source flow/split_nets.tcl
 source flow/eco_place.tcl
+set full_route [expr {$round eq "1" && $eco_full_route}]
 
 proc misses {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -17,7 +35,7 @@ proc misses {} {
 # Parasitics from the routed database's report session, then the
 # constraints
 foreach corner $corners {
-  read_spef -corner $corner $results/5_2_route.spef
+  read_spef -corner $corner $results/$input.spef
 }
 read_constraints
 set_dont_use $dont_use
@@ -35,7 +53,7 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   # The new buffers' own wires are still estimates, hence the margins
   remove_fillers
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-  if {!$eco_full_route} {
+  if {!$full_route} {
     global_route -start_incremental -critical_nets_percentage 0
   }
   set slow_loads [slew_violators]
@@ -73,31 +91,31 @@ if {$setup < 0 || $hold < 0 || $electrical} {
 
   # Wires of every net on a new, moved or resized cell are routed again,
   # or, with eco_full_route, every wire
-  if {$eco_full_route} {
+  if {$full_route} {
     foreach {layer adjustment} $route_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
     }
-    reroute_all [add_cell_nets {} [changed_cells $block $before]] $results/6_eco_drc.rpt \
-      $route_iterations $eco_congestion_iterations $results/6_eco_congestion.rpt
+    reroute_all [add_cell_nets {} [changed_cells $block $before]] $results/${output}_drc.rpt \
+      $route_iterations $eco_congestion_iterations $results/${output}_congestion.rpt
   } else {
     set touched [add_cell_nets {} [changed_cells $block $before]]
     destroy_wires $touched
     puts "ECO: [dict size $touched] nets to route again"
 
-    global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-    route_eco $results/6_eco_drc.rpt $route_iterations $eco_route_attempts
+    global_route -end_incremental -congestion_report_file $results/${output}_congestion.rpt
+    route_eco $results/${output}_drc.rpt $route_iterations $eco_route_attempts
   }
   puts "routing violations [drt::detailed_route_num_drvs]"
   if {![design_is_routed]} {
-    write_db $results/6_eco_failed.odb
+    write_db $results/${output}_failed.odb
     error "the ECO route left open nets"
   }
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
 
-  write_db $results/6_final.odb
+  write_db $results/$output.odb
 } else {
   puts "nothing to repair"
-  file copy -force $results/5_2_route.odb $results/6_final.odb
+  file copy -force $results/$input.odb $results/$output.odb
 }

@@ -89,8 +89,18 @@ $(PORT_SLICE)/5_2_route.odb: $(PORT_SLICE)/5_1_grt.odb flow/detail_route.tcl
 $(PORT_SLICE)/5_2_route_report.txt: $(PORT_SLICE)/5_2_route.odb flow/report.tcl
 	$(call port_slice_stage,5_3_report,STAGE=5_2_route openroad -exit flow/report.tcl)
 
-$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/5_2_route_report.txt flow/eco.tcl flow/split_nets.tcl flow/eco_place.tcl
-	$(call port_slice_stage,6_1_eco,openroad -exit flow/eco.tcl)
+# ECO in two rounds, each on its input's own extraction: the first may
+# route the whole slice again, the second routes only what it touches
+PORT_SLICE_ECO_SCRIPTS := flow/eco.tcl flow/split_nets.tcl flow/eco_place.tcl
+
+$(PORT_SLICE)/6_1_eco.odb: $(PORT_SLICE)/5_2_route_report.txt $(PORT_SLICE_ECO_SCRIPTS)
+	$(call port_slice_stage,6_1_eco,ECO_ROUND=1 openroad -exit flow/eco.tcl)
+
+$(PORT_SLICE)/6_1_eco_report.txt: $(PORT_SLICE)/6_1_eco.odb flow/report.tcl
+	$(call port_slice_stage,6_1_report,STAGE=6_1_eco openroad -exit flow/report.tcl)
+
+$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/6_1_eco_report.txt $(PORT_SLICE_ECO_SCRIPTS)
+	$(call port_slice_stage,6_1_eco_round2,ECO_ROUND=2 openroad -exit flow/eco.tcl)
 
 $(PORT_SLICE)/6_final_report.txt: $(PORT_SLICE)/6_final.odb flow/report.tcl
 	$(call port_slice_stage,6_2_report,STAGE=6_final openroad -exit flow/report.tcl)
