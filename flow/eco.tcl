@@ -1,23 +1,20 @@
 # ECO on the routed database: slew, setup and hold from extracted parasitics
 # at SS, TT and FF, repair of what is left, and a reroute.
 # ECO_ROUND 1 reads the routed database and, with eco_full_route, routes
-# the whole slice again; ECO_ROUND 2 reads round 1's database with its own
-# extraction and routes again only the nets that it touches. After round 1
-# on run 29's route, the full route had sent a few nets round the east
-# macro pair (a read-data register's output at 58.8 fF, 777.9 ps of slew)
-# and setup was -278.2 ps at SS with hold met at SS (run 36, Read path
-# record): round 2 buffers and resizes those alone.
+# the whole slice again; rounds 2 and 3 each read the previous round's
+# database with its own extraction and route again only the nets that they
+# touch. After round 1 on run 29's route, the full route had sent a few nets
+# round the east macro pair (a read-data register's output at 58.8 fF,
+# 777.9 ps of slew) and setup was -278.2 ps at SS with hold met at SS; round
+# 2 left six read-path endpoints at up to -121.8 ps, whose new buffers' nets
+# the incremental route had detoured (run 36, Read path record).
 
 set round $::env(ECO_ROUND)
-if {$round eq "1"} {
-  set input 5_2_route
-  set output 6_1_eco
-} elseif {$round eq "2"} {
-  set input 6_1_eco
-  set output 6_final
-} else {
-  error "ECO_ROUND must be 1 or 2, not $round"
+set rounds {1 {5_2_route 6_1_eco} 2 {6_1_eco 6_2_eco} 3 {6_2_eco 6_final}}
+if {![dict exists $rounds $round]} {
+  error "ECO_ROUND must be 1, 2 or 3, not $round"
 }
+lassign [dict get $rounds $round] input output
 set input_db $input.odb
 set corners {ss tt ff}
 set clock_tree_built 1

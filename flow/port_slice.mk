@@ -89,8 +89,8 @@ $(PORT_SLICE)/5_2_route.odb: $(PORT_SLICE)/5_1_grt.odb flow/detail_route.tcl
 $(PORT_SLICE)/5_2_route_report.txt: $(PORT_SLICE)/5_2_route.odb flow/report.tcl
 	$(call port_slice_stage,5_3_report,STAGE=5_2_route openroad -exit flow/report.tcl)
 
-# ECO in two rounds, each on its input's own extraction: the first may
-# route the whole slice again, the second routes only what it touches
+# ECO in three rounds, each on its input's own extraction: the first may
+# route the whole slice again, the others route only what they touch
 PORT_SLICE_ECO_SCRIPTS := flow/eco.tcl flow/split_nets.tcl flow/eco_place.tcl
 
 $(PORT_SLICE)/6_1_eco.odb: $(PORT_SLICE)/5_2_route_report.txt $(PORT_SLICE_ECO_SCRIPTS)
@@ -99,19 +99,25 @@ $(PORT_SLICE)/6_1_eco.odb: $(PORT_SLICE)/5_2_route_report.txt $(PORT_SLICE_ECO_S
 $(PORT_SLICE)/6_1_eco_report.txt: $(PORT_SLICE)/6_1_eco.odb flow/report.tcl
 	$(call port_slice_stage,6_1_report,STAGE=6_1_eco openroad -exit flow/report.tcl)
 
-$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/6_1_eco_report.txt $(PORT_SLICE_ECO_SCRIPTS)
-	$(call port_slice_stage,6_1_eco_round2,ECO_ROUND=2 openroad -exit flow/eco.tcl)
+$(PORT_SLICE)/6_2_eco.odb: $(PORT_SLICE)/6_1_eco_report.txt $(PORT_SLICE_ECO_SCRIPTS)
+	$(call port_slice_stage,6_2_eco,ECO_ROUND=2 openroad -exit flow/eco.tcl)
+
+$(PORT_SLICE)/6_2_eco_report.txt: $(PORT_SLICE)/6_2_eco.odb flow/report.tcl
+	$(call port_slice_stage,6_2_report,STAGE=6_2_eco openroad -exit flow/report.tcl)
+
+$(PORT_SLICE)/6_final.odb: $(PORT_SLICE)/6_2_eco_report.txt $(PORT_SLICE_ECO_SCRIPTS)
+	$(call port_slice_stage,6_3_eco,ECO_ROUND=3 openroad -exit flow/eco.tcl)
 
 $(PORT_SLICE)/6_final_report.txt: $(PORT_SLICE)/6_final.odb flow/report.tcl
-	$(call port_slice_stage,6_2_report,STAGE=6_final openroad -exit flow/report.tcl)
-	$(call port_slice_stage,6_2_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
+	$(call port_slice_stage,6_4_report,STAGE=6_final openroad -exit flow/report.tcl)
+	$(call port_slice_stage,6_4_image,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" klayout -zz -r flow/image.py \
 	  -rd def_file=$(PORT_SLICE)/6_final.def -rd image=$(PORT_SLICE)/6_final.png -rd width=480 -rd wires="M5 M6")
 
 # GDS, with the SRAM macros as black boxes since the kit has no layout of them
 PORT_SLICE_GDS_FILES = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(PORT_SLICE)/6_final.gds: $(PORT_SLICE)/6_final_report.txt flow/stream.py
-	$(call port_slice_stage,6_3_gds,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" GDS_FILES="$(PORT_SLICE_GDS_FILES)" \
+	$(call port_slice_stage,6_5_gds,LEF_FILES="$$(cat $(PORT_SLICE)/lef_files.txt)" GDS_FILES="$(PORT_SLICE_GDS_FILES)" \
 	  BLACK_BOXES="fakeregfile_.*" klayout -zz -r flow/stream.py -rd design=port_slice \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd layer_map= \
 	  -rd def_file=$(PORT_SLICE)/6_final.def -rd gds_file=$@)
@@ -121,15 +127,15 @@ $(PORT_SLICE)/6_final.gds: $(PORT_SLICE)/6_final_report.txt flow/stream.py
 # routed database; its settings are the top's, since they serve integration
 $(PORT_SLICE)/views/port_slice.lef: $(PORT_SLICE)/6_final.odb flow/cardoon_tre/slice_abstract.tcl flow/abstract.tcl
 	@mkdir -p $(PORT_SLICE)/views
-	$(call port_slice_stage,6_4_abstract,FLOW_CONFIG=flow/cardoon_tre/config.tcl SLICE_ODB=$(PORT_SLICE)/6_final.odb OUT=$@ SLICE_LEF=$@ \
+	$(call port_slice_stage,6_6_abstract,FLOW_CONFIG=flow/cardoon_tre/config.tcl SLICE_ODB=$(PORT_SLICE)/6_final.odb OUT=$@ SLICE_LEF=$@ \
 	  SLICE_LIB_SLOW= SLICE_LIB_FAST= \
 	  openroad -exit -no_init flow/cardoon_tre/slice_abstract.tcl)
 
 $(PORT_SLICE)/views/port_slice.v: $(PORT_SLICE)/6_final.odb flow/views.tcl constraints/port_slice.func.sdc constraints/port_slice.shift.sdc
-	$(call port_slice_stage,6_4_netlist,VIEW=netlist openroad -exit flow/views.tcl)
+	$(call port_slice_stage,6_6_netlist,VIEW=netlist openroad -exit flow/views.tcl)
 
 $(PORT_SLICE)/views/port_slice_%.lib: $(PORT_SLICE)/views/port_slice.v
-	$(call port_slice_stage,6_4_views_$*,VIEW=$* openroad -exit flow/views.tcl)
+	$(call port_slice_stage,6_6_views_$*,VIEW=$* openroad -exit flow/views.tcl)
 
 # The full sign-off run of the slice
 signoff-port_slice: port_slice-final
