@@ -316,3 +316,72 @@ clock nets, and the tree that the repeaters built at the tree stage is lost
 at routing. Run 35 was discarded; the strip stays at 6 um and the
 repeaters off.
 
+
+ECO with delay cells, in three rounds (run 36)
+----------------------------------------------
+
+Run 36 is the slice's ECO on run 29's route (flow at 7daec52, so with the
+scan restitch by location, before the tree-order restitch of a88e9ca),
+in a build folder of its own. Its hold repair may use the kit's delay
+cells HB1xp67 to HB4xp67 (``eco_hold_cells``), which the platform's
+``*xp*`` pattern bars everywhere else, and the ECO runs in rounds, each on
+its input's own extraction.
+
+Round 1 (flow at 41d39af, 8 threads, 3,553 s) started from setup -0.1 ps
+at SS, hold -124.7 ps at SS and -136.7 ps at FF, and 106 slew or
+capacitance violations. Hold repair put in 1,432 buffers and delay cells
+(+1.3% area) where buffers alone had taken 3,000 (+2.0%, run 33). The whole
+slice was routed again (37,571 nets; 1,490 clock nets kept their wires):
+the global route wrote no congestion report, and the detailed router went
+from 9,298 violations to 672, 326, 20 and 0. The flow's report on its
+extraction read setup -278.2 ps at SS (TNS -3,578.6), hold +11.3 ps at SS,
++2.6 at TT and -16.1 at FF: the route had again sent a few nets round the
+east pair, the worst stream 7's ``read_data[56]`` output, 58.8 fF and
+777.9 ps of slew.
+
+Round 2 (the two-round flow of f16d218, 8 threads, 1,339 s) put 52 repair
+buffers and 65 split buffers on the slow nets, resized 43 cells for setup,
+added 88 hold cells, and routed again only the 454 nets that it had
+touched (3,221, 92, 36 and 0 violations). Setup was then -121.8 ps at SS
+(TNS -435.9) at six read-path entry registers, all behind stream 0's
+``read_data[103]``: the path ran through three HB4xp67 cells from round 1
+and through repair buffers whose new nets the incremental route had
+detoured. Hold +10.2, +17.1 and +6.6 ps.
+
+Round 3 (flow at 1a02513, 6 threads, 1,533 s) changed two cells' flavour
+for setup, added 15 hold cells and routed 34 nets again (128, 1, 1 and 0
+violations). The flow's report on the final database and its extraction:
+
+.. list-table:: Run 36, final slice (flow report, extraction of 6_final)
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +6.8
+     - +10.2
+   * - TT
+     - +104.3
+     - +17.1
+   * - FF
+     - +131.2
+     - +9.9
+
+No slew or capacitance violation is left; the slice has 42,258 cells (taps
+and fill aside), 5,229 of them SLVT (12.4%), at 60.2% utilization.
+
+.. figure:: ../doc/images/port_slice_final.png
+   :width: 480
+
+   Run 36's final slice, M5 and M6 (drawn by ``flow/image.py`` from the
+   final DEF in ``make port_slice-final``).
+
+Run 37 took the committed flow with the tree-order restitch from run 29's
+tree (6 threads). Its tree stage put in 4,413 hold buffers (run 29: 5,137),
+but its route read hold -173.7 ps at SS and -153.1 at FF (run 29: -124.7
+and -136.7) and setup -36.0 ps, and its first ECO round put in 2,330 hold
+cells (run 36: 1,432). It was stopped during that round's route, to leave
+memory to the top's ECO and run 36, so it has no final figure; run 36's
+slice, whose scan chains are stitched by location, is the one that the top
+uses.
