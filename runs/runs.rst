@@ -391,6 +391,46 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router violations
      - 18,682.9
      - 40,728 (taps and fill aside)
+   * - 36
+     - slice-read-path
+     - ECO round 1 on run 29's route, delay cells for hold, the whole slice routed again
+     - -278.2
+     - -3,578.6
+     - -16.1
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - 42,037 (taps and fill aside)
+   * - 36
+     - slice-read-path
+     - ECO round 2, touched nets routed again
+     - -121.8
+     - -435.9
+     - +6.6
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - 42,243 (taps and fill aside)
+   * - 36
+     - slice-read-path
+     - ECO round 3, final database, views and GDS
+     - +6.8
+     - 0
+     - +9.9
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - 42,258 (taps and fill aside)
+   * - 37
+     - slice-read-path
+     - committed flow with the tree-order restitch from run 29's tree, detailed route (stopped in its first ECO round)
+     - -36.0
+     - -36.0
+     - -173.7
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -467,4 +507,7 @@ the same ECO with 100 congestion rounds, was still in its global route when
 the session that ran it ended, and has no figure. Run 35 is a trial at the
 tree stage (Read path record); its first row gives the global route's
 estimate before any repair, its second the flow's report (SS) on its
-extraction after the global-route stage and detailed route.
+extraction after the global-route stage and detailed route. Run 36's rows
+are the flow's report on each ECO round's database and extraction: WNS and
+TNS at SS, hold the worst over SS, TT and FF. Run 37's row is the flow's
+report on its route (hold at SS).
