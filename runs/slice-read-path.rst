@@ -385,3 +385,33 @@ cells (run 36: 1,432). It was stopped during that round's route, to leave
 memory to the top's ECO and run 36, so it has no final figure; run 36's
 slice, whose scan chains are stitched by location, is the one that the top
 uses.
+
+Sign-off of run 36's slice
+--------------------------
+
+``signoff run signoff/port_slice.toml -j 6 --record`` (signoff 1.6d) on run
+36's final database, GDS and views, with the flow at 1a02513: SIGNOFF FAIL,
+27 checks passed and one failed, clocks. Setup +6.8 ps and hold +8.2 ps,
+37,222 timed endpoints, power 38.7 mW, drc passed (42 of the die's 208
+windows), lvs, equiv, gatesim and mutants passed. The figures are in
+``runs/signoff.csv``. The clocks check failed on two items:
+
+- port skew: ``mac_data[112]`` at 469.1 ps against the port registers'
+  mean of 335.2 ps at SS (134 ps, at most 42.65), 128 of 421 port registers
+  over; at TT and FF 60 of 421 over;
+- clock slew: one pin over 60 ps at TT, 129.1 ps at stream 5's
+  ``chunk_data[34]``.
+
+The late port registers are the MAC outputs in the slice's north half. A
+read of the final database at SS (OpenSTA on the final extraction): the
+output registers' clock gate sends its edge out at 204.0 ps and its tree's
+first buffer at 243.5 ps; the two south branches' buffers stand beside the
+MAC edge (x = 118.5 um) and give their registers 319 to 356 ps, while the two
+north branches' buffers were legalized 45 um west (x = 73.7 um), reach 332
+to 334 ps, and lead through further buffers that stand 15 to 57 um from
+their loads to registers at 421 to 501 ps. Moving those registers' clock
+alone to the mean would cost the paths from the read path's entry
+registers (445 to 455 ps) about as much setup as it gave: the read path's
+own trees are late together with it. The repair is at the tree stage (the
+read path's gated trees built short beside the MAC edge), not in the ECO,
+and it has not been made.
