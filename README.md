@@ -62,15 +62,21 @@ typical-only view and are estimates.
 | mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
 | coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | same run at the top |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py`, CI at 6fd67ce |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, clocks failed (port skew 134 ps at the north MAC output registers, at most 42.65; one clock pin at 129.1 ps of slew, at most 60) | `signoff run signoff/port_slice.toml --record` on run 36, flow at 1a02513 |
+| main clock, slice, routed | 853 ps | setup +6.8 ps, hold +8.2 ps over SS, TT and FF, 37,222 endpoints; no slew or capacitance miss | same sign-off run |
+| static IR drop, slice | at most 1% | 0.77% (5.38 mV, VSS) | same sign-off run |
+| power, slice | none set | 38.7 mW at TT on the workload test, 32.0 of it the SRAMs' stated power | same sign-off run |
+| ECO hold repair, slice | as few as the route allows | 1,432, 88 and 15 buffers and delay cells in three rounds (3,000 buffers alone in run 33) | run 36 |
 | skew at the top's port registers | at most 42.65 ps | +32.4 ps at SS on the routed top's extraction, read with OpenSTA (none over) | run 30 before its ECO; sign-off not run |
 | static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
 | main clock, top, routed | 853 ps | setup -64.9 ps at SS, hold -13.4 ps at FF, 44 slew violations, before the ECO | run 30 on the slice's tree-stage views, flow extraction |
 | detailed route, top | no marker | 0 router markers after 7 iterations; after the ECO structure pass, 0 after 5 iterations of a route of the whole top | runs 30 and 32 (flow at c89ddaa) |
 | clock slew, top | at most 60 ps at TT | 7 clock nets over 60 ps at SS before the ECO (worst 99.2 ps) | run 30; the ECO splits what is over |
 
-The last full sign-off figures are of the 4-stream trial. The slice's run 6
-(`signoff run signoff/port_slice.toml --record`, flow at 187997b) gave
-SIGNOFF PASS. The top's run 27 gave SIGNOFF FAIL with 21 checks passed:
+At 8 streams the slice has had one full sign-off run (run 36, above). The
+last full sign-off figures of the top are of the 4-stream trial, whose
+slice (run 6, flow at 187997b) gave SIGNOFF PASS. The top's run 27 gave
+SIGNOFF FAIL with 21 checks passed:
 setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6 ps, 44 router
 markers on one net, 8 DRC markers, and power and IR not computed. Their
 figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
@@ -104,27 +110,32 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
   route had stopped on a pin without access point (run 32).
 - The slice's and the top's abstract writers share `flow/abstract.tcl`,
   and both levels' scan scripts share the clock ancestry walk.
+- The slice's ECO may use the kit's delay cells for hold and runs in three
+  rounds, each on its input's own extraction: on run 29's route it took
+  1,432, 88 and 15 hold cells, and the final slice meets setup (+6.8 ps)
+  and hold (+8.2 ps) at sign-off with no slew or capacitance miss; every
+  sign-off check but clocks passes at full size (run 36).
 
 ## Open
 
-- Sign-off at 8 streams, both levels, and flat timing across them.
-- The slice's read path: with the 6 um MAC-edge strip the output
-  registers' gated tree has buffers legalized 45 um away and latencies up
-  to 558 ps, so the routed ECO needs 3,000 hold buffers in the east pair's
-  channel (Read path record). A 12 um strip mended that tree but gave the
-  tree above the clock gates 150 um nets and -240.4 ps of setup at global
-  route (run 31). Repeaters on those nets (run 35, a trial) brought hold
-  at global route to -70.8 ps at SS, under half of run 29's, with setup
-  at -162.1 ps on the clock gates' enables; that trial went no further.
-- The slice's ECO with the whole design routed again: run 33 left 1,313
-  gcells over and 329 router violations and was discarded; run 34, with
-  100 congestion rounds, was routing when this round ended.
-- The top's ECO timing pass on the slice's final views, and its sign-off
-  run. Its structure pass is routed (run 32).
-- The slice's scan restitch in tree order is in the slice flow since
-  a88e9ca; no slice has been routed with it yet.
+- The slice's clocks check (run 36's sign-off): the north half's MAC output
+  registers are clocked up to 134 ps after the port registers' mean, since
+  the read path's gated trees have buffers legalized 45 um from the MAC
+  edge (Read path record). The read path's entry registers are late with
+  them, so the repair is at the tree stage, not in the ECO; it has not been
+  made. One clock pin (stream 5's `chunk_data[34]`) has 129.1 ps of slew.
+- Run 36's slice comes from run 29's route, whose scan chains are stitched
+  by location; the committed flow restitches in tree order (a88e9ca), and
+  run 37, that flow from run 29's tree, was stopped in its first ECO round
+  (2,330 hold cells against run 36's 1,432). A clean `make` therefore
+  builds a slice that has not been routed to the end.
+- The top's ECO timing pass on run 36's views, the top's GDS and its
+  sign-off run; flat timing across both levels at 8 streams.
 - Sign-off's wells item at the top is a tool row from the 4-stream run, not
   tried again at 8 streams; `make check-wells` stands in.
+- Mutants that survive the slice's sign-off run (stream 4's read enable
+  stuck at 1 at its SRAM's clock gate; a carry term in the release
+  comparator) have no better test yet.
 - Release 1.0: the release run (`make signoff` on a clean checkout) has not
   been made.
 
