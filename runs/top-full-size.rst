@@ -143,3 +143,28 @@ destroyed the clock wires as well; the ECO's whole route now keeps the
 clock wires that it did not touch and is not timing-driven. The timing
 pass, which repairs setup and hold, waits for the slice's final views (the
 Read path record, runs 31 to 34).
+
+ECO timing pass on the final slice's views (run 38)
+---------------------------------------------------
+
+Run 38 is the timing pass on run 32's structure pass and its extraction,
+with the flow at 1a02513 and the timing views of run 36's slice (written
+after its second ECO round; the third round moved their arcs by less than
+0.01 ps). Before the pass the flow read setup -85.9 ps at SS (TNS
+-1,759.1 ps) and hold -11.4 ps at SS and -40.2 ps at FF. The slices'
+registers sat +33.9, +10.7, +5.1 and +16.7 ps from the top's mean at SS,
+three of them late, which the pass reports and does not mend. It split 4
+slow clock nets, put 39 buffers on slew misses and 16 on slow loads,
+repaired setup to -0.8 ps on its estimate (60 cells resized, the rest at
+``u_slice2/mac_ready``), and put in 323 hold buffers, which left -3.85 ps
+at ``u_slice0/mac_ready`` by its estimate.
+
+It routed the whole top again (39,416 nets; 2,725 clock nets kept their
+wires). The global route ended with 1,055 gcells over capacity, all in one
+band from x = 121.7 to 194.7 um and y = 186.7 to 199.8 um in the spine,
+many of them gcells with no horizontal capacity at all; the structure pass's
+route had had 195. The detailed router (8 threads) stood at 67,762 and then
+37,511 violations after its first two iterations of about 20 minutes each
+when this record was written, against run 32's 19,663 and 2,734. Run 38
+has no routed figure yet; the band's cause (what takes the horizontal
+tracks there, and why 323 hold buffers put it over) has not been read.
