@@ -431,6 +431,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router violations
      - 18,682.9
      - not counted
+   * - 38
+     - top-full-size
+     - ECO timing pass on run 32 with run 36's slice views, the whole top routed again (routing)
+     - -0.8
+     - -0.8
+     - -3.85
+     - 1,055 gcells
+     - 37,511 router violations after two iterations
+     - 106,846 (die)
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -510,4 +520,6 @@ estimate before any repair, its second the flow's report (SS) on its
 extraction after the global-route stage and detailed route. Run 36's rows
 are the flow's report on each ECO round's database and extraction: WNS and
 TNS at SS, hold the worst over SS, TT and FF. Run 37's row is the flow's
-report on its route (hold at SS).
+report on its route (hold at SS). Run 38's slack figures are the timing
+pass's own estimate after its repairs, before its route (hold at FF), and
+its overflow the route's global stage's.
