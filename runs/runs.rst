@@ -521,5 +521,5 @@ extraction after the global-route stage and detailed route. Run 36's rows
 are the flow's report on each ECO round's database and extraction: WNS and
 TNS at SS, hold the worst over SS, TT and FF. Run 37's row is the flow's
 report on its route (hold at SS). Run 38's slack figures are the timing
-pass's own estimate after its repairs, before its route (hold at FF), and
+pass's own estimate after its repairs, before its route (hold the worst over SS and FF), and
 its overflow the route's global stage's.
