@@ -162,8 +162,18 @@ if {$step eq "tree"} {
     puts "clock hop repeaters: $::split_repeaters on [llength $upper_nets] upper nets"
   }
 
+  if {[info exists cts_place_first] && $cts_place_first} {
+    source flow/clock_place.tcl
+    if {[info exists cts_relocate_um]} {
+      relocate_clock_buffers $block $cts_relocate_um
+    }
+    set clock_buffers [place_clock_buffers_first $block $place_pad]
+  }
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
+  if {[info exists clock_buffers]} {
+    release_clock_buffers $clock_buffers
+  }
   check_placement -verbose
   estimate_parasitics -placement
   report_clock_skew

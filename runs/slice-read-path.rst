@@ -415,3 +415,47 @@ registers (445 to 455 ps) about as much setup as it gave: the read path's
 own trees are late together with it. The repair is at the tree stage (the
 read path's gated trees built short beside the MAC edge), not in the ECO,
 and it has not been made.
+
+The output registers' tree at the tree stage (run 39)
+-----------------------------------------------------
+
+The north branches' buffers were not moved by legalization: with every
+clock buffer held in place while the logic was legalized around it, the
+tree builder's own result still had the gated tree's second level at x =
+66.9 and 67.8 um, beside two of the builder's dummy loads, 45 um west of
+all their loads. Run 39 (the committed flow with the tree-order restitch,
+from run 29's placement, 4 threads, in a build folder of its own) adds two
+steps to the tree stage, in ``flow/clock_place.tcl``: bottom-up, each clock
+buffer more than 20 um from its loads' centre moves to that centre (67 of
+1,385), and every clock buffer is then placed on the nearest free legal
+site and held FIRM while the logic is legalized (48 ended more than ten
+rows from where they stood). The second level now stands at (121.5, 112.0)
+and (106.4, 124.2) um.
+
+The tree stage's repair put in 4,711 hold buffers (run 29: 5,137; run 37,
+the restitch alone: 4,413). The global-route stage ended at setup +6.4 ps
+at SS, hold -139.0 ps at SS and -83.1 ps at FF, with 187 slew violations
+(run 29: +7.0, -128.6 and -157.6). On a fresh global route of each stage's
+database (OpenSTA at SS on the router's estimate), the output registers'
+leaf buffers gave:
+
+.. list-table:: Output registers' tree at global route, SS
+   :header-rows: 1
+
+   * - run
+     - clock gate's input (ps)
+     - leaves, earliest to latest (ps)
+     - spread (ps)
+   * - 29
+     - 235.3
+     - 384.9 to 583.2
+     - 198.3
+   * - 39
+     - 255.9
+     - 407.0 to 454.2
+     - 47.2
+
+The whole tree arrives about 20 ps later in run 39. Run 39 stopped after
+the global-route stage; whether the sign-off's port skew passes on a routed
+slice with these steps has not been seen. The slice's settings turn both
+steps on (``cts_place_first``, ``cts_relocate_um``).

@@ -104,6 +104,12 @@ set cts_cluster_diameter 40
 set cts_rebuffer_pattern {*u_read_path* *u_rescale*}
 set cts_group_span 20
 set cts_group_buffer BUFx4_ASAP7_75t_L
+# Tree buffers more than cts_relocate_um from their loads' centre move there,
+# and every clock buffer is placed ahead of the logic (flow/clock_place.tcl).
+# At global route the output registers' gated tree then spread 47 ps at SS
+# instead of 198 (run 39 against run 29, Read path record).
+set cts_place_first 1
+set cts_relocate_um 20
 set macro_clock_gate ICGx5_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
