@@ -441,6 +441,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 37,511 router violations after two iterations
      - 106,846 (die)
      - not counted
+   * - 39
+     - slice-read-path
+     - tree stage with clock buffers relocated and placed first, to the global-route stage (stopped there)
+     - +6.4
+     - 0
+     - -139.0
+     - none reported
+     - not run
+     - 18,682.9
+     - not counted
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -522,4 +532,5 @@ are the flow's report on each ECO round's database and extraction: WNS and
 TNS at SS, hold the worst over SS, TT and FF. Run 37's row is the flow's
 report on its route (hold at SS). Run 38's slack figures are the timing
 pass's own estimate after its repairs, before its route (hold the worst over SS and FF), and
-its overflow the route's global stage's.
+its overflow the route's global stage's. Run 39's row is the flow's summary
+at the end of its global-route stage (hold at SS; -83.1 ps at FF).

@@ -120,15 +120,17 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
 
 - The slice's clocks check (run 36's sign-off): the north half's MAC output
   registers are clocked up to 134 ps after the port registers' mean, since
-  the read path's gated trees have buffers legalized 45 um from the MAC
-  edge (Read path record). The read path's entry registers are late with
-  them, so the repair is at the tree stage, not in the ECO; it has not been
-  made. One clock pin (stream 5's `chunk_data[34]`) has 129.1 ps of slew.
-- Run 36's slice comes from run 29's route, whose scan chains are stitched
-  by location; the committed flow restitches in tree order (a88e9ca), and
-  run 37, that flow from run 29's tree, was stopped in its first ECO round
-  (2,330 hold cells against run 36's 1,432). A clean `make` therefore
-  builds a slice that has not been routed to the end.
+  the tree builder left their gated tree's second level 45 um west of its
+  loads (Read path record). The tree stage now moves such buffers to their
+  loads and places the clock buffers before the logic: at global route that
+  tree's spread fell from 198.3 to 47.2 ps at SS (run 39), but no slice
+  with those steps has been routed and signed off. One clock pin (stream
+  5's `chunk_data[34]`) has 129.1 ps of slew in run 36.
+- Run 36's slice comes from run 29's route, whose tree stage had neither
+  the tree-order scan restitch (a88e9ca) nor the clock placement steps;
+  run 37 (the restitch alone) was stopped in its first ECO round and run
+  39 after its global-route stage. A clean `make` therefore builds a slice
+  that has not been routed to the end.
 - The top's ECO timing pass on run 36's views, the top's GDS and its
   sign-off run; flat timing across both levels at 8 streams.
 - Sign-off's wells item at the top is a tool row from the 4-stream run, not
