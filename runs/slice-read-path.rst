@@ -414,7 +414,7 @@ alone to the mean would cost the paths from the read path's entry
 registers (445 to 455 ps) about as much setup as it gave: the read path's
 own trees are late together with it. The repair is at the tree stage (the
 read path's gated trees built short beside the MAC edge), not in the ECO,
-and it has not been made.
+and run 36 does not have it (run 39 below).
 
 The output registers' tree at the tree stage (run 39)
 -----------------------------------------------------
