@@ -101,7 +101,7 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
   and an SDC per mode and corner for both levels; the integration notes and
   the budget table are written at full size.
 - CI runs its ten parts side by side in 12 to 17 minutes (clean clones at
-  6fd67ce and 957e232, and at 57d82a1 in 817 s).
+  6fd67ce and 957e232, at 57d82a1 in 817 s, and at e070672 in 741 s).
 - The global router's repair rounds are no longer timing-driven: the
   slice's global-route stage took 713 s instead of 58 minutes on run 29's
   tree-stage database and ended on the same slack (Read path record).
