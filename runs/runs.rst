@@ -443,12 +443,22 @@ SRAMs rest on their typical-only view and are estimates.
      - not counted
    * - 39
      - slice-read-path
-     - tree stage with clock buffers relocated and placed first, to the global-route stage (stopped there)
+     - tree stage with clock buffers relocated and placed first, global-route stage
      - +6.4
      - 0
      - -139.0
      - none reported
      - not run
+     - 18,682.9
+     - not counted
+   * - 39
+     - slice-read-path
+     - the same, detailed route (no ECO)
+     - +6.1
+     - 0
+     - -151.2
+     - none reported
+     - 0 router violations
      - 18,682.9
      - not counted
 
@@ -532,5 +542,6 @@ are the flow's report on each ECO round's database and extraction: WNS and
 TNS at SS, hold the worst over SS, TT and FF. Run 37's row is the flow's
 report on its route (hold at SS). Run 38's slack figures are the timing
 pass's own estimate after its repairs, before its route (hold the worst over SS and FF), and
-its overflow the route's global stage's. Run 39's row is the flow's summary
-at the end of its global-route stage (hold at SS; -83.1 ps at FF).
+its overflow the route's global stage's. Run 39's first row is the flow's
+summary at the end of its global-route stage (hold at SS; -83.1 ps at FF),
+its second the flow's report on its route's extraction (hold at SS).

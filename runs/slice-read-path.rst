@@ -455,7 +455,14 @@ leaf buffers gave:
      - 407.0 to 454.2
      - 47.2
 
-The whole tree arrives about 20 ps later in run 39. Run 39 stopped after
-the global-route stage; whether the sign-off's port skew passes on a routed
-slice with these steps has not been seen. The slice's settings turn both
-steps on (``cts_place_first``, ``cts_relocate_um``).
+The whole tree arrives about 20 ps later in run 39. The slice's settings
+turn both steps on (``cts_place_first``, ``cts_relocate_um``).
+
+Run 39 then went through detailed route (6 threads, 0 violations). The
+flow's report on its extraction read setup +6.1 ps at SS, hold -151.2 ps at
+SS, -108.4 at TT and -89.5 at FF (run 29's route: -0.1, -124.7, -132.8 and
+-136.7), with clock latencies from 157.1 to 563.7 ps (the latest at stream
+4's ``chunk_data[121]``). On that extraction at SS the output registers'
+leaf buffers gave 349.8 to 395.0 ps (45.2 ps of spread), where run 36's
+final slice gave 319 to 501. Run 39 has had no ECO and no sign-off run, so
+whether its port skew passes has not been seen.
