@@ -165,6 +165,18 @@ band from x = 121.7 to 194.7 um and y = 186.7 to 199.8 um in the spine,
 many of them gcells with no horizontal capacity at all; the structure pass's
 route had had 195. The detailed router (8 threads) stood at 67,762 and then
 37,511 violations after its first two iterations of about 20 minutes each
-when this record was written, against run 32's 19,663 and 2,734. Run 38
-has no routed figure yet; the band's cause (what takes the horizontal
-tracks there, and why 323 hold buffers put it over) has not been read.
+against run 32's 19,663 and 2,734. It went on to 30,999, 23,828, 15,949,
+11,471, 9,785, 9,054, 7,933, 4,792, 2,601, 1,337 and 1,191 and stopped at
+its iteration limit, and the stage wrote its final database, extraction
+and GDS with those markers: 547 shorts, 361 end-of-line keep-outs and 283
+others, 889 of them between y = 190 and 200 um, in the band that the
+global route had over capacity, and 486 against a slice's obstruction
+(``u_slice0`` at x = 127 um on M2 among them). What takes the band's
+horizontal tracks, and why 323 hold buffers put it over where the
+structure pass's route was clean, has not been read.
+
+.. figure:: ../doc/images/cardoon_tre_final.png
+   :width: 640
+
+   Run 38's top after the timing pass, M2 to M6 (drawn by ``flow/image.py``
+   from the final DEF in ``make cardoon_tre-final``).
