@@ -433,12 +433,12 @@ SRAMs rest on their typical-only view and are estimates.
      - not counted
    * - 38
      - top-full-size
-     - ECO timing pass on run 32 with run 36's slice views, the whole top routed again (routing)
+     - ECO timing pass on run 32 with run 36's slice views, the whole top routed again, final database
      - -0.8
      - -0.8
      - -3.85
      - 1,055 gcells
-     - 37,511 router violations after two iterations
+     - 1,191 router markers at the iteration limit
      - 106,846 (die)
      - not counted
    * - 39
