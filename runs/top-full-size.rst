@@ -180,3 +180,28 @@ structure pass's route was clean, has not been read.
 
    Run 38's top after the timing pass, M2 to M6 (drawn by ``flow/image.py``
    from the final DEF in ``make cardoon_tre-final``).
+
+Sign-off of run 38's top
+------------------------
+
+``signoff run signoff/cardoon_tre.toml -j 6`` (signoff 1.6d, not recorded)
+on run 38's final database, GDS and extraction, with run 36's slice and its
+own sign-off run beside it. At this record's writing its checks had
+reported as follows; drc, levels and mutants were still running.
+
+- Passed: lock, size, structure, design, placement, crossings, equiv,
+  grid, bench, rtl, coverage, corners, macros, exceptions, constrained,
+  sdc, gatesim.
+- parasitics, power and ir: every item passed, and sign-off asked for the
+  pending rows of run 27 to be removed, which they are. Static IR drop
+  1.04% on VDD (7.29 mV) and 0.68% on VSS, against the top's 2%.
+- electrical: 185 pins over the slew limit at SS (worst 648.6 ps at
+  ``place4480/A``), 21 at TT, 1 at FF.
+- slack: setup -133.4 ps at SS (53 endpoints, in the spine's ingress
+  FIFOs), hold -63.3 ps at SS, -65.1 at TT and -63.7 at FF (88 endpoints at
+  FF, at the ingress FIFO banks' scan inputs).
+- clocks: port skew 146.4 ps at SS (9 of 1,047 port registers over, at
+  ``u_ingress.g_port[1].u_parser.beat_index[0]``).
+- routing: 32 of 36 rule items failed, on the router's markers in the
+  spine band; lvs: 11 shorts there, and the wells item counts 4,320 n-wells
+  inside the slices as untapped (the tool row of run 27, tried again).

@@ -67,6 +67,7 @@ typical-only view and are estimates.
 | static IR drop, slice | at most 1% | 0.77% (5.38 mV, VSS) | same sign-off run |
 | power, slice | none set | 38.7 mW at TT on the workload test, 32.0 of it the SRAMs' stated power | same sign-off run |
 | ECO hold repair, slice | as few as the route allows | 1,432, 88 and 15 buffers and delay cells in three rounds (3,000 buffers alone in run 33) | run 36 |
+| top sign-off | SIGNOFF PASS | not yet: run 38 failed slack (setup -133.4 ps, hold -63.7 ps at FF), electrical (185 slew misses at SS), clocks (port skew 146.4 ps), routing and lvs shorts on 1,191 router markers; parasitics, power and IR pass (IR 1.04%) | `signoff run signoff/cardoon_tre.toml` on run 38, flow at 1a02513 (drc and mutants not finished at this writing) |
 | skew at the top's port registers | at most 42.65 ps | +32.4 ps at SS on the routed top's extraction, read with OpenSTA (none over) | run 30 before its ECO; sign-off not run |
 | static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
 | main clock, top, routed | 853 ps | setup -64.9 ps at SS, hold -13.4 ps at FF, 44 slew violations, before the ECO | run 30 on the slice's tree-stage views, flow extraction |
@@ -131,8 +132,11 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
   run 37 (the restitch alone) was stopped in its first ECO round and run
   39 after its global-route stage. A clean `make` therefore builds a slice
   that has not been routed to the end.
-- The top's ECO timing pass on run 36's views, the top's GDS and its
-  sign-off run; flat timing across both levels at 8 streams.
+- The top (run 38): the ECO's timing pass on run 36's views routed the
+  whole top to 1,191 router markers, 889 of them in one band of the spine
+  that its global route had over capacity; its sign-off run fails slack,
+  slew, port skew, routing and shorts there (Top full-size record). Flat
+  timing across both levels at 8 streams not run.
 - Sign-off's wells item at the top is a tool row from the 4-stream run, not
   tried again at 8 streams; `make check-wells` stands in.
 - Mutants that survive the slice's sign-off run (stream 4's read enable
