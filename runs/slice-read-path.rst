@@ -464,5 +464,10 @@ SS, -108.4 at TT and -89.5 at FF (run 29's route: -0.1, -124.7, -132.8 and
 -136.7), with clock latencies from 157.1 to 563.7 ps (the latest at stream
 4's ``chunk_data[121]``). On that extraction at SS the output registers'
 leaf buffers gave 349.8 to 395.0 ps (45.2 ps of spread), where run 36's
-final slice gave 319 to 501. Run 39 has had no ECO and no sign-off run, so
-whether its port skew passes has not been seen.
+final slice gave 319 to 501. Its first ECO round (8 threads) put in 1,031
+hold cells (run 36: 1,432) and routed the whole slice again to no
+violation; the flow's report on that round read setup -101.0 ps at SS (TNS
+-586.6, 18 endpoints) and hold +22.9, +12.8 and -1.0 ps at SS, TT and FF
+(run 36's first round: -278.2 ps, and hold -16.1 ps at FF). Rounds 2 and 3
+and the sign-off run have not been made, so whether its port skew passes
+has not been seen.
