@@ -72,8 +72,12 @@ set scan_skip_pattern {*.stage1*}
 # Placement region about the channel for the registers of the far-row link
 # slices and the time base, matched by name. Held there, the link slices
 # draw the far ports' FIFOs and parsers to the south end with the near ones.
+# The placers keep every other cell out of the region. At 48 um tall its
+# 1,054 registers (384 um2) lined its two edges, its middle stayed empty,
+# and the spine's logic piled up along its north edge, where run 38's
+# route overflowed; 16 um tall, it is about 40% full.
 set region_channel {g_link* u_time_base.* time_ns* tb_ns*}
-set region_channel_half 24.0
+set region_channel_half 8.0
 
 # Power grid: one V1 cut between a row's M1 and M2 rails every
 # rail_cut_pitch, as in the slice
