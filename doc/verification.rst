@@ -514,18 +514,21 @@ answers them:
    * - 10
      - ``tre_clock_gate.sv:10``, the read enable stuck at 1 at the ICG of
        ``g_stream[4].u_fifo.u_sram_low``
-     - left in the sign-off run. The macro's read clock then rises in every
-       cycle, but the macro still takes ``ren_in`` from the enable, so reads
-       return the same data and only the power changes. The sign-off bench
-       may not reach inside the design, so the state bench checks every
-       macro's read and write clock instead (section State bench), and it
-       fails on this fault.
+     - left in the sign-off run, and equivalent at every port. The macro's
+       read clock then rises in every cycle, but the macro still takes
+       ``ren_in`` from the enable, so reads return the same data and only
+       the power changes. Only a check of the macro clocks against their
+       enables sees it, and the sign-off bench may not hold one (see below),
+       so the state bench does (section State bench).
    * - 106
      - ``slice_time_compare.sv:50``, ``in_propagate[37]`` stuck at 1 in the
        due compare
-     - left in the sign-off run. It needs bit 36 of the time base set,
-       which takes 2^36 ns (69 s) of simulated time. The state bench moves
-       the time base to 2^36 and fails on it (section State bench).
+     - left in the sign-off run. The term changes the compare only while
+       the time base has bit 36 set and bit 37 clear and the release time
+       has bit 36 clear and bit 37 set. The time base leaves reset at zero
+       and cannot be written, so no choice of release times reaches it
+       before 2^36 ns (69 s) of simulated time. The state bench moves the
+       time base to 2^36 and fails on it.
 
 Both new segments pass on the RTL. Each was first run on the mutant build
 that the first sign-off run left behind, with and without its mutant, before
@@ -548,18 +551,19 @@ were proved equivalent. The survivors of the top's first run:
        in ``u_slice0``
      - equivalent, as at 4 streams, but not proved within the tool's time.
        ``held`` only stops the wait count of an empty entry, and the count
-       is loaded again when the entry is written.
+       is loaded again when the entry is written. We proved it on the read
+       path alone (see below).
    * - 19
      - ``tre_clock_gate.sv:10``, the test pin of the read gate of
        ``u_slice2.g_stream[6].u_fifo.u_sram_high`` inverted, which opens the
        gate in every cycle
-     - left in the sign-off run, as mutant 10 of the slice. The state bench
-       fails on a copy of the RTL with every read gate's test pin inverted
-       (``read clock rose without a read``).
+     - left in the sign-off run, and equivalent at every port, as mutant 10
+       of the slice. The state bench fails on it.
    * - 21
      - ``tre_mgmt.sv:52``, ``reg_addr[0]`` stuck at 1 in ``reg_addr[3:0] >=
        2``
-     - equivalent. It only turns 0 into 1, and both are below 2.
+     - equivalent. A 4-bit value is at least 2 exactly when one of its bits
+       3 to 1 is set, so bit 0 never enters the compare.
    * - 98
      - ``slice_release.sv:137``, the constant of ``shadow_q == 3'd1`` in
        ``u_slice1`` turned to 0
@@ -573,6 +577,81 @@ were proved equivalent. The survivors of the top's first run:
        to the merge loop of the port slice document, and a copy of the RTL
        with this fault in every slice failed it (``port 0 launches at
        cycles 5511 and 5517, more than the merge loop of 5 apart``).
+
+None of the five survivors of the latest runs (10 and 106 of the slice, 2, 19
+and 21 of the top) can be caught by the sign-off bench. Mutants 2 and 21
+are equivalent, mutants 10 and 19 change only how often a macro's
+read clock runs, and mutant 106 needs a time base that a short run never
+reaches. The clock check would see 10 and 19 in the sign-off bench as well,
+since a checker bound to the kit macro (``fakeregfile_128x64``) keeps its
+pins in the mutant check's flattened netlist. It passed all twelve runs on
+the RTL, and on the top's mutated netlist ``test=registers`` failed with
+mutant 19 and passed with none selected. Sign-off's design check rejects
+the bind, however::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/cardoon_tre_tb.sv:43 bind fakeregfile_128x64
+
+The check therefore stays in the state bench, whose bind was moved from
+``tre_sram_128x64`` to the macro for the same reason. The sign-off bench did
+not change, so its run time did not either: 80 s and 91 s in two ``bench``
+checks of the top with its build at ``-j 4`` on a shared machine, of which
+the twelve runs take 21.7 s.
+
+The copies with a fault were made by hand in ``build/``, each with the one
+gate or term of its mutant changed and nothing else, and never committed.
+``tb/state_bench.py --rtl COPY`` ran the state bench on each. To run the
+mutants themselves, we also compiled the state bench against the slice's
+mutated netlist from sign-off's mutant check (``mutated.v``, with the top's
+RTL around it) and chose each mutant with ``+signoff_mutant=N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 30 25
+
+   * - mutant
+     - run
+     - with the fault
+     - without
+   * - 10
+     - state bench, RTL copy with ENA of the read gate of every slice's
+       ``g_stream[4].u_fifo.u_sram_low`` tied high
+     - fail, ``read clock rose without a read`` in
+       ``u_slice0.g_stream[4].u_fifo.u_sram_low.u_macro`` and its three
+       copies at the first edge
+     - pass on the committed RTL (78 s build, 1.9 s run)
+   * - 10
+     - state bench on the slice's mutated netlist, ``+signoff_mutant=10``
+     - fail, the same four macros
+     - pass with no mutant selected
+   * - 19
+     - state bench, RTL copy with SE of that one read gate in ``u_slice2``
+       inverted
+     - fail, ``read clock rose without a read`` in
+       ``u_slice2.g_stream[6].u_fifo.u_sram_high.u_macro`` at the first
+       edge
+     - pass on the committed RTL
+   * - 106
+     - state bench, RTL copy with that term of ``u_release.u_due`` alone
+       changed
+     - fail, ``mac1 tag 666 early: release 137438953529, time
+       68719477024`` at cycle 20,560
+     - pass on the committed RTL
+   * - 106
+     - state bench on the slice's mutated netlist, ``+signoff_mutant=106``
+     - fail, the same frames early at cycle 20,560
+     - pass with no mutant selected
+
+For mutant 2 we built a miter of ``slice_read_path`` and a copy with the set
+condition of ``held`` stuck at 1 for every entry, with the clock gates
+written as enables on ``clk`` in both. ``held`` and ``waited`` reach only
+``sts_late``, so that is the output compared, in every cycle after a reset.
+SymbiYosys with ``abc pdr`` proved it in 22 s, assuming that no beat
+arrives while the buffer holds 6 and none leaves. The sequencer's credit
+keeps to that, and an assertion of it in a copy of the RTL held in all
+twelve runs, while one that the buffer never fills failed in
+``test=stalls``. Without the assumption the proof fails at frame 20, so
+only a beat written into a full buffer can tell the two apart. With
+``held`` never set it fails at frame 8.
 
 At 4 streams the top caught 27 of 30 and 19 of 20 with 99.8% of lines (854
 of 856) and 99.6% of branches (280 of 281), and the slice 28 of 30 and 18 of
@@ -761,11 +840,13 @@ at bit ``j + 1`` keeps it from going out early. It is never due in the run
 and the next disable flushes it.
 
 The state bench also checks the clock gates of the SRAM macros, which no
-port shows. It binds a small checker into every ``tre_sram_128x64`` (68 at
+port shows. It binds a small checker into every ``fakeregfile_128x64`` (68 at
 the top), which fails the run when the gated read or write clock rises while
 the macro's read or write enable is low. The enable is sampled at that
-edge, as the macro samples it. At the end the bench prints how many edges it
-saw, and it fails if it saw no read edge or no write edge. The wrap run
+edge, as the macro samples it. The checker sits on the kit macro's pins
+rather than on the wrapper, so it also works on a flattened netlist. At the
+end the bench prints how many edges it saw, and it fails if it saw no read
+edge or no write edge. The wrap run
 gives::
 
     state: 4738 read and 5778 write edges of the macro clocks, 0 without their enable
@@ -1204,7 +1285,8 @@ Not covered
   only, not on netlists.
 * The clock gating of the SRAM macros is checked only by the state bench,
   and only in its wrap run, so a mutant that keeps a macro's clock running
-  survives sign-off's mutant run. The check looks for clock edges without
+  survives sign-off's mutant run, because the sign-off bench may not bind a
+  checker to the macros. The check looks for clock edges without
   their enable, not for missing edges, which the data checks find instead.
 * A record in flight when its port is disabled is either flushed or
   counted, and the interface leaves which one free, so for such records the

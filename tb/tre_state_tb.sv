@@ -10,6 +10,8 @@ endpackage
 
 // Every macro clock may rise only in a cycle that reads or writes that
 // macro. The enable is sampled at the gated edge, as the macro samples it.
+// The checker is bound to the kit macro rather than to its wrapper, because
+// the macro keeps its name and pins in a flattened netlist.
 module tre_macro_clock_check (
   input logic read_clk,
   input logic write_clk,
@@ -35,11 +37,11 @@ module tre_macro_clock_check (
 
 endmodule
 
-bind tre_sram_128x64 tre_macro_clock_check u_clock_check (
-  .read_clk(read_clk),
-  .write_clk(write_clk),
-  .read_enable(read_enable),
-  .write_enable(write_enable)
+bind fakeregfile_128x64 tre_macro_clock_check u_clock_check (
+  .read_clk(rclk),
+  .write_clk(wclk),
+  .read_enable(ren_in),
+  .write_enable(wen_in)
 );
 
 module tre_state_tb;
