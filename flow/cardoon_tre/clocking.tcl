@@ -281,3 +281,94 @@ proc rebalance_port_registers {tolerance_ps reach_um} {
   }
   return $moved
 }
+
+# A clock gate whose port registers are clocked on average more than
+# tolerance_ps from their clock's mean at SS takes its clock from the net of
+# the same source within reach_um whose loads see the arrival that brings
+# them nearest the mean. A gate's registers cannot move to another leaf, and
+# the tree stage's splits put the storage input's skid gate six repeaters
+# down a trunk, its 513 registers 112 ps late (run 40).
+proc rebalance_clock_gates {tolerance_ps reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set means {}
+  foreach clock [all_clocks] {
+    dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] slow]
+  }
+
+  # Port registers by the gate that clocks them
+  set gates {}
+  foreach clock_pin [port_registers] {
+    set name [[$clock_pin getInst] getName]
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+    if {[dict size $times] != 1} continue
+    set clock [lindex [dict keys $times] 0]
+    if {![dict exists $times $clock slow]} continue
+    set gate [$block findInst [clock_source [$clock_pin getNet]]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    dict lappend gates [$gate getName] [expr {[sta::time_sta_ui [dict get $times $clock slow]] - [dict get $means $clock]}]
+  }
+
+  # Buffered tree nets and the arrival at their loads
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *_clock_* [$net getName]]} continue
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq ""} continue
+    set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict size $times] != 1} continue
+    set clock [lindex [dict keys $times] 0]
+    if {![dict exists $times $clock slow]} continue
+    lappend nets $net [sta::time_sta_ui [dict get $times $clock slow]]
+  }
+
+  set moved 0
+  dict for {name offsets} $gates {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {abs($offset) <= $tolerance_ps} continue
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set current [$clock_pin getNet]
+    set source [clock_source $current]
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+    set arrival [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
+    lassign [$clock_pin getAvgXY] found x y
+    set best ""
+    set best_offset $offset
+    foreach {net net_arrival} $nets {
+      if {$net eq $current || [clock_source $net] ne $source} continue
+      set near 0
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        if {abs($px - $x) + abs($py - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+      set candidate [expr {$offset + $net_arrival - $arrival}]
+      if {abs($candidate) < abs($best_offset)} {
+        set best $net
+        set best_offset $candidate
+      }
+    }
+    if {$best ne "" && abs($best_offset) <= $tolerance_ps && abs($offset) - abs($best_offset) >= $tolerance_ps / 2.0} {
+      puts [format "clock gate %s: %d port registers %+.1f ps from the mean, moved to %s at %+.1f ps" \
+        $name [llength $offsets] $offset [$best getName] $best_offset]
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+    } else {
+      puts [format "clock gate %s: %d port registers %+.1f ps from the mean, no net within reach is within the tolerance" \
+        $name [llength $offsets] $offset]
+    }
+  }
+  return $moved
+}

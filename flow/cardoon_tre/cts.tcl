@@ -153,6 +153,8 @@ puts "tree: $slow_count slow clock nets split, $clock_buffers group buffers and 
 
 # Port registers near the mean, each moved at most once
 estimate_parasitics -placement
+set gate_moves [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um]
+estimate_parasitics -placement
 set port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um]
 
 global_connect
@@ -162,6 +164,7 @@ estimate_parasitics -placement
 report_slice_clocks $slice_pins $insertion $results/4_1_tree_clocks.txt
 set report [open $results/4_1_tree_clocks.txt a]
 puts $report "slow clock nets split: $slow_count, group buffers $clock_buffers, repeaters $::split_repeaters"
+puts $report "clock gates of port registers moved to a net nearer the mean: $gate_moves"
 puts $report "port registers moved to a leaf nearer the mean: $port_moves"
 puts $report "clock nets over $clock_slew_target_ps ps at SS after legal placement: [llength [slow_clock_nets $clock_slew_target_ps 0]]"
 close $report
