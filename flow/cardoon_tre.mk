@@ -67,7 +67,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_scan.odb flow/cardoon_tre/detail_place.tc
 # Clock tree and repair. The slices' insertion delay (the mean clock
 # arrival at their registers) comes from the file beside their slow
 # timing view; with SLICE_LIB_SLOW and SLICE_LIB_FAST empty, from the setting.
-$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cardoon_tre/cts.tcl flow/cardoon_tre/clocking.tcl $(TOP_LATE) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(TOP_DIR)/4_1_tree.odb: $(TOP_DIR)/3_place.odb flow/cardoon_tre/cts.tcl flow/cardoon_tre/clocking.tcl flow/port_clocks.tcl $(TOP_LATE) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,4_1_tree,openroad -exit -no_init flow/cardoon_tre/cts.tcl)
 
 $(TOP_DIR)/4_1_scan.odb: $(TOP_DIR)/4_1_tree.odb flow/cardoon_tre/scan.py
@@ -87,7 +87,7 @@ $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
 
 # ECO in two passes: structure (clock nets, port buffers, slew), then
 # timing (slice clock balance, setup and hold) on the first pass's extraction
-TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/split_nets.tcl flow/eco_place.tcl flow/cardoon_tre/strap_ends.tcl
+TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/port_clocks.tcl flow/split_nets.tcl flow/eco_place.tcl flow/cardoon_tre/strap_ends.tcl
 
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/5_2_route.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,6_1_eco,ECO_PASS=structure openroad -exit -no_init flow/cardoon_tre/eco.tcl)

@@ -43,7 +43,18 @@ lassign [misses] setup hold electrical
 puts [format "before: setup %.1f hold %.1f, %d slew or capacitance violations" \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $electrical]
 
-if {$setup < 0 || $hold < 0 || $electrical} {
+# Port registers far from their clock's mean take a leaf nearer it. Run 39's
+# third round left one at -51.2 ps at SS, the slice's only clock miss at
+# sign-off.
+set ::moved_clock_nets {}
+set port_moves 0
+if {$round in $eco_port_register_rounds} {
+  source flow/port_clocks.tcl
+  set port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um ss]
+  puts "port registers moved to a leaf nearer the mean: $port_moves"
+}
+
+if {$setup < 0 || $hold < 0 || $electrical || $port_moves} {
   # Cells as they stand, to find what the repair moved or changed
   set before [cell_states $block]
 
@@ -96,6 +107,9 @@ if {$setup < 0 || $hold < 0 || $electrical} {
       $route_iterations $eco_congestion_iterations $results/${output}_congestion.rpt
   } else {
     set touched [add_cell_nets {} [changed_cells $block $before]]
+    foreach net $::moved_clock_nets {
+      dict set touched [$net getName] $net
+    }
     destroy_wires $touched
     puts "ECO: [dict size $touched] nets to route again"
 

@@ -91,7 +91,7 @@ $(PORT_SLICE)/5_2_route_report.txt: $(PORT_SLICE)/5_2_route.odb flow/report.tcl
 
 # ECO in three rounds, each on its input's own extraction: the first may
 # route the whole slice again, the others route only what they touch
-PORT_SLICE_ECO_SCRIPTS := flow/eco.tcl flow/split_nets.tcl flow/eco_place.tcl
+PORT_SLICE_ECO_SCRIPTS := flow/eco.tcl flow/split_nets.tcl flow/eco_place.tcl flow/port_clocks.tcl
 
 $(PORT_SLICE)/6_1_eco.odb: $(PORT_SLICE)/5_2_route_report.txt $(PORT_SLICE_ECO_SCRIPTS)
 	$(call port_slice_stage,6_1_eco,ECO_ROUND=1 openroad -exit flow/eco.tcl)

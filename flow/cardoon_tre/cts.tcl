@@ -153,9 +153,9 @@ puts "tree: $slow_count slow clock nets split, $clock_buffers group buffers and 
 
 # Port registers near the mean, each moved at most once
 estimate_parasitics -placement
-set gate_moves [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um]
+set gate_moves [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow]
 estimate_parasitics -placement
-set port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um]
+set port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow]
 
 global_connect
 set_placement_padding -global -left $place_pad -right $place_pad

@@ -119,6 +119,12 @@ set hold_margin 10
 # and crowded the east macro pair's channel (run 33)
 set eco_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set slew_margin 20
+# In the last ECO round a port register more than port_register_tolerance_ps
+# from the clock's mean at SS moves to a leaf of the same gate within
+# port_register_reach_um that is nearer the mean. Sign-off allows 42.65 ps.
+set eco_port_register_rounds {3}
+set port_register_tolerance_ps 35
+set port_register_reach_um 40
 # Long nets over the slew limit after routing are split into groups of loads
 # no wider than split_span (um), or of at most split_fanout loads where all
 # lie within that span, each behind a split_buffer. After the first such ECO
