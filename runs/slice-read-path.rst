@@ -468,6 +468,66 @@ final slice gave 319 to 501. Its first ECO round (8 threads) put in 1,031
 hold cells (run 36: 1,432) and routed the whole slice again to no
 violation; the flow's report on that round read setup -101.0 ps at SS (TNS
 -586.6, 18 endpoints) and hold +22.9, +12.8 and -1.0 ps at SS, TT and FF
-(run 36's first round: -278.2 ps, and hold -16.1 ps at FF). Rounds 2 and 3
-and the sign-off run have not been made, so whether its port skew passes
-has not been seen.
+(run 36's first round: -278.2 ps, and hold -16.1 ps at FF).
+
+The worst setup path after round 1 ran from ``g_stream[0].u_fifo.write_data[116]``
+to the chunk registers of streams 3 and 6, through two HB4xp67 delay cells
+on the shared trunk (138 and 157 ps) and a BUFx2 driving 46.3 fF at 306.8 ps
+of slew. Round 2 (8 threads, 2,865 s) mended the slew (38 buffers, 56 split
+buffers), brought setup to +2.5 ps on its estimate by resizing 13 cells, and
+put in 83 hold cells. Its incremental route ended at 29 violations, and its
+report read setup -49.7 ps at SS: a new HB4xp67 on the same trunk. Round 3
+(1,393 s) resized 3 cells, added 3 hold cells and routed to no violation.
+
+.. list-table:: Run 39's ECO rounds, flow report on each round's extraction
+   :header-rows: 1
+
+   * - round
+     - hold cells
+     - setup at SS (ps)
+     - hold at SS, TT, FF (ps)
+     - router violations
+   * - 1
+     - 1,031
+     - -101.0
+     - +22.9, +12.8, -1.0
+     - 0
+   * - 2
+     - 83
+     - -49.7
+     - +23.5, +16.5, +9.3
+     - 29
+   * - 3 (final)
+     - 3
+     - +0.3
+     - +23.5, +16.5, +10.1
+     - 0
+
+Sign-off of run 39's slice
+--------------------------
+
+``signoff run signoff/port_slice.toml -j 6 --record`` (signoff 1.6d, flow at
+cc7b90f, which is run 39's flow for the slice) gave SIGNOFF OPEN: 27 checks
+passed and clocks is open on its pending row. Setup +0.3 ps and hold +9.7 ps
+over SS, TT and FF (37,222 endpoints), power 38.7 mW, drc, lvs, routing,
+electrical, equiv, gatesim and mutants pass. The clocks check now fails on
+one register, where run 36 had 128::
+
+    fail port_skew/func/SS/clk: 0.051154 ns (at most 0.04265), u_rescale.m1_row[0][36]$_DFF_P_/CLK at 0.3097, mean 0.3608; 1 of 425 port registers over
+
+The clock slew item passes. The north MAC output registers are within the
+limit, and the only miss is a register that is early, not late.
+
+Port register balance in the last ECO round (run 42)
+----------------------------------------------------
+
+The top's tree stage already moves a port register that is far from the
+mean to a nearby leaf of the same clock source. That step now lives in
+``flow/port_clocks.tcl`` for both levels, and the slice's third ECO round
+runs it before its repair, with a tolerance of 35 ps and a reach of 40 um
+(``eco_port_register_rounds``), routing the two clock nets again with the
+nets it touches. Run 42 is run 39's first two rounds with round 3 made
+again by the committed flow. It moved ``u_rescale.m1_row[0][36]`` from
+-51.1 to -16.5 ps from the mean on the round's estimate. The 72 start and
+speed registers of ``u_rescale`` sit at -40.3 to -41.5 ps, just inside the
+limit, and no leaf within reach is nearer the mean, so they stay.
