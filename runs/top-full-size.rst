@@ -205,3 +205,88 @@ reported as follows; drc, levels and mutants were still running.
 - routing: 32 of 36 rule items failed, on the router's markers in the
   spine band; lvs: 11 shorts there, and the wells item counts 4,320 n-wells
   inside the slices as untapped (the tool row of run 27, tried again).
+
+The spine band and the channel region (runs 40 and 41)
+-------------------------------------------------------
+
+The band where run 38's route overflowed lies just north of the channel
+region (y = 144.5 to 192.5 um at 48 um tall). Counted in 5 um bins across
+the spine, run 30's placement had next to no cells from y = 150 to 180 um
+(13, 0, 0, 0, 2 and 10), and its 1,054 region members (384 um2) stood at the
+region's two edges, 737 of them between y = 180 and 192.5 um. The placers
+keep every other cell out of a region, so the spine's logic was packed
+against the north edge: 1,676 cells and 58% of the bin at y = 195 um in run
+38's final database, most of them the timing pass's hold buffers. A fresh
+global route of run 38's final database found the same band without the
+route's kept clock wires (569 gcells over after two rounds, none after 44),
+and with them 1,243 after two rounds and no result after 41, when its
+time-out stopped it.
+
+The region is now 16 um tall (``region_channel_half`` 8), so its members
+fill it to about 40%. Run 40 placed the top again from run 30's floorplan
+(4 threads). Its cells spread through the old region's middle (30 to 54% of
+each bin from y = 145 to 175 um), the placement's setup estimate went from
++49.0 to +103.1 ps, and a global route of the placed database used 9% less
+capacity (both routes had no overflow).
+
+Its tree stage (on run 36's slice views) then left the storage input's
+registers late. The skid and main-beat clock gates sat behind the tree
+stage's splits, six repeaters down one trunk, so their 517 registers each
+were clocked +109.4 and +63.1 ps from the mean at SS. A register under a
+gate cannot move to another leaf, so the tree stage now moves the gate
+instead: it takes its clock from the tree net within reach whose loads see
+the arrival that brings its port registers nearest the mean
+(``rebalance_clock_gates`` in ``flow/port_clocks.tcl``). Before that step,
+the hold repair put 8,539 buffers on the 512 storage inputs and elsewhere,
+and legal placement failed on 241 of them at the south pins.
+
+.. list-table:: Tree stage and global route, flow reports
+   :header-rows: 1
+
+   * - figure
+     - run 30
+     - run 40, gates as built
+     - run 40, gates moved
+     - run 41
+   * - skid gate's registers from the mean at SS (ps)
+     - +62 at FF
+     - +109.4
+     - -3.3
+     - moved likewise
+   * - hold buffers of the tree stage's repair
+     - 6,256
+     - 8,539
+     - 5,529
+     - 5,654
+   * - legal placement
+     - passed
+     - 241 cells failed
+     - passed
+     - passed
+   * - gcells over capacity at global route
+     - 176
+     - not routed
+     - 0
+     - 0
+   * - setup at SS, global route (ps)
+     - -31.8
+     - not routed
+     - -26.8
+     - -44.6
+   * - hold at FF, global route (ps)
+     - -8.2
+     - not routed
+     - -2.8
+     - -19.4
+
+Run 41 repeats run 40 with the flow at 4171faf on 8 threads, from global
+placement, with run 39's slice views (mean register arrival 327.8 ps at
+SS). The placement came out as run 40's: the same 31 slow clock nets split,
+2 gates and 12 port registers moved. Its worst setup path at global route
+runs from ``s_axis_tdata[292]`` to ``u_ingress.beat_data[292]`` through
+seven hold buffers (-44.6 ps). On the route's estimate that register is
+clocked at 617.6 ps at SS and the budgets' reference register at 680.7 ps,
+where the tree stage had put its gate at +0.8 ps from a mean of 632.4 ps on
+the placement estimate. The tree's routed wires moved the mean and not the
+gate's net, and no later stage balances port registers at the top.
+

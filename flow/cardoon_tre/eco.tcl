@@ -107,8 +107,20 @@ puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 # never faster.
 set slow_clocks [slow_clock_nets $clock_slew_limit_ps $clock_split_min_um]
 
+# Port registers and their clock gates against the routed tree's mean, in
+# the structure pass. The tree stage balanced them on placement estimates,
+# and the routed wires moved the mean: run 41's main-beat registers came out
+# 63 ps early at SS on its global route.
+set ::moved_clock_nets {}
+set port_moves 0
+if {$pass eq "structure" && $eco_repair} {
+  set port_moves [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow]
+  incr port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow]
+  puts "ECO: $port_moves clock gates and port registers moved to a net nearer the mean"
+}
+
 if {$pass eq "structure"} {
-  set needed [expr {[llength $bare_inputs] || [llength $slow_clocks] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+  set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 } else {
   set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [violations]}]
 }
@@ -259,12 +271,15 @@ if {$eco_repair && $needed} {
   # Wires of every net on a new, moved or resized cell are routed again,
   # or, with eco_full_route, every wire
   set changed_insts [changed_cells $block $before]
+  set touched [add_cell_nets {} $changed_insts]
+  foreach net $::moved_clock_nets {
+    dict set touched [$net getName] $net
+  }
   if {$eco_full_route} {
     puts "ECO: [llength $changed_insts] new or changed cells"
-    reroute_all [add_cell_nets {} $changed_insts] $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
+    reroute_all $touched $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
       $results/${output}_congestion.rpt
   } else {
-    set touched [add_cell_nets {} $changed_insts]
     # A new cell can take the access point of a pin beside it whose net was
     # not touched, and the router then stops (DRT-1231: a pin without access
     # point). The nets of the cells beside each new or changed cell, within
