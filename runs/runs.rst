@@ -461,6 +461,66 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router violations
      - 18,682.9
      - not counted
+   * - 39
+     - slice-read-path
+     - ECO round 1, the whole slice routed again
+     - -101.0
+     - -586.6
+     - -1.0
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - 41,235
+   * - 39
+     - slice-read-path
+     - ECO round 2
+     - -49.7
+     - -96.7
+     - +9.3
+     - none reported
+     - 29 router violations
+     - 18,682.9
+     - not counted
+   * - 39
+     - slice-read-path
+     - ECO round 3, final database; sign-off SIGNOFF OPEN, clocks open
+     - +0.3
+     - 0
+     - +10.1
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - not counted
+   * - 40
+     - top-full-size
+     - channel region 16 um tall, placement to global route on run 36's slice views
+     - -26.8
+     - -137.7
+     - -2.8
+     - 0
+     - not routed
+     - 106,846 (die)
+     - not counted
+   * - 41
+     - top-full-size
+     - the same on 8 threads with run 39's slice views, global-route stage
+     - -44.6
+     - -498.6
+     - -19.4
+     - 0
+     - detailed route running at this writing
+     - 106,846 (die)
+     - not counted
+   * - 42
+     - slice-read-path
+     - run 39's ECO round 3 again with the port register balance, final database
+     - +0.3
+     - 0
+     - +10.1
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - 41,417
 
 Run 2 had provisional port delays (400 ps on the spine, 360 ps at the MAC
 edge) and a 122.3 um core. Run 3 had the pins in zones and a first split of
@@ -545,3 +605,10 @@ pass's own estimate after its repairs, before its route (hold the worst over SS 
 its overflow the route's global stage's. Run 39's first row is the flow's
 summary at the end of its global-route stage (hold at SS; -83.1 ps at FF),
 its second the flow's report on its route's extraction (hold at SS).
+Run 39's ECO rows are the flow's report on each round's database and
+extraction (hold the worst over SS, TT and FF), and its cells in round 1
+the report's count with taps and fill aside. Runs 40 and 41 give the top's
+global-route stage summary (hold at FF). Run 42's row is the flow's report
+on its final database; its sign-off figures are in the Read path record and
+``runs/signoff.csv``.
+

@@ -17,7 +17,7 @@ cardoon_tre,wire_length_um,518733
 port_slice,bench_mac_bits_per_cycle,127.83
 port_slice,bench_release_interval_cycles,5
 port_slice,bench_streamed_bits_per_cycle,126
-port_slice,cell_area_um2,6244.8
+port_slice,cell_area_um2,6244.91
 port_slice,core_area_um2,18682.9
 port_slice,die_area_um2,19282
 port_slice,excepted_endpoints,0
@@ -28,4 +28,4 @@ port_slice,power_mw,38.713
 port_slice,setup_slack_ns,0.000305
 port_slice,synth_cells,33081
 port_slice,timed_endpoints,37222
-port_slice,wire_length_um,325784
+port_slice,wire_length_um,325795

@@ -531,3 +531,65 @@ again by the committed flow. It moved ``u_rescale.m1_row[0][36]`` from
 -51.1 to -16.5 ps from the mean on the round's estimate. The 72 start and
 speed registers of ``u_rescale`` sit at -40.3 to -41.5 ps, just inside the
 limit, and no leaf within reach is nearer the mean, so they stay.
+
+Round 3 of run 42 (8 threads, 1,527 s) also resized 3 cells and added 3
+hold cells, and routed to no violation. The flow's report on its final
+database reads setup +0.3 ps at SS and hold +23.5, +16.5 and +10.1 ps at SS,
+TT and FF, with 41,417 cells.
+
+Sign-off of run 42's slice
+--------------------------
+
+The first sign-off run on run 42 (signoff 1.6d, flow at 4171faf) passed
+every item of the clocks check and failed only on the pending row, which
+asked to be removed. With the row removed, ``signoff run
+signoff/port_slice.toml -j 6 --record`` gave::
+
+    SIGNOFF PASS port_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Slice sign-off at full size
+   :header-rows: 1
+
+   * - figure
+     - run 36
+     - run 39
+     - run 42
+   * - verdict
+     - FAIL (clocks)
+     - OPEN (clocks)
+     - PASS
+   * - port skew at SS (ps, at most 42.65)
+     - 134
+     - 51.2
+     - 41.7
+   * - port registers over
+     - 128 of 421
+     - 1 of 425
+     - 0 of 425
+   * - worst clock slew at TT (ps, at most 60)
+     - 129.1
+     - passed, figure not read
+     - 46.3
+   * - setup, hold over SS, TT, FF (ps)
+     - +6.8, +8.2
+     - +0.3, +9.7
+     - +0.3, +9.7
+   * - static IR drop (at most 1%)
+     - 0.77%
+     - passed, figure not read
+     - 0.99% (VDD)
+   * - power at TT (mW)
+     - 38.7
+     - 38.7
+     - 38.7
+
+Two margins are thin. The port skew passes by 0.95 ps, set by the 72
+start and speed registers of ``u_rescale`` (``start_q[5]`` at 319.1 ps
+against a mean of 360.9 ps at SS), which the ECO left where they were since
+no leaf within reach is nearer the mean. The IR drop passes by 0.01% of the
+supply, at the clock root buffer ``clkbuf_0_clk`` at (63.4, 83.4) um,
+where run 36's tree, built without the clock placement steps, read 0.77%.
+Both are limits of the specification that the slice meets, with no room
+for a later change to the tree. The two mutants that survive are the ones
+of run 36 (the Verification document gives why the bench cannot catch
+them and what does).

@@ -17,19 +17,17 @@ obstruction (red) around the 60.48 um spine, whose cells fill it. The
 lighter band across the spine between the rows is the region of the
 far-row link slices and the time base.
 
-**The design is not signed off, and release 1.0 has not been made.** The
-engine was taken back to full size (8 streams, 68 macros) in this round; the
-earlier sign-off figures are of a 4-stream trial and are kept below as such.
-At 8 streams the slice has been routed (run 29) and the top routed with no
-router marker on the slice's tree-stage views (run 30), and again after its
-ECO structure pass (run 32). The slice's ECO does not yet give a clean
-database: its hold repair adds 3,000 buffers where the read path's clock
-arrives late, and the route around them either converged slowly (run 29's
-ECO) or detoured nets round the overflow (run 33); run 34 repeats it with
-more congestion rounds. Neither level has had a sign-off run at 8 streams
-yet. The items that
-failed at 4 streams stand in `signoff/pending`, each with its cause and what
-has been done about it.
+**The slice is signed off at full size; the top is not, and release 1.0
+has not been made.** The slice `port_slice` at 8 streams and 17 macros gives
+SIGNOFF PASS with every check of both modes (run 42, `signoff run
+signoff/port_slice.toml --record`). The top `cardoon_tre` last had a
+sign-off run on run 38, which failed slack, slew, port skew, routing and
+shorts in one congested band of the spine. The cause (the channel region
+keeping the spine's logic out of its middle) and the storage input's late
+clock gates are mended at placement and the tree stage, and run 41 is
+being routed on the final slice's views; its ECO and sign-off have not been
+made. What is open stands in `signoff/pending`, each item with its cause
+and what has been done about it.
 
 RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
 (the run record on sizing STREAMS gives the reason). No later commit
@@ -62,25 +60,32 @@ typical-only view and are estimates.
 | mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
 | coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | same run at the top |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py`, CI at 6fd67ce |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, clocks failed (port skew 134 ps at the north MAC output registers, at most 42.65; one clock pin at 129.1 ps of slew, at most 60) | `signoff run signoff/port_slice.toml --record` on run 36, flow at 1a02513 |
-| main clock, slice, routed | 853 ps | setup +6.8 ps, hold +8.2 ps over SS, TT and FF, 37,222 endpoints; no slew or capacitance miss | same sign-off run |
-| static IR drop, slice | at most 1% | 0.77% (5.38 mV, VSS) | same sign-off run |
-| power, slice | none set | 38.7 mW at TT on the workload test, 32.0 of it the SRAMs' stated power | same sign-off run |
-| ECO hold repair, slice | as few as the route allows | 1,432, 88 and 15 buffers and delay cells in three rounds (3,000 buffers alone in run 33) | run 36 |
-| top sign-off | SIGNOFF PASS | not yet: run 38 failed slack (setup -133.4 ps, hold -63.7 ps at FF), electrical (185 slew misses at SS), clocks (port skew 146.4 ps), routing and lvs shorts on 1,191 router markers; parasitics, power and IR pass (IR 1.04%) | `signoff run signoff/cardoon_tre.toml` on run 38, flow at 1a02513 (drc and mutants not finished at this writing) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, both modes | `signoff run signoff/port_slice.toml --record` on run 42, flow at 4171faf |
+| main clock, slice, routed | 853 ps | setup +0.3 ps, hold +9.7 ps over SS, TT and FF, 37,222 endpoints; no slew or capacitance miss | same sign-off run |
+| port skew, slice | at most 42.65 ps | 41.7 ps at SS, 0 of 425 port registers over; clock slew 46.3 ps at TT (at most 60) | same sign-off run |
+| static IR drop, slice | at most 1% | 0.99% (6.93 mV, VDD, at the clock root buffer) | same sign-off run |
+| power, slice | none set | 38.7 mW at TT on the workload test | same sign-off run |
+| ECO hold repair, slice | as few as the route allows | 1,031, 83 and 3 buffers and delay cells in three rounds (run 36: 1,432, 88 and 15; run 33: 3,000 buffers alone) | runs 39 and 42 |
+| top sign-off | SIGNOFF PASS | not yet: run 38 failed slack (setup -133.4 ps, hold -63.7 ps at FF), electrical (185 slew misses at SS), clocks (port skew 146.4 ps), routing and lvs shorts on 1,191 router markers; parasitics, power and IR pass (IR 1.04%), mutants pass | `signoff run signoff/cardoon_tre.toml` on run 38, flow at 1a02513 (drc and levels had not reported when the session that ran it ended) |
+| global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -44.6 ps at SS and hold -19.4 ps at FF on the estimate | run 41, flow at 4171faf |
 | skew at the top's port registers | at most 42.65 ps | +32.4 ps at SS on the routed top's extraction, read with OpenSTA (none over) | run 30 before its ECO; sign-off not run |
 | static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
 | main clock, top, routed | 853 ps | setup -64.9 ps at SS, hold -13.4 ps at FF, 44 slew violations, before the ECO | run 30 on the slice's tree-stage views, flow extraction |
 | detailed route, top | no marker | 0 router markers after 7 iterations; after the ECO structure pass, 0 after 5 iterations of a route of the whole top | runs 30 and 32 (flow at c89ddaa) |
 | clock slew, top | at most 60 ps at TT | 7 clock nets over 60 ps at SS before the ECO (worst 99.2 ps) | run 30; the ECO splits what is over |
 
-At 8 streams the slice has had one full sign-off run (run 36, above). The
-last full sign-off figures of the top are of the 4-stream trial, whose
-slice (run 6, flow at 187997b) gave SIGNOFF PASS. The top's run 27 gave
-SIGNOFF FAIL with 21 checks passed:
-setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6 ps, 44 router
-markers on one net, 8 DRC markers, and power and IR not computed. Their
-figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
+At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
+and 42, the Read path record), the last of them SIGNOFF PASS; the top has
+had one, not recorded (run 38, the Top full-size record). The top's last
+complete sign-off is of the 4-stream trial (run 27, SIGNOFF FAIL with 21
+checks passed: setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6
+ps, 44 router markers on one net, 8 DRC markers). The recorded figures are
+in `runs/signoff.csv`, and `runs/runs.rst` has every run.
+
+A clean `make` at 8 threads runs the committed flow, but run 42's slice was
+built in stages on 8 threads (synthesis to placement, run 29), 4 (tree
+stage), 6 (detailed route) and 8 (the ECO), so its database is not
+guaranteed to be the one that a clean build gives.
 
 ## Closed in this round
 
@@ -112,36 +117,37 @@ figures are in `runs/signoff.csv`, and `runs/runs.rst` has every run.
 - The slice's and the top's abstract writers share `flow/abstract.tcl`,
   and both levels' scan scripts share the clock ancestry walk.
 - The slice's ECO may use the kit's delay cells for hold and runs in three
-  rounds, each on its input's own extraction: on run 29's route it took
-  1,432, 88 and 15 hold cells, and the final slice meets setup (+6.8 ps)
-  and hold (+8.2 ps) at sign-off with no slew or capacitance miss; every
-  sign-off check but clocks passes at full size (run 36).
+  rounds, each on its input's own extraction (run 36).
+- The slice at full size gives SIGNOFF PASS (run 42). The tree stage moves
+  misplaced clock buffers to their loads and places every clock buffer
+  before the logic, which took the MAC output registers' port skew from
+  134 to within the limit (run 39), and the last ECO round moves a port
+  register far from the clock's mean to a nearer leaf (run 42).
+- The top's channel region is 16 um tall instead of 48, so the spine's
+  logic no longer piles up at its north edge, and the tree stage moves a
+  clock gate whose port registers are late as a group; run 41 global-routes
+  with no overflow (Top full-size record). The top's ECO structure pass
+  balances port registers and gates on the routed tree.
+- Each mutant that survives sign-off has been read: two are equivalent
+  (one proved), and the state bench catches the other three, which the
+  sign-off bench cannot (Verification document, section Coverage and
+  mutants).
 
 ## Open
 
-- The slice's clocks check (run 36's sign-off): the north half's MAC output
-  registers are clocked up to 134 ps after the port registers' mean, since
-  the tree builder left their gated tree's second level 45 um west of its
-  loads (Read path record). The tree stage now moves such buffers to their
-  loads and places the clock buffers before the logic: at global route that
-  tree's spread fell from 198.3 to 47.2 ps at SS (run 39), but no slice
-  with those steps has been routed and signed off. One clock pin (stream
-  5's `chunk_data[34]`) has 129.1 ps of slew in run 36.
-- Run 36's slice comes from run 29's route, whose tree stage had neither
-  the tree-order scan restitch (a88e9ca) nor the clock placement steps;
-  run 37 (the restitch alone) was stopped in its first ECO round and run
-  39 after its global-route stage. A clean `make` therefore builds a slice
-  that has not been routed to the end.
-- The top (run 38): the ECO's timing pass on run 36's views routed the
-  whole top to 1,191 router markers, 889 of them in one band of the spine
-  that its global route had over capacity; its sign-off run fails slack,
-  slew, port skew, routing and shorts there (Top full-size record). Flat
-  timing across both levels at 8 streams not run.
-- Sign-off's wells item at the top is a tool row from the 4-stream run, not
-  tried again at 8 streams; `make check-wells` stands in.
-- Mutants that survive the slice's sign-off run (stream 4's read enable
-  stuck at 1 at its SRAM's clock gate; a carry term in the release
-  comparator) have no better test yet.
+- The top is not signed off. Run 41 (new channel region, clock gates
+  balanced, run 39's slice views) was in its detailed route at this
+  writing; its two ECO passes and its sign-off have not been made. Run 38's
+  sign-off failures stand in `signoff/pending` until a new run replaces
+  them. Flat timing across both levels at 8 streams has not been run.
+- The slice's port skew and IR drop pass with thin margins (0.95 ps and
+  0.01% of the supply, run 42), so a later change to its tree needs a new
+  sign-off run.
+- Sign-off's wells item at the top is a tool row, not tried on a top GDS
+  since run 38; `make check-wells` stands in.
+- Three of the mutants that survive sign-off are caught only by the state
+  bench, since the sign-off bench may not reach inside the design; two are
+  equivalent.
 - Release 1.0: the release run (`make signoff` on a clean checkout) has not
   been made.
 
