@@ -290,3 +290,28 @@ where the tree stage had put its gate at +0.8 ps from a mean of 632.4 ps on
 the placement estimate. The tree's routed wires moved the mean and not the
 gate's net, and no later stage balances port registers at the top.
 
+Run 41's detailed route (8 threads) went from 16,630 markers to 2,667,
+2,081, 86, 18, 7 and 0 in seven iterations and 74 minutes (run 30: 18,744
+to 0 in seven, 90 minutes). On its extraction, with run 42's slice views,
+the flow read setup -80.2 ps at SS (TNS -1,353.6 ps), hold +4.8 ps at SS
+and -17.0 ps at FF, and 13 slew violations. The slices' registers sat
++8.1, -16.2, -6.1 and +10.0 ps from the top's mean at SS (run 38: +33.9,
++10.7, +5.1 and +16.7).
+
+The worst setup paths are the storage inputs again, from
+``s_axis_tdata[407]`` through six hold buffers of the tree stage's repair
+to ``u_ingress.beat_data[407]``. That register is clocked at 610.7 ps at SS,
+and the register from which the budgets count, picked nearest the mean at
+both corners, at 679.4 ps. The hold buffers were sized against FF on the
+placement estimate, so the path now has about 300 ps of buffers, where the
+385 ps input budget leaves 468 ps less the setup time for the whole path.
+
+The ECO's structure pass (running at this writing) read the port registers
+on the routed tree and moved one clock gate (``u_ingress.g_port[0].u_fifo.u_out_gate``,
+-49.1 to 0.0 ps) and one register (``cfg_speed[45]``, -61.8 to -7.0 ps); the
+others lie within +30.1 ps of the mean. It split 2 slow clock nets and 7
+nets of slow loads, buffered 6 inputs that reach only slice pins, and
+routes the whole top again (37,965 nets, 2,075 clock nets keep their
+wires). Its route, the timing pass and the top's sign-off have not been
+made.
+
