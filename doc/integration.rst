@@ -463,7 +463,13 @@ frozen set by timing both on the same database only for the slice, in
 port buffers that its netlist does not hold, the fault listed under the
 top's parasitics in ``signoff/pending``, so the top's Liberty models and
 SDC figures of that run leave those nets without parasitics. No view has
-been built at 8 streams, and no view has been read by a chip flow.
+been built at 8 streams for the top. The slice's 13 views were built at 8
+streams from run 42's final database (the signed-off slice), with the
+slice's targets of ``make handoff`` alone, and each of its six SDC files
+read in plain OpenSTA with the netlist and SPEF with no warning of its own
+(the only warnings are the kit Liberty's). In ``func`` at SS the resolved
+reference register is ``u_merge.g_level[0].release_time[191]`` at a mean
+arrival of 360.9 ps. No view has been read by a chip flow.
 
 The abstracts carry no antenna data, and there is no Liberty model of the
 shift mode. For the shift mode the chip can time the hand-off netlist with
