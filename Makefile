@@ -4,6 +4,10 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
+# Tracked files keep the date of their last content change, so that a stage
+# is redone when its inputs change, not when the checkout is laid anew
+RESTAMP := $(shell python3 scripts/restamp.py $(BUILD))
+
 .PHONY: all test signoff clean
 
 all: signoff

@@ -161,6 +161,11 @@ make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in bu
 make flat-timing check-latency scan-shift check-floorplan check-targets check-wells state-bench hold-buffers    # own checks
 ```
 
+Every `make` first gives each tracked file the date of its last content
+change, from a record in the build folder (`scripts/restamp.py`), so a
+checkout laid anew over an earlier build folder redoes only the stages whose
+inputs changed.
+
 `make test` runs the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the state bench, the slice flow through global
 placement with its own checks, `signoff run --early` on the placed slice and
