@@ -305,6 +305,11 @@ and the register from which the budgets count, picked nearest the mean at
 both corners, at 679.4 ps. The hold buffers were sized against FF on the
 placement estimate, so the path now has about 300 ps of buffers, where the
 385 ps input budget leaves 468 ps less the setup time for the whole path.
+On the same extraction these inputs keep 56 to 95 ps of hold slack at FF
+(``s_axis_tdata[407]`` to ``beat_data[407]``: +94.9 ps, six BUFx2 at about
+22 ps each), so two to four of the buffers on each are more than hold
+needs. Whether the timing pass's setup repair takes them out has not been
+seen.
 
 The ECO's structure pass (running at this writing) read the port registers
 on the routed tree and moved one clock gate (``u_ingress.g_port[0].u_fifo.u_out_gate``,
