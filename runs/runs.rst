@@ -521,6 +521,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 106,846 (die)
      - not counted
+   * - 41
+     - top-full-size
+     - ECO structure pass, the whole top routed again
+     - -77.3
+     - -1,484.2
+     - -198.8
+     - not read
+     - 0 router markers
+     - 106,846 (die)
+     - not counted
    * - 42
      - slice-read-path
      - run 39's ECO round 3 again with the port register balance, final database
@@ -619,7 +629,9 @@ Run 39's ECO rows are the flow's report on each round's database and
 extraction (hold the worst over SS, TT and FF), and its cells in round 1
 the report's count with taps and fill aside. Runs 40 and 41 give the top's
 global-route stage summary (hold at FF); run 41's second row is the ECO's
-reading of its route's extraction with run 42's slice views (hold at FF). Run 42's row is the flow's report
+reading of its route's extraction with run 42's slice views (hold at FF),
+and its third the timing pass's reading of the structure pass's extraction
+(hold the worst over SS and FF). Run 42's row is the flow's report
 on its final database; its sign-off figures are in the Read path record and
 ``runs/signoff.csv``.
 

@@ -316,7 +316,18 @@ on the routed tree and moved one clock gate (``u_ingress.g_port[0].u_fifo.u_out_
 -49.1 to 0.0 ps) and one register (``cfg_speed[45]``, -61.8 to -7.0 ps); the
 others lie within +30.1 ps of the mean. It split 2 slow clock nets and 7
 nets of slow loads, buffered 6 inputs that reach only slice pins, and
-routes the whole top again (37,965 nets, 2,075 clock nets keep their
-wires). Its route, the timing pass and the top's sign-off have not been
-made.
+routed the whole top again (37,965 nets, 2,075 clock nets kept their
+wires): 19,627 markers after the first iteration, then 1,646, 845, 62, 9,
+7, 7 and 0, in 82 minutes on 8 threads beside other runs. On its
+extraction the timing pass read setup -77.3 ps at SS (TNS -1,484.2 ps) and
+hold -198.8 ps, worst at the scan input of the register that the pass had
+moved (``cfg_speed[45]``, now 55 ps later than its chain neighbour), with
+the slices at +7.2, -17.1, -7.0 and +9.1 ps from the top's mean.
+
+The timing pass then split 2 more slow clock nets and 3 nets of slow
+loads, repaired setup to +4.1 ps on its estimate by resizing 74 cells (64
+of them to a faster flavour) and put in 475 hold buffers, leaving -15.8 ps
+at ``u_slice0/mac_ready``. Its route of the whole top was running when
+this record was written; its result, the final database and the top's
+sign-off on run 41 have not been seen.
 
