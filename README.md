@@ -24,9 +24,9 @@ signoff/port_slice.toml --record`). The top `cardoon_tre` last had a
 sign-off run on run 38, which failed slack, slew, port skew, routing and
 shorts in one congested band of the spine. The cause (the channel region
 keeping the spine's logic out of its middle) and the storage input's late
-clock gates are mended at placement and the tree stage, and run 41 is
-being routed on the final slice's views; its ECO and sign-off have not been
-made. What is open stands in `signoff/pending`, each item with its cause
+clock gates are mended at placement and the tree stage. Run 41 routed
+with no marker before and after its ECO structure pass; its timing pass and
+sign-off have not been finished. What is open stands in `signoff/pending`, each item with its cause
 and what has been done about it.
 
 RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
@@ -136,10 +136,14 @@ guaranteed to be the one that a clean build gives.
 ## Open
 
 - The top is not signed off. Run 41 (new channel region, clock gates
-  balanced, run 39's slice views) was in its detailed route at this
-  writing; its two ECO passes and its sign-off have not been made. Run 38's
-  sign-off failures stand in `signoff/pending` until a new run replaces
-  them. Flat timing across both levels at 8 streams has not been run.
+  balanced) routed to no marker, and so did its ECO structure pass; its
+  timing pass was routing at this writing, and its sign-off has not been
+  made. Its worst setup paths are storage inputs that the tree stage's
+  hold repair over-buffered (Top full-size record). Run 38's sign-off
+  failures stand in `signoff/pending` until a new run replaces them. Flat
+  timing across both levels at 8 streams has not been run.
+- A clean-checkout `make signoff` (4 threads) was started at 6362aa4 and
+  had not finished at this writing; it is not the release run.
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
