@@ -68,11 +68,11 @@ typical-only view and are estimates.
 | ECO hold repair, slice | as few as the route allows | 1,031, 83 and 3 buffers and delay cells in three rounds (run 36: 1,432, 88 and 15; run 33: 3,000 buffers alone) | runs 39 and 42 |
 | top sign-off | SIGNOFF PASS | not yet: run 38 failed slack (setup -133.4 ps, hold -63.7 ps at FF), electrical (185 slew misses at SS), clocks (port skew 146.4 ps), routing and lvs shorts on 1,191 router markers; parasitics, power and IR pass (IR 1.04%), mutants pass | `signoff run signoff/cardoon_tre.toml` on run 38, flow at 1a02513 (drc and levels had not reported when the session that ran it ended) |
 | global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -44.6 ps at SS and hold -19.4 ps at FF on the estimate | run 41, flow at 4171faf |
-| skew at the top's port registers | at most 42.65 ps | +32.4 ps at SS on the routed top's extraction, read with OpenSTA (none over) | run 30 before its ECO; sign-off not run |
-| static IR drop, top | at most 2% | 8.5 mV (1.2%) at a slice, estimate with OpenROAD PSM, 45 mW a slice | run 30 floorplan; sign-off not run |
-| main clock, top, routed | 853 ps | setup -64.9 ps at SS, hold -13.4 ps at FF, 44 slew violations, before the ECO | run 30 on the slice's tree-stage views, flow extraction |
-| detailed route, top | no marker | 0 router markers after 7 iterations; after the ECO structure pass, 0 after 5 iterations of a route of the whole top | runs 30 and 32 (flow at c89ddaa) |
-| clock slew, top | at most 60 ps at TT | 7 clock nets over 60 ps at SS before the ECO (worst 99.2 ps) | run 30; the ECO splits what is over |
+| skew at the top's port registers | at most 42.65 ps | +30.1 ps at worst at SS on run 41's routed extraction, after its ECO structure pass moved one clock gate and one register (the flow's own reading); run 38's sign-off read 146.4 ps | run 41, flow at 0a1f11c; sign-off not run |
+| static IR drop, top | at most 2% | 1.04% on VDD (7.29 mV), 0.68% on VSS | sign-off on run 38 (not recorded) |
+| main clock, top, routed | 853 ps | setup -80.2 ps at SS, hold -17.0 ps at FF, 13 slew violations before the ECO; -77.3 ps and -198.8 ps after its structure pass | run 41 on run 42's slice views, flow extraction |
+| detailed route, top | no marker | 0 router markers after 7 iterations; after the ECO structure pass, 0 after 8 iterations of a route of the whole top | run 41 (flow at 4171faf and 0a1f11c) |
+| clock slew, top | at most 60 ps at TT | the clock slew items passed (the clocks check's 3 misses were port skew) | sign-off on run 38 (not recorded) |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
 and 42, the Read path record), the last of them SIGNOFF PASS; the top has
