@@ -324,6 +324,13 @@ hold -198.8 ps, worst at the scan input of the register that the pass had
 moved (``cfg_speed[45]``, now 55 ps later than its chain neighbour), with
 the slices at +7.2, -17.1, -7.0 and +9.1 ps from the top's mean.
 
+.. figure:: ../doc/images/cardoon_tre_routed41.png
+   :width: 640
+
+   Run 41's top after the ECO structure pass, M2 to M6 (``flow/image.py`` on
+   a DEF written from ``6_1_eco.odb``). The spine is filled evenly, without
+   the empty middle and crowded band of run 38.
+
 The timing pass then split 2 more slow clock nets and 3 nets of slow
 loads, repaired setup to +4.1 ps on its estimate by resizing 74 cells (64
 of them to a faster flavour) and put in 475 hold buffers, leaving -15.8 ps

@@ -9,13 +9,12 @@ the per-port input FIFOs with their credits, the time base and the register
 port. Around it sit four copies of the hardened partition `port_slice`, one per
 port, each with 8 streams and 17 `fakeregfile_128x64` macros, 68 in all.
 
-![Top level at 8 streams, after its clock tree](doc/images/cardoon_tre_placed.png)
+![Top level at 8 streams, routed after its ECO structure pass](doc/images/cardoon_tre_routed41.png)
 
-The top of run 30 after its clock tree stage (317.088 x 336.96 um), drawn by
-`flow/image.py` from that stage's database: the four slices by their M4
-obstruction (red) around the 60.48 um spine, whose cells fill it. The
-lighter band across the spine between the rows is the region of the
-far-row link slices and the time base.
+The top of run 41 after its ECO structure pass (317.088 x 336.96 um), M2 to
+M6, drawn by `flow/image.py` from a DEF of that pass's database: the four
+slices by their obstruction (red) around the 60.48 um spine, which the
+logic now fills evenly from end to end.
 
 **The slice is signed off at full size; the top is not, and release 1.0
 has not been made.** The slice `port_slice` at 8 streams and 17 macros gives
