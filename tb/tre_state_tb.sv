@@ -79,39 +79,27 @@ module tre_state_tb;
     tre_tb_pkg::time_shift = tre_tb_pkg::time_shift + shift;
   endtask
 
+  // A counter's value stepped by a deposit
+`define STEP_COUNT(counter) \
+    value = counter + step; \
+    force counter = value; \
+    release counter;
+
   task automatic move_counts(logic [31:0] step);
     logic [31:0] value;
-    value = bench.dut.u_mgmt.u_reg_file.u_dropped.count + step;
-    force bench.dut.u_mgmt.u_reg_file.u_dropped.count = value;
-    release bench.dut.u_mgmt.u_reg_file.u_dropped.count;
-    value = bench.dut.u_mgmt.u_reg_file.u_framing.count + step;
-    force bench.dut.u_mgmt.u_reg_file.u_framing.count = value;
-    release bench.dut.u_mgmt.u_reg_file.u_framing.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[0].u_late.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[0].u_late.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[0].u_late.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[1].u_late.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[1].u_late.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[1].u_late.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[2].u_late.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[2].u_late.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[2].u_late.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[3].u_late.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[3].u_late.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[3].u_late.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[0].u_discard.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[0].u_discard.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[0].u_discard.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[1].u_discard.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[1].u_discard.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[1].u_discard.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[2].u_discard.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[2].u_discard.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[2].u_discard.count;
-    value = bench.dut.u_mgmt.u_reg_file.g_port[3].u_discard.count + step;
-    force bench.dut.u_mgmt.u_reg_file.g_port[3].u_discard.count = value;
-    release bench.dut.u_mgmt.u_reg_file.g_port[3].u_discard.count;
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.u_dropped.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.u_framing.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[0].u_late.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[1].u_late.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[2].u_late.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[3].u_late.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[0].u_discard.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[1].u_discard.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[2].u_discard.count)
+    `STEP_COUNT(bench.dut.u_mgmt.u_reg_file.g_port[3].u_discard.count)
   endtask
+
+`undef STEP_COUNT
 
   initial begin
     sampled_reads = 0;
