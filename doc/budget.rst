@@ -251,6 +251,14 @@ top share is small and the slice gets 632 ps to reach every synchronous reset.
 The minimum delays are 20 ps on inputs, the top flop's clock-to-output at FF,
 and 0 ps on outputs, which leaves the top's own hold to the top.
 
+Note that ``mac_ready`` has no top flop. It comes from the die pin, whose
+minimum is 0 ps, through one buffer of about 10 ps at FF, so its 20 ps
+minimum is more than the top can give while it also keeps the setup window
+of 340 to 370 ps at SS. The top's sign-off misses hold at the four
+``mac_ready`` pins by 6 to 18 ps at FF, and the miss stands in
+``signoff/pending`` because the budgets are frozen (Top full-size record,
+section Hold at mac_ready).
+
 Drive and load
 --------------
 

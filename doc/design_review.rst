@@ -177,3 +177,18 @@ added cases C1 to C4, which changed the interface (credits, block headers,
        and M9 straps 10.8 um apart. A PSM estimate on the placed 8-stream
        top, with 45 mW a slice, gave 8.5 mV at a slice.
      - the top sign-off run's ir check
+   * - F4
+     - ``mac_ready`` runs from the die pin through one top buffer to the
+       slice, between the top's input budget (0 to 340 ps after the mean)
+       and the slice's (20 to 370 ps). The slice's minimum of 20 ps assumes
+       a top flop's clock-to-output, which this path does not have, and the
+       slices' wire-heavy clock feeds see the clock later against the
+       register tree at FF than at SS. At FF the top must add about 18 ps
+       more than one buffer, about 40 ps at SS, where 12 ps of setup are
+       left, so no top delay meets both.
+     - serious
+     - None at the top while the budgets stay frozen: the four
+       ``mac_ready`` pins are a listed miss. A slice feed with the register
+       tree's mix of cells and wire would take back most of the lateness
+       at FF.
+     - the top sign-off run's slack check (hold at FF and TT)

@@ -531,6 +531,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 106,846 (die)
      - not counted
+   * - 41
+     - top-full-size
+     - ECO timing pass, the whole top routed again, final database
+     - -16.7
+     - -139.3
+     - -18.2
+     - not read
+     - 0 router markers
+     - 106,846 (die)
+     - 40,361
    * - 42
      - slice-read-path
      - run 39's ECO round 3 again with the port register balance, final database
@@ -630,8 +640,11 @@ extraction (hold the worst over SS, TT and FF), and its cells in round 1
 the report's count with taps and fill aside. Runs 40 and 41 give the top's
 global-route stage summary (hold at FF); run 41's second row is the ECO's
 reading of its route's extraction with run 42's slice views (hold at FF),
-and its third the timing pass's reading of the structure pass's extraction
-(hold the worst over SS and FF). Run 42's row is the flow's report
+its third the timing pass's reading of the structure pass's extraction
+(hold the worst over SS and FF), and its fourth the flow's STA on the final
+database and its extraction (hold at FF), with the cells that
+``scripts/check_targets.py`` counts (taps and fill aside); its sign-off
+figures are in ``runs/signoff.csv``. Run 42's row is the flow's report
 on its final database; its sign-off figures are in the Read path record and
 ``runs/signoff.csv``.
 

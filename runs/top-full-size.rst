@@ -334,7 +334,91 @@ the slices at +7.2, -17.1, -7.0 and +9.1 ps from the top's mean.
 The timing pass then split 2 more slow clock nets and 3 nets of slow
 loads, repaired setup to +4.1 ps on its estimate by resizing 74 cells (64
 of them to a faster flavour) and put in 475 hold buffers, leaving -15.8 ps
-at ``u_slice0/mac_ready``. Its route of the whole top was running when
-this record was written; its result, the final database and the top's
-sign-off on run 41 have not been seen.
+at ``u_slice0/mac_ready``.
+
+Timing pass route and sign-off (run 41)
+---------------------------------------
+
+The timing pass's route of the whole top (37,995 nets, 2,084 clock nets
+kept) went from 19,372 markers to 1,577, 878, 35 and 0 in five iterations,
+about an hour on 8 threads. On its extraction the flow read setup -16.7 ps
+at SS (TNS -139.3 ps), at the enables of ``u_ingress.g_port[1].u_fifo``'s
+lane gates, and hold -18.2 ps at FF at ``u_slice0/mac_ready``, with the
+storage inputs' ``beat_data`` registers next at -11.6 ps. The repair had
+ended at setup +4.1 ps and hold -15.8 ps (TNS -43.0 ps) on its estimate,
+so the route moved these paths by up to about 20 ps.
+
+``signoff run signoff/cardoon_tre.toml -j 6 --record`` on this database
+(signoff 1.6d) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 38
+     - run 41, timing pass
+   * - slack
+     - setup -133.4 ps, hold -63.7 ps at FF
+     - setup -16.7 ps at SS (13 endpoints), hold -18.3 ps at FF (390 endpoints) and -9.4 ps at TT, worst at ``mac0_tready`` to ``u_slice0/mac_ready``
+   * - electrical
+     - 185 slew misses at SS
+     - pass
+   * - routing
+     - 1,191 router markers
+     - pass
+   * - lvs shorts
+     - 11
+     - pass
+   * - lvs wells
+     - 4,320 n-wells (tool row)
+     - 4,332 n-wells, the first at x = 215.487 um inside a slice (tool row); ``scripts/check_wells.py`` finds 0 of 6,404 untapped
+   * - clocks
+     - port skew 146.4 ps, 9 of 1,047 port registers over
+     - port skew 154.8 ps at SS, 519 of 1,047 over
+   * - ir, power, grid, parasitics, bench, equiv, gatesim
+     - pass
+     - pass
+
+The electrical, routing and lvs shorts rows of ``signoff/pending`` were
+removed, since sign-off asked for it.
+
+Two ECO moves made the port skew. The timing pass split the slow clock net
+``clknet_leaf_43_clk_regs`` (60.4 ps of slew at SS) with a repeater and a
+group buffer, and that net feeds the storage input's main-beat gate:
+``beat_data[124]`` went from +19.8 ps after the mean on the structure
+pass's extraction to +63.3 ps after the mean of 645.4 ps at SS, and
+sign-off puts the 512 ``beat_data`` registers at +60.3 ps on average. The split came after the structure pass's balance and
+nothing balanced the gate again. The structure pass's move of
+``cfg_speed[45]`` was read at -7.0 ps on a net with no parasitics for the
+new branch; it joined the group net of ``clknet_leaf_10_clk_regs`` 82 um
+from its driver, and the routed branch put the register at +154.8 ps.
+``rebalance_port_registers`` measures its reach from a sample load of the
+candidate net, not from its driver, and reads the arrival at that load.
+
+Hold at ``mac_ready``
+---------------------
+
+``mac_ready`` passes from the die pin through one buffer to the slice, so
+the path is timed between the top's input budget (0 to 340 ps after the
+mean) and the slice's (20 to 370 ps). On the sign-off run at FF,
+``mac0_tready`` arrives at the slice pin at 369.6 ps (reference register
+358.8 ps, buffer 10.1 ps), and the slice's clock pin sees the clock at
+205.7 ps with the late derate, to which the model adds 174.2 ps of hold
+time and 8 ps of uncertainty: 387.9 ps. At SS the flow's STA on the same
+database reads 12.4 ps of setup slack, with 20.9 ps in the buffer. Hold needs the top's delay to grow
+by 18.2 ps at FF, which is about 40 ps at SS, so no buffer or delay cell
+meets both. The flow reads the four slices at (setup at SS, hold at FF)
++12.4/-18.2, +11.3/-17.2, +7.9/-6.7 and +5.9/-6.4 ps.
+
+The window closes for two reasons. The slice's minimum budget of 20 ps is
+the top flop's clock-to-output at FF (Port slice budget), while
+``mac_ready`` has no top flop and the die pin's minimum is 0 ps. And the
+slices' clock feeds are long buffered wires whose delay scales less with
+the corner than the register tree's cells: the slice pin sees the clock at
+about 1.5 times its FF figure at SS, the registers' mean at 1.92 times,
+so a slice on the mean at SS is late at FF. The OCV derates on the feed,
+about 15 ps at SS and 10 ps at FF, do not cancel, since the budgets count
+from the mean and not from a clock path. A feed of the slices with the
+register tree's mix of cells and wire would recover most of the FF
+lateness; the budget stays as frozen, so this is a listed miss.
 
