@@ -414,6 +414,68 @@ section Hand-off constraints).
      - 0
      - 4,000 and 0
 
+Flat slack on run 41
+--------------------
+
+``make flat-timing``'s script was run on run 41's top after its ECO timing
+pass and run 42's slice, the first flat timing at 8 streams. It is not the
+release run, and its groups join inputs and outputs (``mac_*`` holds
+``mac_ready`` and the MAC outputs, ``in_*`` holds ``in_ready``). Each cell
+gives setup at SS, hold at SS and hold at FF in ``func``.
+
+.. list-table:: Flat slack per instance and port group on run 41, func (ps)
+   :header-rows: 1
+
+   * - ports
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - ``rst_n``
+     - +301.7 / +283.2 / +126.2
+     - +303.0 / +282.4 / +124.5
+     - +346.1 / +243.0 / +97.1
+     - +458.7 / +134.0 / +50.7
+   * - ``in_*``
+     - +184.4 / +88.9 / +9.7
+     - +236.8 / +58.5 / -2.5
+     - +1.9 / +104.3 / +30.8
+     - +6.0 / +103.9 / +37.2
+   * - ``tb_ns``
+     - +415.6 / +66.1 / +3.2
+     - +398.6 / +77.2 / +10.4
+     - +373.4 / +88.1 / +27.0
+     - +365.8 / +103.1 / +32.7
+   * - ``cfg_*``
+     - +193.1 / +55.7 / +16.9
+     - +338.5 / +23.1 / -1.9
+     - +175.9 / +24.4 / +5.6
+     - +321.0 / +45.5 / +11.9
+   * - ``sts_*``
+     - +522.5 / +66.7 / +5.4
+     - +399.0 / +123.3 / +62.8
+     - +479.2 / +103.8 / +27.1
+     - +306.1 / +175.1 / +88.5
+   * - ``mac_*``
+     - -12.0 / -10.8 / -28.2
+     - -12.3 / -10.4 / -27.3
+     - -17.1 / -6.6 / -16.7
+     - -18.5 / -3.6 / -16.5
+   * - ``scan_*``
+     - +99.9 / +34.8 / -3.5
+     - +92.7 / +36.6 / -1.8
+     - -48.8 / +107.1 / +77.6
+     - +32.9 / +92.2 / +59.4
+
+The worst setup, -48.8 ps at ``u_slice2``'s ``scan_*``, runs from the die
+pin ``scan_in[8]`` through one top buffer and the slice's 250.9 ps hold
+cell on its scan input to ``u_ingress.pin_data[64]``. The ``mac_*`` groups
+miss both ways at every slice, as the top's own sign-off finds at
+``mac_ready`` (Top full-size record, section Hold at mac_ready). In
+``shift`` the worst slack is +656.4 ps for setup and -17.1 ps at SS and
+-32.8 ps at FF for hold, again at ``mac_*``. The slices' registers sit
+10.9 to 19.3 ps after the top's mean at SS.
+
 Final flat slack
 ----------------
 
@@ -490,8 +552,8 @@ What is not covered
 ``S`` was measured before the clock tree and routing, with an ideal clock,
 on the 4-stream slice. The top's ``T`` rested on the planned top floorplan.
 The rebudget rests on the top's global-route estimate, not on its extracted
-parasitics, and on the 4-stream slice. No flat timing has been run at 8
-streams yet.
+parasitics, and on the 4-stream slice. The only flat timing at 8 streams
+is that of run 41 above.
 
 In ``shift`` the timer carries no clock through the kit's ICG cells once
 ``scan_en`` is 1 by case analysis. On the 4-stream slice of run 22 only 656

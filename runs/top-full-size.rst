@@ -382,6 +382,12 @@ so the route moved these paths by up to about 20 ps.
 The electrical, routing and lvs shorts rows of ``signoff/pending`` were
 removed, since sign-off asked for it.
 
+.. figure:: ../doc/images/cardoon_tre_final41.png
+   :width: 640
+
+   Run 41's final top after the ECO timing pass, M2 to M6 (``flow/image.py``
+   on the final DEF).
+
 Two ECO moves made the port skew. The timing pass split the slow clock net
 ``clknet_leaf_43_clk_regs`` (60.4 ps of slew at SS) with a repeater and a
 group buffer, and that net feeds the storage input's main-beat gate:
@@ -394,6 +400,19 @@ new branch; it joined the group net of ``clknet_leaf_10_clk_regs`` 82 um
 from its driver, and the routed branch put the register at +154.8 ps.
 ``rebalance_port_registers`` measures its reach from a sample load of the
 candidate net, not from its driver, and reads the arrival at that load.
+
+A third ECO pass was tried on a working copy of the flow and is not
+committed. It repaired setup and hold again on the timing pass's
+extraction and routed only the nets that it touched, so that the rest kept
+the wires that the repair had read. Its repair reached setup +5.9 ps at SS
+by resizing 11 cells, and hold -18.2 ps at FF at ``u_slice0/mac_ready``
+alone (TNS -48.5 ps) with 939 hold buffers. The incremental route of its
+4,770 nets did not converge: 15,146 markers after the first iteration, then
+4,907, 4,439, 3,748 and 3,635, about 85 minutes on 8 threads, where the
+timing pass's route of the whole top had reached 0 in five iterations. The
+run was stopped there. The whole-top route that converges moves the
+untouched paths by up to 20 ps, so the next attempt needs a hold margin
+that covers the move, or fewer buffers in the crowded spine.
 
 Hold at ``mac_ready``
 ---------------------

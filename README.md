@@ -9,24 +9,24 @@ the per-port input FIFOs with their credits, the time base and the register
 port. Around it sit four copies of the hardened partition `port_slice`, one per
 port, each with 8 streams and 17 `fakeregfile_128x64` macros, 68 in all.
 
-![Top level at 8 streams, routed after its ECO structure pass](doc/images/cardoon_tre_routed41.png)
+![Top level at 8 streams, final database of run 41](doc/images/cardoon_tre_final41.png)
 
-The top of run 41 after its ECO structure pass (317.088 x 336.96 um), M2 to
-M6, drawn by `flow/image.py` from a DEF of that pass's database: the four
-slices by their obstruction (red) around the 60.48 um spine, which the
-logic now fills evenly from end to end.
+The top of run 41 after its ECO timing pass (317.088 x 336.96 um), M2 to
+M6, drawn by `flow/image.py` from the final DEF (`make cardoon_tre-final`):
+the four slices by their obstruction (red) around the 60.48 um spine, which
+the logic fills evenly from end to end.
 
 **The slice is signed off at full size; the top is not, and release 1.0
 has not been made.** The slice `port_slice` at 8 streams and 17 macros gives
 SIGNOFF PASS with every check of both modes (run 42, `signoff run
-signoff/port_slice.toml --record`). The top `cardoon_tre` last had a
-sign-off run on run 38, which failed slack, slew, port skew, routing and
-shorts in one congested band of the spine. The cause (the channel region
-keeping the spine's logic out of its middle) and the storage input's late
-clock gates are mended at placement and the tree stage. Run 41 routed
-with no marker before and after its ECO structure pass; its timing pass and
-sign-off have not been finished. What is open stands in `signoff/pending`, each item with its cause
-and what has been done about it.
+signoff/port_slice.toml --record`). The top `cardoon_tre` was signed off on
+run 41 after its ECO timing pass and gives SIGNOFF FAIL with 23 checks
+passed, routed with no marker. Its slack misses (setup -16.7 ps, hold -18.3
+ps at FF) include the four `mac_ready` pins, where the frozen budgets leave
+no top delay that meets both setup and hold. Its port skew (154.8 ps)
+comes from two ECO moves whose cause is read. What is open stands in
+`signoff/pending`, each item with its cause and what has been done about
+it.
 
 RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
 (the run record on sizing STREAMS gives the reason). No later commit
@@ -65,17 +65,21 @@ typical-only view and are estimates.
 | static IR drop, slice | at most 1% | 0.99% (6.93 mV, VDD, at the clock root buffer) | same sign-off run |
 | power, slice | none set | 38.7 mW at TT on the workload test | same sign-off run |
 | ECO hold repair, slice | as few as the route allows | 1,031, 83 and 3 buffers and delay cells in three rounds (run 36: 1,432, 88 and 15; run 33: 3,000 buffers alone) | runs 39 and 42 |
-| top sign-off | SIGNOFF PASS | not yet: run 38 failed slack (setup -133.4 ps, hold -63.7 ps at FF), electrical (185 slew misses at SS), clocks (port skew 146.4 ps), routing and lvs shorts on 1,191 router markers; parasitics, power and IR pass (IR 1.04%), mutants pass | `signoff run signoff/cardoon_tre.toml` on run 38, flow at 1a02513 (drc and levels had not reported when the session that ran it ended) |
+| top sign-off | SIGNOFF PASS | not yet: SIGNOFF FAIL with 23 checks passed. Open are slack (setup -16.7 ps at SS, hold -18.3 ps at FF, worst at the four `mac_ready` pins), clocks (port skew 154.8 ps at SS) and drc (1 marker of V7.AUX.1), and lvs keeps its wells tool row. Routing, electrical and lvs shorts failed only on their pending rows, which are removed | `signoff run signoff/cardoon_tre.toml --record` on run 41 after its ECO timing pass, flow at 0a1f11c |
 | global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -44.6 ps at SS and hold -19.4 ps at FF on the estimate | run 41, flow at 4171faf |
-| skew at the top's port registers | at most 42.65 ps | +30.1 ps at worst at SS on run 41's routed extraction, after its ECO structure pass moved one clock gate and one register (the flow's own reading); run 38's sign-off read 146.4 ps | run 41, flow at 0a1f11c; sign-off not run |
-| static IR drop, top | at most 2% | 1.04% on VDD (7.29 mV), 0.68% on VSS | sign-off on run 38 (not recorded) |
-| main clock, top, routed | 853 ps | setup -80.2 ps at SS, hold -17.0 ps at FF, 13 slew violations before the ECO; -77.3 ps and -198.8 ps after its structure pass | run 41 on run 42's slice views, flow extraction |
-| detailed route, top | no marker | 0 router markers after 7 iterations; after the ECO structure pass, 0 after 8 iterations of a route of the whole top | run 41 (flow at 4171faf and 0a1f11c) |
-| clock slew, top | at most 60 ps at TT | the clock slew items passed (the clocks check's 3 misses were port skew) | sign-off on run 38 (not recorded) |
+| skew at the top's port registers | at most 42.65 ps | 154.8 ps at SS, 519 of 1,047 port registers over: `cfg_speed[45]`, moved by the structure pass onto a long group net, and the 512 `beat_data` registers at +60.3 ps behind a clock net that the timing pass split (run 38: 146.4 ps, 9 over) | same sign-off run |
+| static IR drop, top | at most 2% | 1.041% on VDD, 0.654% on VSS; with the slice 2.032% and 1.552% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` |
+| SLVT share | at most 32% a level | slice 12.57%, top 0.00% | `scripts/check_targets.py` on runs 42 and 41 |
+| power, top | none set | 169.4 mW at TT, each slice counted at its own 38.71 mW | same sign-off run |
+| main clock, top, routed | 853 ps | setup -16.7 ps at SS (13 endpoints), hold -18.3 ps at FF (390 endpoints) and -9.4 ps at TT; no slew or capacitance miss. Before the ECO the flow read -80.2 ps and -17.0 ps | same sign-off run, on run 42's slice views |
+| detailed route, top | no marker | 0 router markers after 7 iterations, and after each ECO pass's route of the whole top (8 and 5 iterations); sign-off's routing items pass | run 41 (flow at 4171faf and 0a1f11c) |
+| clock slew, top | at most 60 ps at TT | the clock slew items pass (the clocks check's 3 misses are port skew) | same sign-off run |
+| hold buffers, top | as few as the route allows | 6,129, of which 365 serve the scan shift alone (run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 41 |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
 and 42, the Read path record), the last of them SIGNOFF PASS; the top has
-had one, not recorded (run 38, the Top full-size record). The top's last
+had two, run 38 (not recorded) and run 41 (recorded), both in the Top
+full-size record. The top's last
 complete sign-off is of the 4-stream trial (run 27, SIGNOFF FAIL with 21
 checks passed: setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6
 ps, 44 router markers on one net, 8 DRC markers). The recorded figures are
@@ -131,23 +135,33 @@ guaranteed to be the one that a clean build gives.
   (one proved), and the state bench catches the other three, which the
   sign-off bench cannot (Verification document, section Coverage and
   mutants).
+- The top's route is clean at sign-off: run 41 passes routing,
+  electrical and lvs shorts, which run 38 failed on 1,191 router markers,
+  and its pending rows are removed. `scripts/check_targets.py` passes on
+  runs 42 and 41 (SLVT shares and the IR split of both levels).
 
 ## Open
 
-- The top is not signed off. Run 41 (new channel region, clock gates
-  balanced) routed to no marker, and so did its ECO structure pass; its
-  timing pass was routing at this writing, and its sign-off has not been
-  made. Its worst setup paths are storage inputs that the tree stage's
-  hold repair over-buffered (Top full-size record). Run 38's sign-off
-  failures stand in `signoff/pending` until a new run replaces them. Flat
-  timing across both levels at 8 streams has not been run.
-- A clean-checkout `make signoff` (4 threads) was started at 6362aa4 and
-  had not finished at this writing; it is not the release run.
+- The top is not signed off. Run 41's sign-off after its ECO timing pass
+  leaves slack, clocks and drc open (`signoff/pending`, Top full-size
+  record). The four `mac_ready` pins miss hold at FF by 6 to 18 ps, and no
+  top delay meets their setup at SS as well under the frozen budgets. The
+  port skew follows two ECO moves: a port register moved onto a long group
+  net, and a clock net split after the gates were balanced; the fix of
+  both has not been run. The V7.AUX.1 marker lies where an M7 strap of the
+  grid ends 20 nm into an M8 strap.
+- A third ECO pass, setup and hold again with only its nets routed, was
+  tried and stopped at 3,635 router markers after five iterations; it is
+  not in the flow.
+- Flat timing at 8 streams (run 41) misses setup by 48.8 ps at a slice's
+  scan input and hold by up to 32.8 ps at FF, mostly at `mac_*`.
+- The clean-checkout `make signoff` (4 threads) has reached the slice's ECO;
+  it is not the release run.
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
-- Sign-off's wells item at the top is a tool row, not tried on a top GDS
-  since run 38; `make check-wells` stands in.
+- Sign-off's wells item at the top is a tool row; `make check-wells`
+  stands in and finds 0 of 6,404 n-wells untapped on run 41's GDS.
 - Three of the mutants that survive sign-off are caught only by the state
   bench, since the sign-off bench may not reach inside the design; two are
   equivalent.
@@ -157,7 +171,7 @@ guaranteed to be the one that a clean build gives.
 ## Use
 
 ```
-make test        # what CI runs (12 to 17 minutes, up to 8 threads)
+make test        # what CI runs (12 to 17 minutes, up to 8 threads; 740 s on a clean clone at 0be14d4)
 make signoff     # every level from a clean checkout to GDS, sign-off, the own checks and the hand-off views (hours)
 make port_slice-final    # the slice to GDS and its views under build/port_slice/views
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
