@@ -414,6 +414,16 @@ run was stopped there. The whole-top route that converges moves the
 untouched paths by up to 20 ps, so the next attempt needs a hold margin
 that covers the move, or fewer buffers in the crowded spine.
 
+Sign-off's drc found one marker of V7.AUX.1 (V7 must be inside M7 and
+M8) at (218.06, 7.47) um, on the 218 of 1,088 windows that its deck ran.
+In the GDS an M7 strap of the south margin ends at y = 7.5 um, 20 nm into
+the lowest M8 strap (7.48 to 9.08 um), and pdngen put two vias on that
+overlap whose cuts start at 7.468 um. Run 41's floorplan holds 44 VDD vias
+from M7 to M8 that are not inside both straps, and none on VSS. The grid
+stage now removes them, and ``check_power_grid`` still finds both nets
+whole; the pdn stage alone was run again on run 41's ``2_2_scan.odb`` to
+see this, and no routed top has been built with it.
+
 Hold at ``mac_ready``
 ---------------------
 

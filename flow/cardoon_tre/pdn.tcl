@@ -131,6 +131,46 @@ add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
+# pdngen puts an M7-to-M8 via on the 20 nm where an M7 strap of the south
+# margin ends inside the lowest M8 strap, and its cuts then stand 12 nm past
+# the M8 edge (V7.AUX.1, run 41). Such vias are removed: the M7 pieces keep
+# their vias to M6, and check_power_grid below proves both nets whole.
+foreach name {VDD VSS} {
+  set straps {M7 {} M8 {}}
+  set vias {}
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7"} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] in {M7 M8}} {
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set removed 0
+  foreach via $vias {
+    foreach layer {M7 M8} {
+      set covered 0
+      foreach strap [dict get $straps $layer] {
+        lassign $strap x0 y0 x1 y1
+        if {[$via xMin] >= $x0 && [$via xMax] <= $x1 && [$via yMin] >= $y0 && [$via yMax] <= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        odb::dbSBox_destroy $via
+        incr removed
+        break
+      }
+    }
+  }
+  puts "grid: $removed $name vias from M7 to M8 off their straps removed"
+}
+
 # M6 straps between M5 and M7 are drawn here. Only the two free tracks
 # between reserved ones can carry them, at minimum width, and pdngen neither
 # keeps such straps beside the reserved-track blockages nor builds a via
