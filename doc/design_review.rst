@@ -182,13 +182,12 @@ added cases C1 to C4, which changed the interface (credits, block headers,
        slice, between the top's input budget (0 to 340 ps after the mean)
        and the slice's (20 to 370 ps). The slice's minimum of 20 ps assumes
        a top flop's clock-to-output, which this path does not have, and the
-       slices' wire-heavy clock feeds see the clock later against the
-       register tree at FF than at SS. At FF the top must add about 18 ps
-       more than one buffer, about 40 ps at SS, where 12 ps of setup are
-       left, so no top delay meets both.
+       derates on the reference register's clock path and the slice's feed,
+       which share only the ``clk`` pin, take about 35 ps of the window at
+       FF. At FF the top must add about 18 ps more than one buffer, about
+       40 ps at SS, where 12 ps of setup are left, so no top delay meets
+       both.
      - serious
      - None at the top while the budgets stay frozen: the four
-       ``mac_ready`` pins are a listed miss. A slice feed with the register
-       tree's mix of cells and wire would take back most of the lateness
-       at FF.
+       ``mac_ready`` pins are a listed miss.
      - the top sign-off run's slack check (hold at FF and TT)

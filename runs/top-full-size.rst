@@ -442,12 +442,14 @@ meets both. The flow reads the four slices at (setup at SS, hold at FF)
 The window closes for two reasons. The slice's minimum budget of 20 ps is
 the top flop's clock-to-output at FF (Port slice budget), while
 ``mac_ready`` has no top flop and the die pin's minimum is 0 ps. And the
-slices' clock feeds are long buffered wires whose delay scales less with
-the corner than the register tree's cells: the slice pin sees the clock at
-about 1.5 times its FF figure at SS, the registers' mean at 1.92 times,
-so a slice on the mean at SS is late at FF. The OCV derates on the feed,
-about 15 ps at SS and 10 ps at FF, do not cancel, since the budgets count
-from the mean and not from a clock path. A feed of the slices with the
-register tree's mix of cells and wire would recover most of the FF
-lateness; the budget stays as frozen, so this is a listed miss.
+budgets count from a reference register, whose clock path shares only the
+``clk`` pin with the slice's feed, so the derates on both paths stay in
+the check: at FF the reference's early arrival is 358.8 ps against a mean
+of 383.6 ps, and the slice pin's late arrival 205.7 ps against about 196
+ps without derate, together about 35 ps. The slices' registers are also
+13.7 ps after the top's mean at FF (196 ps at the pin and 201.4 ps of
+insertion in the slice's FF view). The budget stays as frozen, so the four
+pins are a listed miss. Sharing more of the tree between the slice feeds
+and the top's registers would only help if the timer removed the common
+path's pessimism for a reference-pin delay, which has not been tried.
 

@@ -52,7 +52,7 @@ typical-only view and are estimates.
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload`, 78ec9de |
 | launches on a 64-byte backlog | at most 6 cycles apart | 5 | bench `test=workload`, 78ec9de |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | bench `test=workload`, 78ec9de |
-| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
+| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` on runs 41 and 42 at 3f278bc |
 | next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
 | time base wrap and counts near 2^32 | as specified | pass | `make state-bench`, 0a0fefb |
 | coverage, slice | 90% | lines 100%, branches 100% | `signoff run --only ...,coverage,mutants`, 0a0fefb |
@@ -74,6 +74,8 @@ typical-only view and are estimates.
 | main clock, top, routed | 853 ps | setup -16.7 ps at SS (13 endpoints), hold -18.3 ps at FF (390 endpoints) and -9.4 ps at TT; no slew or capacitance miss. Before the ECO the flow read -80.2 ps and -17.0 ps | same sign-off run, on run 42's slice views |
 | detailed route, top | no marker | 0 router markers after 7 iterations, and after each ECO pass's route of the whole top (8 and 5 iterations); sign-off's routing items pass | run 41 (flow at 4171faf and 0a1f11c) |
 | clock slew, top | at most 60 ps at TT | the clock slew items pass (the clocks check's 3 misses are port skew) | same sign-off run |
+| scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` on runs 41 and 42 at 3f278bc |
+| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS | `scripts/check_wells.py` on run 41 |
 | hold buffers, top | as few as the route allows | 6,129, of which 365 serve the scan shift alone (run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 41 |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
