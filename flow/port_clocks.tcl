@@ -73,11 +73,17 @@ proc rebalance_port_registers {tolerance_ps reach_um corner} {
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    set sample ""
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $net $iterm
-        break
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {$sample eq "" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set sample $iterm
       }
+    }
+    if {$sample ne "" && $driver ne ""} {
+      lappend leaves $net $sample $driver
     }
   }
   set moved 0
@@ -100,10 +106,15 @@ proc rebalance_port_registers {tolerance_ps reach_um corner} {
     lassign [$clock_pin getAvgXY] found x y
     set best ""
     set best_offset $offset
-    foreach {net sample} $leaves {
+    foreach {net sample driver} $leaves {
       if {$net eq [$clock_pin getNet]} continue
       lassign [$sample getAvgXY] found sx sy
       if {abs($sx - $x) + abs($sy - $y) > $reach} continue
+      # The reach counts from the net's driver too: cfg_speed[45] joined a
+      # group net whose sample register lay within reach and whose driver lay
+      # 82 um away, and the routed branch put it 155 ps after the mean (run 41)
+      lassign [$driver getAvgXY] found dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $reach} continue
       if {[clock_source $net] ne $source} continue
       set sample_times [::clock_arrival::at_vertex [lindex [[sta::find_pin [[$sample getInst] getName]/CLK] vertices] 0] rise]
       if {![dict exists $sample_times $clock $corner]} continue
