@@ -433,36 +433,50 @@ same database.
 Figures from the release run
 ----------------------------
 
-These figures come only from the 8-stream release run and are left blank
-until it is done.
+These figures are to come from the 8-stream release run, which has not
+been made. Until then the right column gives those of the slice's run 42
+and the top's run 41 after its ECO timing pass, which are not signed off
+at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release run
+     - runs 42 and 41
    * - slice outline (um)
-     - figure from the release run
+     - to come
+     - 123.984 x 155.52
    * - die outline (um)
-     - figure from the release run
+     - to come
+     - 317.088 x 336.96
    * - M9 supply pins, width, pitch and first ``VSS`` and ``VDD`` positions
        (um)
-     - figure from the release run
+     - to come
+     - 1.6 wide, 29 of each net 10.8 apart (pins from y = 1.071 to 335.889),
+       first ``VSS`` at x = 4.28 and ``VDD`` at x = 7.48
    * - top's mean ``clk`` arrival at its registers, SS / TT / FF (ps)
-     - figure from the release run
+     - to come
+     - 645.4 / 478.4 / 383.6 (``func``)
    * - top's mean ``mgmt_clk`` arrival at its registers, SS / TT / FF (ps)
-     - figure from the release run
+     - to come
+     - 168.7 / 122.9 / 98.0 (``func``)
    * - slice's insertion delay from its ``clk`` pin, SS (ps)
-     - figure from the release run
+     - to come
+     - 327.8
    * - mean arrival at each slice's registers against the top's, SS (ps)
-     - figure from the release run
+     - to come
+     - +17.8, +15.1, +19.3 and +10.9 in flat timing
    * - worst register on a port path against its level's mean, top and
        slice (ps)
-     - figure from the release run
+     - to come
+     - top +154.8 (``cfg_speed[45]``, a listed miss), slice -41.7
    * - static IR drop, VDD / VSS, slice and top (%)
-     - figure from the release run
+     - to come
+     - slice 0.990 / 0.898, top 1.041 / 0.654
    * - power of one engine on the sustained workload, TT (mW)
-     - figure from the release run
+     - to come
+     - 169.4, each slice counted at its own 38.71
 
 What was run
 ------------
