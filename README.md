@@ -149,9 +149,13 @@ guaranteed to be the one that a clean build gives.
   record). The four `mac_ready` pins miss hold at FF by 6 to 18 ps, and no
   top delay meets their setup at SS as well under the frozen budgets. The
   port skew follows two ECO moves: a port register moved onto a long group
-  net, and a clock net split after the gates were balanced; the fix of
-  both has not been run. The V7.AUX.1 marker lies where an M7 strap of the
-  grid ends 20 nm into an M8 strap.
+  net, and a clock net split after the gates were balanced. The port
+  register balance now counts its reach from the candidate net's driver
+  (checked by running it alone on run 41's route), and nothing yet
+  balances the gates again after the timing pass's splits. The V7.AUX.1
+  marker lies where an M7 strap of the grid ends 20 nm into an M8 strap;
+  the grid stage now removes such vias (44 on run 41's floorplan). No
+  routed top has been built with either change.
 - A third ECO pass, setup and hold again with only its nets routed, was
   tried and stopped at 3,635 router markers after five iterations; it is
   not in the flow.
