@@ -150,9 +150,9 @@ guaranteed to be the one that a clean build gives.
   top delay meets their setup at SS as well under the frozen budgets. The
   port skew follows two ECO moves: a port register moved onto a long group
   net, and a clock net split after the gates were balanced. The port
-  register balance now counts its reach from the candidate net's driver
-  (checked by running it alone on run 41's route), and nothing yet
-  balances the gates again after the timing pass's splits. The V7.AUX.1
+  register balance now counts its reach from the candidate net's driver,
+  and the ECO balances the gates again after its splits (each checked by
+  running it alone on run 41's databases). The V7.AUX.1
   marker lies where an M7 strap of the grid ends 20 nm into an M8 strap;
   the grid stage now removes such vias (44 on run 41's floorplan). No
   routed top has been built with either change.
