@@ -424,6 +424,17 @@ stage now removes them, and ``check_power_grid`` still finds both nets
 whole; the pdn stage alone was run again on run 41's ``2_2_scan.odb`` to
 see this, and no routed top has been built with it.
 
+Both port skew causes are mended in the flow, and each mend was seen by
+running its step alone on run 41's databases, without placement or route.
+``rebalance_port_registers`` now also counts its reach from the candidate
+net's driver: on run 41's route it moves ``cfg_speed[45]`` to
+``clknet_leaf_12_clk_regs``, whose driver is 27 um away, and on run 42's
+slice it makes the same choices as that run's round 3. Both ECO passes now
+balance the port registers' gates again after they split clock nets: on
+the structure pass's extraction the timing pass's split puts
+``beat_data[124]`` at +44.8 ps after the mean, and the balance then moves
+the main-beat gate to ``clknet_leaf_44_clk_regs`` at +5.4 ps.
+
 Hold at ``mac_ready``
 ---------------------
 

@@ -155,7 +155,7 @@ guaranteed to be the one that a clean build gives.
   running it alone on run 41's databases). The V7.AUX.1
   marker lies where an M7 strap of the grid ends 20 nm into an M8 strap;
   the grid stage now removes such vias (44 on run 41's floorplan). No
-  routed top has been built with either change.
+  routed top has been built with these three changes yet.
 - A third ECO pass, setup and hold again with only its nets routed, was
   tried and stopped at 3,635 router markers after five iterations; it is
   not in the flow.
