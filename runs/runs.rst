@@ -541,6 +541,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 106,846 (die)
      - 40,361
+   * - 43
+     - top-full-size
+     - the top from its floorplan at 113367c (grid vias off their straps removed, port register reach from the driver) on run 42's slice, global-route stage
+     - -40.9
+     - -576.6
+     - -19.1
+     - 0
+     - detailed route running at this writing
+     - 106,846 (die)
+     - not counted
    * - 42
      - slice-read-path
      - run 39's ECO round 3 again with the port register balance, final database
@@ -644,7 +654,8 @@ its third the timing pass's reading of the structure pass's extraction
 (hold the worst over SS and FF), and its fourth the flow's STA on the final
 database and its extraction (hold at FF), with the cells that
 ``scripts/check_targets.py`` counts (taps and fill aside); its sign-off
-figures are in ``runs/signoff.csv``. Run 42's row is the flow's report
+figures are in ``runs/signoff.csv``. Run 43's row is the global-route stage's summary (hold at FF).
+Run 42's row is the flow's report
 on its final database; its sign-off figures are in the Read path record and
 ``runs/signoff.csv``.
 

@@ -435,6 +435,17 @@ the structure pass's extraction the timing pass's split puts
 ``beat_data[124]`` at +44.8 ps after the mean, and the balance then moves
 the main-beat gate to ``clknet_leaf_44_clk_regs`` at +5.4 ps.
 
+Run 43 starts the top again from its floorplan at 113367c, with the grid
+change and the port register reach, on run 42's slice and 8 threads. Its
+grid stage removed the 44 VDD vias, and its global route has no overflow,
+with setup -40.9 ps at SS (TNS -576.6 ps) and hold -19.1 ps at FF on the
+estimate (run 41: -44.6, -498.6 and -19.4 ps). Its tree stage still moved
+``cfg_start[35]`` and ``cfg_start[42]`` onto the group net ``net5014``,
+whose driver lies within the top's reach of 80 um (68.5 um from
+``cfg_start[35]``), so the reach itself may need to shrink. Its detailed
+route was running when this record was written, and it has no ECO or
+sign-off yet.
+
 Hold at ``mac_ready``
 ---------------------
 
