@@ -440,9 +440,10 @@ change and the port register reach, on run 42's slice and 8 threads. Its
 grid stage removed the 44 VDD vias, and its global route has no overflow,
 with setup -40.9 ps at SS (TNS -576.6 ps) and hold -19.1 ps at FF on the
 estimate (run 41: -44.6, -498.6 and -19.4 ps). Its tree stage still moved
-``cfg_start[35]`` and ``cfg_start[42]`` onto the group net ``net5014``,
-whose driver lies within the top's reach of 80 um (68.5 um from
-``cfg_start[35]``), so the reach itself may need to shrink. Its detailed
+``cfg_start[35]`` and ``cfg_start[42]`` onto the group net ``net5014``, as
+run 41's did. In run 41's database that net's driver lies 68.5 um from
+``cfg_start[35]``, inside the top's reach of 80 um, so the reach itself may
+need to shrink. Its detailed
 route was running when this record was written, and it has no ECO or
 sign-off yet.
 
