@@ -548,7 +548,7 @@ SRAMs rest on their typical-only view and are estimates.
      - -576.6
      - -19.1
      - 0
-     - detailed route running at this writing
+     - 16,524 router markers after the detailed route's first iteration, where the run ended
      - 106,846 (die)
      - not counted
    * - 42

@@ -444,8 +444,8 @@ estimate (run 41: -44.6, -498.6 and -19.4 ps). Its tree stage still moved
 run 41's did. In run 41's database that net's driver lies 68.5 um from
 ``cfg_start[35]``, inside the top's reach of 80 um, so the reach itself may
 need to shrink. Its detailed
-route was running when this record was written, and it has no ECO or
-sign-off yet.
+route had 16,524 markers after its first iteration (run 41: 16,630) when
+the run ended there, so it has no routed database, ECO or sign-off.
 
 Hold at ``mac_ready``
 ---------------------
