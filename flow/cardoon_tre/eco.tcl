@@ -152,13 +152,16 @@ if {$eco_repair && $needed} {
   }
   puts "ECO clocks: [llength $slow_clocks] slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
 
-  # A split delays every gate behind the net, so the gates of port registers
-  # are balanced again. The timing pass of run 41 split the net feeding the
+  # A split delays every gate and register behind the net's far groups, so
+  # the gates of port registers and the port registers themselves are
+  # balanced again. The timing pass of run 41 split the net feeding the
   # main-beat gate after the structure pass's balance, and sign-off found
-  # its 512 registers 60 ps after the mean. The new nets have no parasitics
-  # yet, so the arrival is read without their wire.
+  # its 512 registers 60 ps after the mean; on that net a far group's group
+  # buffer and repeater came to 72 ps. The new nets have no parasitics yet,
+  # so the arrival is read without their wire.
   if {[llength $slow_clocks]} {
     puts "ECO: [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow] clock gates moved after the splits"
+    puts "ECO: [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow] port registers moved after the splits"
   }
 
   # Delay buffers for early slices. A new buffer's nets have no extracted
