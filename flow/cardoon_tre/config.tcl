@@ -132,6 +132,14 @@ set slice_delay_step_ps 24
 # wire, and in the ECO those still over the limit once routed
 set clock_slew_limit_ps 60
 set clock_slew_target_ps 45
+# Sign-off's clock slew limit of 60 ps holds at TT, and the ECO reads slew
+# at SS. On run 41's final top the worst register clock pin read 50.8 ps
+# at SS in the flow and 46.3 ps at TT in sign-off (a ratio of 1.10), so
+# the ECO splits clock nets over 64 ps at SS, about 58 ps at TT. At 60 ps
+# at SS, run 43's structure pass split net5032 at 61.3 ps: its two group
+# buffers and three repeaters then stood ahead of leaf 10, and cfg_start[42]
+# below that leaf was clocked 148 ps after the mean.
+set clock_split_slew_ps 64
 set clock_split_min_um 10
 set clock_split_span 25
 set clock_split_fanout 16

@@ -103,9 +103,9 @@ puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 
 # Clock nets whose routed wire is too slow. The tree stage splits those
 # that its estimate finds, and the routed slew can still come out above the
-# limit where a wire detours, so they are read again here at SS, which is
-# never faster.
-set slow_clocks [slow_clock_nets $clock_slew_limit_ps $clock_split_min_um]
+# limit where a wire detours, so they are read again here at SS, against
+# the SS equivalent of sign-off's TT limit.
+set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
 
 # Port registers and their clock gates against the routed tree's mean, in
 # the structure pass. The tree stage balanced them on placement estimates,
