@@ -63,10 +63,11 @@ proc clock_source {net} {
 # A port register clocked more than tolerance_ps from its clock's mean at the
 # corner is moved to the leaf net of the same clock source within reach_um whose
 # registers are clocked nearest the mean, if that is within tolerance_ps and
-# half of it nearer than before. Splits at the tree stage put the
+# half of it nearer than before. Nets named in the dict exclude are passed
+# over as targets. Splits at the tree stage put the
 # register of s_axis_credit[3] 107 ps late at the end of a chain of group
 # buffers.
-proc rebalance_port_registers {tolerance_ps reach_um corner} {
+proc rebalance_port_registers {tolerance_ps reach_um corner {exclude {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$reach_um * $dbu}]
@@ -107,7 +108,7 @@ proc rebalance_port_registers {tolerance_ps reach_um corner} {
     set best ""
     set best_offset $offset
     foreach {net sample driver} $leaves {
-      if {$net eq [$clock_pin getNet]} continue
+      if {$net eq [$clock_pin getNet] || [dict exists $exclude [$net getName]]} continue
       lassign [$sample getAvgXY] found sx sy
       if {abs($sx - $x) + abs($sy - $y) > $reach} continue
       # The reach counts from the net's driver too: cfg_speed[45] joined a
@@ -143,7 +144,7 @@ proc rebalance_port_registers {tolerance_ps reach_um corner} {
 # them nearest the mean. A gate's registers cannot move to another leaf, and
 # the tree stage's splits put the storage input's skid gate six repeaters
 # down a trunk, its 513 registers 112 ps late (run 40).
-proc rebalance_clock_gates {tolerance_ps reach_um corner} {
+proc rebalance_clock_gates {tolerance_ps reach_um corner {exclude {}}} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set means {}
@@ -198,7 +199,7 @@ proc rebalance_clock_gates {tolerance_ps reach_um corner} {
     set best ""
     set best_offset $offset
     foreach {net net_arrival} $nets {
-      if {$net eq $current || [clock_source $net] ne $source} continue
+      if {$net eq $current || [dict exists $exclude [$net getName]] || [clock_source $net] ne $source} continue
       set near 0
       foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found px py

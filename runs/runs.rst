@@ -548,7 +548,27 @@ SRAMs rest on their typical-only view and are estimates.
      - -576.6
      - -19.1
      - 0
-     - 16,524 router markers after the detailed route's first iteration, where the run ended
+     - 16,524 router markers after the detailed route's first iteration, where a stop ended the run; routed again from the global route's database
+     - 106,846 (die)
+     - not counted
+   * - 43
+     - top-full-size
+     - detailed route from the global route's database, before the ECO
+     - -86.5
+     - -1,407.2
+     - -28.1
+     - 0
+     - 0 router markers after 12 iterations
+     - 106,846 (die)
+     - not counted
+   * - 43
+     - top-full-size
+     - ECO structure pass (a6056d3's ECO script), the whole top routed again
+     - -76.5
+     - -1,247.7
+     - -85.4
+     - not read
+     - 0 router markers after 7 iterations
      - 106,846 (die)
      - not counted
    * - 42
@@ -654,7 +674,7 @@ its third the timing pass's reading of the structure pass's extraction
 (hold the worst over SS and FF), and its fourth the flow's STA on the final
 database and its extraction (hold at FF), with the cells that
 ``scripts/check_targets.py`` counts (taps and fill aside); its sign-off
-figures are in ``runs/signoff.csv``. Run 43's row is the global-route stage's summary (hold at FF).
+figures are in ``runs/signoff.csv``. Run 43's first row is the global-route stage's summary (hold at FF). Its later rows are the flow's own STA at SS and FF on each stage's extraction, as the next ECO pass reads it (the ``*_before_timing.txt`` reports); the ECO stages ran 113367c's flow with a6056d3's ECO script, and the final row is sign-off's.
 Run 42's row is the flow's report
 on its final database; its sign-off figures are in the Read path record and
 ``runs/signoff.csv``.

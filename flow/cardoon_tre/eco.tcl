@@ -158,10 +158,30 @@ if {$eco_repair && $needed} {
   # main-beat gate after the structure pass's balance, and sign-off found
   # its 512 registers 60 ps after the mean; on that net a far group's group
   # buffer and repeater came to 72 ps. The new nets have no parasitics yet,
-  # so the arrival is read without their wire.
+  # so the arrival is read without their wire, and the split nets and the
+  # nets of the split's buffers are no target: run 43's timing pass moved
+  # the four s_axis_credit registers onto the near part of a net that it
+  # had just split, and sign-off read 67.7 ps of clock slew at TT there.
   if {[llength $slow_clocks]} {
-    puts "ECO: [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow] clock gates moved after the splits"
-    puts "ECO: [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow] port registers moved after the splits"
+    set split_nets {}
+    foreach net $slow_clocks {
+      dict set split_nets [$net getName] 1
+    }
+    # The timer's names of the split buffers, whose brackets the database
+    # keeps escaped
+    foreach name $::split_buffers {
+      set inst [sta::find_instance $name]
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "ECO: no split buffer $name"
+      }
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set split_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    puts "ECO: [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow $split_nets] clock gates moved after the splits"
+    puts "ECO: [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow $split_nets] port registers moved after the splits"
   }
 
   # Delay buffers for early slices. A new buffer's nets have no extracted
