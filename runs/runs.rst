@@ -571,6 +571,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers after 7 iterations
      - 106,846 (die)
      - not counted
+   * - 43
+     - top-full-size
+     - ECO timing pass, the whole top routed again, final database; sign-off SIGNOFF FAIL, 25 checks passed
+     - -9.9
+     - -37.4
+     - -18.0
+     - not read
+     - 0 router markers after 7 iterations
+     - 106,846 (die)
+     - 40,428
    * - 42
      - slice-read-path
      - run 39's ECO round 3 again with the port register balance, final database

@@ -382,12 +382,6 @@ so the route moved these paths by up to about 20 ps.
 The electrical, routing and lvs shorts rows of ``signoff/pending`` were
 removed, since sign-off asked for it.
 
-.. figure:: ../doc/images/cardoon_tre_final41.png
-   :width: 640
-
-   Run 41's final top after the ECO timing pass, M2 to M6 (``flow/image.py``
-   on the final DEF).
-
 Two ECO moves made the port skew. The timing pass split the slow clock net
 ``clknet_leaf_43_clk_regs`` (60.4 ps of slew at SS) with a repeater and a
 group buffer, and that net feeds the storage input's main-beat gate:
@@ -446,6 +440,75 @@ run 41's did. In run 41's database that net's driver lies 68.5 um from
 need to shrink. Its detailed
 route had 16,524 markers after its first iteration (run 41: 16,630) when
 the run ended there, so it has no routed database, ECO or sign-off.
+
+Run 43 routed and signed off
+----------------------------
+
+Run 43's detailed route was started again from its global route's
+database, at the same 113367c flow and 8 threads, with a6056d3's ECO script
+(the port registers balanced again after the splits) copied in before its
+ECO stages. The route took 80 minutes to 0 markers in 12 iterations, the
+structure pass 86 minutes (0 markers in 7 iterations of its route of the
+whole top) and the timing pass 78 minutes (0 in 7).
+
+On the route's extraction before the ECO, the flow read setup -86.5 ps at
+SS and hold -28.1 ps at FF (run 41: -80.2 and -17.0 ps). The structure
+pass moved ``cfg_speed[45]`` to ``clknet_leaf_12_clk_regs`` (-60.4 ps to
++7.7 ps) and the output gate of ``g_port[0]``'s FIFO (-48.7 ps to -0.3
+ps), split three
+slow clock nets and, after the splits, moved ``cfg_start[35]`` (+110.9 ps)
+and five registers at +27.4 ps to nets nearer the mean. On its extraction
+the flow read ``cfg_start[35]`` at -8.1 ps, ``cfg_speed[45]`` at -6.2 ps,
+``s_axis_credit[0]`` at +7.2 ps and the main-beat registers at +21.7 ps.
+The split of ``net5032`` at 61.3 ps, though, stood two group buffers and
+three repeaters ahead of leaf 10, and ``cfg_start[42]`` below it read
++147.7 ps; it is no port register, and the hold that this cost (-103.3 ps
+at SS) went to the timing pass's repair. The timing pass split three nets
+again, moved the skid gate's 517 registers from +47.9 ps to -3.8 ps on its
+reading without the new wires, and
+the four ``s_axis_credit`` registers and ``u_main_sync`` back to the near
+part of ``clknet_leaf_40_clk_regs``, which it had just split, and put in
+545 hold buffers.
+
+``signoff run signoff/cardoon_tre.toml -j 6 --record`` on run 43's final
+database and run 42's slice views (signoff 1.6d, flow at 8022489) gave
+SIGNOFF FAIL with 25 checks passed; drc failed only on its pending row, which is removed, and lvs, slack and clocks are open. Against run 41:
+
+- slack: setup -9.9 ps at SS (11 endpoints: the storage inputs from
+  ``s_axis_tdata`` to ``beat_data`` and ``skid_data``, one lane gate
+  enable at -3.0 ps and ``u_slice2/mac_ready`` at -0.0 ps), hold -18.0 ps
+  at FF (14 endpoints) and -4.4 ps at TT (2). At FF three ``mac_ready``
+  pins miss (-18.0, -8.9 and -4.0 ps), and the rest are registers of the
+  ingress parsers and FIFOs, worst
+  ``g_port[3].u_fifo.g_select[2].select[11]`` at -14.0 ps.
+- clocks: port skew passes (28.6 ps at SS, 25.9 at TT and 24.4 at FF, at most 42.65; run 41: 154.8 ps at SS). The clock slew at TT is 67.7 ps
+  at the four ``s_axis_credit`` registers (at most 60), the net that the
+  timing pass had split and then loaded.
+- drc: no marker on the 218 of 1,088 windows that the deck ran, so the
+  grid stage's removal of M7-to-M8 vias off their straps cleared
+  V7.AUX.1.
+- routing, electrical, grid, placement, macros, bench, gatesim, equiv and
+  the rest pass; IR is 1.043% on VDD and 0.652% on VSS, and power
+  169.4 mW at TT.
+- lvs: the wells tool row, tried again, counts 4,332 n-wells inside the
+  slices, as on run 41; ``make check-wells`` finds 0 of 6,404 untapped on
+  run 43's GDS and 0 of 1,136 on the slice's.
+
+.. figure:: ../doc/images/cardoon_tre_final43.png
+   :width: 640
+
+   Run 43's final top after the ECO timing pass, M2 to M6 (``flow/image.py``
+   on the final DEF); run 41's looked the same.
+
+Two flow changes follow from this run, and neither is in a routed top yet.
+The ECO now splits clock nets over 64 ps at SS (4792ccd), the SS reading of
+sign-off's 60 ps at TT, since on run 41's final the worst register clock
+pin read 50.8 ps at SS in the flow and 46.3 ps at TT in sign-off; and its
+balance after the splits passes over the nets that it has just split
+(8022489). Run alone up to that balance on run 43's structure-pass
+database, the timing pass then splits only ``clknet_leaf_40_clk_regs``
+(68.4 ps) and moves the five registers to ``clknet_leaf_41_clk_regs`` at
+-11.5 ps.
 
 Hold at ``mac_ready``
 ---------------------

@@ -9,9 +9,9 @@ the per-port input FIFOs with their credits, the time base and the register
 port. Around it sit four copies of the hardened partition `port_slice`, one per
 port, each with 8 streams and 17 `fakeregfile_128x64` macros, 68 in all.
 
-![Top level at 8 streams, final database of run 41](doc/images/cardoon_tre_final41.png)
+![Top level at 8 streams, final database of run 43](doc/images/cardoon_tre_final43.png)
 
-The top of run 41 after its ECO timing pass (317.088 x 336.96 um), M2 to
+The top of run 43 after its ECO timing pass (317.088 x 336.96 um), M2 to
 M6, drawn by `flow/image.py` from the final DEF (`make cardoon_tre-final`):
 the four slices by their obstruction (red) around the 60.48 um spine, which
 the logic fills evenly from end to end.
@@ -20,13 +20,15 @@ the logic fills evenly from end to end.
 has not been made.** The slice `port_slice` at 8 streams and 17 macros gives
 SIGNOFF PASS with every check of both modes (run 42, `signoff run
 signoff/port_slice.toml --record`). The top `cardoon_tre` was signed off on
-run 41 after its ECO timing pass and gives SIGNOFF FAIL with 23 checks
-passed, routed with no marker. Its slack misses (setup -16.7 ps, hold -18.3
-ps at FF) include the four `mac_ready` pins, where the frozen budgets leave
-no top delay that meets both setup and hold. Its port skew (154.8 ps)
-comes from two ECO moves whose cause is read. What is open stands in
-`signoff/pending`, each item with its cause and what has been done about
-it.
+run 43 after its ECO timing pass and gives SIGNOFF FAIL with 25 checks
+passed: drc, routing, electrical, port skew and IR pass, and drc failed
+only on its pending row, which is removed. Open are slack (setup -9.9 ps
+at SS on 11 endpoints, hold -18.0 ps at FF on 14), whose worst hold is at
+the `mac_ready` pins, where the frozen budgets leave no top delay that
+meets both setup and hold; clocks, where four registers' clock slew is
+67.7 ps at TT (at most 60) after an ECO move whose cause is read; and the
+wells tool row of lvs. What is open stands in `signoff/pending`, each item
+with its cause and what has been done about it.
 
 RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
 (the run record on sizing STREAMS gives the reason). No later commit
@@ -52,7 +54,7 @@ typical-only view and are estimates.
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload`, 78ec9de |
 | launches on a 64-byte backlog | at most 6 cycles apart | 5 | bench `test=workload`, 78ec9de |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | bench `test=workload`, 78ec9de |
-| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` on runs 41 and 42 at 3f278bc |
+| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` on runs 43 and 42 at 8022489 |
 | next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
 | time base wrap and counts near 2^32 | as specified | pass | `make state-bench`, 0a0fefb |
 | coverage, slice | 90% | lines 100%, branches 100% | `signoff run --only ...,coverage,mutants`, 0a0fefb |
@@ -65,23 +67,23 @@ typical-only view and are estimates.
 | static IR drop, slice | at most 1% | 0.99% (6.93 mV, VDD, at the clock root buffer) | same sign-off run |
 | power, slice | none set | 38.7 mW at TT on the workload test | same sign-off run |
 | ECO hold repair, slice | as few as the route allows | 1,031, 83 and 3 buffers and delay cells in three rounds (run 36: 1,432, 88 and 15; run 33: 3,000 buffers alone) | runs 39 and 42 |
-| top sign-off | SIGNOFF PASS | not yet: SIGNOFF FAIL with 23 checks passed. Open are slack (setup -16.7 ps at SS, hold -18.3 ps at FF, worst at the four `mac_ready` pins), clocks (port skew 154.8 ps at SS) and drc (1 marker of V7.AUX.1), and lvs keeps its wells tool row. Routing, electrical and lvs shorts failed only on their pending rows, which are removed | `signoff run signoff/cardoon_tre.toml --record` on run 41 after its ECO timing pass, flow at 0a1f11c |
-| global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -44.6 ps at SS and hold -19.4 ps at FF on the estimate | run 41, flow at 4171faf |
-| skew at the top's port registers | at most 42.65 ps | 154.8 ps at SS, 519 of 1,047 port registers over: `cfg_speed[45]`, moved by the structure pass onto a long group net, and the 512 `beat_data` registers at +60.3 ps behind a clock net that the timing pass split (run 38: 146.4 ps, 9 over) | same sign-off run |
-| static IR drop, top | at most 2% | 1.041% on VDD, 0.654% on VSS; with the slice 2.032% and 1.552% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` |
-| SLVT share | at most 32% a level | slice 12.57%, top 0.00% | `scripts/check_targets.py` on runs 42 and 41 |
+| top sign-off | SIGNOFF PASS | not yet: SIGNOFF FAIL with 25 checks passed. Open are slack (setup -9.9 ps at SS, hold -18.0 ps at FF, worst at `mac_ready`) and clocks (clock slew 67.7 ps at TT at four registers), and lvs keeps its wells tool row. drc failed only on its pending row, which is removed (run 41: 1 marker of V7.AUX.1) | `signoff run signoff/cardoon_tre.toml --record` on run 43 after its ECO timing pass, flow at 8022489 |
+| global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -40.9 ps at SS and hold -19.1 ps at FF on the estimate | run 43, flow at 113367c |
+| skew at the top's port registers | at most 42.65 ps | 28.6 ps at SS, 25.9 at TT and 24.4 at FF, 0 of 1,047 port registers over (run 41: 154.8 ps at SS, 519 over) | same sign-off run |
+| static IR drop, top | at most 2% | 1.043% on VDD, 0.652% on VSS; with the slice 2.033% and 1.550% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` |
+| SLVT share | at most 32% a level | slice 12.57%, top 0.00% (0 of 40,428 cells) | `scripts/check_targets.py` on runs 42 and 43 |
 | power, top | none set | 169.4 mW at TT, each slice counted at its own 38.71 mW | same sign-off run |
-| main clock, top, routed | 853 ps | setup -16.7 ps at SS (13 endpoints), hold -18.3 ps at FF (390 endpoints) and -9.4 ps at TT; no slew or capacitance miss. Before the ECO the flow read -80.2 ps and -17.0 ps | same sign-off run, on run 42's slice views |
-| detailed route, top | no marker | 0 router markers after 7 iterations, and after each ECO pass's route of the whole top (8 and 5 iterations); sign-off's routing items pass | run 41 (flow at 4171faf and 0a1f11c) |
-| clock slew, top | at most 60 ps at TT | the clock slew items pass (the clocks check's 3 misses are port skew) | same sign-off run |
-| scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` on runs 41 and 42 at 3f278bc |
-| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS | `scripts/check_wells.py` on run 41 |
-| hold buffers, top | as few as the route allows | 6,129, of which 365 serve the scan shift alone (run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 41 |
+| main clock, top, routed | 853 ps | setup -9.9 ps at SS (11 endpoints), hold -18.0 ps at FF (14 endpoints) and -4.4 ps at TT (2); no slew or capacitance miss. Before the ECO the flow read -86.5 ps and -28.1 ps | same sign-off run, on run 42's slice views |
+| detailed route, top | no marker | 0 router markers after 12 iterations, and after each ECO pass's route of the whole top (7 and 7 iterations); sign-off's routing and drc items pass | run 43 (flow at 113367c, ECO script at a6056d3) |
+| clock slew, top | at most 60 ps at TT | 67.7 ps at the four `s_axis_credit` registers, 4 of 12,902 pins over, moved by the timing pass onto a net that it had just split (run 41: 46.3 ps, pass) | same sign-off run |
+| scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` on runs 43 and 42 at 8022489 |
+| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS, 0 of 1,136 on the slice's | `scripts/check_wells.py` on runs 43 and 42 |
+| hold buffers, top | as few as the route allows | 6,199, of which 348 serve the scan shift alone (run 41: 6,129; run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 43 |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
 and 42, the Read path record), the last of them SIGNOFF PASS; the top has
-had two, run 38 (not recorded) and run 41 (recorded), both in the Top
-full-size record. The top's last
+had three, run 38 (not recorded), run 41 and run 43 (recorded), all in the
+Top full-size record. The top's last
 complete sign-off is of the 4-stream trial (run 27, SIGNOFF FAIL with 21
 checks passed: setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6
 ps, 44 router markers on one net, 8 DRC markers). The recorded figures are
@@ -141,33 +143,43 @@ guaranteed to be the one that a clean build gives.
   electrical and lvs shorts, which run 38 failed on 1,191 router markers,
   and its pending rows are removed. `scripts/check_targets.py` passes on
   runs 42 and 41 (SLVT shares and the IR split of both levels).
+- Run 43 built the top with the grid and port-skew mends: the grid stage
+  removes M7-to-M8 vias off their straps, and sign-off's drc has no marker;
+  the port register balance counts its reach from the net's driver and the
+  ECO balances gates and registers again after its splits, and port skew
+  is 28.6 ps at SS (run 41: 154.8 ps). `scripts/check_targets.py` passes
+  on runs 42 and 43.
 
 ## Open
 
-- The top is not signed off. Run 41's sign-off after its ECO timing pass
-  leaves slack, clocks and drc open (`signoff/pending`, Top full-size
-  record). The four `mac_ready` pins miss hold at FF by 6 to 18 ps, and no
-  top delay meets their setup at SS as well under the frozen budgets. The
-  port skew follows two ECO moves: a port register moved onto a long group
-  net, and a clock net split after the gates were balanced. The port
-  register balance now counts its reach from the candidate net's driver,
-  and the ECO balances the gates again after its splits (each checked by
-  running it alone on run 41's databases). The V7.AUX.1
-  marker lies where an M7 strap of the grid ends 20 nm into an M8 strap;
-  the grid stage now removes such vias (44 on run 41's floorplan). No
-  routed top has been built with these three changes yet.
+- The top is not signed off. Run 43's sign-off after its ECO timing pass
+  leaves slack and clocks open (`signoff/pending`, Top full-size record,
+  section Run 43 routed and signed off). Three `mac_ready` pins miss hold
+  at FF by 4 to 18 ps, and no top delay meets their setup at SS as well
+  under the frozen budgets; the storage inputs miss setup by up to 9.9 ps,
+  and eleven ingress registers miss hold at FF by up to 14.0 ps, after the
+  whole-top route of the timing pass. Four registers' clock slew is 67.7
+  ps at TT, because the timing pass moved them onto a net that it had just
+  split. The ECO now passes over such nets and splits clock nets at the SS
+  reading of the TT limit (64 ps); run alone on run 43's structure-pass
+  database it moves the five registers to an untouched leaf, and no routed
+  top has been built with it yet.
 - A third ECO pass, setup and hold again with only its nets routed, was
-  tried and stopped at 3,635 router markers after five iterations; it is
-  not in the flow.
-- Flat timing at 8 streams (run 41) misses setup by 48.8 ps at a slice's
-  scan input and hold by up to 32.8 ps at FF, mostly at `mac_*`.
-- The clean-checkout `make signoff` (4 threads) has reached the slice's ECO;
-  it is not the release run.
+  tried on run 41 and stopped at 3,635 router markers after five
+  iterations; it is not in the flow.
+- Flat timing at 8 streams (run 43) misses setup by 11.9 ps and hold by up
+  to 34.6 ps at FF at `mac_*`, and `u_slice1`'s `in_*`, `scan_*` and
+  `cfg_*` by 5.8 to 11.1 ps at FF (run 41: setup -48.8 ps at a scan
+  input).
+- The clean-checkout `make signoff` (4 threads) gave SIGNOFF PASS for the
+  slice and has reached the top's detailed route; it is not the release
+  run.
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
-- Sign-off's wells item at the top is a tool row; `make check-wells`
-  stands in and finds 0 of 6,404 n-wells untapped on run 41's GDS.
+- Sign-off's wells item at the top is a tool row (4,332 on run 43, as on
+  run 41); `make check-wells` stands in and finds 0 of 6,404 n-wells
+  untapped on run 43's GDS.
 - Three of the mutants that survive sign-off are caught only by the state
   bench, since the sign-off bench may not reach inside the design; two are
   equivalent.
