@@ -85,8 +85,9 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/cardoon_tre/detail_route.t
 $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
 	$(call top_stage,5_3_extract,INPUT_DB=$(TOP_DIR)/5_2_route.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
-# ECO in two passes: structure (clock nets, port buffers, slew), then
-# timing (slice clock balance, setup and hold) on the first pass's extraction
+# ECO in three passes, each on the last one's extraction: structure (clock
+# nets, port buffers, slew), timing (slice clock balance, setup and hold)
+# and fix (what the timing pass's route left, routing only the touched nets)
 TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/clocking.tcl flow/port_clocks.tcl flow/split_nets.tcl flow/eco_place.tcl flow/cardoon_tre/strap_ends.tcl
 
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/5_2_route.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
@@ -95,11 +96,17 @@ $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/5_2_route.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB
 $(TOP_DIR)/6_1_eco.spef: $(TOP_DIR)/6_1_eco.odb flow/extract.tcl
 	$(call top_stage,6_1_extract,INPUT_DB=$(TOP_DIR)/6_1_eco.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_1_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(TOP_DIR)/6_2_eco.odb: $(TOP_DIR)/6_1_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,6_2_eco,ECO_PASS=timing openroad -exit -no_init flow/cardoon_tre/eco.tcl)
 
+$(TOP_DIR)/6_2_eco.spef: $(TOP_DIR)/6_2_eco.odb flow/extract.tcl
+	$(call top_stage,6_2_extract,INPUT_DB=$(TOP_DIR)/6_2_eco.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,6_3_eco,ECO_PASS=fix openroad -exit -no_init flow/cardoon_tre/eco.tcl)
+
 $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb flow/extract.tcl
-	$(call top_stage,6_2_extract,INPUT_DB=$(TOP_DIR)/6_final.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+	$(call top_stage,6_3_extract,INPUT_DB=$(TOP_DIR)/6_final.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
 # GDS: the slices as instances of their own GDS, the SRAMs inside them as
 # black boxes, since the kit has no layout of them
@@ -108,15 +115,15 @@ TOP_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_GDS)
-	$(call top_stage,6_2_lyt,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(call top_stage,6_4_lyt,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/cardoon_tre.lyt \
 	  --reference-dir $(TOP_DIR) --lef-files $(TOP_LEF_FILES))
-	$(call top_stage,6_2_gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
+	$(call top_stage,6_4_gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
 	  -rd tech_file=$(TOP_DIR)/cardoon_tre.lyt -rd layer_map= -rd in_def=$(TOP_DIR)/6_final.def \
 	  -rd design_name=cardoon_tre -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd out_file=$@)
 
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/image.py
-	$(call top_stage,6_3_image,LEF_FILES="$(TOP_LEF_FILES)" klayout -zz -r flow/image.py \
+	$(call top_stage,6_4_image,LEF_FILES="$(TOP_LEF_FILES)" klayout -zz -r flow/image.py \
 	  -rd def_file=$(TOP_DIR)/6_final.def -rd image=$@ -rd width=640 -rd wires="M2 M3 M4 M5 M6")
 
 # Flat timing across both levels, from the final netlists and parasitics

@@ -152,6 +152,19 @@ set port_register_tolerance_ps 25
 set port_register_reach_um 80
 set setup_margin 5
 set hold_margin 5
+# Margins of the ECO's fix pass, which routes only the nets that it
+# touches, so that its repair reads the other wires as they will stay; the
+# new cells' own wires are estimates, short beside the cells that they
+# mend. The margins are kept small so that the pass takes the misses and
+# few paths more: run 41's hold repair over 5 ps put in 939 buffers, whose
+# incremental route did not converge.
+set fix_setup_margin 2
+set fix_hold_margin 2
+# Above this many new or changed cells the fix pass routes the whole top
+# again. At the top an incremental route of 2,557 nets took over an hour
+# for two iterations (run 30); a cell's own nets and its neighbours' come
+# to about fifteen.
+set fix_incremental_cells 100
 set hold_buffer_percent 50
 
 # Routing. The router stops after route_iterations and reports what is

@@ -1,9 +1,16 @@
-# ECO on the routed database, in two passes with an extraction between.
-# The structure pass splits slow clock nets, buffers bare ports and mends
-# slew; the timing pass balances the slices' clocks and repairs setup and
-# hold. Both reroute only the nets that they touch. The passes are apart
-# because timing read on nets that had just been split, with no extracted
-# wire, was 43 ps off at a slice's clock and left 173 hold misses (run 27).
+# ECO on the routed database, in three passes with an extraction between
+# each. The structure pass splits slow clock nets, buffers bare ports and
+# mends slew; the timing pass balances the slices' clocks and repairs setup
+# and hold; the fix pass repairs what the timing pass's route left. The
+# first two passes are apart because timing read on nets that had just been
+# split, with no extracted wire, was 43 ps off at a slice's clock and left
+# 173 hold misses (run 27). The first two route the whole top again (see
+# eco_full_route); the fix pass routes again only the nets that it touches,
+# so that the wires that its repair read stay as they are: run 43's timing
+# pass ended its repair at setup -0.8 ps and hold -17.5 ps, both at the
+# mac_ready pins, and its route of the whole top then moved eleven storage
+# inputs to -9.9 ps of setup at SS and eleven ingress registers to -14.0 ps
+# of hold at FF.
 
 set pass $::env(ECO_PASS)
 if {$pass eq "structure"} {
@@ -11,9 +18,12 @@ if {$pass eq "structure"} {
   set output 6_1_eco
 } elseif {$pass eq "timing"} {
   set input_db 6_1_eco.odb
+  set output 6_2_eco
+} elseif {$pass eq "fix"} {
+  set input_db 6_2_eco.odb
   set output 6_final
 } else {
-  error "ECO_PASS must be structure or timing, not $pass"
+  error "ECO_PASS must be structure, timing or fix, not $pass"
 }
 set input_spef [file rootname $input_db].spef
 set clock_tree_built 1
@@ -119,6 +129,9 @@ if {$pass eq "structure" && $eco_repair} {
   puts "ECO: $port_moves clock gates and port registers moved to a net nearer the mean"
 }
 
+# The route of the whole top, or of the touched nets alone
+set full_route [expr {$eco_full_route && $pass ne "fix"}]
+
 if {$pass eq "structure"} {
   set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 } else {
@@ -136,7 +149,7 @@ if {$eco_repair && $needed} {
   # The global route's overflow is left to the detailed router, and each
   # change in the repair routes its nets again: a few congestion iterations
   # serve there, as the default sent every buffer through dozens
-  if {!$eco_full_route} {
+  if {!$full_route} {
     global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
       -critical_nets_percentage 0
   }
@@ -268,6 +281,9 @@ if {$eco_repair && $needed} {
   if {$pass eq "timing"} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+  } elseif {$pass eq "fix"} {
+    repair_timing -setup -setup_margin $fix_setup_margin
+    repair_timing -hold -hold_margin $fix_hold_margin
   }
 
   # Only new and changed cells move in legal placement. New cells keep the
@@ -307,7 +323,14 @@ if {$eco_repair && $needed} {
   foreach net $::moved_clock_nets {
     dict set touched [$net getName] $net
   }
-  if {$eco_full_route} {
+  # A fix pass that changed more cells than an incremental route serves
+  # routes the whole top, as the passes before it do
+  if {!$full_route && $eco_full_route && [llength $changed_insts] > $fix_incremental_cells} {
+    puts "ECO: [llength $changed_insts] new or changed cells, over $fix_incremental_cells: the whole top is routed again"
+    global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
+    set full_route 1
+  }
+  if {$full_route} {
     puts "ECO: [llength $changed_insts] new or changed cells"
     reroute_all $touched $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
       $results/${output}_congestion.rpt
@@ -352,7 +375,11 @@ if {$eco_repair && $needed} {
 
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
     -congestion_report_file $results/${output}_congestion.rpt
-  route_eco $results/${output}_route_drc.rpt $route_iterations $eco_route_attempts
+  if {[dict size $touched]} {
+    route_eco $results/${output}_route_drc.rpt $route_iterations $eco_route_attempts
+  } else {
+    puts "ECO: no cell changed, no net is routed again"
+  }
   }
   filler_placement $fill_cells
   global_connect
