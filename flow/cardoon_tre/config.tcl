@@ -165,6 +165,9 @@ set fix_hold_margin 2
 # for two iterations (run 30); a cell's own nets and its neighbours' come
 # to about fifteen.
 set fix_incremental_cells 100
+# Iterations of the fix pass's incremental route before it routes the whole
+# top instead; run 41's trial took about 85 minutes for five
+set fix_route_iterations 5
 set hold_buffer_percent 50
 
 # Routing. The router stops after route_iterations and reports what is

@@ -375,10 +375,22 @@ if {$eco_repair && $needed} {
 
   global_route -end_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion \
     -congestion_report_file $results/${output}_congestion.rpt
-  if {[dict size $touched]} {
+  if {![dict size $touched]} {
+    puts "ECO: no cell changed, no net is routed again"
+  } elseif {$pass ne "fix"} {
     route_eco $results/${output}_route_drc.rpt $route_iterations $eco_route_attempts
   } else {
-    puts "ECO: no cell changed, no net is routed again"
+    # The fix pass's incremental route gets a few iterations; markers left
+    # after them send the whole top to be routed again, which converged in
+    # every pass so far, where run 41's trial incremental route stood at
+    # 3,635 markers after five iterations
+    route_eco $results/${output}_route_drc.rpt $fix_route_iterations $eco_route_attempts
+    set markers [drt::detailed_route_num_drvs]
+    if {$markers > 0} {
+      puts "ECO: $markers markers after the incremental route: the whole top is routed again"
+      reroute_all $touched $results/${output}_route_drc.rpt $route_iterations $route_congestion_iterations \
+        $results/${output}_congestion.rpt
+    }
   }
   }
   filler_placement $fill_cells
