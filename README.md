@@ -164,16 +164,23 @@ guaranteed to be the one that a clean build gives.
   reading of the TT limit (64 ps); run alone on run 43's structure-pass
   database it moves the five registers to an untouched leaf, and no routed
   top has been built with it yet.
-- A third ECO pass, setup and hold again with only its nets routed, was
-  tried on run 41 and stopped at 3,635 router markers after five
-  iterations; it is not in the flow.
+- The ECO has a third pass, fix (d7c6c17 and 672f3a1): on the timing
+  pass's extraction it repairs setup and hold with 2 ps margins and routes
+  only the nets that it touches and their neighbours, so that the wires that
+  its repair read stay; over 100 changed cells, or with markers left after
+  five iterations of its route, it routes the whole top again. A trial of
+  such a pass on run 41 put in 939 hold buffers, and its incremental route
+  stood at 3,635 markers after five iterations. No routed top has been
+  built with it yet; the release run below is the first.
 - Flat timing at 8 streams (run 43) misses setup by 11.9 ps and hold by up
   to 34.6 ps at FF at `mac_*`, and `u_slice1`'s `in_*`, `scan_*` and
   `cfg_*` by 5.8 to 11.1 ps at FF (run 41: setup -48.8 ps at a scan
   input).
-- The clean-checkout `make signoff` (4 threads) gave SIGNOFF PASS for the
-  slice and has reached the top's detailed route; it is not the release
-  run.
+- The release run, `make signoff THREADS=12` on a clean checkout of
+  672f3a1, runs on a new machine: the build folder of the earlier runs
+  (runs 41 to 43 and the earlier clean-checkout run, which had given
+  SIGNOFF PASS for the slice and reached the top's detailed route) did not
+  come with it. Its figures replace run 43's and run 42's when it ends.
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
@@ -190,7 +197,7 @@ guaranteed to be the one that a clean build gives.
 
 ```
 make test        # what CI runs (12 to 17 minutes, up to 8 threads; 740 s on a clean clone at 0be14d4)
-make signoff     # every level from a clean checkout to GDS, sign-off, the own checks and the hand-off views (hours)
+make signoff     # every level from a clean checkout to GDS, sign-off, the own checks and the hand-off views (hours); a failed step does not stop the rest, and make lists the failed steps and fails
 make port_slice-final    # the slice to GDS and its views under build/port_slice/views
 make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 make flat-timing check-latency scan-shift check-floorplan check-targets check-wells state-bench hold-buffers    # own checks
