@@ -539,3 +539,39 @@ pins are a listed miss. Sharing more of the tree between the slice feeds
 and the top's registers would only help if the timer removed the common
 path's pessimism for a reference-pin delay, which has not been tried.
 
+
+Run 44: the release run
+-----------------------
+
+Run 44 is ``make signoff THREADS=12`` on a clean checkout of 672f3a1, on a
+new machine whose build folder started empty (the databases of runs 41 to
+43 did not carry over). It is the release run, and the first top built
+with the three ECO changes after run 43: the 64 ps split threshold
+(4792ccd), the balance after the splits that passes over the split nets
+(8022489), and the fix pass.
+
+The fix pass (d7c6c17, 672f3a1) runs after the timing pass, on its
+extraction, and writes the final database; the timing pass now writes
+``6_2_eco``. It repairs setup and hold with margins of 2 ps
+(``fix_setup_margin``, ``fix_hold_margin``) and routes again only the nets
+of the cells that it adds or changes and of their neighbours, so that every
+other wire stays as the repair read it. Run 43's timing pass had ended its
+repair at setup -0.8 ps and hold -17.5 ps, both at ``mac_ready``, and its
+route of the whole top then left eleven storage inputs at -9.9 ps of setup
+and eleven ingress registers at -14.0 ps of hold. Two guards keep the pass
+from ending on a route that does not converge, as the trial third pass on
+run 41 did (939 hold buffers, 4,770 nets, 3,635 markers after five
+iterations): above 100 new or changed cells (``fix_incremental_cells``) it
+routes the whole top again, as the passes before it do, and so it does when
+markers are left after five iterations of its incremental route
+(``fix_route_iterations``).
+
+The slice part of the run gave SIGNOFF PASS with 28 checks passed and the
+figures of run 42 to the last digit: setup +0.3 ps, hold +9.7 ps, 37,222
+endpoints, 41,417 cells, 325,795 um of wire, 38.713 mW and 0.990% IR drop.
+Its ECO rounds read the same slack as run 39's and 42's (setup -101.0, -49.7
+and +0.3 ps at SS, 29 markers after round 2). Run 42 was built in stages on
+8, 4, 6 and 8 threads and this run on 12 throughout, so at least for the
+slice the flow's result does not depend on the thread count. The slice took
+73 minutes from synthesis to its views (detailed route 611 s, the three ECO
+rounds 1,222, 913 and 545 s) and its sign-off 8 minutes more.
