@@ -537,7 +537,13 @@ ps without derate, together about 35 ps. The slices' registers are also
 insertion in the slice's FF view). The budget stays as frozen, so the four
 pins are a listed miss. Sharing more of the tree between the slice feeds
 and the top's registers would only help if the timer removed the common
-path's pessimism for a reference-pin delay, which has not been tried.
+path's pessimism for a reference-pin delay, and it does not: in a probe
+with the timer of this machine (OpenSTA 3.1.0, the kit's FF cells, the
+same derates), an input delay referenced to a register behind four clock
+buffers, three of them shared with the capturing register's clock, gave a
+hold check with 0.00 ps of clock reconvergence pessimism removed and the
+same slack (-4.30 ps) with that removal turned off. A shared trunk would
+leave the derates on both sides of the ``mac_ready`` check as they are.
 
 
 Run 44: the release run
