@@ -542,7 +542,9 @@ with the timer of this machine (OpenSTA 3.1.0, the kit's FF cells, the
 same derates), an input delay referenced to a register behind four clock
 buffers, three of them shared with the capturing register's clock, gave a
 hold check with 0.00 ps of clock reconvergence pessimism removed and the
-same slack (-4.30 ps) with that removal turned off. A shared trunk would
+same slack (-4.30 ps) with that removal turned off, while a path launched
+by that register into the same capture clock had 4.60 ps removed. A shared
+trunk would
 leave the derates on both sides of the ``mac_ready`` check as they are.
 
 
