@@ -583,3 +583,65 @@ and +0.3 ps at SS, 29 markers after round 2). Run 42 was built in stages on
 slice the flow's result does not depend on the thread count. The slice took
 73 minutes from synthesis to its views (detailed route 611 s, the three ECO
 rounds 1,222, 913 and 545 s) and its sign-off 8 minutes more.
+
+The top's stages to the end of its ECO, on 12 threads, with the flow's own
+STA on each stage's extraction as the next pass reads it (the
+``*_before_timing.txt`` reports and the passes' logs):
+
+.. list-table:: Run 44's top, routed stages
+   :header-rows: 1
+
+   * - stage
+     - time
+     - reading on its input (SS setup, FF hold)
+     - what it did
+     - route
+   * - detailed route
+     - 28 min
+     - (global route, as run 43)
+     - 
+     - 16,719 markers after the first iteration (run 43: 16,524), 0 after 7
+   * - ECO structure pass
+     - 27 min
+     - -84.0 ps (TNS -1,341.6), -28.7 ps
+     - 6 port buffers, 2 slow clock nets split (``clknet_leaf_40_clk_regs``
+       at 79.3 ps, a parser's gated clock at 66.4 ps), 2 and then 5 port
+       registers moved
+     - 19,781 markers, 0 after 8 iterations
+   * - ECO timing pass
+     - 31 min
+     - -69.8 ps (TNS -1,223.3), -51.6 ps
+     - 2 slow clock nets split (``clknet_leaf_41_clk_regs`` at 67.1 ps,
+       ``net5034`` at 76.5 ps), 1 gate and 5 registers moved; setup repair
+       to -1.4 ps (98 cells resized), 212 hold buffers to -20.1 ps, both
+       at ``mac_ready``
+     - 19,595 markers, 0 after 8 iterations
+   * - ECO fix pass
+     - 26 min
+     - -43.0 ps (TNS -109.2, 15 endpoints), -11.7 ps
+     - 2 slow clock nets split (``clknet_leaf_40_clk_regs`` at 78.0 ps,
+       ``net5032`` at 65.8 ps), 6 registers moved; setup repair to
+       -11.5 ps (22 cells resized), 122 hold buffers to -11.6 ps, both at
+       ``mac_ready``; 152 new or changed cells, over 100, so the whole top
+       was routed again
+     - 20,619 markers, 0 after 7 iterations
+
+The fix pass did not get its incremental route. The clock work that every
+pass does before its repair is what kept the count over the limit and the
+readings moving. The five registers of ``s_axis_credit`` and the main reset
+synchronizer went back and forth between two leaves: the structure pass
+split ``clknet_leaf_40_clk_regs`` and moved them to
+``clknet_leaf_41_clk_regs`` (read at -10.9 ps from the mean); with them,
+that net came out at 67.1 ps of slew, so the timing pass split it and moved
+them back to ``clknet_leaf_40_clk_regs`` (read at -9.8 ps), the near part
+of the net that the structure pass had split; that net came out at 78.0 ps,
+the fix pass split it again, and read the registers there at +89.3 ps from
+the mean, with ``cfg_start[35]`` at +110.3 ps. The balance after a split
+passes over the nets split in the same pass (8022489), not over those
+split in an earlier one, and each reading of a target is taken without the
+wire of the branch that the move adds. After its splits and moves, and
+before any repair, the fix pass read hold at -63.0 ps at a scan input of
+an ingress FIFO, against -11.7 ps on the extraction. The slices' clocks
+also moved between the timing pass's reading and the fix pass's (u_slice1
+from +0.8 to -15.3 ps from the top's mean at SS), with the clock wires kept
+and only the signal wires routed again.
