@@ -114,8 +114,20 @@ puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 # Clock nets whose routed wire is too slow. The tree stage splits those
 # that its estimate finds, and the routed slew can still come out above the
 # limit where a wire detours, so they are read again here at SS, against
-# the SS equivalent of sign-off's TT limit.
-set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
+# the SS equivalent of sign-off's TT limit. The fix pass leaves the clock
+# nets as they are, since nothing after it reads a split on routed wires:
+# run 44's fix pass split net5032 (65.8 ps), a net above the leaves, and
+# its group buffers and repeaters put leaf_13's 19 registers behind six
+# more buffers, where sign-off found the worst hold miss at FF (-30.9 ps at
+# cfg_speed[20]); after its splits it also moved five port registers onto
+# clknet_leaf_41_clk_regs, the near part of a net that the timing pass had
+# split, where sign-off read 69.3 ps of clock slew at TT.
+if {$pass eq "fix"} {
+  set slow_clocks {}
+  puts "ECO: the fix pass splits no clock net: [llength [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]] read over $clock_split_slew_ps ps at SS"
+} else {
+  set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
+}
 
 # Port registers and their clock gates against the routed tree's mean, in
 # the structure pass. The tree stage balanced them on placement estimates,
