@@ -581,6 +581,56 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers after 7 iterations
      - 106,846 (die)
      - 40,428
+   * - 44
+     - top-full-size
+     - the release run (``make signoff THREADS=12`` on a clean checkout of 672f3a1), slice: final database, sign-off SIGNOFF PASS, 28 checks passed
+     - +0.3
+     - 0
+     - +9.7
+     - none reported
+     - 0 router violations
+     - 18,682.9
+     - 41,417
+   * - 44
+     - top-full-size
+     - the release run, top: detailed route, before the ECO
+     - -84.0
+     - -1,341.6
+     - -28.7
+     - not read
+     - 0 router markers after 7 iterations
+     - 106,846 (die)
+     - not counted
+   * - 44
+     - top-full-size
+     - ECO structure pass, the whole top routed again
+     - -69.8
+     - -1,223.3
+     - -56.9
+     - not read
+     - 0 router markers after 8 iterations
+     - 106,846 (die)
+     - not counted
+   * - 44
+     - top-full-size
+     - ECO timing pass, the whole top routed again
+     - -43.0
+     - -109.2
+     - -11.7
+     - not read
+     - 0 router markers after 8 iterations
+     - 106,846 (die)
+     - not counted
+   * - 44
+     - top-full-size
+     - ECO fix pass (152 cells changed, over 100, so the whole top routed again), final database; sign-off SIGNOFF OPEN, 26 checks passed
+     - -3.2
+     - -4.5
+     - -30.9
+     - not read
+     - 0 router markers after 7 iterations
+     - 106,846 (die)
+     - 40,222
    * - 42
      - slice-read-path
      - run 39's ECO round 3 again with the port register balance, final database
@@ -685,6 +735,11 @@ its third the timing pass's reading of the structure pass's extraction
 database and its extraction (hold at FF), with the cells that
 ``scripts/check_targets.py`` counts (taps and fill aside); its sign-off
 figures are in ``runs/signoff.csv``. Run 43's first row is the global-route stage's summary (hold at FF). Its later rows are the flow's own STA at SS and FF on each stage's extraction, as the next ECO pass reads it (the ``*_before_timing.txt`` reports); the ECO stages ran 113367c's flow with a6056d3's ECO script, and the final row is sign-off's.
+Run 44 is the release run. Its slice row is sign-off's (the same figures
+as run 42's); its top rows before the last are the flow's own STA at SS and
+FF on each stage's extraction as the next ECO pass reads it (hold the worst
+over SS and FF), and its last row is sign-off's, with the placed cells that
+sign-off counts.
 Run 42's row is the flow's report
 on its final database; its sign-off figures are in the Read path record and
 ``runs/signoff.csv``.

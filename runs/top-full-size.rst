@@ -645,3 +645,60 @@ an ingress FIFO, against -11.7 ps on the extraction. The slices' clocks
 also moved between the timing pass's reading and the fix pass's (u_slice1
 from +0.8 to -15.3 ps from the top's mean at SS), with the clock wires kept
 and only the signal wires routed again.
+
+The top's sign-off in the release run (``signoff run
+signoff/cardoon_tre.toml -j 12``, signoff 1.6d) gave::
+
+    SIGNOFF OPEN cardoon_tre (not signed off): 26 passed; open: lvs, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Each open check failed only on its pending row. Against run 43:
+
+.. list-table:: Top sign-off, run 43 and run 44
+   :header-rows: 1
+
+   * - figure
+     - run 43
+     - run 44 (release run)
+   * - verdict
+     - FAIL, 25 passed
+     - OPEN, 26 passed
+   * - setup at SS
+     - -9.9 ps, 11 endpoints
+     - -3.2 ps, 3 endpoints (``mac2_tready`` to ``u_slice2``, then -0.7 and -0.6 ps)
+   * - hold at FF
+     - -18.0 ps, 14 endpoints
+     - -30.9 ps, 16 endpoints (-9.8 ps at SS on 2, -22.5 ps at TT on 6)
+   * - port skew at SS, TT, FF
+     - 28.6, 25.9, 24.4 ps
+     - 29.7, 26.9, 25.2 ps
+   * - clock slew at TT
+     - 67.7 ps, 4 pins over
+     - 69.3 ps, 5 pins over
+   * - IR drop, VDD and VSS
+     - 1.043%, 0.652%
+     - 1.083%, 0.697%
+   * - drc
+     - pass
+     - pass (218 windows)
+   * - power at TT
+     - 169.4 mW
+     - 169.4 mW
+   * - lvs wells (tool row)
+     - 4,332
+     - 4,332
+
+The worst hold misses at FF are not at ``mac_ready`` this time. Four of
+the five worst capture on leaves behind ``net5032``, a net above the
+leaves that the fix pass split at 65.8 ps with two group buffers and four
+repeaters before its repair: ``cfg_start[110]`` to the scan input of
+``cfg_speed[20]`` (-30.9 ps), an ingress FIFO bank register to
+``cfg_start[37]`` (-28.6 ps), ``time_ns[32]`` to
+``u_mgmt.u_reg_file.snapshot_high[0]`` (-20.5 ps) and ``cfg_start[98]`` to
+an ingress FIFO count (-15.6 ps); their clock reaches ``clkbuf_leaf_10``
+and ``clkbuf_leaf_13`` through six more buffers, 0.46 ps at FF against
+0.34 to 0.36 ps at their sources. The fifth is ``mac1_tready`` to
+``u_slice1`` (-17.7 ps). The clock slew miss is at the five registers
+that went back and forth between the two leaves, on the near part of
+``clknet_leaf_41_clk_regs``. The fix pass now splits no clock net and
+moves no register (d26b808); the splits and moves of the two earlier
+passes are as they were.
