@@ -695,8 +695,8 @@ repeaters before its repair: ``cfg_start[110]`` to the scan input of
 ``cfg_start[37]`` (-28.6 ps), ``time_ns[32]`` to
 ``u_mgmt.u_reg_file.snapshot_high[0]`` (-20.5 ps) and ``cfg_start[98]`` to
 an ingress FIFO count (-15.6 ps); their clock reaches ``clkbuf_leaf_10``
-and ``clkbuf_leaf_13`` through six more buffers, 0.46 ps at FF against
-0.34 to 0.36 ps at their sources. The fifth is ``mac1_tready`` to
+and ``clkbuf_leaf_13`` through six more buffers, at 460 ps at FF against
+308 to 358 ps at their sources. The fifth is ``mac1_tready`` to
 ``u_slice1`` (-17.7 ps). The clock slew miss is at the five registers
 that went back and forth between the two leaves, on the near part of
 ``clknet_leaf_41_clk_regs``. The fix pass now splits no clock net and
