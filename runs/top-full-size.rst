@@ -494,11 +494,8 @@ SIGNOFF FAIL with 25 checks passed; drc failed only on its pending row, which is
   slices, as on run 41; ``make check-wells`` finds 0 of 6,404 untapped on
   run 43's GDS and 0 of 1,136 on the slice's.
 
-.. figure:: ../doc/images/cardoon_tre_final43.png
-   :width: 640
-
-   Run 43's final top after the ECO timing pass, M2 to M6 (``flow/image.py``
-   on the final DEF); run 41's looked the same.
+Run 43's final picture is replaced by run 44's (section Run 44: the
+release run), which looks the same at this scale.
 
 Two flow changes follow from this run, and neither is in a routed top yet.
 The ECO now splits clock nets over 64 ps at SS (4792ccd), the SS reading of
@@ -702,3 +699,9 @@ that went back and forth between the two leaves, on the near part of
 ``clknet_leaf_41_clk_regs``. The fix pass now splits no clock net and
 moves no register (d26b808); the splits and moves of the two earlier
 passes are as they were.
+
+.. figure:: ../doc/images/cardoon_tre_final44.png
+   :width: 640
+
+   Run 44's final top after the ECO fix pass, M2 to M6 (``flow/image.py``
+   on the final DEF).

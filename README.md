@@ -9,26 +9,25 @@ the per-port input FIFOs with their credits, the time base and the register
 port. Around it sit four copies of the hardened partition `port_slice`, one per
 port, each with 8 streams and 17 `fakeregfile_128x64` macros, 68 in all.
 
-![Top level at 8 streams, final database of run 43](doc/images/cardoon_tre_final43.png)
+![Top level at 8 streams, final database of run 44, the release run](doc/images/cardoon_tre_final44.png)
 
-The top of run 43 after its ECO timing pass (317.088 x 336.96 um), M2 to
-M6, drawn by `flow/image.py` from the final DEF (`make cardoon_tre-final`):
-the four slices by their obstruction (red) around the 60.48 um spine, which
-the logic fills evenly from end to end.
+The top of run 44, the release run, after its ECO fix pass (317.088 x
+336.96 um), M2 to M6, drawn by `flow/image.py` from the final DEF (`make
+cardoon_tre-final`): the four slices by their obstruction (red) around the
+60.48 um spine, which the logic fills evenly from end to end.
 
-**The slice is signed off at full size; the top is not, and release 1.0
-has not been made.** The slice `port_slice` at 8 streams and 17 macros gives
-SIGNOFF PASS with every check of both modes (run 42, `signoff run
-signoff/port_slice.toml --record`). The top `cardoon_tre` was signed off on
-run 43 after its ECO timing pass and gives SIGNOFF FAIL with 25 checks
-passed: drc, routing, electrical, port skew and IR pass, and drc failed
-only on its pending row, which is removed. Open are slack (setup -9.9 ps
-at SS on 11 endpoints, hold -18.0 ps at FF on 14), whose worst hold is at
-the `mac_ready` pins, where the frozen budgets leave no top delay that
-meets both setup and hold; clocks, where four registers' clock slew is
-67.7 ps at TT (at most 60) after an ECO move whose cause is read; and the
-wells tool row of lvs. What is open stands in `signoff/pending`, each item
-with its cause and what has been done about it.
+**Release 1.0 is not signed off.** Its release run, run 44, is `make
+signoff THREADS=12` on a clean checkout of 672f3a1. The slice `port_slice`
+at 8 streams and 17 macros gives SIGNOFF PASS with every check of both
+modes, with the figures of run 42 to the last digit. The top `cardoon_tre`
+gives SIGNOFF OPEN with 26 checks passed, each open check on its row in
+`signoff/pending`: slack (setup -3.2 ps at SS on 3 endpoints, hold -30.9
+ps at FF on 16), where four of the five worst hold misses sit behind a
+clock net that the ECO's last pass split and `mac_ready` stays a miss of
+the frozen budgets; clocks, where five registers' clock slew is 69.3 ps at
+TT (at most 60) after the ECO passes moved them back and forth between two
+leaves; and the wells tool row of lvs. drc, routing, electrical, port skew,
+IR and the rest pass.
 
 RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
 (the run record on sizing STREAMS gives the reason). No later commit
@@ -61,33 +60,36 @@ typical-only view and are estimates.
 | mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
 | coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | same run at the top |
 | channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py`, CI at 6fd67ce |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, both modes | `signoff run signoff/port_slice.toml --record` on run 42, flow at 4171faf |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, both modes; every figure as on run 42 | `signoff run signoff/port_slice.toml` in the release run (run 44, 672f3a1); recorded on run 42, flow at 4171faf |
 | main clock, slice, routed | 853 ps | setup +0.3 ps, hold +9.7 ps over SS, TT and FF, 37,222 endpoints; no slew or capacitance miss | same sign-off run |
 | port skew, slice | at most 42.65 ps | 41.7 ps at SS, 0 of 425 port registers over; clock slew 46.3 ps at TT (at most 60) | same sign-off run |
 | static IR drop, slice | at most 1% | 0.99% (6.93 mV, VDD, at the clock root buffer) | same sign-off run |
 | power, slice | none set | 38.7 mW at TT on the workload test | same sign-off run |
 | ECO hold repair, slice | as few as the route allows | 1,031, 83 and 3 buffers and delay cells in three rounds (run 36: 1,432, 88 and 15; run 33: 3,000 buffers alone) | runs 39 and 42 |
-| top sign-off | SIGNOFF PASS | not yet: SIGNOFF FAIL with 25 checks passed. Open are slack (setup -9.9 ps at SS, hold -18.0 ps at FF, worst at `mac_ready`) and clocks (clock slew 67.7 ps at TT at four registers), and lvs keeps its wells tool row. drc failed only on its pending row, which is removed (run 41: 1 marker of V7.AUX.1) | `signoff run signoff/cardoon_tre.toml --record` on run 43 after its ECO timing pass, flow at 8022489 |
-| global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -40.9 ps at SS and hold -19.1 ps at FF on the estimate | run 43, flow at 113367c |
-| skew at the top's port registers | at most 42.65 ps | 28.6 ps at SS, 25.9 at TT and 24.4 at FF, 0 of 1,047 port registers over (run 41: 154.8 ps at SS, 519 over) | same sign-off run |
-| static IR drop, top | at most 2% | 1.043% on VDD, 0.652% on VSS; with the slice 2.033% and 1.550% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` |
+| top sign-off | SIGNOFF PASS | not yet: SIGNOFF OPEN with 26 checks passed (run 43: FAIL, 25). Open are slack (setup -3.2 ps at SS, hold -30.9 ps at FF) and clocks (clock slew 69.3 ps at TT at five registers), each on its pending row, and lvs keeps its wells tool row; drc passes | `signoff run signoff/cardoon_tre.toml` in the release run (run 44, 672f3a1), after the ECO fix pass |
+| global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -39.7 ps at SS and hold -19.0 ps at FF on the estimate | run 44 (run 43: -40.9 and -19.1 ps) |
+| skew at the top's port registers | at most 42.65 ps | 29.7 ps at SS, 26.9 at TT and 25.2 at FF, 0 of 1,047 port registers over (run 43: 28.6 ps at SS; run 41: 154.8 ps, 519 over) | same sign-off run |
+| static IR drop, top | at most 2% | 1.083% on VDD, 0.697% on VSS | same sign-off run |
 | SLVT share | at most 32% a level | slice 12.57%, top 0.00% (0 of 40,428 cells) | `scripts/check_targets.py` on runs 42 and 43 |
 | power, top | none set | 169.4 mW at TT, each slice counted at its own 38.71 mW | same sign-off run |
-| main clock, top, routed | 853 ps | setup -9.9 ps at SS (11 endpoints), hold -18.0 ps at FF (14 endpoints) and -4.4 ps at TT (2); no slew or capacitance miss. Before the ECO the flow read -86.5 ps and -28.1 ps | same sign-off run, on run 42's slice views |
-| detailed route, top | no marker | 0 router markers after 12 iterations, and after each ECO pass's route of the whole top (7 and 7 iterations); sign-off's routing and drc items pass | run 43 (flow at 113367c, ECO script at a6056d3) |
-| clock slew, top | at most 60 ps at TT | 67.7 ps at the four `s_axis_credit` registers, 4 of 12,902 pins over, moved by the timing pass onto a net that it had just split (run 41: 46.3 ps, pass) | same sign-off run |
+| main clock, top, routed | 853 ps | setup -3.2 ps at SS (3 endpoints, worst at `mac_ready`), hold -30.9 ps at FF (16 endpoints), -22.5 ps at TT (6) and -9.8 ps at SS (2); no slew or capacitance miss. Before the ECO the flow read -84.0 ps and -28.7 ps | same sign-off run, on the release run's slice views |
+| detailed route, top | no marker | 0 router markers after 7 iterations, and after each ECO pass's route of the whole top (8, 8 and 7 iterations); sign-off's routing and drc items pass | run 44 |
+| clock slew, top | at most 60 ps at TT | 69.3 ps at `u_main_sync` and the four `s_axis_credit` registers, 5 of 12,902 pins over, left by the fix pass on the near part of a net that the timing pass had split (run 43: 67.7 ps; run 41: 46.3 ps, pass) | same sign-off run |
 | scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` on runs 43 and 42 at 8022489 |
 | n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS, 0 of 1,136 on the slice's | `scripts/check_wells.py` on runs 43 and 42 |
 | hold buffers, top | as few as the route allows | 6,199, of which 348 serve the scan shift alone (run 41: 6,129; run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 43 |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
-and 42, the Read path record), the last of them SIGNOFF PASS; the top has
-had three, run 38 (not recorded), run 41 and run 43 (recorded), all in the
-Top full-size record. The top's last
+and 42, the Read path record), the last of them SIGNOFF PASS, and its
+sign-off in the release run (run 44) passed with the same figures; the top
+has had four, run 38 (not recorded), runs 41 and 43 (recorded) and run 44,
+the release run, all in the Top full-size record. The top's last
 complete sign-off is of the 4-stream trial (run 27, SIGNOFF FAIL with 21
 checks passed: setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6
 ps, 44 router markers on one net, 8 DRC markers). The recorded figures are
-in `runs/signoff.csv`, and `runs/runs.rst` has every run.
+in `runs/signoff.csv` (the top's at run 43: the release run's sign-off ran
+without `--record`, and its figures lie within the record check's 2% of
+them), and `runs/runs.rst` has every run.
 
 The release run (`make signoff THREADS=12` on a clean checkout of 672f3a1,
 run 44) gave the slice SIGNOFF PASS with run 42's figures to the last digit,
@@ -150,44 +152,41 @@ section Run 44: the release run).
   ECO balances gates and registers again after its splits, and port skew
   is 28.6 ps at SS (run 41: 154.8 ps). `scripts/check_targets.py` passes
   on runs 42 and 43.
+- The release run (run 44) built both levels from a clean checkout in one
+  `make signoff` on a new machine: the slice in 73 minutes to its views
+  with SIGNOFF PASS, the top's detailed route in 28 minutes and its three
+  ECO passes in 27, 31 and 26 minutes on 12 threads. The top gives SIGNOFF
+  OPEN with 26 checks passed, one more than run 43; setup is -3.2 ps at SS
+  (run 43: -9.9 ps).
+- `make signoff` runs every step when one fails, the own checks and the
+  hand-off views included, and lists the failed steps.
 
 ## Open
 
-- The top is not signed off. Run 43's sign-off after its ECO timing pass
-  leaves slack and clocks open (`signoff/pending`, Top full-size record,
-  section Run 43 routed and signed off). Three `mac_ready` pins miss hold
-  at FF by 4 to 18 ps, and no top delay meets their setup at SS as well
-  under the frozen budgets; the storage inputs miss setup by up to 9.9 ps,
-  and eleven ingress registers miss hold at FF by up to 14.0 ps, after the
-  whole-top route of the timing pass. Four registers' clock slew is 67.7
-  ps at TT, because the timing pass moved them onto a net that it had just
-  split. The ECO now passes over such nets and splits clock nets at the SS
-  reading of the TT limit (64 ps); run alone on run 43's structure-pass
-  database it moves the five registers to an untouched leaf, and no routed
-  top has been built with it yet.
-- The ECO has a third pass, fix (d7c6c17 and 672f3a1): on the timing
-  pass's extraction it repairs setup and hold with 2 ps margins and routes
-  only the nets that it touches and their neighbours, so that the wires that
-  its repair read stay; over 100 changed cells, or with markers left after
-  five iterations of its route, it routes the whole top again. A trial of
-  such a pass on run 41 put in 939 hold buffers, and its incremental route
-  stood at 3,635 markers after five iterations. No routed top has been
-  built with it yet; the release run below is the first.
-- Flat timing at 8 streams (run 43) misses setup by 11.9 ps and hold by up
-  to 34.6 ps at FF at `mac_*`, and `u_slice1`'s `in_*`, `scan_*` and
-  `cfg_*` by 5.8 to 11.1 ps at FF (run 41: setup -48.8 ps at a scan
-  input).
-- The release run, `make signoff THREADS=12` on a clean checkout of
-  672f3a1, runs on a new machine: the build folder of the earlier runs
-  (runs 41 to 43 and the earlier clean-checkout run, which had given
-  SIGNOFF PASS for the slice and reached the top's detailed route) did not
-  come with it. Its figures replace run 43's and run 42's when it ends.
+- The top is not signed off. The release run's sign-off (run 44) leaves
+  slack and clocks open (`signoff/pending`, Top full-size record, section
+  Run 44: the release run). Setup misses by 3.2 ps at SS on three
+  endpoints, the worst at `mac_ready`, where no top delay meets both
+  setup at SS and hold at FF under the frozen budgets, and the timer
+  removes no common-path pessimism that a shared clock trunk could win.
+  Hold misses by 30.9 ps at FF on 16 endpoints; four of the five worst
+  capture behind `net5032`, which the ECO's fix pass split with group
+  buffers and repeaters before its repair. Five registers' clock slew is
+  69.3 ps at TT: the three ECO passes moved them back and forth between
+  two leaves, each pass splitting the net that the one before had moved
+  them onto.
+- The ECO's fix pass (d7c6c17, 672f3a1) changed 152 cells on run 44, over
+  its limit of 100, so it routed the whole top again instead of only its
+  nets; its incremental route has not yet run on a top. It now splits no
+  clock net and moves no register (d26b808), which also leaves fewer
+  changed cells; the balance after the splits of the earlier passes still
+  passes over the nets split in the same pass only, and reads a target
+  without the wire that the move adds. No routed top has been built since.
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
-- Sign-off's wells item at the top is a tool row (4,332 on run 43, as on
-  run 41); `make check-wells` stands in and finds 0 of 6,404 n-wells
-  untapped on run 43's GDS.
+- Sign-off's wells item at the top is a tool row (4,332 on runs 41, 43
+  and 44); `make check-wells` stands in.
 - Three of the mutants that survive sign-off are caught only by the state
   bench, since the sign-off bench may not reach inside the design; two are
   equivalent.
