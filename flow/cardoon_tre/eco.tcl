@@ -205,6 +205,26 @@ if {$eco_repair && $needed} {
         }
       }
     }
+    # Nets that an earlier split cut or made, in this pass or before, are
+    # no target either: on run 44 the timing pass moved the five
+    # s_axis_credit and reset-synchronizer registers onto the near part of
+    # clknet_leaf_40_clk_regs, which the structure pass had split, and the
+    # fix pass found that net at 78.0 ps. A split's buffers and repeaters
+    # are named after the net with _split or _hop and a number.
+    set earlier 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [dict exists $split_nets [$net getName]]} continue
+      foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal] ? [regexp {_(split|hop)[0-9_]+$} $cell] :
+            [string first "[$net getName]_split" $cell] == 0 || [string first "[$net getName]_hop" $cell] == 0} {
+          dict set split_nets [$net getName] 1
+          incr earlier
+          break
+        }
+      }
+    }
+    puts "ECO: [dict size $split_nets] clock nets made or cut by splits are no target, $earlier of them by earlier splits"
     puts "ECO: [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow $split_nets] clock gates moved after the splits"
     puts "ECO: [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow $split_nets] port registers moved after the splits"
   }
