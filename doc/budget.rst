@@ -543,12 +543,15 @@ miss both ways at every slice, as the top's own sign-off finds at
 Final flat slack
 ----------------
 
-The release run at 8 streams gives the flat slack at every slice port of
-every instance, from ``make flat-timing`` on the final netlists and
-extracted parasitics of both levels. Each cell holds setup at SS, hold at
-SS and hold at FF in ``func``, worst over the group's ports.
+The release run (run 44, ``make signoff THREADS=12`` on a clean checkout
+of 672f3a1) gives the flat slack at the slice ports of every instance, from
+``make flat-timing`` on the final netlists and extracted parasitics of both
+levels. The script groups the ports by name, so each group joins the inputs
+and outputs of its kind (``mac_*`` holds ``mac_ready`` and the MAC outputs,
+``in_*`` holds ``in_ready``, ``scan_*`` the scan inputs and outputs). Each
+cell gives setup at SS, hold at SS and hold at FF in ``func``.
 
-.. list-table:: Final flat slack per instance port, func (ps)
+.. list-table:: Final flat slack per instance and port group, func, release run (ps)
    :header-rows: 1
 
    * - ports
@@ -557,58 +560,57 @@ SS and hold at FF in ``func``, worst over the group's ports.
      - ``u_slice2``
      - ``u_slice3``
    * - ``rst_n``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - +302.1 / +282.4 / +129.5
+     - +303.9 / +281.3 / +114.1
+     - +336.4 / +254.4 / +103.8
+     - +476.8 / +122.5 / +44.8
    * - ``in_*``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-   * - ``tb_ns``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - +188.9 / +100.2 / +17.2
+     - +232.5 / +66.6 / -8.9
+     - -2.4 / +126.2 / +41.1
+     - +9.7 / +109.2 / +39.5
+   * - ``tb_ns*``
+     - +403.6 / +67.5 / +4.1
+     - +405.2 / +80.1 / -1.4
+     - +335.4 / +107.8 / +36.9
+     - +367.9 / +100.8 / +30.8
    * - ``cfg_*``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-   * - ``scan_in``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-   * - ``mac_ready``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-   * - ``in_ready``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - +236.8 / +72.8 / +27.6
+     - +424.0 / +32.3 / -7.4
+     - +180.8 / +72.8 / +31.8
+     - +292.9 / +37.2 / +6.7
    * - ``sts_*``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-   * - ``scan_out``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - +514.3 / -9.8 / -21.6
+     - +404.9 / +117.8 / +69.5
+     - +509.1 / +83.6 / +13.1
+     - +306.3 / +185.4 / +97.3
    * - ``mac_*``
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - -12.7 / -8.5 / -23.1
+     - -11.3 / -8.2 / -36.4
+     - -19.5 / +0.7 / -10.4
+     - -11.9 / -8.1 / -17.4
+   * - ``scan_*``
+     - +98.0 / +39.6 / +1.5
+     - +94.3 / +64.2 / -0.3
+     - -48.4 / +113.9 / +81.4
+     - -14.8 / +67.2 / +40.6
 
-The worst flat slack at any slice port in ``shift`` mode, setup and hold,
-is a figure from the release run.
+Flat timing fails in ``func``: setup -48.4 ps at SS at ``u_slice2``'s
+``scan_*`` (run 43: -1.0 ps there; run 41: -48.8 ps), with ``u_slice3``'s
+``scan_*`` at -14.8 ps and ``u_slice2``'s ``in_*`` at -2.4 ps, and hold
+-9.8 ps at SS and -36.4 ps at FF. Every ``mac_*`` group misses setup (-11.3
+to -19.5 ps) and hold at FF (-10.4 to -36.4 ps), and all but
+``u_slice2``'s miss hold at SS, as the top's own sign-off finds at
+``mac_ready`` (Top full-size record, section Hold at mac_ready).
+``u_slice0``'s ``sts_*`` misses hold (-9.8 ps at SS, -21.6 ps at FF), and
+``u_slice1``'s ``in_*``, ``tb_ns*``, ``cfg_*`` and ``scan_*`` miss hold at
+FF by 0.3 to 8.9 ps. The slices' registers sit 2.5 ps before to 8.9 ps
+after the top's mean at SS. In ``shift`` the worst slack is +644.8 ps for
+setup and -18.6 ps at SS and -38.8 ps at FF for hold, at ``mac_*``, with
+``u_slice0``'s ``sts_*`` (-21.6 ps), ``u_slice1``'s ``cfg_*`` (-7.1 ps),
+``scan_*`` (-2.7 ps) and ``tb_ns*`` (-1.4 ps) and ``u_slice0``'s
+``scan_*`` (-0.8 ps) also under at FF.
+
 
 What is not covered
 -------------------
