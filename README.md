@@ -53,7 +53,7 @@ typical-only view and are estimates.
 | frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload`, 78ec9de |
 | launches on a 64-byte backlog | at most 6 cycles apart | 5 | bench `test=workload`, 78ec9de |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | bench `test=workload`, 78ec9de |
-| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` on runs 43 and 42 at 8022489 |
+| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` in the release run (run 44) |
 | next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
 | time base wrap and counts near 2^32 | as specified | pass | `make state-bench`, 0a0fefb |
 | coverage, slice | 90% | lines 100%, branches 100% | `signoff run --only ...,coverage,mutants`, 0a0fefb |
@@ -69,15 +69,15 @@ typical-only view and are estimates.
 | top sign-off | SIGNOFF PASS | not yet: SIGNOFF OPEN with 26 checks passed (run 43: FAIL, 25). Open are slack (setup -3.2 ps at SS, hold -30.9 ps at FF) and clocks (clock slew 69.3 ps at TT at five registers), each on its pending row, and lvs keeps its wells tool row; drc passes | `signoff run signoff/cardoon_tre.toml` in the release run (run 44, 672f3a1), after the ECO fix pass |
 | global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -39.7 ps at SS and hold -19.0 ps at FF on the estimate | run 44 (run 43: -40.9 and -19.1 ps) |
 | skew at the top's port registers | at most 42.65 ps | 29.7 ps at SS, 26.9 at TT and 25.2 at FF, 0 of 1,047 port registers over (run 43: 28.6 ps at SS; run 41: 154.8 ps, 519 over) | same sign-off run |
-| static IR drop, top | at most 2% | 1.083% on VDD, 0.697% on VSS | same sign-off run |
-| SLVT share | at most 32% a level | slice 12.57%, top 0.00% (0 of 40,428 cells) | `scripts/check_targets.py` on runs 42 and 43 |
+| static IR drop, top | at most 2% | 1.083% on VDD, 0.697% on VSS; with the slice 2.073% and 1.595% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` in the release run |
+| SLVT share | at most 32% a level | slice 12.57% (5,207 of 41,417), top 0.00% (0 of 40,222 cells) | `scripts/check_targets.py` in the release run (run 44) |
 | power, top | none set | 169.4 mW at TT, each slice counted at its own 38.71 mW | same sign-off run |
 | main clock, top, routed | 853 ps | setup -3.2 ps at SS (3 endpoints, worst at `mac_ready`), hold -30.9 ps at FF (16 endpoints), -22.5 ps at TT (6) and -9.8 ps at SS (2); no slew or capacitance miss. Before the ECO the flow read -84.0 ps and -28.7 ps | same sign-off run, on the release run's slice views |
 | detailed route, top | no marker | 0 router markers after 7 iterations, and after each ECO pass's route of the whole top (8, 8 and 7 iterations); sign-off's routing and drc items pass | run 44 |
 | clock slew, top | at most 60 ps at TT | 69.3 ps at `u_main_sync` and the four `s_axis_credit` registers, 5 of 12,902 pins over, left by the fix pass on the near part of a net that the timing pass had split (run 43: 67.7 ps; run 41: 46.3 ps, pass) | same sign-off run |
-| scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` on runs 43 and 42 at 8022489 |
-| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS, 0 of 1,136 on the slice's | `scripts/check_wells.py` on runs 43 and 42 |
-| hold buffers, top | as few as the route allows | 6,199, of which 348 serve the scan shift alone (run 41: 6,129; run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 43 |
+| scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` in the release run (run 44) |
+| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS, 0 of 1,136 on the slice's | `scripts/check_wells.py` in the release run (run 44) |
+| hold buffers, top | as few as the route allows | 5,988, of which 336 serve the scan shift alone (run 43: 6,199; run 41: 6,129; run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 44, the release run |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
 and 42, the Read path record), the last of them SIGNOFF PASS, and its
@@ -182,6 +182,11 @@ section Run 44: the release run).
   changed cells; the balance after the splits of the earlier passes still
   passes over the nets split in the same pass only, and reads a target
   without the wire that the move adds. No routed top has been built since.
+- Flat timing on the release run misses setup by 48.4 ps at SS at
+  `u_slice2`'s scan inputs and hold by up to 36.4 ps at FF at `mac_*`,
+  with smaller hold misses at `u_slice0`'s `sts_*` and `u_slice1`'s
+  `in_*`, `tb_ns*`, `cfg_*` and `scan_*` (Port slice budget, section Final
+  flat slack; run 43: setup -11.9 ps).
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
