@@ -195,8 +195,35 @@ section Run 44: the release run).
 - Three of the mutants that survive sign-off are caught only by the state
   bench, since the sign-off bench may not reach inside the design; two are
   equivalent.
-- Release 1.0: the release run (`make signoff` on a clean checkout) has not
-  been made.
+- Release 1.0 is marked at 672f3a1 (section Release 1.0) and is not
+  signed off.
+
+## Release 1.0
+
+Release 1.0 is commit 672f3a1. Its release run, run 44, is `make signoff
+THREADS=12` on a clean checkout of that commit into an empty build folder,
+started on 2026-12-28 and ended after 279 minutes with `make signoff:
+failed: flat-timing`. Every figure in the tables above that names the
+release run or run 44 comes from it.
+
+**Release 1.0 is not signed off.** Sign-off gives SIGNOFF PASS for
+`port_slice` (28 checks) and SIGNOFF OPEN for `cardoon_tre` (26 checks
+passed; lvs, slack and clocks open), so `signoff run --release` was not
+run. Its own checks give LATENCY PASS, SCAN PASS, TARGETS PASS, WELLS PASS
+at both levels, STATE PASS, FOUR-STATE PASS and the floorplan check's 0
+failures; flat timing fails. `make handoff` wrote all 26 views (13 a
+level). What is open stands in `signoff/pending`:
+
+| item | state at the release run |
+|---|---|
+| `cardoon_tre:slack` | setup -3.2 ps at SS (3 endpoints), hold -30.9 ps at FF (16); four of the five worst hold misses behind a clock net that the ECO's fix pass split; `mac_ready` a listed miss of the frozen budgets |
+| `cardoon_tre:clocks` | clock slew 69.3 ps at TT (at most 60) at five registers that the ECO passes moved between two leaves; port skew passes |
+| `cardoon_tre:lvs:wells` | tool row: sign-off counts 4,332 n-wells inside the slices as untapped; `make check-wells` finds 0 of 6,404 |
+| `flat-timing` | func setup -48.4 ps at `u_slice2`'s scan inputs, hold -36.4 ps at FF at `mac_*` |
+
+Later commits change the top's ECO for the next run (no clock work in the
+fix pass, no balance onto a net that any split has cut); they are not in
+release 1.0.
 
 ## Use
 
