@@ -151,8 +151,8 @@ Each ``macN`` link is a 128-bit AXI4-Stream on ``clk`` with a 340 ps
 budget at the die pin both ways. ``macN_tready`` is not registered at the
 top. It passes one buffer and advances the slice's output stage in the
 same cycle, so its hold check sees the top's minimum input delay of 0 ps
-directly. On the release run (run 44) the top misses hold there by 17.7
-ps at FF at ``mac1_tready`` (run 43: 4.0 to 18.0 ps at three of the four
+directly. On the release run (run 44) the top misses hold there by up to
+17.7 ps at FF, worst at ``mac1_tready`` (run 43: 4.0 to 18.0 ps at three of the four
 links; run 41: 6.4 to 18.2 ps at all four; ``signoff/pending``), so a MAC must drive ``macN_tready`` from a register
 on the chip's ``clk`` whose clock-to-output at FF, less the skew between
 its clock and the engine's pin, is at least 18.2 ps.
