@@ -700,6 +700,19 @@ that went back and forth between the two leaves, on the near part of
 moves no register (d26b808); the splits and moves of the two earlier
 passes are as they were.
 
+After the top's sign-off the release run ran the own checks and the
+hand-off views, and ended after 279 minutes with ``make signoff: failed:
+flat-timing``. ``scripts/check_latency.py`` (LATENCY PASS),
+``scripts/scan_shift.py`` (SCAN PASS: 20 chains and 44,722 flops at the
+top, 4 chains and 7,955 flops in the slice), ``scripts/check_floorplan.py``
+(0 failures), ``scripts/check_targets.py`` (TARGETS PASS: SLVT 12.57% and
+0.00%, IR over both levels 2.073% on VDD and 1.595% on VSS),
+``scripts/check_wells.py`` (0 of 1,136 and 0 of 6,404 n-wells untapped),
+the state bench and the four-state check passed, and ``make handoff`` wrote
+its 26 views. Flat timing failed (Port slice budget, section Final flat
+slack). ``scripts/hold_buffers.tcl`` on the final top counts 5,988 hold
+buffers, 336 of them for the shift alone (run 43: 6,199 and 348).
+
 .. figure:: ../doc/images/cardoon_tre_final44.png
    :width: 640
 
