@@ -718,3 +718,39 @@ buffers, 336 of them for the shift alone (run 43: 6,199 and 348).
 
    Run 44's final top after the ECO fix pass, M2 to M6 (``flow/image.py``
    on the final DEF).
+
+Run 45: the last two ECO passes again (trial)
+---------------------------------------------
+
+Run 45 takes run 44's structure-pass database and its extraction through
+the timing and fix passes of c1a0ec4, which carries the two ECO changes
+that run 44 gave reason for: the fix pass splits no clock net and moves no
+register (d26b808), and the balance after the splits passes over every
+clock net that a split has cut or made in any pass (c1a0ec4). It ran on 8
+threads in a working folder of its own, beside the release run's last
+steps and a CI run.
+
+The timing pass split the same two nets as in run 44
+(``clknet_leaf_41_clk_regs`` at 67.1 ps and ``net5034`` at 76.5 ps), found
+57 clock nets made or cut by splits (52 of them by earlier splits), moved
+one clock gate and no port register: the five registers that run 44 moved
+back to ``clknet_leaf_40_clk_regs`` stay where the split left them, read
+at +40.4 ps from the mean at SS without the new wires (sign-off allows
+42.65 ps). Its repair matched run 44's (98 cells resized, 213 hold
+buffers, -1.4 ps of setup and -20.1 ps of hold left at ``mac_ready``), and
+its route of the whole top took 2,625 s to no marker on 8 threads beside
+the other runs.
+
+On that route's extraction the fix pass read setup -36.1 ps at SS (TNS
+-69.0 ps, 19 endpoints; run 44: -43.0 ps) and hold +13.3 ps at SS and
+-17.2 ps at FF, the worst at ``u_slice1/mac_ready`` (run 44: -11.7 ps, with
+-63.0 ps once its own splits were in). It split no clock net, though
+``net5032`` read 64.9 ps, just over the 64 ps threshold, so sign-off may
+find that net's clock slew over 60 ps at TT. Its repair resized 22 cells
+(setup to -3.4 ps at ``u_slice2/mac_ready``) and put in 159 hold buffers
+for 75 endpoints under its 2 ps margin (hold TNS from -331.7 to -31.7 ps,
+``mac_ready`` left at -17.3 ps): 179 changed cells, over the limit of 100,
+so it too routed the whole top again. Without clock work the count is
+still over the limit, because the hold repair's 2 ps margin takes in 75
+endpoints. An incremental fix pass needs fewer cells: a margin of 0 at
+hold, or a limit that admits this count, whose route has not been tried.
