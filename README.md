@@ -43,23 +43,23 @@ typical-only view and are estimates.
 
 | target | specification | measured at 8 streams | run and commit |
 |---|---|---|---|
-| SRAM macros | 68 as placed | 68 (17 a slice) | slice floorplan, run 29 at 7daec52 |
-| slice outline | at most 20,300 um2 | 123.984 x 155.52 um, 19,282 um2 | slice floorplan, run 29 |
-| top die | at most 112,500 um2 | 317.088 x 336.96 um, 106,846 um2 | top floorplan, run 30 at cb20370 |
-| slice cells | about 32,800 (corrected from the estimate of 24,000) | 33,098 synthesized, 32,821 placed | slice flow, run 29 |
-| top cells | about 31,000 | 30,783 synthesized | top flow, run 30 |
+| SRAM macros | 68 as placed | 68 (17 a slice) | sign-off's macros check in the release run (run 44) |
+| slice outline | at most 20,300 um2 | 123.984 x 155.52 um, 19,282 um2 | release run (run 44) |
+| top die | at most 112,500 um2 | 317.088 x 336.96 um, 106,846 um2 | release run (run 44) |
+| slice cells | about 32,800 (corrected from the estimate of 24,000) | 33,081 synthesized, 41,417 in the final database with hold and repair buffers | release run (run 44; run 29: 33,098 synthesized, 32,821 placed) |
+| top cells | about 31,000 | 30,779 synthesized, 40,222 in the final database | release run (run 44; run 30: 30,783 synthesized) |
 | synthesis | same netlist from the same commit | slice cb2e28d6 and top 33b04c6b in three runs each | Synthesis repeatability record, 9d09fe3 |
 | slice utilization | 54% at floorplan | 54.9% placed | slice flow, run 29 |
-| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload`, 78ec9de |
-| launches on a 64-byte backlog | at most 6 cycles apart | 5 | bench `test=workload`, 78ec9de |
-| streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | bench `test=workload`, 78ec9de |
+| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` in sign-off's bench check, release run (run 44) |
+| launches on a 64-byte backlog | at most 6 cycles apart | 5 | same bench run |
+| streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | same bench run |
 | release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` in the release run (run 44) |
 | next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
-| time base wrap and counts near 2^32 | as specified | pass | `make state-bench`, 0a0fefb |
-| coverage, slice | 90% | lines 100%, branches 100% | `signoff run --only ...,coverage,mutants`, 0a0fefb |
+| time base wrap and counts near 2^32 | as specified | pass | `make state-bench` in the release run (run 44) |
+| coverage, slice | 90% | lines 100%, branches 100% | sign-off in the release run (run 44) |
 | mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
-| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | same run at the top |
-| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py`, CI at 6fd67ce |
+| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | sign-off at the top in the release run |
+| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` (0 failures in the release run; figure from CI at 6fd67ce) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, both modes; every figure as on run 42 | `signoff run signoff/port_slice.toml` in the release run (run 44, 672f3a1); recorded on run 42, flow at 4171faf |
 | main clock, slice, routed | 853 ps | setup +0.3 ps, hold +9.7 ps over SS, TT and FF, 37,222 endpoints; no slew or capacitance miss | same sign-off run |
 | port skew, slice | at most 42.65 ps | 41.7 ps at SS, 0 of 425 port registers over; clock slew 46.3 ps at TT (at most 60) | same sign-off run |
