@@ -648,7 +648,9 @@ signoff/cardoon_tre.toml -j 12``, signoff 1.6d) gave::
 
     SIGNOFF OPEN cardoon_tre (not signed off): 26 passed; open: lvs, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Each open check failed only on its pending row. Against run 43:
+Each open check failed only on its pending row. ``signoff run
+signoff/cardoon_tre.toml --record`` on the same build afterwards gave the
+same figures and wrote them to ``runs/signoff.csv``. Against run 43:
 
 .. list-table:: Top sign-off, run 43 and run 44
    :header-rows: 1
@@ -754,3 +756,7 @@ so it too routed the whole top again. Without clock work the count is
 still over the limit, because the hold repair's 2 ps margin takes in 75
 endpoints. An incremental fix pass needs fewer cells: a margin of 0 at
 hold, or a limit that admits this count, whose route has not been tried.
+
+The fix pass's route of the whole top stood at 19,664 markers after its
+first iteration when the session's end stopped the run, so run 45 has no
+final database and no sign-off.

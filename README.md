@@ -87,9 +87,10 @@ the release run, all in the Top full-size record. The top's last
 complete sign-off is of the 4-stream trial (run 27, SIGNOFF FAIL with 21
 checks passed: setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6
 ps, 44 router markers on one net, 8 DRC markers). The recorded figures are
-in `runs/signoff.csv` (the top's at run 43: the release run's sign-off ran
-without `--record`, and its figures lie within the record check's 2% of
-them), and `runs/runs.rst` has every run.
+in `runs/signoff.csv` (the top's from `signoff run
+signoff/cardoon_tre.toml --record` on the release run's build after the
+release run, which gave the same figures), and `runs/runs.rst` has every
+run.
 
 The release run (`make signoff THREADS=12` on a clean checkout of 672f3a1,
 run 44) gave the slice SIGNOFF PASS with run 42's figures to the last digit,
