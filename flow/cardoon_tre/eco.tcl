@@ -33,6 +33,7 @@ source flow/cardoon_tre/clocking.tcl
 source flow/split_nets.tcl
 source flow/eco_place.tcl
 source flow/cardoon_tre/strap_ends.tcl
+source flow/cardoon_tre/slice_inputs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -129,6 +130,10 @@ if {$pass eq "fix"} {
   set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
 }
 
+# Slice inputs with a slow edge at SS (see flow/cardoon_tre/slice_inputs.tcl)
+set slow_inputs [slow_slice_inputs $slice_input_slew_ps]
+puts "ECO: [llength $slow_inputs] slice inputs over $slice_input_slew_ps ps at SS"
+
 # Port registers and their clock gates against the routed tree's mean, in
 # the structure pass. The tree stage balanced them on placement estimates,
 # and the routed wires moved the mean: run 41's main-beat registers came out
@@ -145,9 +150,9 @@ if {$pass eq "structure" && $eco_repair} {
 set full_route [expr {$eco_full_route && $pass ne "fix"}]
 
 if {$pass eq "structure"} {
-  set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+  set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [llength $slow_inputs] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 } else {
-  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [violations]}]
+  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [llength $slow_inputs] || [violations]}]
 }
 if {$eco_repair && $needed} {
   # Cells as they stand, to find what the repair moved or changed
@@ -317,6 +322,12 @@ if {$eco_repair && $needed} {
     repair_timing -setup -setup_margin $fix_setup_margin
     repair_timing -hold -hold_margin $fix_hold_margin
   }
+
+  # Slice inputs last, so that a driver that the repair sized or a buffer
+  # that it put before a slice pin is read as it stands
+  lassign [sharpen_slice_inputs [slow_slice_inputs $slice_input_slew_ps] $slice_input_slew_ps $synth_dont_use \
+    $slice_input_buffer $slice_input_hop_um $keep_out] resized buffers repeaters over
+  puts "ECO: slice inputs: $resized drivers sized up, $buffers buffers beside pins with $repeaters repeaters, $over still over $slice_input_slew_ps ps"
 
   # Only new and changed cells move in legal placement. New cells keep the
   # padding of every earlier stage: without it, a hold buffer beside a scan
