@@ -760,3 +760,103 @@ hold, or a limit that admits this count, whose route has not been tried.
 The fix pass's route of the whole top stood at 19,664 markers after its
 first iteration when the session's end stopped the run, so run 45 has no
 final database and no sign-off.
+
+Run 46: the fix pass with an incremental route (trial)
+------------------------------------------------------
+
+Run 46 takes run 45's timing-pass database and extraction through the fix
+pass of 42df4f5 with one setting changed in a copy of the configuration:
+``fix_incremental_cells`` at 400 in place of 100, so that its 179 changed
+cells (22 resized, 159 hold buffers, section Run 45) are routed
+incrementally, with the nets of the cells within 0.5 um of them. It ran on
+8 threads in a working folder of its own.
+
+The repair gave the same figures as run 45's. The route took 2,849 nets
+(361 on new or changed cells). Its first iteration walks the whole top
+and took about 11 minutes: 5,832 markers after it, 332 after the second.
+In the third, the router stopped on a pin without an access point
+(DRT-1231) at the scan enable of ``u_ingress.g_port[1].u_fifo.bank[1440]``,
+a net that the pass had not touched; the route's second attempt, with that
+net's wires taken up as well, started again from the first iteration
+(6,036 markers, then 514), and stopped in the same way at another scan
+enable pin, ``u_ingress.g_port[0].u_fifo.bank[399]``. The run was stopped
+there, 44 minutes after its repair, so it has no final database.
+
+An incremental route of the top is therefore no faster than the whole
+top's (26 minutes on 12 threads in run 44, to no marker) and has not
+converged in two attempts, so the fix pass keeps its limit of 100 changed
+cells and routes the whole top above it.
+
+Run 47: sharpened slice input edges
+-----------------------------------
+
+Flat timing on run 44 missed setup by 48.4 ps at u_slice2's ``scan_in``
+where the top's sign-off passed. ``scan_in[8]`` reached the slice pin with a
+209 ps edge at SS after 194 um of wire from its port buffer, and the slice's
+first delay cell took 171 ps, against 104 ps in the slice's own sign-off.
+The slice's timing views hold scalar setup and hold values taken at a sharp
+edge, so the top cannot see that cost. On run 44's final database, 548 slice
+inputs were over 60 ps at SS, up to 331 ps, most of them driven by an INVx1
+or a BUFx2 across 70 to 170 um of the spine. 9ab38ff gives every ECO pass a
+step for this after its repair (``flow/cardoon_tre/slice_inputs.tcl``).
+Each input over 60 ps at SS first gets its driver sized up, read on the
+routed wire. Where the largest size is not enough, the driver keeps its
+size, and the pin gets a BUFx8 beside it with repeaters every 60 um back to
+the driver.
+
+Run 47 is ``make signoff THREADS=12`` at 9ab38ff in a copy of run 44's
+folder and build. The restamp left every stage up to the top's detailed
+route as run 44 built it, because their inputs had not changed. The ECO
+passes, the GDS, sign-off of both levels, the own checks and the hand-off
+views ran again. It started at 08:20 and ended with ``make signoff:
+failed: flat-timing``.
+
+- **Structure pass**: 562 inputs over the limit. It sized 342 drivers and
+  added 220 buffers and 299 repeaters, with none left over, and routed in
+  7 iterations to 0 markers (29 minutes). On that route's extraction the
+  timing pass read setup -89.6 ps at SS, worst at ``u_slice2/scan_in[0]``,
+  whose port path now passes four buffers (run 44: -69.8 ps). It read hold
+  -54.6 ps at SS and -50.3 ps at FF.
+- **Timing pass**: it split 4 clock nets, among them ``delaynet_7_clk``
+  above the leaves. Its repair resized 150 cells (setup to -5.9 ps at
+  ``u_slice2/scan_in[0]``) and put in 211 hold buffers (``mac_ready`` left
+  at -14.7 ps). It sharpened 83 more inputs: 51 drivers sized, 32 buffers
+  and 27 repeaters. It routed 437 changed cells over the whole top in 36
+  minutes.
+- **Fix pass**: it read setup -12.6 ps at SS, hold +9.2 ps at SS and -18.7
+  ps at FF. Its repair resized 9 cells (-4.5 ps left at
+  ``u_slice2/scan_in[0]``) and put in 152 hold buffers. It sharpened 32
+  inputs. With 198 changed cells it routed the whole top again (0 markers
+  after 7 iterations).
+
+Sign-off on run 47:
+
+- **Slice**: SIGNOFF PASS, 28 checks, with the figures of runs 42 and 44.
+- **Top**: SIGNOFF OPEN, 26 checks passed, with lvs (wells tool row),
+  slack and clocks open.
+  - Setup passes at SS in both modes (+0.6 ps; run 44: -3.2 ps).
+  - Hold misses by 23.0 ps at FF on 22 endpoints, 15.5 ps at TT (3) and
+    4.4 ps at SS (1). The misses are the ``mac_ready`` pins of three slices
+    and one gated counter in ``u_mgmt``, behind the ``delaynet_7_clk``
+    split.
+  - Clock slew passes at every corner (run 44: 69.3 ps).
+  - Port skew is 53.1 ps at SS at ``s_axis_credit[3]`` and three more
+    registers at the die's lower edge. They sit behind the split chains on
+    ``clknet_2_0_0_clk_regs`` and ``clknet_leaf_41_clk_regs``.
+  - Power is 169.4 mW and wire 514,960 um.
+- **Own checks**: LATENCY, SCAN, TARGETS, WELLS and STATE pass, and the
+  hand-off wrote 26 views.
+- **Flat timing**: func setup is -25.9 ps at u_slice2's ``scan_*`` (run 44:
+  -48.4 ps). Hold is -20.6 ps at SS and -34.9 ps at FF in func mode, and
+  -31.0 and -37.3 ps in shift mode, mostly at ``mac_*``. The sharper edges
+  took some of the hold margin that slow edges had given u_slice0's and
+  u_slice1's ``in_*``, ``cfg_*`` and ``scan_*`` (-3.7 to -12.4 ps at FF).
+
+Run 47 also confirms that the lvs wells row is the tool's. ``signoff run
+--only lvs`` on run 44's GDS (signoff 1.6d) again counted 4,332 n-wells
+inside the slices as untapped.
+
+The two remaining misses that are not ``mac_ready`` both follow ECO clock
+splits above the leaves: the gated counter's hold and the port skew at
+``s_axis_credit``. The next step is to split only nets that drive
+registers. It has not been run.

@@ -29,6 +29,24 @@ TT (at most 60) after the ECO passes moved them back and forth between two
 leaves; and the wells tool row of lvs. drc, routing, electrical, port skew,
 IR and the rest pass.
 
+**Latest top figures: run 47.** This is `make signoff THREADS=12` at 9ab38ff,
+run in a copy of the release run's build. Only the top's ECO passes and what
+follows them ran again, because their inputs changed: the ECO now sharpens
+the edges at the slices' inputs. The slice again gives SIGNOFF PASS. The top
+gives SIGNOFF OPEN with 26 checks passed:
+- setup passes (+0.6 ps at SS);
+- hold misses by 23.0 ps at FF, at the `mac_ready` pins and at one gated
+  counter behind an ECO clock split;
+- clock slew passes;
+- port skew is 53.1 ps at SS at four `s_axis_credit` registers (at most
+  42.65);
+- lvs keeps its wells tool row, which was tried again with signoff 1.6d.
+
+Flat timing fails: setup -25.9 ps, down from -48.4 ps, and hold -37.3 ps at
+FF. The rows in `signoff/pending` and the Top full-size record (section Run
+47) give the causes. Run 47 was not run from an empty build, so the release
+figures below stay those of run 44.
+
 RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
 (the run record on sizing STREAMS gives the reason). No later commit
 changes `rtl/`. A later RTL change needs a reason from a report, a review or
