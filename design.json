@@ -78,7 +78,8 @@
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=crossing",
       "+test=registers",
-      "+test=contention"
+      "+test=contention",
+      "+test=staging"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1324,6 +1324,64 @@ def registers():
     return case
 
 
+def staging():
+    """SPEED and the start time written while an enable waits for the link
+    belong to the next enable; the waiting enable keeps the values that stood
+    at its own write."""
+    case = Case("staging", 14, 300)
+
+    # Port 3: the start (1, low) is set, the port is disabled and enabled
+    # again while a frame is held on its link, and START_HI is set to 0 while
+    # that enable waits, and START_LO changed after it took effect. The run
+    # starts 2^32 ns ahead, so its one record is not released; a run that
+    # took the mixed start (0, low) would send it early.
+    case.note(1)
+    case.mac_mode(3, MAC_HOLD)
+    case.enable(3, SPEED_ONE, -100)
+    case.record(3, 0, 1200, 70_000)
+    case.send([3])
+    case.wait(400)
+    case.write_start(3, 3000)
+    case.write(port_reg(3, REG_START_HI), 1)
+    case.disable(3)
+    case.enable(3, SPEED_ONE, keep_speed=True, keep_start=True, pending=True)
+    case.wait(20)
+    case.write(port_reg(3, REG_START_HI), 0)
+    case.mac_mode(3, MAC_READY)
+    case.wait_idle()
+    case.enable_takes_effect(3)
+    case.read(port_reg(3, REG_START_HI), 0)
+    case.write(port_reg(3, REG_START_LO), 0x1234)
+    case.record(3, 0, 64, 5000)
+    case.send([3])
+    case.wait(6000)
+    case.disable(3)
+
+    # Port 2: SPEED 2.0 stands at the enable's write, and SPEED 1.0 is
+    # written while that enable waits. The run's gaps are those of 2.0.
+    case.note(2)
+    case.mac_mode(2, MAC_HOLD)
+    case.enable(2, SPEED_ONE, -100)
+    case.record(2, 0, FULL_FRAME, 70_000)
+    case.send([2])
+    case.wait(400)
+    case.disable(2)
+    case.enable(2, 2 * SPEED_ONE, 4000, pending=True)
+    case.wait(20)
+    case.write(port_reg(2, REG_SPEED), SPEED_ONE)
+    case.mac_mode(2, MAC_READY)
+    case.wait_idle()
+    case.enable_takes_effect(2)
+    case.read(port_reg(2, REG_SPEED), SPEED_ONE)
+    for index in range(4):
+        case.record(2, index, 300, 80_000 + 1500 * index)
+    case.send([2])
+    case.wait_idle()
+    case.check_timed(2, 3)
+    case.check_counts(registers=True)
+    return case
+
+
 def held_record(case, port, stream, timestamp):
     """A record whose last beat stays in the DMA until the next send, so
     that the port is inside it for as long as the program waits."""
@@ -1537,6 +1595,7 @@ RUNS = {
     "registers": registers,
     "contention": contention,
     "wrap": wrap,
+    "staging": staging,
 }
 
 

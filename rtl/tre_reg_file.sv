@@ -35,6 +35,8 @@ module tre_reg_file (
   logic [31:0] framing_count;
   logic [PORTS-1:0][31:0] late_count;
   logic [PORTS-1:0][31:0] discard_count;
+  logic [PORTS-1:0][23:0] written_speed;
+  logic [PORTS-1:0][47:0] written_start;
 
   assign group = access_address[7:4];
   assign offset = access_address[3:0];
@@ -135,9 +137,37 @@ module tre_reg_file (
       end
     end
 
+    // The run's speed and start: taken as they stand at the write that sets
+    // ENABLE from 0 to 1, and held for the slice until the next such write.
+    // A later write to SPEED or the start time, even one made while the
+    // enable waits for the link and the flush, is for the next enable. The
+    // registers above keep the written values for read-back.
+    logic run_clk;
+    logic [23:0] run_speed;
+    logic [47:0] run_start;
+
+    tre_clock_gate u_run_gate (
+      .clk(clk),
+      .enable((group_write && offset == REG_PORT_ENABLE && access_wdata[0] && !enable) || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+      if (!rst_n) begin
+        run_speed <= SPEED_RESET;
+        run_start <= '0;
+      end else begin
+        run_speed <= written_speed[port];
+        run_start <= written_start[port];
+      end
+    end
+
+    assign written_speed[port] = speed;
+    assign written_start[port] = {start_high, start_low};
     assign cfg_enable[port] = enable;
-    assign cfg_speed[port] = speed;
-    assign cfg_start[port] = {start_high, start_low};
+    assign cfg_speed[port] = run_speed;
+    assign cfg_start[port] = run_start;
 
     tre_event_counter u_late (
       .clk(clk),
@@ -172,9 +202,9 @@ module tre_reg_file (
       if (group == 4'(port + 1)) begin
         case (offset)
           REG_PORT_ENABLE: read_value = {31'd0, cfg_enable[port]};
-          REG_PORT_SPEED: read_value = {8'd0, cfg_speed[port]};
-          REG_PORT_START_LO: read_value = cfg_start[port][31:0];
-          REG_PORT_START_HI: read_value = {16'd0, cfg_start[port][47:32]};
+          REG_PORT_SPEED: read_value = {8'd0, written_speed[port]};
+          REG_PORT_START_LO: read_value = written_start[port][31:0];
+          REG_PORT_START_HI: read_value = {16'd0, written_start[port][47:32]};
           REG_PORT_LATE: read_value = late_count[port];
           REG_PORT_DISCARDED: read_value = discard_count[port];
           default: read_value = '0;
