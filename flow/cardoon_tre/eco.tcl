@@ -37,6 +37,70 @@ source flow/cardoon_tre/slice_inputs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A leaf clock net: every load is a clock sink (a register, a clock gate, a
+# macro or a slice), none a buffer, an inverter or a delay cell of the tree
+# that drives further loads. The tree's dummy loads, inverters whose output
+# is left open, count as sinks.
+proc clock_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The slowest load of a net at SS (ps)
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Sizes up, weakest first, the drivers of the clock nets given until each
+# net's slowest load is within limit (ps); a driver that the largest size
+# does not bring within the limit keeps the largest, since its edge is
+# still the sharper. Returns {resized still_over}. Delay cells and drivers
+# of another function are left as they are.
+proc strengthen_clock_drivers {nets limit dont_use} {
+  set resized 0
+  set over 0
+  foreach net $nets {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set original [[$inst getMaster] getName]
+      foreach name [stronger_cells $original $dont_use] {
+        if {[net_load_slew $net] <= $limit} break
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$name] 0]
+      }
+      if {[[$inst getMaster] getName] ne $original} {
+        incr resized
+        puts [format "clock net %s: driver %s from %s to %s, %.1f ps at SS" [$net getName] [$inst getName] \
+          $original [[$inst getMaster] getName] [net_load_slew $net]]
+      }
+    }
+    if {[net_load_slew $net] > $limit} {
+      incr over
+      puts [format "clock net %s: still %.1f ps at SS" [$net getName] [net_load_slew $net]]
+    }
+  }
+  return [list $resized $over]
+}
+
 proc violations {} {
   set count 0
   foreach corner {slow fast} {
@@ -130,6 +194,29 @@ if {$pass eq "fix"} {
   set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
 }
 
+# Only leaf nets, whose loads are all clock sinks, are split. A split gives
+# its far groups one or two buffers more than its near group; on a net above
+# the leaves that delay falls on whole subtrees, and its registers capture
+# late against registers elsewhere. Run 47's timing pass split
+# delaynet_7_clk, above the leaves, and sign-off found a gated counter of
+# u_mgmt at -13.9 ps of hold at FF behind it; its split chain on
+# clknet_2_0_0_clk_regs left four s_axis_credit registers 53.1 ps from the
+# mean (at most 42.65). A slow net above the leaves gets a stronger driver
+# instead, which moves its whole subtree together, read on the routed wire.
+set upper_clocks {}
+set leaf_clocks {}
+foreach net $slow_clocks {
+  if {[clock_leaf $net]} {
+    lappend leaf_clocks $net
+  } else {
+    lappend upper_clocks $net
+  }
+}
+set slow_clocks $leaf_clocks
+if {[llength $upper_clocks]} {
+  puts "ECO: [llength $upper_clocks] slow clock nets above the leaves are not split"
+}
+
 # Slice inputs with a slow edge at SS (see flow/cardoon_tre/slice_inputs.tcl)
 set slow_inputs [slow_slice_inputs $slice_input_slew_ps]
 puts "ECO: [llength $slow_inputs] slice inputs over $slice_input_slew_ps ps at SS"
@@ -150,9 +237,9 @@ if {$pass eq "structure" && $eco_repair} {
 set full_route [expr {$eco_full_route && $pass ne "fix"}]
 
 if {$pass eq "structure"} {
-  set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [llength $slow_inputs] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+  set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [llength $upper_clocks] || [llength $slow_inputs] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 } else {
-  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [llength $slow_inputs] || [violations]}]
+  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [llength $upper_clocks] || [llength $slow_inputs] || [violations]}]
 }
 if {$eco_repair && $needed} {
   # Cells as they stand, to find what the repair moved or changed
@@ -181,6 +268,8 @@ if {$eco_repair && $needed} {
     incr clock_buffers [split_long_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $clock_split_hop $keep_out]
   }
   puts "ECO clocks: [llength $slow_clocks] slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
+  lassign [strengthen_clock_drivers $upper_clocks $clock_split_slew_ps $synth_dont_use] stronger still_over
+  puts "ECO clocks: $stronger drivers of slow nets above the leaves sized up, $still_over of those nets still over $clock_split_slew_ps ps at SS"
 
   # A split delays every gate and register behind the net's far groups, so
   # the gates of port registers and the port registers themselves are
