@@ -104,11 +104,11 @@ reset together with ``rst_n``. The DMA then holds 4 credits for every port
 again, and a MAC drops any frame that the reset cut short, because the link
 has no abort marking.
 
-The time base starts from 0 in the first cycle after ``rst_n``. Four
-engines whose ``rst_n`` is released by one register on ``clk``, within the
-853 ps bound, leave reset in the same cycle and keep the same time.
-Otherwise software reads each engine's time through ``TIME_LO`` and
-``TIME_HI`` and sets its start times to match.
+The time base starts from 0 in the first cycle after ``rst_n``. Engines
+whose ``rst_n`` is released together can leave reset one ``clk`` cycle
+apart, because the first synchronizer stage is not timed against ``clk``,
+so their time bases can differ by one cycle. Software reads each engine's
+time through ``TIME_LO`` and ``TIME_HI`` and sets its start times to match.
 
 Storage DMA
 -----------
@@ -199,7 +199,9 @@ Physical
 --------
 
 The engine is a rectangle whose height is fixed by the slices and whose
-width follows from theirs.
+width follows from theirs: 317.088 x 336.96 um at 8 streams, nearly
+square. Each slice is 123.984 x 155.52 um, 1.25 tall to 1 wide, not the
+about 1.5 to 1 that the requirements set for a partition.
 
 .. list-table::
    :header-rows: 1

@@ -158,7 +158,9 @@ Records that are dropped
 A record whose port differs from the beat's ``s_axis_tdest``, whose stream is
 STREAMS or more, or whose length is above 1,536 bytes is dropped: its chunks
 are skipped and the global ``DROPPED`` count rises by one. Pads are skipped
-and not counted.
+and not counted. A pad is a record header of length 0. Its reserved bits are
+checked as in any record header, and its port and stream fields are
+ignored.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -170,7 +172,8 @@ using its offset.
 
 * ``s_axis_tlast`` on a beat other than beat 63 of the port's block, or
   beat 63 without ``s_axis_tlast``. Either beat ends the block, none of its
-  chunks is passed on, and the port's next beat starts a new block.
+  chunks is passed on or checked, so the beat counts one framing error
+  whatever it holds, and the port's next beat starts a new block.
 * A block header whose offset is 0, whose reserved bits are not zero, or
   whose offset differs from the chunk at which the port expected its next
   record header to begin.
@@ -405,8 +408,9 @@ factor ``S`` (Q8.16):
    ``max(M, t)``.
 #. The release time is ``Q`` with its 16 fraction bits dropped, modulo 2^48.
 
-When a port's enable takes effect, the port latches ``SPEED`` and the start
-time and forgets every stream. Its first record then sets the base ``B`` to
+The port takes ``SPEED`` and the start time as they stand at the write that
+sets ``ENABLE``, and uses them from the moment that the enable takes effect,
+when it forgets every stream. Its first record then sets the base ``B`` to
 its timestamp. The first record of each stream starts from ``M = B`` and
 ``Q = start * 2^16``, so the port's first record is released at the start
 time. For example, with start 1,000,000, speed 0x018000 (1.5) and stream 0
@@ -426,10 +430,17 @@ launches the frame with the earliest release time first, and of equal
 release times the lower stream first. A frame is launched only when all of
 it is stored.
 
+The order is fixed when the port launches a frame, which is 6 cycles before
+its first beat while ``macN_tready`` is high. While ``macN_tready`` holds the
+link, the port can go on launching frames into its 6-beat output buffer and
+its read sequencer, and a frame reached after a launch goes after the
+launched frame.
+
 Release latency. Let ``k`` be the first cycle in which a frame's release
 time ``R`` has been reached. If the frame's record was accepted on
 ``s_axis`` at least 100 cycles before ``k``, and no other frame of the port
-is being sent or waiting with a release time reached before ``k``, then the
+is being sent, or waiting ahead of it in the launch order (reached before
+``k``, or reached in ``k`` with an earlier place in that order), then the
 frame's first beat is on ``macN_tdata`` with ``macN_tvalid`` high in cycle
 ``k + 6`` exactly. This is the same in all four ports, and it does not depend
 on ``macN_tready``: with ``macN_tready`` low the first beat still appears in
@@ -455,9 +466,10 @@ Speed factor and start time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``SPEED``, ``START_LO`` or ``START_HI`` reads back at once. The
-port uses the values that it latched when its enable last took effect, so a
-write while the port is enabled applies at the next enable. The two halves
-of the start time are therefore never taken half-written.
+port takes ``SPEED`` and the start time as they stand at the write that sets
+``ENABLE``. A write after that, including one made while the enable still
+waits, applies at the next enable, so the two halves of the start time are
+never taken half-written.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -481,11 +493,12 @@ and which one is free.
 While a port is disabled it accepts its records at full rate and discards
 them. Each record that ends while the port is disabled, including one cut
 short by the disable, adds one to ``DISCARDED``. Flushed frames are not
-counted.
+counted. A record that the parser drops counts only in ``DROPPED``, never in
+``DISCARDED``.
 
 Setting ``ENABLE`` takes effect at the next record boundary of the port, and
 not before a frame still being sent has been completed and the flush has
-ended. The record being discarded when the bit is set is still discarded and
+ended. A write of 1 while ``ENABLE`` holds 1 changes nothing. The record being discarded when the bit is set is still discarded and
 counted, however long its last beats take to arrive, and the first record
 after it is the port's first record, which sets the base.
 
@@ -508,7 +521,8 @@ Where requests meet
      - the earlier release time first, and of equal times the lower stream
    * - two frames of one stream
      - in the order stored
-   * - a write to ``SPEED`` or the start time while enabled
+   * - a write to ``SPEED`` or the start time while enabled, or while an
+       enable waits
      - read back at once, used from the next enable
    * - ``ENABLE`` cleared and set again before the port is idle
      - the set takes effect once the flush and any frame being sent are done,

@@ -298,6 +298,10 @@ The flush is over when the sequencer, the side pipeline and the output
 buffer are empty and ``mac_valid`` is low. An enable takes effect only then,
 and only between records. In that cycle ``cfg_speed`` and ``cfg_start`` are
 latched, the stream state and the base are forgotten and ``running`` rises.
+The spine holds on ``cfg_speed`` and ``cfg_start`` the values of ``SPEED``
+and the start time as they stood at the write that set ``ENABLE``, so a
+write after it, including one made while the enable still waits, applies
+at the next enable.
 A header waiting in the chunk buffer is held for that one cycle and is then
 taken as the first record of the new run.
 

@@ -204,6 +204,12 @@ from synthesis and the 54% starting utilization give the core area, and the
 width follows from the fixed height. The figures are in the run records and
 the Port budget document.
 
+Outline. At 8 streams the slice is 123.984 by 155.52 um, 1.25 tall to 1
+wide. That misses the requirement of about 1.5 tall to 1 wide: the height
+is fixed by the four macro rows and the width by the area. An outline of
+about 1.5 to 1 at the same area (about 172.8 by 111.6 um, 20 row steps) has
+not been built. The engine outline that follows is 317.088 by 336.96 um.
+
 Routing inside a slice is M1 to M6. Every third M6 track, counted on the
 top's track grid, is left free for chip-level buses. No slice shape, power
 included, lies on one, and the slice blocks them for its own signal routing.
@@ -230,9 +236,10 @@ Top floorplan
      - ``mac0_*``, ``mac2_*`` (west) and ``mac1_*``, ``mac3_*`` (east),
        beside their slices' MAC edges
 
-The spine is about 30 um wide. The top routes up to M7, keeps the reserved M6
-tracks free across the spine too, and carries power on M8 and M9. The top
-grid reaches each slice's M6 supply pins through M7.
+The spine is 60.48 um wide (Cardoon-TRE top floorplan, section Sizes). The
+top routes up to M7, keeps the reserved M6 tracks free across the spine too,
+and carries power on M8 and M9. The top grid reaches each slice's M6 supply
+pins through M7.
 
 Budgets
 -------

@@ -61,8 +61,9 @@ The spine has about 12,000 flip-flops, and 8,192 of them are the FIFO
 storage. Every bank of 32 bits or more that loads under one enable has its
 own ``tre_clock_gate``: each lane bank entry and the output register of
 the FIFOs, both registers of every link slice, the parser's holding and link
-registers, the ten counts, ``START_LO`` of each port, and the held words of
-the crossing and ``reg_rdata``. The gate's test input is ``scan_en``.
+registers, the ten counts, ``START_LO`` and the run copy of ``SPEED`` and
+``START`` of each port, and the held words of the crossing and
+``reg_rdata``. The gate's test input is ``scan_en``.
 
 Storage input
 -------------
@@ -305,8 +306,8 @@ is read or written at one clk edge, so a read is never torn.
      - the clk side drops the acknowledge and performs nothing while in
        reset. A request still high afterwards is performed again on the
        reset register file. A request that the management side already saw
-       answered may be performed once more with the same held word, which
-       leaves the same value.
+       answered has fallen before a reset of minimum length ends, so it is
+       not performed again.
    * - ``mgmt_rst_n`` alone
      - the request falls. A request that was high for even one
        ``mgmt_clk`` cycle has been seen by the faster clk side, so the write
@@ -322,8 +323,12 @@ four parsers' event pulses. The parsers sit at the south end and the
 register file at the north end, about 250 um apart, so each pulse is
 registered in the parser, registered again beside the counts, and then
 summed in a register stage of its own.
-Every count adds in its own stage. Each port's ``ENABLE``, ``SPEED`` and
-``START`` registers drive the slice's ``cfg_*`` pins directly.
+Every count adds in its own stage. Each port's ``ENABLE`` register drives
+the slice's ``cfg_enable`` pin directly. A write that sets ``ENABLE`` from 0
+to 1 also copies that port's ``SPEED`` and ``START`` into a run copy, behind
+a clock gate of its own, and the run copy drives ``cfg_speed`` and
+``cfg_start``. A later write to ``SPEED`` or ``START`` changes the registers
+that read-back returns, and reaches the slice at the next such write.
 
 Resets
 ------
