@@ -378,7 +378,12 @@ in ``DISCARDED`` at most 64 ``clk`` cycles after its last beat is accepted on
 ``s_axis``, while the DMA keeps to its credits. For example, a read whose
 ``reg_req`` rises in cycle 1,000 and whose ``reg_ack`` comes in cycle 1,025
 counts every discarded record whose last beat was accepted by cycle 936, and
-none accepted after cycle 1,025.
+none accepted after cycle 1,025. A dropped record is in ``DROPPED``, and a
+framing error in ``FRAMING``, at most 23 ``clk`` cycles after the beat that
+holds its header or error is accepted on ``s_axis``, while the DMA keeps to
+its credits and the port's slice takes a chunk in every cycle (a full
+stream, records of fewer than 5 chunks in a row, or an enable taking effect
+can hold it back).
 
 Replay
 ------
@@ -498,9 +503,14 @@ counted. A record that the parser drops counts only in ``DROPPED``, never in
 
 Setting ``ENABLE`` takes effect at the next record boundary of the port, and
 not before a frame still being sent has been completed and the flush has
-ended. A write of 1 while ``ENABLE`` holds 1 changes nothing. The record being discarded when the bit is set is still discarded and
-counted, however long its last beats take to arrive, and the first record
-after it is the port's first record, which sets the base.
+ended. A write of 1 while ``ENABLE`` holds 1 changes nothing. The record
+being discarded when the bit is set is still discarded and counted, however
+long its last beats take to arrive, and the first record after it is the
+port's first record, which sets the base. Seen from the ports, a record
+whose last beat is accepted at least 100 cycles before ``reg_req`` of the
+write rises is discarded. A record whose first beat is accepted at least
+110 cycles after both ``reg_ack`` and the last beat of the frame on the link
+is kept. A record between is one or the other, and which one is free.
 
 One shared stream
 ~~~~~~~~~~~~~~~~~

@@ -364,6 +364,17 @@ the macro clock check, on a shared machine.
        4 with ``macN_tready`` low
      - the outcomes of Where requests meet, both fixed latencies stalled
      - 2.1 s
+   * - ``test=staging``
+     - port 3 with ``START_HI`` set to 1, disabled and enabled again while
+       its MAC holds a frame, ``START_HI`` written 0 while that enable waits
+       and ``START_LO`` written after it took effect, then one record; port
+       2 enabled with ``SPEED`` 2.0 while its MAC holds a frame, ``SPEED``
+       1.0 written while the enable waits, then four records
+     - port 3's record not released, since its start is 2^32 ns ahead;
+       port 2's records released at the gaps of 2.0; read-back shows the
+       values written last
+     - Speed factor and start time
+     - 0.8 s
 
 Together the runs take about 20 s here. The new parts of ``test=disable``
 and ``test=rescale`` take their simulated time from 23 to 34 us and from 46
