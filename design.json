@@ -78,8 +78,7 @@
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=crossing",
       "+test=registers",
-      "+test=contention",
-      "+test=staging"
+      "+test=contention"
     ]
   },
   "spec": "doc/spec.rst",

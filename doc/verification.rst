@@ -338,11 +338,18 @@ the macro clock check, on a shared machine.
      - 2.2 s
    * - ``test=registers``
      - every register and unlisted addresses, writes of all ones to read-only
-       and unlisted addresses, a distinct speed and start on each port
+       and unlisted addresses, a distinct speed and start on each port; then
+       port 3 with ``START_HI`` set to 1, disabled and enabled again while
+       its MAC holds a frame, ``START_HI`` written 0 while that enable waits
+       and ``START_LO`` after it took effect, then one record; and port 2
+       enabled with ``SPEED`` 2.0 while its MAC holds a frame, ``SPEED`` 1.0
+       written while the enable waits, then four records
      - reset values, field widths, ignored writes, ``TIME_LO`` within the
-       read's window, each port using its own speed
-     - register map
-     - 0.4 s
+       read's window, each port using its own speed; port 3's record not
+       released, since its start is 2^32 ns ahead, and port 2's records at
+       the gaps of 2.0, with read-back showing the values written last
+     - register map, Speed factor and start time
+     - 1.1 s
    * - ``test=contention``
      - framing errors (early and missing ``s_axis_tlast``, bad block headers,
        a record header with reserved bits) and dropped records on disabled
@@ -364,17 +371,6 @@ the macro clock check, on a shared machine.
        4 with ``macN_tready`` low
      - the outcomes of Where requests meet, both fixed latencies stalled
      - 2.1 s
-   * - ``test=staging``
-     - port 3 with ``START_HI`` set to 1, disabled and enabled again while
-       its MAC holds a frame, ``START_HI`` written 0 while that enable waits
-       and ``START_LO`` written after it took effect, then one record; port
-       2 enabled with ``SPEED`` 2.0 while its MAC holds a frame, ``SPEED``
-       1.0 written while the enable waits, then four records
-     - port 3's record not released, since its start is 2^32 ns ahead;
-       port 2's records released at the gaps of 2.0; read-back shows the
-       values written last
-     - Speed factor and start time
-     - 0.8 s
 
 Together the runs take about 20 s here. The new parts of ``test=disable``
 and ``test=rescale`` take their simulated time from 23 to 34 us and from 46

@@ -1321,21 +1321,24 @@ def registers():
         case.check_timed(port, 3)
     case.check_counts(registers=True)
     case.read_time()
+
+    # SPEED and the start time written while an enable waits
+    disable_all(case, (2, 3))
+    staging(case, 1)
     return case
 
 
-def staging():
+def staging(case, first_note):
     """SPEED and the start time written while an enable waits for the link
     belong to the next enable; the waiting enable keeps the values that stood
-    at its own write."""
-    case = Case("staging", 14, 300)
+    at its own write. Ports 2 and 3 start disabled."""
 
     # Port 3: the start (1, low) is set, the port is disabled and enabled
     # again while a frame is held on its link, and START_HI is set to 0 while
     # that enable waits, and START_LO changed after it took effect. The run
     # starts 2^32 ns ahead, so its one record is not released; a run that
     # took the mixed start (0, low) would send it early.
-    case.note(1)
+    case.note(first_note)
     case.mac_mode(3, MAC_HOLD)
     case.enable(3, SPEED_ONE, -100)
     case.record(3, 0, 1200, 70_000)
@@ -1359,7 +1362,7 @@ def staging():
 
     # Port 2: SPEED 2.0 stands at the enable's write, and SPEED 1.0 is
     # written while that enable waits. The run's gaps are those of 2.0.
-    case.note(2)
+    case.note(first_note + 1)
     case.mac_mode(2, MAC_HOLD)
     case.enable(2, SPEED_ONE, -100)
     case.record(2, 0, FULL_FRAME, 70_000)
@@ -1379,7 +1382,6 @@ def staging():
     case.wait_idle()
     case.check_timed(2, 3)
     case.check_counts(registers=True)
-    return case
 
 
 def held_record(case, port, stream, timestamp):
@@ -1595,7 +1597,6 @@ RUNS = {
     "registers": registers,
     "contention": contention,
     "wrap": wrap,
-    "staging": staging,
 }
 
 
