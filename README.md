@@ -47,10 +47,14 @@ FF. The rows in `signoff/pending` and the Top full-size record (section Run
 47) give the causes. Run 47 was not run from an empty build, so the release
 figures below stay those of run 44.
 
-RTL freeze: the RTL is frozen at commit 78ec9de, which set STREAMS back to 8
-(the run record on sizing STREAMS gives the reason). No later commit
-changes `rtl/`. A later RTL change needs a reason from a report, a review or
-a failing test.
+RTL freeze: the RTL is frozen at commit d505340, which makes the spine take
+`SPEED` and the start time at the write that sets `ENABLE`, with a run copy
+of each port's values driving the slice's `cfg_speed` and `cfg_start`. The
+reason was a failing bench case: a write while an enable waited for the link
+was used by that enable, so a start time could be taken half-written (now
+the last part of `test=registers`). The slice's RTL is as at 78ec9de, which
+set STREAMS back to 8. No later commit changes `rtl/`. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -63,6 +67,7 @@ typical-only view and are estimates.
 |---|---|---|---|
 | SRAM macros | 68 as placed | 68 (17 a slice) | sign-off's macros check in the release run (run 44) |
 | slice outline | at most 20,300 um2 | 123.984 x 155.52 um, 19,282 um2 | release run (run 44) |
+| slice outline shape | about 1.5 tall by 1 wide | 1.25 tall by 1 wide (155.52 / 123.984): **miss**. The four macro rows fix the height and the area the width; a 1.5 outline at the same area (about 172.8 x 111.6 um) has not been built. The engine outline that follows is 317.088 x 336.96 um (integration notes, section Physical) | slice floorplan, release run (run 44) |
 | top die | at most 112,500 um2 | 317.088 x 336.96 um, 106,846 um2 | release run (run 44) |
 | slice cells | about 32,800 (corrected from the estimate of 24,000) | 33,081 synthesized, 41,417 in the final database with hold and repair buffers | release run (run 44; run 29: 33,098 synthesized, 32,821 placed) |
 | top cells | about 31,000 | 30,779 synthesized, 40,222 in the final database | release run (run 44; run 30: 30,783 synthesized) |
