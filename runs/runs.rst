@@ -631,6 +631,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers after 7 iterations
      - 106,846 (die)
      - 40,222
+   * - 48
+     - top-full-size
+     - RTL at d505340 from an empty build, flow at 152748d: leaf-only clock splits, sharpened slice inputs; sign-off SIGNOFF FAIL (record), 26 checks passed, slack and clocks open
+     - -83.4
+     - -1,082
+     - -24.9
+     - none
+     - 0 router markers
+     - 106,846 (die)
+     - not counted
    * - 47
      - top-full-size
      - make signoff at 9ab38ff on a copy of run 44's build: the three ECO passes again with sharpened slice input edges, whole top routed in each (fix pass 198 cells); sign-off SIGNOFF OPEN, 26 checks passed
@@ -745,7 +755,7 @@ its third the timing pass's reading of the structure pass's extraction
 database and its extraction (hold at FF), with the cells that
 ``scripts/check_targets.py`` counts (taps and fill aside); its sign-off
 figures are in ``runs/signoff.csv``. Run 43's first row is the global-route stage's summary (hold at FF). Its later rows are the flow's own STA at SS and FF on each stage's extraction, as the next ECO pass reads it (the ``*_before_timing.txt`` reports); the ECO stages ran 113367c's flow with a6056d3's ECO script, and the final row is sign-off's.
-Run 47's row is sign-off's on its final database (TNS from its slack
+Runs 47 and 48's rows are sign-off's on their final databases (TNS from its slack
 items). Runs 45 and 46 are trials without a final database (Top full-size
 record).
 Run 44 is the release run. Its slice row is sign-off's (the same figures

@@ -860,3 +860,81 @@ The two remaining misses that are not ``mac_ready`` both follow ECO clock
 splits above the leaves: the gated counter's hold and the port skew at
 ``s_axis_credit``. The next step is to split only nets that drive
 registers. It has not been run.
+
+Run 48: the RTL at d505340 from an empty build
+----------------------------------------------
+
+Run 48 builds both levels from an empty build folder on a new machine, at
+152748d: the spine's run copy of ``SPEED`` and ``START`` (d505340) and the
+ECO that splits only leaf clock nets and sizes up the drivers of slow nets
+above the leaves (fea3882). Its make targets ran in parts:
+``make port_slice-final THREADS=8`` and, beside it, ``make cardoon_tre-place
+THREADS=6``; then ``make cardoon_tre-final THREADS=12`` beside ``make
+signoff-port_slice THREADS=3``; then ``make signoff-cardoon_tre
+THREADS=10`` beside the own checks on 4 threads.
+
+- **Slice**: 110 minutes from synthesis to its views on 8 threads (detailed
+  route 1,422 s, ECO rounds 1,636, 1,373 and 616 s). It has the cell counts
+  of runs 42 and 44 (41,417 in the final database), and sign-off gives
+  SIGNOFF PASS with 29 checks (the lock comparison now counts), setup
+  +0.3 ps and hold +9.7 ps over 37,222 endpoints and 38.713 mW: the figures
+  of runs 42 and 44.
+- **Top, to the route**: placement read +131.9 ps of setup on its estimate.
+  The global route had no overflow and read setup -117.8 ps at SS, at
+  ``s_axis_tdata[296]`` to ``u_ingress.beat_data[296]``, behind seven hold
+  buffers that the tree stage's repair put on the port (the capture
+  register's clock 64 ps before the reference register's); the next worst
+  was -37.9 ps. The detailed route ended with no marker (22:07 to 22:34).
+- **Structure pass** (23 minutes): 3 clock nets over 64 ps at SS. It split
+  the one leaf net (``clknet_leaf_45_clk_regs``) and sized up the drivers
+  of the two above the leaves: ``clknet_leaf_43_clk_regs`` from BUFx12 to
+  BUFx24, still 81.0 ps at SS, and ``net4930`` from BUFx12 to BUFx16f,
+  63.0 ps. It moved 7 clock gates and port registers, and sharpened 344
+  slice inputs (245 drivers sized, 93 buffers, 102 repeaters).
+- **Timing pass** (26 minutes): it split two leaf nets
+  (``clknet_leaf_39_clk_regs`` at 70.5 ps and ``clknet_leaf_44_clk_regs``
+  at 77.0 ps), none above the leaves; its repair resized 215 cells and
+  ended at setup +5.0 ps; it sharpened 75 inputs and routed the whole top
+  again.
+- **Fix pass** (15 minutes): on the timing pass's route it read setup
+  -91.6 ps at SS at a clock gate's enable in ``u_ingress.g_port[1]``'s FIFO
+  and hold -26.0 ps at FF. Its repair resized 32 cells and left setup at
+  -12.4 ps there (5 endpoints), and put in 14 hold buffers, leaving
+  ``u_slice1/mac_ready`` at -26.0 ps. It changed few enough cells to route
+  only 1,392 nets, which ended with no marker.
+
+Sign-off on run 48 (``make signoff-cardoon_tre THREADS=10``): SIGNOFF FAIL
+with 26 checks passed; lvs (wells tool row), slack and clocks open, and
+record failed, since ``runs/signoff.csv`` holds run 44's figures from before
+the RTL change (31,563 synthesized cells against 30,779).
+
+- **Setup** misses by 83.4 ps at SS on 32 endpoints, from
+  ``u_ingress.beat_valid`` to the port FIFOs' clock gates. The timing pass
+  split ``clknet_leaf_44_clk_regs``, a leaf, and ``beat_valid``'s register
+  sits on its far group behind two group buffers and four repeaters, so it
+  launches at 873 ps at SS where the leaf's driver gives 675 ps. Splitting
+  only leaves took away the misses behind splits above the leaves (the
+  gated counter of run 47 meets hold), but a leaf split with a long hop
+  chain does the same to its far registers.
+- **Hold** misses only at ``mac_ready``: -24.9 ps at FF and -14.1 ps at TT
+  on 4 endpoints, the listed miss of the frozen budgets.
+- **Port skew** is 180.8 ps at SS at ``s_axis_tready`` and five more port
+  registers on the far group of the same split (at most 42.65 ps); clock
+  slew passes.
+- drc, routing, electrical, IR, power (169.47 mW), bench, coverage, mutants
+  and the rest pass; wire length is 513,560 um.
+
+The own checks on run 48 (4 threads): LATENCY PASS, SCAN PASS, WELLS PASS
+at both levels, STATE PASS, FOUR-STATE PASS and the floorplan check passed.
+Flat timing failed: func setup -83.4 ps, hold -31.8 ps at FF (the mac_*
+groups), u_slice2's scan_* setup -27.8 ps. ``scripts/check_targets.py`` and
+``make handoff`` were not run on run 48.
+
+The next step for the ECO is a leaf split whose far groups are no later
+than its near group, or a balance after the split that reads the new
+wires; neither has been run.
+
+.. figure:: ../doc/images/cardoon_tre_final48.png
+   :width: 640
+
+   Run 48's final top, M2 to M6 (``flow/image.py`` on the final DEF).

@@ -29,23 +29,26 @@ TT (at most 60) after the ECO passes moved them back and forth between two
 leaves; and the wells tool row of lvs. drc, routing, electrical, port skew,
 IR and the rest pass.
 
-**Latest top figures: run 47.** This is `make signoff THREADS=12` at 9ab38ff,
-run in a copy of the release run's build. Only the top's ECO passes and what
-follows them ran again, because their inputs changed: the ECO now sharpens
-the edges at the slices' inputs. The slice again gives SIGNOFF PASS. The top
-gives SIGNOFF OPEN with 26 checks passed:
-- setup passes (+0.6 ps at SS);
-- hold misses by 23.0 ps at FF, at the `mac_ready` pins and at one gated
-  counter behind an ECO clock split;
-- clock slew passes;
-- port skew is 53.1 ps at SS at four `s_axis_credit` registers (at most
-  42.65);
-- lvs keeps its wells tool row, which was tried again with signoff 1.6d.
+**Latest figures: run 48**, both levels from an empty build at the frozen
+RTL (d505340), flow at 152748d, in make targets run side by side (Top
+full-size record, section Run 48). The slice gives SIGNOFF PASS with 29
+checks and the figures of runs 42 and 44. The top gives SIGNOFF FAIL with
+26 checks passed:
+- setup misses by 83.4 ps at SS on 32 endpoints, behind a leaf clock net
+  that the ECO's timing pass split, whose far group delays the launching
+  register `u_ingress.beat_valid` by about 200 ps;
+- hold misses only at `mac_ready` (-24.9 ps at FF), the listed miss of the
+  frozen budgets;
+- port skew is 180.8 ps at SS at six port registers on the same split;
+  clock slew passes;
+- record fails, since `runs/signoff.csv` holds run 44's figures from before
+  the RTL change;
+- lvs keeps its wells tool row.
 
-Flat timing fails: setup -25.9 ps, down from -48.4 ps, and hold -37.3 ps at
-FF. The rows in `signoff/pending` and the Top full-size record (section Run
-47) give the causes. Run 47 was not run from an empty build, so the release
-figures below stay those of run 44.
+The own checks pass on run 48 except flat timing (setup -83.4 ps, hold
+-31.8 ps at FF). `scripts/check_targets.py` and `make handoff` were not run
+on it. The tables below keep run 44's figures, from the RTL before d505340,
+where they name run 44.
 
 RTL freeze: the RTL is frozen at commit d505340, which makes the spine take
 `SPEED` and the start time at the write that sets `ENABLE`, with a run copy
