@@ -55,8 +55,11 @@ added cases C1 to C4, which changed the interface (credits, block headers,
      - A speed write while enabled skews streams by seconds, and a 48-bit
        start written as two words can be taken half-written.
      - serious
-     - The port latches speed and start when its enable takes effect.
-     - bench run with writes while enabled
+     - The spine copies ``SPEED`` and ``START`` at the write that sets
+       ``ENABLE``, and the slice latches that copy when the enable takes
+       effect.
+     - bench ``test=registers``, with writes while enabled and while an
+       enable waits
    * - R6
      - Free-running SRAM clocks draw 6.3 mW a macro, 109 mW a slice against
        25.5 planned, and take the top grid from 2% to about 6% of drop.

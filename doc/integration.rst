@@ -178,9 +178,9 @@ block answers on 8-bit word addresses in two kinds of group:
      - ``ENABLE``, ``SPEED``, ``START_LO``, ``START_HI``, ``LATE``,
        ``DISCARDED``
 
-A port latches its speed factor and start time when its enable takes
-effect, so a new value is written while the port is disabled and applies
-at the next enable.
+A port takes its speed factor and start time as they stand at the write
+that sets ``ENABLE``, so a value written after that write, also while the
+enable still waits, applies at the next enable.
 
 Software applies one calibration constant, the release latency of 6
 ``clk`` cycles. If the time base first reaches a frame's release time R in
