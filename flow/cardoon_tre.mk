@@ -88,7 +88,7 @@ $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/extract.tcl
 # ECO in three passes, each on the last one's extraction: structure (clock
 # nets, port buffers, slew), timing (slice clock balance, setup and hold)
 # and fix (what the timing pass's route left, routing only the touched nets)
-TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/slice_inputs.tcl flow/cardoon_tre/clocking.tcl flow/port_clocks.tcl flow/split_nets.tcl flow/eco_place.tcl flow/cardoon_tre/strap_ends.tcl
+TOP_ECO_SCRIPTS := flow/cardoon_tre/eco.tcl flow/cardoon_tre/leaf_clocks.tcl flow/cardoon_tre/slice_inputs.tcl flow/cardoon_tre/clocking.tcl flow/port_clocks.tcl flow/split_nets.tcl flow/eco_place.tcl flow/cardoon_tre/strap_ends.tcl
 
 $(TOP_DIR)/6_1_eco.odb: $(TOP_DIR)/5_2_route.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,6_1_eco,ECO_PASS=structure openroad -exit -no_init flow/cardoon_tre/eco.tcl)

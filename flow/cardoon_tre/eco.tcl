@@ -34,6 +34,7 @@ source flow/split_nets.tcl
 source flow/eco_place.tcl
 source flow/cardoon_tre/strap_ends.tcl
 source flow/cardoon_tre/slice_inputs.tcl
+source flow/cardoon_tre/leaf_clocks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -194,10 +195,10 @@ if {$pass eq "fix"} {
   set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
 }
 
-# Only leaf nets, whose loads are all clock sinks, are split. A split gives
-# its far groups one or two buffers more than its near group; on a net above
-# the leaves that delay falls on whole subtrees, and its registers capture
-# late against registers elsewhere. Run 47's timing pass split
+# Only leaf nets, whose loads are all clock sinks, are split, each load
+# behind one new buffer (see split_leaf_net). A split above the leaves puts
+# whole subtrees behind its buffers, and their registers capture late
+# against registers elsewhere. Run 47's timing pass split
 # delaynet_7_clk, above the leaves, and sign-off found a gated counter of
 # u_mgmt at -13.9 ps of hold at FF behind it; its split chain on
 # clknet_2_0_0_clk_regs left four s_axis_credit registers 53.1 ps from the
@@ -225,12 +226,20 @@ puts "ECO: [llength $slow_inputs] slice inputs over $slice_input_slew_ps ps at S
 # the structure pass. The tree stage balanced them on placement estimates,
 # and the routed wires moved the mean: run 41's main-beat registers came out
 # 63 ps early at SS on its global route.
+# A moved port register must lie within port_register_near_um of one of
+# its new net's loads (see keep_near_moves), so that the move adds no long
+# branch to the net, unless its own net leaves it more than
+# port_register_far_ps from the mean (sign-off allows 42.65).
+set port_register_near_um 15
+set port_register_far_ps 40
 set ::moved_clock_nets {}
 set port_moves 0
 if {$pass eq "structure" && $eco_repair} {
   set port_moves [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow]
-  incr port_moves [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow]
-  puts "ECO: $port_moves clock gates and port registers moved to a net nearer the mean"
+  lassign [rebalance_port_registers_near $port_register_tolerance_ps $port_register_reach_um $port_register_near_um $port_register_far_ps slow] \
+    register_moves undone
+  incr port_moves $register_moves
+  puts "ECO: $port_moves clock gates and port registers moved to a net nearer the mean, $undone register moves undone"
 }
 
 # The route of the whole top, or of the touched nets alone
@@ -264,10 +273,28 @@ if {$eco_repair && $needed} {
   set ::split_buffers {}
   set ::split_repeaters 0
   set clock_buffers 0
+  # A slow leaf first gets a stronger driver. One that the largest size
+  # leaves over the limit gets its driver back and is split.
+  set split_clocks {}
   foreach net $slow_clocks {
-    incr clock_buffers [split_long_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $clock_split_hop $keep_out]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set original [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    lassign [strengthen_clock_drivers [list $net] $clock_split_slew_ps $synth_dont_use] resized over
+    if {$over} {
+      if {$original ne "" && [[$driver getMaster] getName] ne $original} {
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$original] 0]
+      }
+      lappend split_clocks $net
+    }
   }
-  puts "ECO clocks: [llength $slow_clocks] slow clock nets split, $clock_buffers group buffers and $::split_repeaters repeaters"
+  foreach net $split_clocks {
+    incr clock_buffers [split_leaf_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $keep_out]
+  }
+  puts "ECO clocks: [llength $slow_clocks] slow leaf clock nets, [expr {[llength $slow_clocks] - [llength $split_clocks]}] mended by a stronger driver, [llength $split_clocks] split with $clock_buffers buffers"
+  set slow_clocks $split_clocks
   lassign [strengthen_clock_drivers $upper_clocks $clock_split_slew_ps $synth_dont_use] stronger still_over
   puts "ECO clocks: $stronger drivers of slow nets above the leaves sized up, $still_over of those nets still over $clock_split_slew_ps ps at SS"
 
@@ -320,7 +347,9 @@ if {$eco_repair && $needed} {
     }
     puts "ECO: [dict size $split_nets] clock nets made or cut by splits are no target, $earlier of them by earlier splits"
     puts "ECO: [rebalance_clock_gates $port_register_tolerance_ps $port_register_reach_um slow $split_nets] clock gates moved after the splits"
-    puts "ECO: [rebalance_port_registers $port_register_tolerance_ps $port_register_reach_um slow $split_nets] port registers moved after the splits"
+    lassign [rebalance_port_registers_near $port_register_tolerance_ps $port_register_reach_um $port_register_near_um \
+      $port_register_far_ps slow $split_nets] register_moves undone
+    puts "ECO: $register_moves port registers moved after the splits, $undone moves undone"
   }
 
   # Delay buffers for early slices. A new buffer's nets have no extracted

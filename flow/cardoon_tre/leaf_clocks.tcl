@@ -1,0 +1,152 @@
+# Clock leaves in the top's ECO: port register moves that stay beside their
+# new leaf's loads, and a split of a slow leaf that keeps its skew
+
+# Each port register's clock pin and the net that it is on
+proc port_register_nets {} {
+  set nets {}
+  foreach clock_pin [port_registers] {
+    dict set nets $clock_pin [$clock_pin getNet]
+  }
+  return $nets
+}
+
+# A port register that a rebalance moved onto a net none of whose earlier
+# loads lies within near_um of it goes back to the net that it came from.
+# The rebalance tests only the reach from the new net's driver and from one
+# of its registers: run 48's structure pass moved s_axis_tready and
+# u_ingress.beat_valid, near (175, 15) um, onto clknet_leaf_44_clk_regs,
+# whose other loads lie near (161, 73) um. That leaf then routed at 77.0 ps
+# at SS, the timing pass split it, and sign-off found beat_valid clocked
+# about 200 ps after the leaf's own registers (setup -83.4 ps at SS) and
+# s_axis_tready 180.8 ps from the mean. A register that its own net leaves
+# more than far_ps from the mean keeps even a far move, since sign-off
+# would find it there (run 48's structure pass moved u_mgmt's speed[7] of
+# port 1 from +82.8 ps onto a net whose loads lay 70.3 um away, and that
+# net stayed within the limit). Returns the names of the nets that
+# registers were moved back from.
+proc keep_near_moves {before near_um far_ps} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved {}
+  dict for {clock_pin old} $before {
+    if {[$clock_pin getNet] ne $old} {
+      dict set moved $clock_pin $old
+    }
+  }
+  set rejected {}
+  dict for {clock_pin old} $moved {
+    set new [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    set nearest 1e30
+    foreach iterm [$new getITerms] {
+      if {[$iterm isOutputSignal] || [dict exists $moved $iterm]} continue
+      lassign [$iterm getAvgXY] found lx ly
+      set nearest [expr {min($nearest, abs($lx - $x) + abs($ly - $y))}]
+    }
+    set nearest [expr {$nearest / double($dbu)}]
+    if {$nearest <= $near_um} continue
+    set name [[$clock_pin getInst] getName]
+    $clock_pin disconnect
+    $clock_pin connect $old
+    # The mean first: measuring it brings the timer up to date after the
+    # move back, and the register's arrival read before it is the one on
+    # the net that it has just left
+    set mean [mean_clock_arrival $::clock_port slow]
+    set offset [expr {[pin_clock_arrival $name/CLK slow] - $mean}]
+    if {abs($offset) > $far_ps} {
+      puts [format "port register %s: keeps its move to %s, whose nearest earlier load lies %.1f um away, since its own net leaves it at %+.1f ps" \
+        $name [$new getName] $nearest $offset]
+      $clock_pin disconnect
+      $clock_pin connect $new
+    } else {
+      puts [format "port register %s: moved back from %s, whose nearest earlier load lies %.1f um away, to %+.1f ps" \
+        $name [$new getName] $nearest $offset]
+      lappend rejected [$new getName]
+    }
+  }
+  return $rejected
+}
+
+# rebalance_port_registers with every move kept near its new net's loads:
+# a round moves registers back from nets that are too far, and the next
+# round passes over those nets, so that a register can take a nearer one.
+# Returns {moved undone}.
+proc rebalance_port_registers_near {tolerance_ps reach_um near_um far_ps corner {exclude {}}} {
+  set moved 0
+  set undone 0
+  for {set round 0} {$round < 4} {incr round} {
+    set before [port_register_nets]
+    set count [rebalance_port_registers $tolerance_ps $reach_um $corner $exclude]
+    set rejected [keep_near_moves $before $near_um $far_ps]
+    incr moved [expr {$count - [llength $rejected]}]
+    incr undone [llength $rejected]
+    if {![llength $rejected]} break
+    foreach name $rejected {
+      dict set exclude $name 1
+    }
+  }
+  return [list $moved $undone]
+}
+
+# A slow leaf is split into clusters, each behind one buffer at its centre,
+# and every one of these buffers, the nearest cluster's too, is driven
+# straight from the leaf's driver: each load gains one buffer, so the leaf
+# keeps its skew. A cluster starts at the load farthest from the driver and
+# takes up to fanout loads within span (um) of that load. split_long_net
+# leaves the nearest group on the driver and chains the far groups through
+# their group buffers and repeaters, which on run 48's
+# clknet_leaf_44_clk_regs put the far group about 200 ps after the near one.
+# Returns the count of buffers added.
+proc split_leaf_net {net span fanout buffer keep_out} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } else {
+      lappend loads [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {*}$point]
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  lassign $driver dx dy
+  set added 0
+  while {[llength $loads]} {
+    set ranked {}
+    foreach load $loads {
+      lassign $load pin x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] {*}$load]
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $ranked] 0] distance seed sx sy
+    set by_seed {}
+    foreach load $loads {
+      lassign $load pin x y
+      lappend by_seed [list [expr {abs($x - $sx) + abs($y - $sy)}] {*}$load]
+    }
+    set pins {}
+    set cx 0.0
+    set cy 0.0
+    set rest {}
+    foreach entry [lsort -real -index 0 $by_seed] {
+      lassign $entry distance pin x y
+      if {$distance <= $span && [llength $pins] < $fanout} {
+        lappend pins $pin
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      } else {
+        lappend rest [list $pin $x $y]
+      }
+    }
+    set count [llength $pins]
+    set centre [keep_outside [list [expr {$cx / $count}] [expr {$cy / $count}]] $keep_out]
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre \
+      -buffer_name [$net getName]_split$added]
+    lappend ::split_buffers [get_full_name $inst]
+    incr added
+    set loads $rest
+  }
+  return $added
+}
