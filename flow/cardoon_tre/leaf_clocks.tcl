@@ -1,11 +1,19 @@
 # Clock leaves in the top's ECO: port register moves that stay beside their
 # new leaf's loads, and a split of a slow leaf that keeps its skew
 
-# Each port register's clock pin and the net that it is on
+# Each port register's clock pin, the net that it is on and its clock's
+# offset from the mean at SS (ps), read on the nets' extracted wire. A pin
+# that the clock does not reach gets no offset.
 proc port_register_nets {} {
+  set mean [mean_clock_arrival $::clock_port slow]
   set nets {}
   foreach clock_pin [port_registers] {
-    dict set nets $clock_pin [$clock_pin getNet]
+    set name [[$clock_pin getInst] getName]
+    set offset ""
+    if {![catch {pin_clock_arrival $name/CLK slow} arrival]} {
+      set offset [expr {$arrival - $mean}]
+    }
+    dict set nets $clock_pin [list [$clock_pin getNet] $offset]
   }
   return $nets
 }
@@ -27,13 +35,14 @@ proc port_register_nets {} {
 proc keep_near_moves {before near_um far_ps} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set moved {}
-  dict for {clock_pin old} $before {
-    if {[$clock_pin getNet] ne $old} {
-      dict set moved $clock_pin $old
+  dict for {clock_pin entry} $before {
+    if {[$clock_pin getNet] ne [lindex $entry 0]} {
+      dict set moved $clock_pin $entry
     }
   }
   set rejected {}
-  dict for {clock_pin old} $moved {
+  dict for {clock_pin entry} $moved {
+    lassign $entry old offset
     set new [$clock_pin getNet]
     lassign [$clock_pin getAvgXY] found x y
     set nearest 1e30
@@ -45,22 +54,19 @@ proc keep_near_moves {before near_um far_ps} {
     set nearest [expr {$nearest / double($dbu)}]
     if {$nearest <= $near_um} continue
     set name [[$clock_pin getInst] getName]
-    $clock_pin disconnect
-    $clock_pin connect $old
-    # The mean first: measuring it brings the timer up to date after the
-    # move back, and the register's arrival read before it is the one on
-    # the net that it has just left
-    set mean [mean_clock_arrival $::clock_port slow]
-    set offset [expr {[pin_clock_arrival $name/CLK slow] - $mean}]
-    if {abs($offset) > $far_ps} {
-      puts [format "port register %s: keeps its move to %s, whose nearest earlier load lies %.1f um away, since its own net leaves it at %+.1f ps" \
+    # The offset is the one read before the move: read again after a move
+    # and a move back, run 49's structure pass found s_axis_credit[3],
+    # s_axis_tready, skid_valid and beat_valid all at +5.6 ps, which had
+    # read +29.1 to +31.9 ps before
+    if {$offset ne "" && abs($offset) > $far_ps} {
+      puts [format "port register %s: keeps its move to %s, whose nearest earlier load lies %.1f um away, since its own net left it at %+.1f ps" \
         $name [$new getName] $nearest $offset]
-      $clock_pin disconnect
-      $clock_pin connect $new
     } else {
-      puts [format "port register %s: moved back from %s, whose nearest earlier load lies %.1f um away, to %+.1f ps" \
-        $name [$new getName] $nearest $offset]
+      puts [format "port register %s: moved back from %s, whose nearest earlier load lies %.1f um away" \
+        $name [$new getName] $nearest]
       lappend rejected [$new getName]
+      $clock_pin disconnect
+      $clock_pin connect $old
     }
   }
   return $rejected
