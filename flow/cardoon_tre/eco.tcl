@@ -38,20 +38,11 @@ source flow/cardoon_tre/leaf_clocks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A leaf clock net: every load is a clock sink (a register, a clock gate, a
-# macro or a slice), none a buffer, an inverter or a delay cell of the tree
-# that drives further loads. The tree's dummy loads, inverters whose output
-# is left open, count as sinks.
+# A leaf clock net: every load is a clock sink (see clock_sink)
 proc clock_leaf {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} {
-        return 0
-      }
+    if {![$iterm isOutputSignal] && ![clock_sink $iterm]} {
+      return 0
     }
   }
   return 1
@@ -180,23 +171,32 @@ puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 # Clock nets whose routed wire is too slow. The tree stage splits those
 # that its estimate finds, and the routed slew can still come out above the
 # limit where a wire detours, so they are read again here at SS, against
-# the SS equivalent of sign-off's TT limit. The fix pass leaves the clock
-# nets as they are, since nothing after it reads a split on routed wires:
-# run 44's fix pass split net5032 (65.8 ps), a net above the leaves, and
+# the SS equivalent of sign-off's TT limit. The fix pass splits no net
+# whole, since nothing after it reads a split on routed wires: run 44's fix
+# pass split net5032 (65.8 ps), a net above the leaves, and
 # its group buffers and repeaters put leaf_13's 19 registers behind six
 # more buffers, where sign-off found the worst hold miss at FF (-30.9 ps at
 # cfg_speed[20]); after its splits it also moved five port registers onto
 # clknet_leaf_41_clk_regs, the near part of a net that the timing pass had
-# split, where sign-off read 69.3 ps of clock slew at TT.
+# split, where sign-off read 69.3 ps of clock slew at TT. It only takes the
+# far clock sinks of a net still over the limit off it, each cluster behind
+# one buffer (see split_far_sinks): run 49's fix pass read
+# clknet_leaf_43_clk_regs at 92.5 ps at SS with its driver at BUFx24, and
+# sign-off found its five registers 40 to 50 um from the driver at 89.25 ps
+# of clock slew at TT. They were clocked 22 to 27 ps after the mean at SS,
+# 23 to 28 ps of it on the wire after the driver, so one buffer beside them
+# leaves their clock about where it was.
+set far_sink_clocks {}
 if {$pass eq "fix"} {
+  set far_sink_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
   set slow_clocks {}
-  puts "ECO: the fix pass splits no clock net: [llength [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]] read over $clock_split_slew_ps ps at SS"
+  puts "ECO: the fix pass splits no clock net whole: [llength $far_sink_clocks] read over $clock_split_slew_ps ps at SS, whose far sinks it splits off"
 } else {
   set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
 }
 
 # Only leaf nets, whose loads are all clock sinks, are split, each load
-# behind one new buffer (see split_leaf_net). A split above the leaves puts
+# behind one new buffer (see split_far_sinks). A split above the leaves puts
 # whole subtrees behind its buffers, and their registers capture late
 # against registers elsewhere. Run 47's timing pass split
 # delaynet_7_clk, above the leaves, and sign-off found a gated counter of
@@ -248,7 +248,7 @@ set full_route [expr {$eco_full_route && $pass ne "fix"}]
 if {$pass eq "structure"} {
   set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [llength $upper_clocks] || [llength $slow_inputs] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 } else {
-  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [llength $upper_clocks] || [llength $slow_inputs] || [violations]}]
+  set needed [expr {$early || [llength $bare_inputs] || [llength $slow_clocks] || [llength $upper_clocks] || [llength $far_sink_clocks] || [llength $slow_inputs] || [violations]}]
 }
 if {$eco_repair && $needed} {
   # Cells as they stand, to find what the repair moved or changed
@@ -291,8 +291,13 @@ if {$eco_repair && $needed} {
     }
   }
   foreach net $split_clocks {
-    incr clock_buffers [split_leaf_net $net $clock_split_span $clock_split_fanout $clock_split_buffer $keep_out]
+    incr clock_buffers [split_far_sinks $net $clock_split_span $clock_split_fanout $clock_split_buffer $keep_out 0]
   }
+  set far_sink_buffers 0
+  foreach net $far_sink_clocks {
+    incr far_sink_buffers [split_far_sinks $net $clock_split_span $clock_split_fanout $clock_split_buffer $keep_out $clock_split_span]
+  }
+  puts "ECO clocks: [llength $far_sink_clocks] slow clock nets, their sinks over $clock_split_span um from the driver behind $far_sink_buffers buffers"
   puts "ECO clocks: [llength $slow_clocks] slow leaf clock nets, [expr {[llength $slow_clocks] - [llength $split_clocks]}] mended by a stronger driver, [llength $split_clocks] split with $clock_buffers buffers"
   set slow_clocks $split_clocks
   lassign [strengthen_clock_drivers $upper_clocks $clock_split_slew_ps $synth_dont_use] stronger still_over

@@ -1,5 +1,6 @@
 # Clock leaves in the top's ECO: port register moves that stay beside their
-# new leaf's loads, and a split of a slow leaf that keeps its skew
+# new leaf's loads, and splits of a slow net's clock sinks that keep their
+# skew
 
 # Each port register's clock pin, the net that it is on and its clock's
 # offset from the mean at SS (ps), read on the nets' extracted wire. A pin
@@ -93,16 +94,35 @@ proc rebalance_port_registers_near {tolerance_ps reach_um near_um far_ps corner 
   return [list $moved $undone]
 }
 
-# A slow leaf is split into clusters, each behind one buffer at its centre,
-# and every one of these buffers, the nearest cluster's too, is driven
-# straight from the leaf's driver: each load gains one buffer, so the leaf
-# keeps its skew. A cluster starts at the load farthest from the driver and
-# takes up to fanout loads within span (um) of that load. split_long_net
-# leaves the nearest group on the driver and chains the far groups through
-# their group buffers and repeaters, which on run 48's
-# clknet_leaf_44_clk_regs put the far group about 200 ps after the near one.
-# Returns the count of buffers added.
-proc split_leaf_net {net span fanout buffer keep_out} {
+# A clock sink: a load that is not a buffer, an inverter or a delay cell of
+# the tree driving further loads (a register, a clock gate, a macro or a
+# slice). The tree's dummy loads, inverters whose output is left open,
+# count as sinks.
+proc clock_sink {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The clock sinks of a net that lie more than min_um from its driver are
+# split into clusters, each behind one buffer at its centre, and every one
+# of these buffers is driven straight from the net's driver, so that each
+# of those sinks gains one buffer. A cluster starts at the sink farthest
+# from the driver and takes up to fanout sinks within span (um) of it. On a
+# slow leaf min_um is 0, so that the nearest cluster gets its buffer too and
+# the leaf keeps its skew. split_long_net instead leaves the nearest group
+# on the driver and chains the far groups through their group buffers and
+# repeaters, which on run 48's clknet_leaf_44_clk_regs put the far group
+# about 200 ps after the near one. Returns the count of buffers added.
+proc split_far_sinks {net span fanout buffer keep_out min_um} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set driver {}
   set loads {}
@@ -111,7 +131,7 @@ proc split_leaf_net {net span fanout buffer keep_out} {
     set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     if {[$iterm isOutputSignal]} {
       set driver $point
-    } else {
+    } elseif {[clock_sink $iterm]} {
       lappend loads [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {*}$point]
     }
   }
@@ -119,6 +139,14 @@ proc split_leaf_net {net span fanout buffer keep_out} {
     return 0
   }
   lassign $driver dx dy
+  set far {}
+  foreach load $loads {
+    lassign $load pin x y
+    if {abs($x - $dx) + abs($y - $dy) > $min_um} {
+      lappend far $load
+    }
+  }
+  set loads $far
   set added 0
   while {[llength $loads]} {
     set ranked {}
@@ -148,8 +176,11 @@ proc split_leaf_net {net span fanout buffer keep_out} {
     }
     set count [llength $pins]
     set centre [keep_outside [list [expr {$cx / $count}] [expr {$cy / $count}]] $keep_out]
-    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre \
-      -buffer_name [$net getName]_split$added]
+    set name [$net getName]_split$added
+    for {set index 1} {[[ord::get_db_block] findInst $name] ne "NULL"} {incr index} {
+      set name [$net getName]_split${added}_$index
+    }
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre -buffer_name $name]
     lappend ::split_buffers [get_full_name $inst]
     incr added
     set loads $rest
