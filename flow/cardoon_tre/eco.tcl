@@ -180,12 +180,10 @@ puts "ECO: [llength $bare_inputs] inputs reach only slice pins"
 # clknet_leaf_41_clk_regs, the near part of a net that the timing pass had
 # split, where sign-off read 69.3 ps of clock slew at TT. It only takes the
 # far clock sinks of a net still over the limit off it, each cluster behind
-# one buffer (see split_far_sinks): run 49's fix pass read
-# clknet_leaf_43_clk_regs at 92.5 ps at SS with its driver at BUFx24, and
-# sign-off found its five registers 40 to 50 um from the driver at 89.25 ps
-# of clock slew at TT. They were clocked 22 to 27 ps after the mean at SS,
-# 23 to 28 ps of it on the wire after the driver, so one buffer beside them
-# leaves their clock about where it was.
+# one sibling of the net's driver (see split_far_sinks): run 49's fix
+# pass read clknet_leaf_43_clk_regs at 92.5 ps at SS with its driver at
+# BUFx24, and sign-off found its five registers 40 to 50 um from the driver
+# at 89.25 ps of clock slew at TT.
 set far_sink_clocks {}
 if {$pass eq "fix"} {
   set far_sink_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
@@ -295,7 +293,7 @@ if {$eco_repair && $needed} {
   }
   set far_sink_buffers 0
   foreach net $far_sink_clocks {
-    incr far_sink_buffers [split_far_sinks $net $clock_split_span $clock_split_fanout $clock_split_buffer $keep_out $clock_split_span]
+    incr far_sink_buffers [split_far_sinks $net $clock_split_span $clock_split_fanout $clock_split_buffer $keep_out $clock_split_span 1]
   }
   puts "ECO clocks: [llength $far_sink_clocks] slow clock nets, their sinks over $clock_split_span um from the driver behind $far_sink_buffers buffers"
   puts "ECO clocks: [llength $slow_clocks] slow leaf clock nets, [expr {[llength $slow_clocks] - [llength $split_clocks]}] mended by a stronger driver, [llength $split_clocks] split with $clock_buffers buffers"

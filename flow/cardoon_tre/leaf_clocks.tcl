@@ -121,8 +121,17 @@ proc clock_sink {iterm} {
 # the leaf keeps its skew. split_long_net instead leaves the nearest group
 # on the driver and chains the far groups through their group buffers and
 # repeaters, which on run 48's clknet_leaf_44_clk_regs put the far group
-# about 200 ps after the near one. Returns the count of buffers added.
-proc split_far_sinks {net span fanout buffer keep_out min_um} {
+# about 200 ps after the near one.
+# With sibling set and a buffer driving the net, each cluster's buffer is
+# driven from that buffer's input net instead and stands halfway between
+# that buffer and the cluster: a sibling of the net's driver, so that its
+# sinks stay at the same depth of the tree. Driven from the net's own
+# driver, run 50's two cluster buffers on clknet_leaf_43_clk_regs read
+# their input 16 ps late on the 40 um wire from the BUFx24, with a 58 ps
+# edge that made the buffer itself take 37 ps at SS, and sign-off found
+# their five port registers 54.9 ps after the mean (at most 42.65).
+# Returns the count of buffers added.
+proc split_far_sinks {net span fanout buffer keep_out min_um {sibling 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set driver {}
   set loads {}
@@ -131,6 +140,7 @@ proc split_far_sinks {net span fanout buffer keep_out min_um} {
     set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     if {[$iterm isOutputSignal]} {
       set driver $point
+      set driver_inst [$iterm getInst]
     } elseif {[clock_sink $iterm]} {
       lappend loads [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {*}$point]
     }
@@ -139,6 +149,10 @@ proc split_far_sinks {net span fanout buffer keep_out min_um} {
     return 0
   }
   lassign $driver dx dy
+  set parent ""
+  if {$sibling && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    set parent [[$driver_inst findITerm A] getNet]
+  }
   set far {}
   foreach load $loads {
     lassign $load pin x y
@@ -175,12 +189,23 @@ proc split_far_sinks {net span fanout buffer keep_out min_um} {
       }
     }
     set count [llength $pins]
-    set centre [keep_outside [list [expr {$cx / $count}] [expr {$cy / $count}]] $keep_out]
+    set cx [expr {$cx / $count}]
+    set cy [expr {$cy / $count}]
+    if {$parent ne "" && $parent ne "NULL"} {
+      set cx [expr {($cx + $dx) / 2.0}]
+      set cy [expr {($cy + $dy) / 2.0}]
+    }
+    set centre [keep_outside [list $cx $cy] $keep_out]
     set name [$net getName]_split$added
     for {set index 1} {[[ord::get_db_block] findInst $name] ne "NULL"} {incr index} {
       set name [$net getName]_split${added}_$index
     }
     set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -location $centre -buffer_name $name]
+    if {$parent ne "" && $parent ne "NULL"} {
+      set input [[sta::sta_to_db_inst $inst] findITerm A]
+      $input disconnect
+      $input connect $parent
+    }
     lappend ::split_buffers [get_full_name $inst]
     incr added
     set loads $rest
