@@ -2,19 +2,19 @@ name,figure,value
 cardoon_tre,bench_mac_bits_per_cycle,127.83
 cardoon_tre,bench_release_interval_cycles,5
 cardoon_tre,bench_streamed_bits_per_cycle,126
-cardoon_tre,cell_area_um2,7797.18
+cardoon_tre,cell_area_um2,7950.91
 cardoon_tre,core_area_um2,105438
 cardoon_tre,die_area_um2,106846
-cardoon_tre,excepted_endpoints,1520
+cardoon_tre,excepted_endpoints,1536
 cardoon_tre,exceptions,18
-cardoon_tre,hold_slack_ns,-0.03094
+cardoon_tre,hold_slack_ns,-0.026484
 cardoon_tre,max_delays_ns,4.853
 cardoon_tre,period_ns,0.853
-cardoon_tre,power_mw,169.421
-cardoon_tre,setup_slack_ns,-0.003172
-cardoon_tre,synth_cells,30779
-cardoon_tre,timed_endpoints,55154
-cardoon_tre,wire_length_um,513912
+cardoon_tre,power_mw,169.355
+cardoon_tre,setup_slack_ns,0.005591
+cardoon_tre,synth_cells,31563
+cardoon_tre,timed_endpoints,56314
+cardoon_tre,wire_length_um,513205
 port_slice,bench_mac_bits_per_cycle,127.83
 port_slice,bench_release_interval_cycles,5
 port_slice,bench_streamed_bits_per_cycle,126
