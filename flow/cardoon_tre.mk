@@ -102,11 +102,17 @@ $(TOP_DIR)/6_2_eco.odb: $(TOP_DIR)/6_1_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_S
 $(TOP_DIR)/6_2_eco.spef: $(TOP_DIR)/6_2_eco.odb flow/extract.tcl
 	$(call top_stage,6_2_extract,INPUT_DB=$(TOP_DIR)/6_2_eco.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	$(call top_stage,6_3_eco,ECO_PASS=fix openroad -exit -no_init flow/cardoon_tre/eco.tcl)
 
+$(TOP_DIR)/6_3_eco.spef: $(TOP_DIR)/6_3_eco.odb flow/extract.tcl
+	$(call top_stage,6_3_extract,INPUT_DB=$(TOP_DIR)/6_3_eco.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_3_eco.spef $(TOP_ECO_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	$(call top_stage,6_4_eco,ECO_PASS=final openroad -exit -no_init flow/cardoon_tre/eco.tcl)
+
 $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb flow/extract.tcl
-	$(call top_stage,6_3_extract,INPUT_DB=$(TOP_DIR)/6_final.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
+	$(call top_stage,6_4_extract,INPUT_DB=$(TOP_DIR)/6_final.odb SPEF=$@ openroad -exit -no_init flow/extract.tcl)
 
 # GDS: the slices as instances of their own GDS, the SRAMs inside them as
 # black boxes, since the kit has no layout of them

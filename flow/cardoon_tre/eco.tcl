@@ -1,11 +1,17 @@
-# ECO on the routed database, in three passes with an extraction between
+# ECO on the routed database, in four passes with an extraction between
 # each. The structure pass splits slow clock nets, buffers bare ports and
 # mends slew; the timing pass balances the slices' clocks and repairs setup
-# and hold; the fix pass repairs what the timing pass's route left. The
+# and hold; the fix pass repairs what the timing pass's route left; the
+# final pass repairs, with the fix pass's margins, what the fix pass's own
+# route and clock work left, and touches no clock net. Run 51's fix pass
+# drove the far sinks of clknet_leaf_43_clk_regs from a new sibling of its
+# driver, and its repair, which read the changed clock nets without wire,
+# left a scan hop in u_ingress at -7.1 ps of hold at FF at sign-off. The
 # first two passes are apart because timing read on nets that had just been
 # split, with no extracted wire, was 43 ps off at a slice's clock and left
 # 173 hold misses (run 27). The first two route the whole top again (see
-# eco_full_route); the fix pass routes again only the nets that it touches,
+# eco_full_route); the fix and final passes route again only the nets that
+# they touch,
 # so that the wires that its repair read stay as they are: run 43's timing
 # pass ended its repair at setup -0.8 ps and hold -17.5 ps, both at the
 # mac_ready pins, and its route of the whole top then moved eleven storage
@@ -21,9 +27,12 @@ if {$pass eq "structure"} {
   set output 6_2_eco
 } elseif {$pass eq "fix"} {
   set input_db 6_2_eco.odb
+  set output 6_3_eco
+} elseif {$pass eq "final"} {
+  set input_db 6_3_eco.odb
   set output 6_final
 } else {
-  error "ECO_PASS must be structure, timing or fix, not $pass"
+  error "ECO_PASS must be structure, timing, fix or final, not $pass"
 }
 set input_spef [file rootname $input_db].spef
 set clock_tree_built 1
@@ -189,6 +198,9 @@ if {$pass eq "fix"} {
   set far_sink_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
   set slow_clocks {}
   puts "ECO: the fix pass splits no clock net whole: [llength $far_sink_clocks] read over $clock_split_slew_ps ps at SS, whose far sinks it splits off"
+} elseif {$pass eq "final"} {
+  set slow_clocks {}
+  puts "ECO: the final pass leaves the clock nets as they are: [llength [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]] read over $clock_split_slew_ps ps at SS"
 } else {
   set slow_clocks [slow_clock_nets $clock_split_slew_ps $clock_split_min_um]
 }
@@ -241,7 +253,7 @@ if {$pass eq "structure" && $eco_repair} {
 }
 
 # The route of the whole top, or of the touched nets alone
-set full_route [expr {$eco_full_route && $pass ne "fix"}]
+set full_route [expr {$eco_full_route && $pass ni {fix final}}]
 
 if {$pass eq "structure"} {
   set needed [expr {$port_moves || [llength $bare_inputs] || [llength $slow_clocks] || [llength $upper_clocks] || [llength $slow_inputs] || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
@@ -439,7 +451,7 @@ if {$eco_repair && $needed} {
   if {$pass eq "timing"} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
-  } elseif {$pass eq "fix"} {
+  } elseif {$pass in {fix final}} {
     repair_timing -setup -setup_margin $fix_setup_margin
     repair_timing -hold -hold_margin $fix_hold_margin
   }
@@ -541,10 +553,10 @@ if {$eco_repair && $needed} {
     -congestion_report_file $results/${output}_congestion.rpt
   if {![dict size $touched]} {
     puts "ECO: no cell changed, no net is routed again"
-  } elseif {$pass ne "fix"} {
+  } elseif {$pass ni {fix final}} {
     route_eco $results/${output}_route_drc.rpt $route_iterations $eco_route_attempts
   } else {
-    # The fix pass's incremental route gets a few iterations; markers left
+    # The fix and final passes' incremental route gets a few iterations; markers left
     # after them send the whole top to be routed again, which converged in
     # every pass so far, where run 41's trial incremental route stood at
     # 3,635 markers after five iterations
