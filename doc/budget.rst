@@ -543,15 +543,16 @@ miss both ways at every slice, as the top's own sign-off finds at
 Final flat slack
 ----------------
 
-The release run (run 44, ``make signoff THREADS=12`` on a clean checkout
-of 672f3a1) gives the flat slack at the slice ports of every instance, from
-``make flat-timing`` on the final netlists and extracted parasitics of both
-levels. The script groups the ports by name, so each group joins the inputs
-and outputs of its kind (``mac_*`` holds ``mac_ready`` and the MAC outputs,
-``in_*`` holds ``in_ready``, ``scan_*`` the scan inputs and outputs). Each
-cell gives setup at SS, hold at SS and hold at FF in ``func``.
+Run 52 (run 48's build at the RTL of d505340, its top through the ECO
+passes again, the last at e7f7c4f) gives the flat slack at the slice ports
+of every instance, from ``make flat-timing`` on the final netlists and
+extracted parasitics of both levels. The script groups the ports by name, so
+each group joins the inputs and outputs of its kind (``mac_*`` holds
+``mac_ready`` and the MAC outputs, ``in_*`` holds ``in_ready``, ``scan_*``
+the scan inputs and outputs). Each cell gives setup at SS, hold at SS and
+hold at FF in ``func``.
 
-.. list-table:: Final flat slack per instance and port group, func, release run (ps)
+.. list-table:: Final flat slack per instance and port group, func, run 52 (ps)
    :header-rows: 1
 
    * - ports
@@ -560,56 +561,51 @@ cell gives setup at SS, hold at SS and hold at FF in ``func``.
      - ``u_slice2``
      - ``u_slice3``
    * - ``rst_n``
-     - +302.1 / +282.4 / +129.5
-     - +303.9 / +281.3 / +114.1
-     - +336.4 / +254.4 / +103.8
-     - +476.8 / +122.5 / +44.8
+     - +156.6 / +394.7 / +215.5
+     - +210.9 / +348.3 / +189.8
+     - +383.6 / +205.6 / +112.1
+     - +344.1 / +240.8 / +121.5
    * - ``in_*``
-     - +188.9 / +100.2 / +17.2
-     - +232.5 / +66.6 / -8.9
-     - -2.4 / +126.2 / +41.1
-     - +9.7 / +109.2 / +39.5
+     - +255.9 / +49.6 / -0.8
+     - +229.1 / +114.3 / +25.7
+     - +9.5 / +86.6 / +13.9
+     - +11.7 / +58.8 / -6.1
    * - ``tb_ns*``
-     - +403.6 / +67.5 / +4.1
-     - +405.2 / +80.1 / -1.4
-     - +335.4 / +107.8 / +36.9
-     - +367.9 / +100.8 / +30.8
+     - +287.4 / +183.7 / +80.3
+     - +298.4 / +188.1 / +82.9
+     - +174.9 / +201.7 / +110.5
+     - +155.2 / +198.0 / +106.7
    * - ``cfg_*``
-     - +236.8 / +72.8 / +27.6
-     - +424.0 / +32.3 / -7.4
-     - +180.8 / +72.8 / +31.8
-     - +292.9 / +37.2 / +6.7
+     - +408.7 / +65.8 / +25.9
+     - +425.7 / +57.5 / +18.1
+     - +270.3 / +138.8 / +67.3
+     - +208.6 / +221.6 / +114.9
    * - ``sts_*``
-     - +514.3 / -9.8 / -21.6
-     - +404.9 / +117.8 / +69.5
-     - +509.1 / +83.6 / +13.1
-     - +306.3 / +185.4 / +97.3
+     - +473.9 / +41.7 / +4.7
+     - +485.9 / +66.9 / +12.3
+     - +414.1 / +113.1 / +27.9
+     - +467.8 / +56.7 / +11.5
    * - ``mac_*``
-     - -12.7 / -8.5 / -23.1
-     - -11.3 / -8.2 / -36.4
-     - -19.5 / +0.7 / -10.4
-     - -11.9 / -8.1 / -17.4
+     - -18.6 / -3.3 / -24.2
+     - -10.9 / -11.9 / -32.1
+     - -17.8 / -4.0 / -14.8
+     - -21.3 / -0.1 / -16.3
    * - ``scan_*``
-     - +98.0 / +39.6 / +1.5
-     - +94.3 / +64.2 / -0.3
-     - -48.4 / +113.9 / +81.4
-     - -14.8 / +67.2 / +40.6
+     - +100.0 / +63.3 / +11.0
+     - +106.4 / +52.8 / +0.3
+     - -33.3 / +187.3 / +105.6
+     - -21.6 / +90.4 / +43.0
 
-Flat timing fails in ``func``: setup -48.4 ps at SS at ``u_slice2``'s
-``scan_*`` (run 43: -1.0 ps there; run 41: -48.8 ps), with ``u_slice3``'s
-``scan_*`` at -14.8 ps and ``u_slice2``'s ``in_*`` at -2.4 ps, and hold
--9.8 ps at SS and -36.4 ps at FF. Every ``mac_*`` group misses setup (-11.3
-to -19.5 ps) and hold at FF (-10.4 to -36.4 ps), and all but
-``u_slice2``'s miss hold at SS, as the top's own sign-off finds at
-``mac_ready`` (Top full-size record, section Hold at mac_ready).
-``u_slice0``'s ``sts_*`` misses hold (-9.8 ps at SS, -21.6 ps at FF), and
-``u_slice1``'s ``in_*``, ``tb_ns*``, ``cfg_*`` and ``scan_*`` miss hold at
-FF by 0.3 to 8.9 ps. The slices' registers sit 2.5 ps before to 8.9 ps
-after the top's mean at SS. In ``shift`` the worst slack is +644.8 ps for
-setup and -18.6 ps at SS and -38.8 ps at FF for hold, at ``mac_*``, with
-``u_slice0``'s ``sts_*`` (-21.6 ps), ``u_slice1``'s ``cfg_*`` (-7.1 ps),
-``scan_*`` (-2.7 ps) and ``tb_ns*`` (-1.4 ps) and ``u_slice0``'s
-``scan_*`` (-0.8 ps) also under at FF.
+Flat timing fails in ``func``: setup -33.3 ps at SS at ``u_slice2``'s
+``scan_*`` (release run, run 44: -48.4 ps), with ``u_slice3``'s ``scan_*``
+at -21.6 ps, and hold -11.9 ps at SS and -32.1 ps at FF. Every ``mac_*``
+group misses setup (-10.9 to -21.3 ps) and hold at FF (-14.8 to -32.1 ps),
+as the top's own sign-off finds at ``mac_ready`` (Top full-size record,
+section Hold at mac_ready). ``u_slice3``'s ``in_*`` misses hold at FF by
+6.1 ps and ``u_slice0``'s by 0.8 ps. The slices' registers sit 19.8 to
+31.4 ps after the top's mean at SS. In ``shift`` the worst slack is
++634.8 ps for setup and -2.4 ps at SS and -17.9 ps at FF for hold, at
+``mac_*``, with the same two ``in_*`` groups under at FF.
 
 
 What is not covered
@@ -618,8 +614,8 @@ What is not covered
 ``S`` was measured before the clock tree and routing, with an ideal clock,
 on the 4-stream slice. The top's ``T`` rested on the planned top floorplan.
 The rebudget rests on the top's global-route estimate, not on its extracted
-parasitics, and on the 4-stream slice. The only flat timing at 8 streams
-is that of run 41 above.
+parasitics, and on the 4-stream slice. At 8 streams the flat timing above is
+that of run 41 and the final flat slack of run 52.
 
 In ``shift`` the timer carries no clock through the kit's ICG cells once
 ``scan_en`` is 1 by case analysis. On the 4-stream slice of run 22 only 656

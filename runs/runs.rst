@@ -671,6 +671,16 @@ SRAMs rest on their typical-only view and are estimates.
      - 0 router markers
      - 106,846 (die)
      - 41,130
+   * - 52
+     - top-full-size
+     - run 51's fix-pass database through the final ECO pass at e7f7c4f; sign-off SIGNOFF OPEN, 28 checks passed, slack (hold at mac_ready only) and lvs (wells tool row) open
+     - +2.2
+     - 0
+     - -26.5
+     - none
+     - 0 router markers
+     - 106,846 (die)
+     - 41,137
    * - 47
      - top-full-size
      - make signoff at 9ab38ff on a copy of run 44's build: the three ECO passes again with sharpened slice input edges, whole top routed in each (fix pass 198 cells); sign-off SIGNOFF OPEN, 26 checks passed
@@ -785,7 +795,7 @@ its third the timing pass's reading of the structure pass's extraction
 database and its extraction (hold at FF), with the cells that
 ``scripts/check_targets.py`` counts (taps and fill aside); its sign-off
 figures are in ``runs/signoff.csv``. Run 43's first row is the global-route stage's summary (hold at FF). Its later rows are the flow's own STA at SS and FF on each stage's extraction, as the next ECO pass reads it (the ``*_before_timing.txt`` reports); the ECO stages ran 113367c's flow with a6056d3's ECO script, and the final row is sign-off's.
-Runs 47 to 51's rows are sign-off's on their final databases (TNS
+Runs 47 to 52's rows are sign-off's on their final databases (TNS
 from its slack items). Runs 45 and 46 are trials without a final database (Top full-size
 record).
 Run 44 is the release run. Its slice row is sign-off's (the same figures

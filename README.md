@@ -9,46 +9,38 @@ the per-port input FIFOs with their credits, the time base and the register
 port. Around it sit four copies of the hardened partition `port_slice`, one per
 port, each with 8 streams and 17 `fakeregfile_128x64` macros, 68 in all.
 
-![Top level at 8 streams, final database of run 44, the release run](doc/images/cardoon_tre_final44.png)
+![Top level at 8 streams, final database of run 52](doc/images/cardoon_tre_final52.png)
 
-The top of run 44, the release run, after its ECO fix pass (317.088 x
-336.96 um), M2 to M6, drawn by `flow/image.py` from the final DEF (`make
-cardoon_tre-final`): the four slices by their obstruction (red) around the
-60.48 um spine, which the logic fills evenly from end to end.
+The top of run 52 after its final ECO pass (317.088 x 336.96 um), M2 to
+M6, drawn by `flow/image.py` from the final DEF (`make cardoon_tre-final`):
+the four slices by their obstruction (red) around the 60.48 um spine, which
+the logic fills evenly from end to end.
 
-**Release 1.0 is not signed off.** Its release run, run 44, is `make
-signoff THREADS=12` on a clean checkout of 672f3a1. The slice `port_slice`
-at 8 streams and 17 macros gives SIGNOFF PASS with every check of both
-modes, with the figures of run 42 to the last digit. The top `cardoon_tre`
-gives SIGNOFF OPEN with 26 checks passed, each open check on its row in
-`signoff/pending`: slack (setup -3.2 ps at SS on 3 endpoints, hold -30.9
-ps at FF on 16), where four of the five worst hold misses sit behind a
-clock net that the ECO's last pass split and `mac_ready` stays a miss of
-the frozen budgets; clocks, where five registers' clock slew is 69.3 ps at
-TT (at most 60) after the ECO passes moved them back and forth between two
-leaves; and the wells tool row of lvs. drc, routing, electrical, port skew,
-IR and the rest pass.
+**The top is not signed off.** The latest figures are run 52's, at the RTL
+frozen at d505340. The slice `port_slice` at 8 streams and 17 macros gives
+SIGNOFF PASS with 29 checks of both modes (run 48, with the figures of
+runs 42 and 44 to the last digit). The top `cardoon_tre` gives SIGNOFF OPEN
+with 28 checks passed; each open check stands on its row in
+`signoff/pending`:
+- slack: hold misses only at `mac_ready` (-26.5 ps at FF), the listed
+  miss of the frozen budgets; setup passes (+2.2 ps at SS);
+- lvs: the wells tool row (sign-off counts 4,332 n-wells inside the slices
+  as untapped; `make check-wells` finds none untapped).
 
-**Latest figures: run 48**, both levels from an empty build at the frozen
-RTL (d505340), flow at 152748d, in make targets run side by side (Top
-full-size record, section Run 48). The slice gives SIGNOFF PASS with 29
-checks and the figures of runs 42 and 44. The top gives SIGNOFF FAIL with
-26 checks passed:
-- setup misses by 83.4 ps at SS on 32 endpoints, behind a leaf clock net
-  that the ECO's timing pass split, whose far group delays the launching
-  register `u_ingress.beat_valid` by about 200 ps;
-- hold misses only at `mac_ready` (-24.9 ps at FF), the listed miss of the
-  frozen budgets;
-- port skew is 180.8 ps at SS at six port registers on the same split;
-  clock slew passes;
-- record fails, since `runs/signoff.csv` holds run 44's figures from before
-  the RTL change;
-- lvs keeps its wells tool row.
+Clock slew (55.7 ps at TT), port skew (27.5 ps at SS), drc, routing,
+IR, power, record and the rest pass. The own checks on run 52 pass except
+flat timing (func setup -33.3 ps at SS at `u_slice2`'s scan inputs, hold
+-32.1 ps at FF at the `mac_*` groups and -6.1 ps at `u_slice3`'s `in_*`),
+which its pending row lists.
 
-The own checks pass on run 48 except flat timing (setup -83.4 ps, hold
--31.8 ps at FF). `scripts/check_targets.py` and `make handoff` were not run
-on it. The tables below keep run 44's figures, from the RTL before d505340,
-where they name run 44.
+Run 52 is not a build from an empty folder. Run 48 built both levels from
+an empty build at 152748d; runs 49 to 52 took its top through the ECO
+passes again, the structure pass at a495abc, the timing pass at dd83f1e,
+the fix pass at 611df9a and the final pass at e7f7c4f, each later commit
+leaving the earlier passes' decisions as they were (Top full-size record,
+sections Run 49 to Run 52). `make signoff` from an empty build at the last
+commit has not been run. Release 1.0 (672f3a1, run 44) is not signed off
+either (section Release 1.0).
 
 RTL freeze: the RTL is frozen at commit d505340, which makes the spine take
 `SPEED` and the start time at the write that sets `ENABLE`, with a run copy
@@ -68,61 +60,58 @@ typical-only view and are estimates.
 
 | target | specification | measured at 8 streams | run and commit |
 |---|---|---|---|
-| SRAM macros | 68 as placed | 68 (17 a slice) | sign-off's macros check in the release run (run 44) |
-| slice outline | at most 20,300 um2 | 123.984 x 155.52 um, 19,282 um2 | release run (run 44) |
-| slice outline shape | about 1.5 tall by 1 wide | 1.25 tall by 1 wide (155.52 / 123.984): **miss**. The four macro rows fix the height and the area the width; a 1.5 outline at the same area (about 172.8 x 111.6 um) has not been built. The engine outline that follows is 317.088 x 336.96 um (integration notes, section Physical) | slice floorplan, release run (run 44) |
-| top die | at most 112,500 um2 | 317.088 x 336.96 um, 106,846 um2 | release run (run 44) |
-| slice cells | about 32,800 (corrected from the estimate of 24,000) | 33,081 synthesized, 41,417 in the final database with hold and repair buffers | release run (run 44; run 29: 33,098 synthesized, 32,821 placed) |
-| top cells | about 31,000 | 30,779 synthesized, 40,222 in the final database | release run (run 44; run 30: 30,783 synthesized) |
+| SRAM macros | 68 as placed | 68 (17 a slice) | sign-off's macros check on run 52 (top) and run 48 (slice) |
+| slice outline | at most 20,300 um2 | 123.984 x 155.52 um, 19,282 um2 | run 48 |
+| slice outline shape | about 1.5 tall by 1 wide | 1.25 tall by 1 wide (155.52 / 123.984): **miss**. The four macro rows fix the height and the area the width; a 1.5 outline at the same area (about 172.8 x 111.6 um) has not been built. The engine outline that follows is 317.088 x 336.96 um (integration notes, section Physical) | slice floorplan, run 48 |
+| top die | at most 112,500 um2 | 317.088 x 336.96 um, 106,846 um2 | run 52 |
+| slice cells | about 32,800 (corrected from the estimate of 24,000) | 33,081 synthesized, 41,417 in the final database with hold and repair buffers | run 48, as runs 42 and 44 (run 29: 33,098 synthesized, 32,821 placed) |
+| top cells | about 31,000 | 31,563 synthesized, 41,137 in the final database | run 52, on run 48's synthesis of d505340 (run 44, before it: 30,779 synthesized) |
 | synthesis | same netlist from the same commit | slice cb2e28d6 and top 33b04c6b in three runs each | Synthesis repeatability record, 9d09fe3 |
 | slice utilization | 54% at floorplan | 54.9% placed | slice flow, run 29 |
-| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` in sign-off's bench check, release run (run 44) |
+| frame rate on a stored 1,518-byte backlog | at least 127 bits/cycle | 127.83 | bench `test=workload` in sign-off's bench check on run 52 |
 | launches on a 64-byte backlog | at most 6 cycles apart | 5 | same bench run |
 | streamed 1,518-byte frames, four ports | at least 84.2 bits/cycle | 126 | same bench run |
-| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | bench, 12 runs pass at 0a0fefb; `scripts/check_latency.py` in the release run (run 44) |
-| next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | bench, 12 runs pass at 0a0fefb |
-| time base wrap and counts near 2^32 | as specified | pass | `make state-bench` in the release run (run 44) |
-| coverage, slice | 90% | lines 100%, branches 100% | sign-off in the release run (run 44) |
+| release latency, every instance | exactly 6 cycles | 6, asserted on every timed frame, also with `macN_tready` low; both latencies pass on the final netlists of both levels, linked | sign-off's bench check on run 52; `scripts/check_latency.py` on run 52 |
+| next winner | at most 6 cycles | asserted on every launch, also with `macN_tready` low | sign-off's bench check on run 52 |
+| time base wrap and counts near 2^32 | as specified | pass | `make state-bench` on the RTL of d505340 (beside run 50) |
+| coverage, slice | 90% | lines 100%, branches 100% | sign-off on run 48 |
 | mutants, slice | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
-| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.6%; 27 of 30, 20 of 20 | sign-off at the top in the release run |
-| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` (0 failures in the release run; figure from CI at 6fd67ce) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, both modes; every figure as on run 42 | `signoff run signoff/port_slice.toml` in the release run (run 44, 672f3a1); recorded on run 42, flow at 4171faf |
+| coverage and mutants, top | 90%; 26 of 30, 14 of 20 | lines 99.8%, branches 99.7%; 27 of 30, 20 of 20 | sign-off on run 52 |
+| channel between rows | at most 12 um | 8.64 um | `scripts/check_floorplan.py` on run 48's floorplans (0 failures) |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, both modes; every figure as on runs 42 and 44 | `signoff run signoff/port_slice.toml` on run 48 (152748d); recorded on run 42, flow at 4171faf |
 | main clock, slice, routed | 853 ps | setup +0.3 ps, hold +9.7 ps over SS, TT and FF, 37,222 endpoints; no slew or capacitance miss | same sign-off run |
 | port skew, slice | at most 42.65 ps | 41.7 ps at SS, 0 of 425 port registers over; clock slew 46.3 ps at TT (at most 60) | same sign-off run |
 | static IR drop, slice | at most 1% | 0.99% (6.93 mV, VDD, at the clock root buffer) | same sign-off run |
 | power, slice | none set | 38.7 mW at TT on the workload test | same sign-off run |
 | ECO hold repair, slice | as few as the route allows | 1,031, 83 and 3 buffers and delay cells in three rounds (run 36: 1,432, 88 and 15; run 33: 3,000 buffers alone) | runs 39 and 42 |
-| top sign-off | SIGNOFF PASS | not yet: SIGNOFF OPEN with 26 checks passed (run 43: FAIL, 25). Open are slack (setup -3.2 ps at SS, hold -30.9 ps at FF) and clocks (clock slew 69.3 ps at TT at five registers), each on its pending row, and lvs keeps its wells tool row; drc passes | `signoff run signoff/cardoon_tre.toml` in the release run (run 44, 672f3a1), after the ECO fix pass |
-| global route, top | no overflow | 0 gcells over after the tree stage (run 30: 176), setup -39.7 ps at SS and hold -19.0 ps at FF on the estimate | run 44 (run 43: -40.9 and -19.1 ps) |
-| skew at the top's port registers | at most 42.65 ps | 29.7 ps at SS, 26.9 at TT and 25.2 at FF, 0 of 1,047 port registers over (run 43: 28.6 ps at SS; run 41: 154.8 ps, 519 over) | same sign-off run |
-| static IR drop, top | at most 2% | 1.083% on VDD, 0.697% on VSS; with the slice 2.073% and 1.595% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` in the release run |
-| SLVT share | at most 32% a level | slice 12.57% (5,207 of 41,417), top 0.00% (0 of 40,222 cells) | `scripts/check_targets.py` in the release run (run 44) |
+| top sign-off | SIGNOFF PASS | not yet: SIGNOFF OPEN with 28 checks passed. Open are slack (hold at `mac_ready`) and lvs (the wells tool row), each on its pending row; drc, clocks and record pass | `signoff run signoff/cardoon_tre.toml` on run 52 (e7f7c4f), after the final ECO pass |
+| global route, top | no overflow | 0 gcells over after the tree stage, setup -117.8 ps at SS and hold -26.2 ps at FF on the estimate | run 48 |
+| skew at the top's port registers | at most 42.65 ps | 27.5 ps at SS, 22.6 at TT and 26.5 at FF, 0 of 1,047 port registers over (run 48: 180.8 ps at SS; run 44: 29.7 ps) | same sign-off run |
+| static IR drop, top | at most 2% | 1.062% on VDD, 0.653% on VSS; with the slice 2.052% and 1.551% (at most 3%) | same sign-off run, read by `scripts/check_targets.py` on runs 48 and 52 |
+| SLVT share | at most 32% a level | slice 12.57% (5,207 of 41,417), top 0.00% (0 of 41,137 cells) | `scripts/check_targets.py` on runs 48 and 52 |
 | power, top | none set | 169.4 mW at TT, each slice counted at its own 38.71 mW | same sign-off run |
-| main clock, top, routed | 853 ps | setup -3.2 ps at SS (3 endpoints, worst at `mac_ready`), hold -30.9 ps at FF (16 endpoints), -22.5 ps at TT (6) and -9.8 ps at SS (2); no slew or capacitance miss. Before the ECO the flow read -84.0 ps and -28.7 ps | same sign-off run, on the release run's slice views |
-| detailed route, top | no marker | 0 router markers after 7 iterations, and after each ECO pass's route of the whole top (8, 8 and 7 iterations); sign-off's routing and drc items pass | run 44 |
-| clock slew, top | at most 60 ps at TT | 69.3 ps at `u_main_sync` and the four `s_axis_credit` registers, 5 of 12,902 pins over, left by the fix pass on the near part of a net that the timing pass had split (run 43: 67.7 ps; run 41: 46.3 ps, pass) | same sign-off run |
-| scan shift | every chain shifts | 20 chains at the top with the slices linked in (44,722 flops, 81 to 4,274 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` in the release run (run 44) |
-| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS, 0 of 1,136 on the slice's | `scripts/check_wells.py` in the release run (run 44) |
-| hold buffers, top | as few as the route allows | 5,988, of which 336 serve the scan shift alone (run 43: 6,199; run 41: 6,129; run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 44, the release run |
+| main clock, top, routed | 853 ps | setup +2.2 ps at SS (`s_axis_tdata[281]` to `u_ingress.u_input.skid_data[281]`), hold -26.5 ps at FF (4 endpoints, `mac_ready`) and -16.2 ps at TT; no slew or capacitance miss. Before the ECO the flow read -117.8 ps and -26.2 ps | same sign-off run, on run 48's slice views |
+| detailed route, top | no marker | 0 router markers after the detailed route and after each ECO pass's route; sign-off's routing and drc items pass | runs 48 and 52 |
+| clock slew, top | at most 60 ps at TT | 55.7 ps at TT, at u_mgmt's `speed[7]` of port 1, 0 of 13,190 pins over (run 49: 89.25 ps at five port registers; run 44: 69.3 ps) | same sign-off run |
+| scan shift | every chain shifts | 20 chains at the top with the slices linked in (45,010 flops, 81 to 4,370 long), 4 in the slice (7,955 flops) | `scripts/scan_shift.py` on run 52 |
+| n-well taps | every n-well tapped | 0 of 6,404 untapped on the top's GDS, 0 of 1,136 on the slice's | `scripts/check_wells.py` on run 52's GDS of both levels |
+| hold buffers, top | as few as the route allows | 5,783, of which 428 serve the scan shift alone (run 44: 5,988; run 43: 6,199; run 27's 4-stream top: 3,267) | `scripts/hold_buffers.tcl` on run 52 |
 
 At 8 streams the slice has had three recorded sign-off runs (runs 36, 39
 and 42, the Read path record), the last of them SIGNOFF PASS, and its
-sign-off in the release run (run 44) passed with the same figures; the top
-has had four, run 38 (not recorded), runs 41 and 43 (recorded) and run 44,
-the release run, all in the Top full-size record. The top's last
-complete sign-off is of the 4-stream trial (run 27, SIGNOFF FAIL with 21
-checks passed: setup -31.8 ps at SS, hold -38.9 ps at FF, port skew 61.6
-ps, 44 router markers on one net, 8 DRC markers). The recorded figures are
-in `runs/signoff.csv` (the top's from `signoff run
-signoff/cardoon_tre.toml --record` on the release run's build after the
-release run, which gave the same figures), and `runs/runs.rst` has every
-run.
+sign-off in runs 44 and 48 passed with the same figures. The top's
+sign-off runs at full size are runs 38, 41, 43, 44 and 47 to 52, all in the
+Top full-size record. The recorded figures are in `runs/signoff.csv` (the
+top's from `signoff run signoff/cardoon_tre.toml --record` on run 49,
+against which the record check of runs 50 to 52 passes), and
+`runs/runs.rst` has every run.
 
 The release run (`make signoff THREADS=12` on a clean checkout of 672f3a1,
 run 44) gave the slice SIGNOFF PASS with run 42's figures to the last digit,
 though run 42 was built in stages on 8, 4, 6 and 8 threads, so the slice's
 flow result does not depend on the thread count (Top full-size record,
-section Run 44: the release run).
+section Run 44: the release run); run 48 gave them again from an empty
+build on 8 threads.
 
 ## Closed in this round
 
@@ -187,38 +176,45 @@ section Run 44: the release run).
   (run 43: -9.9 ps).
 - `make signoff` runs every step when one fails, the own checks and the
   hand-off views included, and lists the failed steps.
+- The top's ECO keeps a port register that it moves to another leaf within
+  15 um of that leaf's loads, mends a slow leaf by its driver before any
+  split, takes the far sinks of a net still slow in the fix pass onto a
+  sibling of its driver, and repairs once more in a final pass on the fix
+  pass's own extraction: setup, clock slew and port skew pass at the top
+  (run 52; run 48: setup -83.4 ps and port skew 180.8 ps behind a leaf that
+  moves had made slow).
+- `runs/signoff.csv` holds the top's figures at the RTL of d505340 (run 49).
 
 ## Open
 
-- The top is not signed off. The release run's sign-off (run 44) leaves
-  slack and clocks open (`signoff/pending`, Top full-size record, section
-  Run 44: the release run). Setup misses by 3.2 ps at SS on three
-  endpoints, the worst at `mac_ready`, where no top delay meets both
-  setup at SS and hold at FF under the frozen budgets, and the timer
-  removes no common-path pessimism that a shared clock trunk could win.
-  Hold misses by 30.9 ps at FF on 16 endpoints; four of the five worst
-  capture behind `net5032`, which the ECO's fix pass split with group
-  buffers and repeaters before its repair. Five registers' clock slew is
-  69.3 ps at TT: the three ECO passes moved them back and forth between
-  two leaves, each pass splitting the net that the one before had moved
-  them onto.
-- The ECO's fix pass (d7c6c17, 672f3a1) changed 152 cells on run 44, over
-  its limit of 100, so it routed the whole top again instead of only its
-  nets; its incremental route has not yet run on a top. It now splits no
-  clock net and moves no register (d26b808), which also leaves fewer
-  changed cells; the balance after the splits of the earlier passes still
-  passes over the nets split in the same pass only, and reads a target
-  without the wire that the move adds. No routed top has been built since.
-- Flat timing on the release run misses setup by 48.4 ps at SS at
-  `u_slice2`'s scan inputs and hold by up to 36.4 ps at FF at `mac_*`,
-  with smaller hold misses at `u_slice0`'s `sts_*` and `u_slice1`'s
-  `in_*`, `tb_ns*`, `cfg_*` and `scan_*` (Port slice budget, section Final
-  flat slack; run 43: setup -11.9 ps).
+- The top is not signed off: run 52 gives SIGNOFF OPEN. Hold misses at
+  `mac_ready` (-26.5 ps at FF), where no top delay meets both setup
+  at SS and hold at FF under the frozen budgets, and the timer removes no
+  common-path pessimism that a shared clock trunk could win (Top
+  full-size record, section Hold at mac_ready). The wells item of lvs is a
+  tool row (4,332 on runs 41 to 52); `make check-wells` stands in.
+- Run 52 is a chain of ECO passes on run 48's build, each pass run at the
+  commit that the README names above, not one build from an empty folder
+  at the last commit; that the later commits leave the earlier passes'
+  decisions as they were is read from the code and the logs, not shown by
+  a rebuild.
+- Setup at the top passes by 2.2 ps at SS (`s_axis_tdata[281]` to
+  `u_ingress.u_input.skid_data[281]`), a thin margin.
+- Flat timing fails: func setup -33.3 ps at SS at `u_slice2`'s scan
+  inputs, hold -32.1 ps at FF at the `mac_*` groups and -6.1 ps at
+  `u_slice3`'s `in_*` (Port slice budget, section Final flat slack). The
+  slice's views carry scalar setup and hold values taken at a sharp edge,
+  so the top's sign-off does not see these.
+- The fix pass's repair reads the clock nets that its own split changed
+  without wire; on run 51 that left a scan hop at -7.1 ps of hold at FF,
+  which the final pass repaired (run 52). The port register balance also
+  reads, after its first round, the nets that its moves touched without
+  wire.
 - The slice's port skew and IR drop pass with thin margins (0.95 ps and
   0.01% of the supply, run 42), so a later change to its tree needs a new
   sign-off run.
-- Sign-off's wells item at the top is a tool row (4,332 on runs 41, 43
-  and 44); `make check-wells` stands in.
+- The slice outline is 1.25 tall by 1 wide against about 1.5 by 1 (targets
+  table).
 - Three of the mutants that survive sign-off are caught only by the state
   bench, since the sign-off bench may not reach inside the design; two are
   equivalent.
@@ -239,7 +235,7 @@ passed; lvs, slack and clocks open), so `signoff run --release` was not
 run. Its own checks give LATENCY PASS, SCAN PASS, TARGETS PASS, WELLS PASS
 at both levels, STATE PASS, FOUR-STATE PASS and the floorplan check's 0
 failures; flat timing fails. `make handoff` wrote all 26 views (13 a
-level). What is open stands in `signoff/pending`:
+level). What was open at the release run:
 
 | item | state at the release run |
 |---|---|
@@ -248,8 +244,8 @@ level). What is open stands in `signoff/pending`:
 | `cardoon_tre:lvs:wells` | tool row: sign-off counts 4,332 n-wells inside the slices as untapped; `make check-wells` finds 0 of 6,404 |
 | `flat-timing` | func setup -48.4 ps at `u_slice2`'s scan inputs, hold -36.4 ps at FF at `mac_*` |
 
-Later commits change the top's ECO for the next run (no clock work in the
-fix pass, no balance onto a net that any split has cut); they are not in
+Later commits change the RTL (d505340, a run copy of each port's SPEED and
+start time) and the top's ECO; runs 48 to 52 are on them and are not
 release 1.0.
 
 ## Use
